@@ -1,0 +1,104 @@
+Sabie-C2C design review
+=======================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it: ordinary traffic, errors, resets and mode changes, and the timing, clock and power budgets. A second review of the plan added cases R2-1 to R2-6. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. The state of each test is given in the run records and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A one-beat read at 0x1010 returned the whole line with the wanted beat second. A 4-beat WRAP at 0x1020 returned beats 0, 1, 2, 3 in place of 2, 3, 0, 1. A 4 KB burst spread over 64 tags had nothing to mark RLAST, and an error tag had nowhere to keep its response.
+     - serious
+     - Each tag holds its first beat, beat count, last-of-burst bit and response. R returns beats first to first+count-1 modulo 4 and drives RLAST on the last beat of a last-of-burst tag. WRAP bursts are cut into contiguous runs.
+     - bench: narrow single beats, unaligned INCR, WRAP of 2, 4, 8 and 16 beats, 4 KB INCR on one ID, DECERR and SLVERR reads, each beat checked against the reference model
+   * - DR-2
+     - With tags of one ID chained, R stood idle for three cycles between tags: 7 core cycles (6.2 ns) per 64 bytes against 5 ns per READ_RESP, so a single-ID stream ran near 10.3 GB/s.
+     - serious
+     - The R sequencer moves to the successor tag when it issues the return buffer read of the current tag's last beat.
+     - bench workload: single-ID read stream, FIGURE rx_read_cycles_per_64b; tag tracker model
+   * - DR-3
+     - Received credits moved the rx-side Gray counter by five in one step (0010 to 1100). A link_clk sample of 1110 decoded as 11, three credits that did not exist, and the next sample jumped by 253, which overflowed the far RX FIFO.
+     - serious
+     - The rx domain keeps a binary total of received credits, and a Gray counter steps toward it by one per rx cycle.
+     - link model; bench run with the far die returning the largest credit counts allowed, checking that the credit count never exceeds 128 and the far FIFO never overflows
+   * - DR-4
+     - Both sides locked and left training on the far locked bit, then took the other's TRAIN flits still in flight as a link down. A side that locked late could leave at once without ever sending its own locked bit, and the other side waited for ever.
+     - serious
+     - A side leaves training only after seeing the far locked bit and sending 16 locked TRAIN flits. A locked receiver in training takes an IDLE as the far locked bit. A running link treats a locked TRAIN as IDLE and goes down only on an unlocked TRAIN.
+     - link model at several flight latencies; bench runs with both sides locking in one cycle, each side first, and the far side retraining alone
+   * - DR-5
+     - A seventeenth doorbell reached a full inbound mailbox while software was busy. The READ_RESP packets behind it waited for software, which could itself be waiting for one of those reads.
+     - serious
+     - Doorbell credits, 16 per direction, return in header and IDLE flits. A doorbell at a full mailbox is a counted protocol error and never stalls the dispatcher.
+     - bench run filling both mailboxes under read traffic; far-die run breaking the credit rule, checking PROTOCOL_ERRORS and that reads complete
+   * - DR-6
+     - ``rx_rst_n`` alone cleared the RX FIFO write pointer from Gray(70) to zero. The core side saw a non-empty FIFO before the link down reached it and popped flits a whole lap old, one of them a stale DOORBELL. ``core_rst_n`` alone did the same to the TX FIFO.
+     - serious
+     - Both halves of each two-clock FIFO and both ends of each Gray counter are reset by either domain's reset, asserted asynchronously into a synchronizer on each side's own clock.
+     - bench: each reset alone in mid-traffic at several cycle offsets, an access in the first cycle after each reset, resets at the minimum length alone and together
+   * - DR-7
+     - Tag 7 completed with SLVERR at a link down and was reused after training. The old READ_RESP for tag 7 then arrived first, and the new read returned the old address's data with OKAY.
+     - serious
+     - READ and READ_RESP carry a 2-bit link epoch, kept per tag. A response with the wrong epoch or for a free tag is dropped and counted, and still returns its credits. The far completer answers or drops a READ within three link downs.
+     - link model; bench run that retrains with reads outstanding and has the far die deliver the old responses afterwards
+   * - DR-8
+     - An OCC that switched between scan_clk and the functional clock through synchronizers on scan_en kept the scan leg open after scan_en fell. The trigger edge reached every core and link flop as an extra slow capture, and on return to shift the first one or two shift edges were lost on the 13 core and link chains.
+     - serious
+     - A plain mux on scan_en chooses between scan_clk and the pulse gate, with a clock gating check so that scan_en changes only while scan_clk is low and the gate is closed. The glitch-free switch serves test_mode alone, and the pulse gate's SE is tied low.
+     - OCC simulation counting pulses at each OCC output in shift, across the trigger and in capture; scan shift simulation of shift, capture, shift
+   * - DR-9
+     - With test_mode and scan_en free and no clock groups, the merged flow SDC timed core_clk against scan_clk on every core path (closest edges 9.778 ns and 10 ns, 222 ps apart), and ring_clk against scan_clk within 2.0 ns, less than the ring's 2.2 ns input delay.
+     - serious
+     - Each leg of each OCC and test mux carries a generated clock, and the legs are declared physically exclusive. No asynchronous clock groups are used.
+     - flow timing report at placement with no core_clk to scan_clk path; signoff early run (sdc, constrained, exceptions) in every mode
+   * - DR-10
+     - A copy turned by 90 degrees lays its M7 wiring and its M8 and M9 grid across the chip's, and leaves the chip none of the reserved M7 tracks.
+     - serious
+     - The block is placed in R0, MX, MY or R180 only. The M7 bands are symmetric about the vertical center line, so mirrored copies offer the same tracks.
+     - floorplan check script (band share, symmetry, no block wire in a band); integration notes
+   * - DR-11
+     - IR drop was judged at the typical corner, while the targets are at SS (0.63 V, 100 C), where 3% is 18.9 mV and the macros' fixed power draws 11% more current.
+     - minor
+     - IR drop is judged at SS.
+     - signoff ir at SS with the workload's activity
+   * - DR-12
+     - The flit buses were planned across the macro column on M5, which is a vertical layer.
+     - minor
+     - The buses cross the column on M6, whose strap pitch there leaves the tracks free.
+     - congestion map and layout picture at global route
+   * - R2-1
+     - A WRITE cut off after its header and one data flit by a link down was completed by three TRAIN flits taken as data, and the far die wrote 48 bytes of training words. A cut READ_RESP filled its tag with TRAIN words and returned them with OKAY.
+     - serious
+     - Each receiver holds back a packet until the flit after its last flit, and discards it if that flit is an unlocked TRAIN. ``phy_tx_data`` resets to an unlocked TRAIN. The completer acts only on whole packets.
+     - link model; bench runs cutting packets short on each side
+   * - R2-2
+     - ``core_rst_n`` alone cleared the tracker and the epoch register. A READ of the old session with tag 0 and epoch 0 was still answered by a slow completer, and matched a new READ with the same tag and epoch.
+     - serious
+     - The completer discards, at each link down, every READ that arrived before it and never answers it later. Correctness no longer rests on the epoch surviving a reset.
+     - link model; bench run with a slow completer across ``core_rst_n``
+   * - R2-3
+     - A packet started when credits covered it, before all its flits were visible in link_clk. With Gray bits of different delays inside the crossing bound, the FIFO ran empty in mid-packet, and the link cannot express a gap.
+     - serious
+     - The TX FIFO publishes its write pointer to the link side only at packet boundaries, so every visible flit's whole packet is visible.
+     - link model; bench runs of sustained writes with random clock phase
+   * - R2-4
+     - A read on an ID allocated after the ID's only tag had issued its last return buffer read, but before R accepted that beat, was linked behind the old tag and never became head, so every later read on that ID hung.
+     - serious
+     - A tag leaves its ID's chain when its last return buffer read is issued, so a later request on that ID becomes head. Only its free bit waits for R acceptance.
+     - tag tracker model; RTL assertion; bench run with RREADY held low across a new read on the same ID
+   * - R2-5
+     - With ``core_rst_n`` held for 1 us while the link and rx domains ran, the aligner locked and sent the locked bit, the far side left training and sent 16 doorbells into a FIFO held in reset. Their flit and doorbell credits never returned.
+     - serious
+     - The locked bit is sent only when the aligner is locked, the core is out of reset and both flushes are complete. Packets that arrive after that are stored even before this side leaves training.
+     - link model; bench run holding ``core_rst_n`` long with doorbells queued at the far die
+   * - R2-6
+     - With 10 doorbells unread at the far mailbox and four in the TX FIFO, a retrain that restarted doorbell credits at 16 let 16 doorbells reach six free entries. Keeping the credits instead lost the four flushed ones for good, and four such retrains stopped doorbells.
+     - serious
+     - Each session starts with no doorbell credits. The receiver grants one for each free inbound entry when the link comes up, and one for each later pop.
+     - link model; bench run retraining with doorbells in flight
