@@ -257,11 +257,11 @@ A locked receiver still in training takes a locked TRAIN flit or an IDLE as the 
 Link down
 ~~~~~~~~~
 
-The link goes down on any of ``core_rst_n``, ``link_rst_n`` or ``rx_rst_n``, on a retrain request through the CONTROL register, on a protocol error, on loss of lock in training, and on an unlocked TRAIN flit at a header position once the far side has left training. Going down has these effects:
+The link goes down on any of ``core_rst_n``, ``link_rst_n`` or ``rx_rst_n``, on a retrain request through the CONTROL register, on a protocol error, on loss of lock in training, and on an unlocked TRAIN flit at a header position once the far locked bit has been seen. The last rule holds in training too: a far side that goes down after sending its locked bit, but before leaving training, must be answered with TRAIN, or it would wait for ever. Going down has these effects:
 
 - the transmitter sends unlocked TRAIN at once, cutting off any packet in progress;
 - a received packet is held back until the flit after its last flit has arrived, and it is discarded if that flit is an unlocked TRAIN, so a packet cut off by the far side is never used;
-- both FIFOs are flushed, and the write packets discarded from the TX FIFO are counted in DROPPED_WRITES;
+- both FIFOs are flushed, and the write packets discarded from the TX FIFO, including one cut off while it was being sent, are counted once each in DROPPED_WRITES;
 - every outstanding read completes its remaining beats with SLVERR, and queued write packets that were not yet in the TX FIFO are dropped and counted;
 - the link epoch (2 bits, STATUS) advances, and new READ packets carry it;
 - new AXI requests answer SLVERR until the link is up again;
@@ -398,7 +398,7 @@ Each domain has its own active-low reset, asserted asynchronously and released o
    * - ``core_rst_n``
      - clears the AXI slave, burst splitter, tag tracker, return buffer state, mailboxes, CSRs and counters; both FIFOs are emptied and the link goes down. AXI ready is low until 256 core cycles after release. Outstanding AXI transfers are lost, so the AXI master must be reset with the block. Ring requests answer status 2 meanwhile.
    * - ``link_rst_n``
-     - clears the transmitter and both halves of the TX FIFO; ``phy_tx_data`` holds an unlocked TRAIN marker. The link goes down, with the effects listed under Link down.
+     - clears the transmitter and both halves of the TX FIFO; ``phy_tx_data`` holds an unlocked TRAIN marker. The link goes down, with the effects listed under Link down, except that the write packets in the TX FIFO are lost without being counted in DROPPED_WRITES.
    * - ``rx_rst_n``
      - clears the receiver, the aligner and both halves of the RX FIFO. The link goes down, with the effects listed under Link down.
    * - ``ring_rst_n``
