@@ -172,7 +172,7 @@ Responses and order
      - SLVERR if any of its packets was not queued
      - SLVERR on every beat not yet returned
 
-The checks are made in the order of the table: an unsupported burst answers SLVERR whatever the table holds. A read burst always returns ``len``\ +1 beats with RLAST on the last, and a write burst always consumes ``len``\ +1 W beats.
+The checks are made in the order of the table: an unsupported burst answers SLVERR whatever the table holds. A 2-beat WRAP that wraps (starting at offset 0x10 or 0x30 of its line) is sent as two one-beat packets. A read burst always returns ``len``\ +1 beats with RLAST on the last, and a write burst always consumes ``len``\ +1 W beats.
 
 B responses leave in the order of AW acceptance, whatever their IDs. R beats of one ID leave in the order of AR acceptance. Beats of different IDs may interleave, but only at packet boundaries: once a packet's first beat has left, its other beats follow it without a beat of another ID between them. A WRAP burst returns its beats in wrap order. A narrow single-beat read returns the whole 16-byte beat that holds its address.
 
@@ -188,7 +188,7 @@ Packets leave in the order in which they are queued, and the far completer acts 
 Ready and reset
 ~~~~~~~~~~~~~~~
 
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while ``core_rst_n`` is asserted and for the 256 core cycles after it is released, while every window table entry is cleared. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low in reset. From the first cycle after the clear, a request is accepted and answered as above (DECERR, since no entry is valid yet).
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while ``core_rst_n`` is asserted and for 259 core cycles after it is released: two for the reset synchronizer, 256 while every window table entry is cleared, and one for the ready register. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low in reset. From the first cycle after the clear, a request is accepted and answered as above (DECERR, since no entry is valid yet).
 
 Link
 ----
