@@ -170,7 +170,7 @@ Responses and order
      - SLVERR on every beat
    * - link goes down while the burst is in flight
      - SLVERR if any of its packets was not queued
-     - SLVERR on every beat not yet returned
+     - SLVERR on every beat of a packet whose READ_RESP had not fully arrived
 
 The checks are made in the order of the table: an unsupported burst answers SLVERR whatever the table holds. A 2-beat WRAP that wraps (starting at offset 0x10 or 0x30 of its line) is sent as two one-beat packets. A read burst always returns ``len``\ +1 beats with RLAST on the last, and a write burst always consumes ``len``\ +1 W beats.
 
@@ -262,7 +262,8 @@ The link goes down on any of ``core_rst_n``, ``link_rst_n`` or ``rx_rst_n``, on 
 - the transmitter sends unlocked TRAIN at once, cutting off any packet in progress;
 - a received packet is held back until the flit after its last flit has arrived, and it is discarded if that flit is an unlocked TRAIN, so a packet cut off by the far side is never used;
 - both FIFOs are flushed, and the write packets discarded from the TX FIFO, including one cut off while it was being sent, are counted once each in DROPPED_WRITES;
-- every outstanding read completes its remaining beats with SLVERR, and queued write packets that were not yet in the TX FIFO are dropped and counted;
+- every read packet whose READ_RESP has not fully arrived completes with SLVERR on all its beats, while one whose data is already in the return buffer still returns it with the completer's response; queued write packets that were not yet in the TX FIFO are dropped and counted;
+- outbound doorbells queued in the mailbox stay queued and leave once the link is up again and credits allow;
 - the link epoch (2 bits, STATUS) advances, and new READ packets carry it;
 - new AXI requests answer SLVERR until the link is up again;
 - training restarts, with the receiver unlocked until it relocks.
