@@ -128,20 +128,20 @@ Link counterexamples
 Each case is the shortest trace that the verifier printed with one fix turned off (``make model-faults``, flight latency 2 unless noted), followed by the bench test that it calls for. Cases 1, 2, 3 and 5 are the failing cases R2-1, R2-5, R2-2 and R2-6 of the Sabie-C2C design review, found again by the model, and cases 4, 6, 7 and 8 are new.
 
 1. Commit without hold-back (``HOLD_BACK`` 0). A sends a WRITE header and one data flit and then retrains. B takes the first unlocked TRAIN flit into the last data slot and commits the WRITE when the next unlocked TRAIN arrives, which also takes B down. B's dispatcher pops the WRITE before B's flush and the completer writes a TRAIN word as data. The bench cuts a WRITE and a READ_RESP at every flit position by a retrain and by each reset of either side, and no partial write or OKAY read may result.
-2. Packets stored only when running (``STORE_IN_TRAINING`` 0). After a retrain, A sees B's locked TRAIN flits, sends its own two and leaves training, and its first flit is a READ. B has just seen A's locked bit but has not yet left training, so it would drop the READ, and both A's credit and the read are lost for good. In the bench the far side leaves training several cycles after this side, with a READ and doorbells queued here before the link comes up, and the flit credits must return to 128 when the link is idle.
+2. Packets stored only when running (``STORE_IN_TRAINING`` 0). After a reset of B both sides lock and exchange locked TRAIN flits. A leaves training first and sends a READ. B has seen A's locked bit but has not left training when the READ arrives, so it would drop the READ, and both A's credit and the read are lost for good. In the bench the far side leaves training several cycles after this side, with a READ and doorbells queued here before the link comes up, and the flit credits must return to 128 when the link is idle.
 3. Completer keeping READs across link downs (``COMPLETER_DISCARD`` 0). A sends READ tag 0 with epoch 0 and is reset, so its epoch stays 0. B has stored the READ and hands it to the completer, and then B is reset. After training A sends a new READ tag 0 with epoch 0, B's completer answers the old one first, and A accepts that response as the new read's data. The bench runs a slow completer model across ``core_rst_n`` with reads outstanding.
 4. Unlocked TRAIN ignored in training (``TRAINING_DOWN`` 0). B leaves training and grants A one doorbell credit in an IDLE, which A takes in training. B is reset, A only clears its far locked bit, and B trains again and grants the same free entry a second time. A then holds two credits for one free entry. In the bench the far side resets just after leaving training while this side is still training, this side then sends doorbells up to its credits, and PROTOCOL_ERRORS must stay 0.
-5. Doorbell credits restarting at the mailbox depth (``DOORBELL_GRANT`` 0). B sends a DOORBELL and is reset, restarting with one credit, while the doorbell reaches A's mailbox through A's dispatcher before A's flush. After training B holds a credit for a full mailbox. The bench retrains with doorbells unread in the far mailbox and doorbells in flight, then sends until the credits run out, and PROTOCOL_ERRORS must stay 0.
-6. Credit fields ignored in training (``FIELDS_IN_TRAINING`` 0). A leaves training and grants B its doorbell credit in its first IDLE. B is still training with its locked bit set and ignores the field, and the credit is lost for good. In the bench this side leaves training first, and the far side then sends 16 doorbells, all of which must arrive.
+5. Doorbell credits restarting at the mailbox depth (``DOORBELL_GRANT`` 0). A sends a DOORBELL and is reset, restarting with one credit. B stores the DOORBELL, goes down on A's unlocked TRAIN, and its dispatcher moves the doorbell into B's mailbox before B's flush. After training A holds a credit for a full mailbox. The bench retrains with doorbells unread in the far mailbox and doorbells in flight, then sends until the credits run out, and PROTOCOL_ERRORS must stay 0.
+6. Credit fields ignored in training (``FIELDS_IN_TRAINING`` 0). After a reset of B, B leaves training first and grants A its doorbell credit in its first IDLE. A is still training with its locked bit set and ignores the field, and the credit is lost for good. In the bench each side in turn leaves training first, and the other side then sends 16 doorbells, all of which must arrive.
 7. Lock after 2 x ``FLIGHT`` + 1 TRAIN flits (``LOCK_TRAINS`` 5). A is reset just after sending a WRITE header that carries a doorbell credit. B, still training with its locked bit set, stores the header, takes A's unlocked TRAIN flits as data, leaves training on A's earlier locked bit and sends a DOORBELL before the flit after the packet takes it down. A relocks on B's TRAIN flits after 5 cycles, stores that DOORBELL of a finished session and grants credits for a mailbox that it is about to fill, and a later pop grants more credits than there are free entries. In the bench, at the largest PHY delay that the integration notes allow, this side is reset one cycle after each header while the far side is still training, and PROTOCOL_ERRORS must stay 0.
-8. Lock within a packet's length (``LOCK_TRAINS`` 2, flight latency 1). A is reset after a WRITE header, relocks after two TRAIN flits and sends a locked TRAIN. B has taken two unlocked TRAIN flits as the WRITE's data and takes the locked TRAIN after them as an IDLE, so it commits the cut WRITE. The bench of case 1 covers it.
+8. Lock within a packet's length (``LOCK_TRAINS`` 2, flight latency 1). A goes down just after sending a WRITE header, on an unlocked TRAIN from B, which was reset. A relocks after two TRAIN flits, finishes its flush and sends a locked TRAIN. B, which stored the header in training, has taken two unlocked TRAIN flits as the WRITE's data and takes the locked TRAIN after them as the end of the packet, so it commits the cut WRITE. The bench of case 1 covers it.
 
 Tag tracker
 -----------
 
 The model holds the tag table, the free vector, the release register, the epoch register, the R sequencer and the return buffer read pipeline. One rule firing is one core_clk cycle. The rule's parameters are the cycle's inputs: RREADY, the arbiter's pick, and one of no request, a new read packet (ID, beat count, last-of-burst, remap miss), the last data beat of an outstanding tag written by the dispatcher, or a link down. The arbiter may pick any head whose data is complete, which covers round robin. Every register of the table is written at the end of the cycle from values read at its start, as in the RTL.
 
-Each tag holds its ID, head and tail flags, successor, first beat, beat count, last-of-burst bit, response, epoch and data-complete bit. The epoch field is left undefined once data is complete, since nothing reads it after that. The return buffer read pipeline has a read register (the 1R1W macro's data is valid only in the cycle after the read) and an output stage of up to 3 beats, and a read issues only while the beats in both stay below 3, counted from registers.
+Each tag holds its ID, head and tail flags, successor, first beat, beat count, last-of-burst bit, response, epoch and data-complete bit. The epoch field is left undefined once data is complete, since nothing reads it after that. The R stage holds up to three beats: the return buffer output, which keeps the last read until the next read, a waiting register and the R output register. A beat at the return buffer output moves on at the end of a cycle in which the two registers have room after that cycle's R acceptance.
 
 .. list-table:: Tag tracker model sizes
    :header-rows: 1
@@ -161,14 +161,14 @@ Each tag holds its ID, head and tail flags, successor, first beat, beat count, l
    * - first beat
      - 0 to 3
      - 3, so 2-beat tags wrap (3, 0)
-   * - beats read and waiting for R
+   * - beats in the R stage
      - 3
      - 3
    * - link epoch
      - 2 bits
      - 1 bit
 
-The model leaves out the return buffer's data (one checker bit per tag records that it holds this allocation's data), the dispatcher's beat-by-beat writes, the READ_RESP epoch compare (checked in the link model), the burst splitter and AR stalls (a request may arrive in any cycle in which a tag is allocatable) and the R channel's skid buffer in the AXI slave.
+The model leaves out the return buffer's data (one checker bit per tag records that it holds this allocation's data), the dispatcher's beat-by-beat writes, the READ_RESP epoch compare (checked in the link model), the burst splitter and AR stalls (a request may arrive in any cycle in which a tag is allocatable) and the skid buffer of the AXI slave, whose ready stands in as RREADY.
 
 .. list-table:: Tag tracker model properties
    :header-rows: 1
@@ -212,22 +212,20 @@ Tag tracker decisions
 
 In cycle n every decision is made from registers at the start of the cycle, and every table, flag and vector update below is registered at the end of it.
 
-1. R: the oldest beat of the output stage drives R. If it is accepted and is the last beat of its tag, that tag is registered in the release register.
+1. R: the R output register drives R. If its beat is accepted and is the last beat of its tag, that tag is registered in the release register.
 2. Allocation: a find-first over the free vector OR the release register picks the new tag N. At the end of the cycle the tag in the release register gets its free bit set, unless it is N, and N's free bit clears. A tag whose last beat is accepted in cycle n-1 can thus be allocated in cycle n.
 3. Tail search: the request's ID is compared with every tag that is allocated (free bit clear and not in the release register) and has its tail flag set, except a tag whose last return buffer read issues in cycle n. On a hit U, U's tail flag clears and U's successor becomes N. On no hit, N is head. N's tail flag is set and its successor is none. A remap miss sets N's data-complete bit with DECERR.
-4. Read issue: a return buffer read issues when the read register and the output stage together hold fewer than 3 beats. The sequencer continues its current tag, or, when idle, the arbiter picks round robin among tags that are head with data complete and issues the first beat in the same cycle. The address is tag x 4 + (first + k) modulo 4 for the tag's k-th beat.
+4. Read issue: when the sequencer is idle, the arbiter picks round robin among tags that are head with data complete and issues the first beat in the same cycle, but only if the return buffer output and the waiting register are not both full at the start of the cycle, so RREADY never reaches the arbiter. The sequencer issues the next beat of its current tag when that holds or RREADY is high. The address is tag x 4 + (first + k) modulo 4 for the tag's k-th beat.
 5. Last read of a tag T: at the end of the cycle T's head and tail flags clear, T's successor S, if any, becomes head, T's successor field clears and the sequencer is idle, so the arbiter may pick S in cycle n+1. T's free bit waits for step 1.
-6. Read data: the data of the read issued in cycle n-1 enters the output stage at the end of cycle n.
+6. Read data: the beat read in cycle n-1 is at the return buffer output in cycle n. It moves into the waiting or output register at the end of cycle n unless both are full and R does not accept, and in that case it stays at the output and no read issues in cycle n.
 7. Data complete: the dispatcher sets a tag's data-complete bit with the write of its last beat, and the arbiter sees it in the next cycle.
 8. Link down: in the cycle in which the core flushes, every allocated tag without complete data gets its data-complete bit with SLVERR, and the epoch register advances.
 9. Every tag awaiting data carries the current epoch, so the dispatcher's match may compare a response's epoch with the epoch register. The per-tag epoch field may then be left out.
 
-The limit of 3 beats in step 4 is not checked by the model, which checks the control at that size. It sets the throughput: with a limit of 2 the sequencer issues two reads in three cycles, 0.67 beats per core cycle, below the 0.71 that a READ_RESP every 5 ns needs at 888.9 ps, while a limit of 3 gives one beat per cycle.
-
 Tag tracker counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. Tail cleared at release (``TAIL_RULE`` 0). In cycle 1, tag 0 is allocated on ID x with a remap miss, so it is head, tail and complete. In cycle 2 the arbiter picks tag 0 and issues its only return buffer read, and tag 1 is allocated on ID x in the same cycle. Tag 1 finds tag 0 still tail and links behind it, but the sequencer read tag 0's successor as none, so tag 1 never becomes head. The chain invariant fails here. With that invariant left out, 2 tags and 1 ID, the liveness check shows the hang: tag 0 (2 beats) is allocated, a link down completes it with SLVERR, both reads issue while RREADY is low, tag 1 on the same ID links behind tag 0, and no state with every tag free can be reached.
+1. Tail cleared at release (``TAIL_RULE`` 0). In cycle 1, tag 0 is allocated on ID x with a remap miss, so it is head, tail and complete. In cycle 2 the arbiter picks tag 0 and issues its only return buffer read, and tag 1 is allocated on ID x in the same cycle. Tag 1 finds tag 0 still tail and links behind it, but the sequencer read tag 0's successor as none, so tag 1 never becomes head. The chain invariant fails here. With that invariant left out, 2 tags and 1 ID, the liveness check shows the hang. Tag 0 is allocated with 2 beats, a link down completes it with SLVERR, and both of its reads issue while RREADY is low. In the next cycle tag 1 is allocated on the same ID and links behind tag 0, which is still tail. Tag 1 never becomes head, and no state with every tag free can be reached.
 2. Tail cleared at the last read without the bypass (``TAIL_RULE`` 2). The same two cycles fail, because the allocation in the cycle of tag 0's last read still sees tag 0's registered tail flag.
 
 Case 1 is R2-4 of the Sabie-C2C design review. The bench sends reads on one ID so that a new request is allocated in the cycle of the previous tag's last return buffer read, and in each later cycle up to that tag's R acceptance, with RREADY held low to widen the window. It uses OKAY, SLVERR and DECERR tags and puts a time limit on R. The RTL also carries an assertion that every allocated tag not yet fully read is head or some tag's successor.
@@ -235,7 +233,7 @@ Case 1 is R2-4 of the Sabie-C2C design review. The bench sends reads on one ID s
 Runs
 ----
 
-``make model`` gave these results. The last two rows were run once by hand from copies of ``model/link.m`` with the named constant changed, and the flight latency 3 run had the liveness property removed, since its liveness proof runs far past the limit.
+``make -f model/model.mk model`` gave the first three rows, and ``make -f model/model.mk model-faults`` then gave all eleven counterexamples. The last two rows were run once by hand from copies of ``model/link.m`` with ``FLIGHT`` or ``READ_TAGS`` changed. The flight latency 3 run had its liveness property removed, because an earlier attempt with it, at a lock count one lower, was stopped after 11 minutes while still proving liveness. The two-tag run is too close to the 300 s limit to be part of ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -248,25 +246,25 @@ Runs
    * - link, flight latency 1
      - 1,977,708
      - 11,310,260
-     - 37 s
+     - 35 s
      - no error, every cover hit
    * - link, flight latency 2
      - 6,221,888
      - 33,967,112
-     - 132 s
+     - 135 s
      - no error, every cover hit
    * - tag tracker
-     - 720,440
-     - 4,834,736
-     - 117 s
+     - 565,304
+     - 4,048,304
+     - 113 s
      - no error, cover hit 546,240 times
-   * - link, flight latency 3, safety only
-     - FLIGHT3_STATES
-     - FLIGHT3_RULES
-     - FLIGHT3_TIME
-     - FLIGHT3_RESULT
+   * - link, flight latency 3, liveness left out
+     - 17,228,940
+     - 90,202,984
+     - 117 s
+     - no error, every cover hit
    * - link, flight latency 1, two read tags
-     - TAGS2_STATES
-     - TAGS2_RULES
-     - TAGS2_TIME
-     - TAGS2_RESULT
+     - 12,052,712
+     - 71,290,200
+     - 290 s
+     - no error, every cover hit

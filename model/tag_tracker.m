@@ -3,7 +3,7 @@ const
   IDS: 2;
   MAX_BEATS: 2;
   FIRST_BEAT: 3;
-  R_DEPTH: 3;
+  OUT_DEPTH: 2;
 
   -- 1 clears head and tail at the last return buffer read, with the same-cycle
   -- bypass, as the design does. 0 clears the tail at release, 2 drops the bypass.
@@ -72,8 +72,8 @@ var
   seq_offset: offset_t;
   reading_valid: boolean;
   reading: beat_record_t;
-  out: array [0..R_DEPTH-1] of beat_record_t;
-  out_count: 0..R_DEPTH;
+  out: array [0..OUT_DEPTH-1] of beat_record_t;
+  out_count: 0..OUT_DEPTH;
 
   -- checker state
   buffer_valid: array [tag_t] of boolean;
@@ -100,9 +100,10 @@ begin
   return allocated(t) & tags[t].head & tags[t].complete;
 end;
 
+-- a new tag starts only with room before this cycle's R acceptance
 function room(): boolean;
 begin
-  return out_count + (reading_valid ? 1 : 0) < R_DEPTH;
+  return !(reading_valid & out_count = OUT_DEPTH);
 end;
 
 -- any eligible head may be picked, which covers the round robin arbiter
@@ -145,6 +146,8 @@ end;
 procedure cycle(allocate: boolean; request: request_t; data: link_t; down: boolean;
                 rready: boolean; pick: link_t);
 var
+  room_before: boolean;
+  moves: boolean;
   released: link_t;
   issuing: link_t;
   offset: offset_t;
@@ -153,12 +156,15 @@ var
   tail: link_t;
   next: beat_record_t;
 begin
+  room_before := room();
+  moves := reading_valid & !(out_count = OUT_DEPTH & !rready);
+
   -- R channel
   released := TAGS;
   if rready & out_count > 0 then
     check_beat(out[0]);
     if out[0].tag_last then released := out[0].tag; end;
-    for i: 0..R_DEPTH-1 do
+    for i: 0..OUT_DEPTH-1 do
       if i + 1 < out_count then out[i] := out[i+1]; end;
     end;
     out_count := out_count - 1;
@@ -169,14 +175,14 @@ begin
   issuing := TAGS;
   last_issue := false;
   undefine next;
-  if room() then
-    if seq_active then
+  if seq_active then
+    if room_before | rready then
       issuing := seq_tag;
       offset := seq_offset;
-    elsif pick != TAGS then
-      issuing := pick;
-      offset := 0;
     end;
+  elsif pick != TAGS then
+    issuing := pick;
+    offset := 0;
   end;
   if issuing != TAGS then
     alias e: tags[issuing] do
@@ -212,13 +218,19 @@ begin
     end;
   end;
 
-  -- registers: R pipeline
-  if reading_valid then
+  -- registers: R pipeline, where a read that cannot move stays at the macro output
+  assert issuing = TAGS | !reading_valid | moves "return buffer read over a held read";
+  if moves then
     out[out_count] := reading;
     out_count := out_count + 1;
   end;
-  reading_valid := issuing != TAGS;
-  reading := next;
+  if issuing != TAGS then
+    reading_valid := true;
+    reading := next;
+  elsif moves then
+    reading_valid := false;
+    undefine reading;
+  end;
 
   -- registers: sequencer and head and tail flags
   if issuing != TAGS then
@@ -380,7 +392,7 @@ end;
 function in_pipeline(t: tag_t): boolean;
 begin
   return (reading_valid & reading.tag = t)
-         | exists i: 0..R_DEPTH-1 do i < out_count & out[i].tag = t end;
+         | exists i: 0..OUT_DEPTH-1 do i < out_count & out[i].tag = t end;
 end;
 
 function queued(t: tag_t): 0..IDS * TAGS;
