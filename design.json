@@ -13,6 +13,7 @@
     "rtl/c2c_tx_link.sv",
     "rtl/c2c_rx_align.sv",
     "rtl/c2c_rx_parser.sv",
+    "rtl/c2c_skid_buffer.sv",
     "rtl/c2c_axi_slave.sv",
     "rtl/c2c_burst_split.sv",
     "rtl/c2c_remap.sv",
@@ -27,24 +28,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "link_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "rx_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "link_rst_n", "active": "low", "sync": false},
-    {"port": "rx_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": null,
   "spec": "doc/interface.rst",
   "model": "model/c2c_reference.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sabie_c2c/setup.tcl", "sdc": ["constraints/sabie_c2c_flow.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sabie_c2c/setup.tcl",
+    "sdc": [
+      "constraints/sabie_c2c_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

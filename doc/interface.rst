@@ -250,7 +250,7 @@ Doorbell credits work alike for the far inbound mailbox. Each session starts wit
 Training
 ~~~~~~~~
 
-After a reset, and whenever the link goes down, a side sends TRAIN flits with the locked bit clear. ``phy_tx_data`` holds an unlocked TRAIN marker flit while ``link_rst_n`` is asserted. The receiver finds the marker on each lane, delays each lane to the latest marker (up to three link cycles of skew) and reports lock after eight consistent groups. A side sets the locked bit in its TRAIN flits only when its receiver is locked, its core domain is out of reset and both FIFO flushes of the last link down are complete. From then on it stores the packets that it receives, even before it leaves training.
+After a reset, and whenever the link goes down, a side sends TRAIN flits with the locked bit clear. ``phy_tx_data`` holds an unlocked TRAIN marker flit from the first ``link_clk`` edge after ``link_rst_n`` is asserted until the reset ends. The receiver finds the marker on each lane, delays each lane to the latest marker (up to three link cycles of skew) and reports lock after eight consistent groups. A side sets the locked bit in its TRAIN flits only when its receiver is locked, its core domain is out of reset and both FIFO flushes of the last link down are complete. From then on it stores the packets that it receives, even before it leaves training.
 
 A locked receiver still in training takes a locked TRAIN flit or an IDLE as the far locked bit. A side leaves training and sends IDLE only when its receiver is locked, it has seen the far locked bit and it has sent at least 16 locked TRAIN flits. The link is then up. A running link treats a locked TRAIN flit as an IDLE without credits.
 
@@ -405,7 +405,7 @@ Each domain has its own active-low reset, asserted asynchronously and released o
    * - ``ring_rst_n``
      - clears the ring node. ``ring_out_valid`` is low in reset. A request in progress is lost without a response, and a CSR write in progress is either done or not done.
 
-After any reset the link trains again. The first request after a reset ends is handled as described above: an AXI request in the first cycle after the window table clear, a ring request in the first ring cycle after ``ring_rst_n`` is released, and flits in the first rx cycle after ``rx_rst_n`` is released.
+After any reset the link trains again. Each reset is released through a two-flop synchronizer, so a domain's logic leaves reset on the second edge of its clock after the port rises. The first transfer after a reset is handled as described above when it comes at the earliest edge that the logic can take it: an AXI request in the first cycle in which ready is high, a ring word sampled on the third ``ring_clk`` edge after ``ring_rst_n`` rises, and flits sampled from the third ``rx_clk`` edge after ``rx_rst_n`` rises. Registered outputs take their reset values at the first edge of their clock after the reset port falls.
 
 Test
 ----

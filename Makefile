@@ -1,0 +1,37 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR := /tmp
+
+CONFIG := signoff/sabie_c2c.toml
+SIGNOFF_OUT := build/signoff
+
+include flow/flow.mk
+include tests/occ/occ.mk
+include tests/reset4/reset4.mk
+include tests/scan/scan.mk
+include model/model.mk
+
+.PHONY: help lock bench ci early signoff
+
+help:
+	@echo "make ci         landing checks (lock, design, bench, mutants, flow to global placement, early sign-off, floorplan check, OCC simulation)"
+	@echo "make bench      signoff lock, design and bench checks"
+	@echo "make model      Murphi models of the link and the tag tracker (outside CI)"
+	@echo "make place      flow through detailed placement"
+	@echo "make signoff    every level from a clean checkout to GDS, then signoff and the project's own checks"
+
+lock:
+	signoff lock
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+early: ci-flow
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_1_global_place.odb --out $(SIGNOFF_OUT)/early
+
+ci: lock
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan-cases CHECK_PLACED=$(FLOW_BUILD)/3_1_global_place.odb
+	$(MAKE) --no-print-directory occ-sim occ-sim-bad

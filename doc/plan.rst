@@ -1,0 +1,601 @@
+Sabie-C2C plan
+==============
+
+Sabie-C2C is the chip-to-chip bridge of a many-core server die. Four copies sit on the die as one hard block, one toward each neighbor of a 2x2 package mesh, placed in R0, MX, MY or R180 and never turned by 90 degrees. The block is implemented flat as the level ``sabie_c2c`` in ASAP7 with eight of the kit's SRAM macros. Its ports and registers are specified in the Sabie-C2C interface document. This plan gives the units, their clocks and interfaces, the link sessions, the resets, the floorplan and the budgets.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``core_clk``
+     - 888.9 ps
+     - fabric PLL, through OCC A
+     - AXI slave, burst splitter, remap, packetizer, TX FIFO write, RX FIFO read, dispatch, tag tracker, return buffer, mailboxes, CSRs
+   * - ``link_clk``
+     - 1000 ps
+     - PHY transmit PLL, through OCC B
+     - TX FIFO read, link control, credit gate, credit insertion, training, TX output registers
+   * - ``rx_clk``
+     - 1000 ps
+     - forwarded by the far die, through a test mux
+     - RX input registers, aligner, parser, RX FIFO write, received credit totals
+   * - ``ring_clk``
+     - 4000 ps
+     - ring clock, through a test mux
+     - ring node
+   * - ``scan_clk``
+     - 10 ns
+     - tester
+     - every domain in shift, the rx and ring domains in capture
+
+All five clocks are asynchronous to each other. Every crossing is a Gray-coded pointer or counter, a two-flop synchronizer on a single-bit level, or data held stable under a synchronized handshake.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - function
+   * - ``sabie_c2c``
+     - all
+     - top level: clock controllers, test muxes, reset synchronizers, units
+   * - ``c2c_axi_slave``
+     - core
+     - skid buffers on AW, W, AR, R and B, registered on both sides
+   * - ``c2c_burst_split``
+     - core
+     - burst checks, cuts bursts into line packets, gathers W beats into a byte mask, B ordering, tag requests
+   * - ``c2c_remap``
+     - core
+     - write and read window tables, one lookup per burst each, table clear walk
+   * - ``c2c_tx_packetizer``
+     - core
+     - arbitrates write packets, read requests and doorbells, builds headers, writes whole packets to the TX FIFO
+   * - ``c2c_async_fifo``
+     - two
+     - 128-flit two-clock FIFO over two 128x64 macros, Gray pointers, commit and discard
+   * - ``c2c_link_ctrl``
+     - link, rx, core
+     - link state, flush handshake, credit and status crossings
+   * - ``c2c_tx_link``
+     - link
+     - credit gate, credit insertion into headers and IDLE, training flits, TX output registers
+   * - ``c2c_rx_align``
+     - rx
+     - 16 byte lanes, four deep, deskew up to three cycles, lock on the training word
+   * - ``c2c_rx_parser``
+     - rx
+     - frames flits, extracts credits, holds back each packet until the next flit, writes the RX FIFO
+   * - ``c2c_rx_dispatch``
+     - core
+     - pops the RX FIFO, writes read data to the return buffer, pushes doorbells, counts freed credits
+   * - ``c2c_tag_tracker``
+     - core
+     - ``READ_TAGS`` read tags, per-ID order, R sequencing
+   * - ``c2c_return_buffer``
+     - core
+     - four 16-byte beats per tag in two 128x64 macros
+   * - ``c2c_mailbox``
+     - core
+     - outbound doorbell queue, inbound mailbox, doorbell credits, ``mbox_irq``
+   * - ``c2c_ring_node``
+     - ring
+     - ring stop, CSR request handshake
+   * - ``c2c_csr``
+     - core
+     - control and status registers, window table writes
+   * - wrappers
+     -
+     - ``c2c_sram_256x64``, ``c2c_sram_128x64_2clk``, ``c2c_clock_gate``, ``c2c_sync``, ``c2c_reset_sync``, ``c2c_occ``, ``c2c_clock_mux``
+
+``READ_TAGS`` is a parameter of the top level (32), with tags numbered in 5 bits.
+
+Internal interfaces
+-------------------
+
+Signals between units keep these names at the top level. A valid and ready pair transfers in a cycle where both are high. Every pulse is one core cycle long unless noted.
+
+Request path
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from, to
+     - meaning
+   * - ``aw_*``, ``w_*``, ``ar_*`` (valid, ready and the AXI fields)
+     - axi_slave to burst_split
+     - the registered AXI request channels
+   * - ``b_valid``, ``b_ready``, ``b_id[7:0]``, ``b_resp[1:0]``
+     - burst_split to axi_slave
+     - write responses
+   * - ``r_valid``, ``r_ready``, ``r_id[7:0]``, ``r_data[127:0]``, ``r_resp[1:0]``, ``r_last``
+     - tag_tracker and return_buffer to axi_slave
+     - read beats
+   * - ``request_enable``
+     - remap to axi_slave
+     - low in reset and during the table clear; AW, W and AR ready are low while it is low
+   * - ``table_write``, ``table_index[7:0]``, ``table_entry[63:0]``, ``table_ready``
+     - csr to remap
+     - window table write pulse, and high once the clear walk has ended
+   * - ``alloc_valid``, ``alloc_id[7:0]``, ``alloc_first[1:0]``, ``alloc_count[1:0]``, ``alloc_last``, ``alloc_error``, ``alloc_resp[1:0]``
+     - burst_split to tag_tracker
+     - a tag request for one read packet: first beat, beats minus one, last of burst, and for an error packet its response
+   * - ``alloc_ready``, ``alloc_tag[4:0]``, ``alloc_epoch[1:0]``
+     - tag_tracker to burst_split
+     - the request is granted in this cycle with this tag and epoch
+   * - ``write_packet_*``, ``read_packet_*``
+     - burst_split to tx_packetizer
+     - line packets with die, remote address, byte mask and data beats, or tag and epoch
+   * - ``write_queued``
+     - tx_packetizer to burst_split
+     - a write packet's last flit entered the TX FIFO; ``write_dropped`` when it was dropped
+   * - ``doorbell_valid``, ``doorbell_ready``, ``doorbell_data[63:0]``
+     - mailbox to tx_packetizer
+     - an outbound doorbell with a credit in hand
+   * - ``txf_write``, ``txf_data[127:0]``, ``txf_commit``, ``txf_free[7:0]``
+     - tx_packetizer to the TX FIFO
+     - flit write; ``txf_commit`` marks a packet's last flit; ``txf_free`` is a lower bound on free entries
+
+Response path
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from, to
+     - meaning
+   * - ``rxf_valid``, ``rxf_data[127:0]``, ``rxf_ready``
+     - RX FIFO to rx_dispatch
+     - committed flits, shown ahead
+   * - ``resp_write``, ``resp_tag[4:0]``, ``resp_beat[1:0]``, ``resp_data[127:0]``
+     - rx_dispatch to return_buffer
+     - a READ_RESP data beat
+   * - ``resp_lookup_tag[4:0]``, ``resp_lookup_epoch[1:0]``, ``resp_lookup_match``
+     - rx_dispatch and tag_tracker
+     - the tag is outstanding, awaiting data, with this epoch
+   * - ``resp_done``, ``resp_done_tag[4:0]``, ``resp_done_resp[1:0]``
+     - rx_dispatch to tag_tracker
+     - all four beats of the tag are in the return buffer
+   * - ``retbuf_read``, ``retbuf_tag[4:0]``, ``retbuf_beat[1:0]``
+     - tag_tracker to return_buffer
+     - R sequencer read; data is valid in the next cycle
+   * - ``inbound_valid``, ``inbound_data[63:0]``, ``inbound_full``
+     - rx_dispatch to mailbox
+     - a received doorbell; when the mailbox is full it is dropped
+   * - ``credit_pop``
+     - rx_dispatch to link_ctrl
+     - one RX FIFO entry freed by a real pop (discards during a flush do not count)
+   * - ``doorbell_grant``
+     - mailbox to link_ctrl
+     - one doorbell credit granted to the far side
+   * - ``doorbell_credit_total[7:0]``
+     - link_ctrl to mailbox
+     - doorbell credits received from the far side, a binary total in the core domain
+   * - ``dropped_response``, ``mailbox_error``
+     - rx_dispatch to csr
+     - pulses counted in DROPPED_RESPONSES and PROTOCOL_ERRORS
+
+Link control
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - domain
+     - meaning
+   * - ``link_active``
+     - core
+     - the link is up; requests may be queued
+   * - ``flush_request``
+     - core
+     - the link went down: stop writing the TX FIFO, discard the RX FIFO, complete all tags with SLVERR, drop queued packets, advance the epoch
+   * - ``core_flushed``
+     - core to link
+     - the core has done all of the above and stays quiet until ``flush_request`` falls
+   * - ``retrain``
+     - core
+     - CSR retrain pulse
+   * - ``rx_proto_error_total[7:0]``, ``tx_flushed_write_total[7:0]``
+     - core
+     - binary totals from the rx and link domains, counted into PROTOCOL_ERRORS and DROPPED_WRITES
+
+Link sessions
+-------------
+
+``c2c_link_ctrl`` holds the link state in the link domain: DOWN, FLUSH, TRAIN and UP.
+
+1. Any link-down cause moves the state to DOWN. The transmitter sends unlocked TRAIN at once. ``link_active`` falls, ``flush_request`` rises in the core, and ``rx_enable`` falls in the rx domain.
+2. With ``rx_enable`` low, the aligner is held unlocked, the parser discards its uncommitted packet and writes nothing, and the rx domain reports ``rx_stopped``. The core answers ``flush_request`` by stopping TX FIFO writes, discarding the RX FIFO, completing every outstanding tag with SLVERR, dropping queued packets and advancing the epoch, and then reports ``core_flushed``.
+3. In FLUSH, once both reports are seen, the TX FIFO reader discards every committed flit, counting WRITE headers, and the credit return counters are taken as already sent. After four more link cycles, so that the last pointers have crossed, ``flush_request`` falls and ``rx_enable`` rises, and the state is TRAIN. Flit credits restart at 128 and doorbell credits at zero.
+4. In TRAIN the transmitter sends TRAIN. The locked bit is set once the synchronized aligner lock is high, the core is out of reset and the flush is complete. The parser stores packets from the far side from then on.
+5. The state moves to UP when the receiver is locked, the far locked bit has been seen and at least 16 locked TRAIN flits have been sent. ``link_active`` rises, and the core grants the doorbell credits of its free inbound entries.
+
+Link control, the aligner and the parser are reset by any of ``core_rst_n``, ``link_rst_n`` and ``rx_rst_n``. Both halves of the TX FIFO and the transmitter are reset by either of ``core_rst_n`` and ``link_rst_n``, and both halves of the RX FIFO by either of ``core_rst_n`` and ``rx_rst_n``. Each combination is asserted asynchronously into a reset synchronizer on each clock that it reaches (section Resets below). The two halves of the CSR handshake are reset by either of ``core_rst_n`` and ``ring_rst_n`` in the same way. The rest of the core domain is reset by ``core_rst_n`` alone.
+
+Credit paths
+~~~~~~~~~~~~
+
+Freed flit credits step a Gray counter in the core, one per ``credit_pop``, which crosses to the link domain. The transmitter places the difference from the last value sent into the next header or IDLE. The budget from the pop to ``phy_tx_data`` is one core cycle, three link cycles of synchronizer, at most four flits of waiting and one output register, within 10 link cycles. Received flit and doorbell credits arrive several at a time, so the parser adds them to binary totals in the rx domain, and a Gray counter for each steps toward its total by one per rx cycle and crosses to the link or core domain. Doorbell grants step a Gray counter in the core that crosses to the link domain.
+
+Tag tracker
+-----------
+
+The tag tracker's cycle-by-cycle rules are those checked by the tag tracker model (Sabie-C2C models, Tag tracker). A tag whose last R beat is accepted in cycle n is allocatable in cycle n+1. When its last return buffer read is issued, a tag leaves its ID's chain: its head and tail flags clear and its successor, if any, becomes head, so a new request on that ID in that cycle or later becomes head. Only its free bit waits for R acceptance.
+
+Link side
+---------
+
+Two-clock FIFO
+~~~~~~~~~~~~~~
+
+``c2c_async_fifo`` holds no macro of its own. It drives a macro port, and the top level connects that port to the two ``c2c_sram_128x64_2clk`` wrappers of each FIFO under the names of the memory table (``u_txfifo_lo`` and ``u_txfifo_hi`` for ``u_tx_fifo``, ``u_rxfifo_lo`` and ``u_rxfifo_hi`` for ``u_rx_fifo``), bits 63:0 to the ``_lo`` macro and bits 127:64 to the ``_hi`` macro. The floorplan finds the macros at the top level by those names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - meaning
+   * - ``write_clk``, ``write_rst_n``
+     - in
+     - write
+     - write clock and its reset
+   * - ``write``, ``write_data[127:0]``
+     - in
+     - write
+     - write one flit; both go to the macro pins unregistered, so they must come from registers
+   * - ``write_commit``
+     - in
+     - write
+     - with ``write``: this flit ends a packet, and the packet becomes visible to the reader
+   * - ``write_rewind``
+     - in
+     - write
+     - drop every flit written since the last commit; a write in the same cycle is ignored
+   * - ``write_free[7:0]``
+     - out
+     - write
+     - registered lower bound of the free entries (0 to 128), counting uncommitted flits as used
+   * - ``read_clk``, ``read_rst_n``
+     - in
+     - read
+     - read clock and its reset
+   * - ``read_valid``, ``read_data[127:0]``, ``read_ready``
+     - out, out, in
+     - read
+     - committed flits shown ahead; ``read_data`` comes from a register
+   * - ``read_discard``
+     - in
+     - read
+     - drop every committed flit that is visible; ``read_valid`` is low while it is high
+   * - ``read_empty``
+     - out
+     - read
+     - no committed flit is visible or in the read pipeline
+   * - ``scan_en``
+     - in
+     - static
+     - test pin of the clock gate on the output register
+   * - ``mem_write_enable``, ``mem_write_address[6:0]``, ``mem_write_data[127:0]``
+     - out
+     - write
+     - macro write pins
+   * - ``mem_read_enable``, ``mem_read_address[6:0]``
+     - out
+     - read
+     - macro read pins
+   * - ``mem_read_data[127:0]``
+     - in
+     - read
+     - macro read data
+
+The write pointer advances with every accepted write, but the commit pointer, which alone is published to the reader as a Gray count, moves only with a write that carries ``write_commit``. Every flit that the reader can see therefore belongs to a packet that is wholly in the FIFO, and a reader that starts a packet never finds the FIFO empty inside it, whatever the relative clock rates. A rewind returns the write pointer to the commit pointer. The read side shows flits ahead through the macro and a 128-bit output register behind a clock gate, one flit per cycle. A discard moves the read pointer to the commit pointer at once. The read pointer seen by the writer steps toward it by one count per cycle, so the crossing stays a Gray counter, and the free count is only late, never high.
+
+At the top level, ``write_rewind`` of ``u_tx_fifo`` is driven by ``txf_rewind`` of the packetizer, and ``read_discard`` of ``u_rx_fifo`` by ``rxf_discard`` of rx_dispatch. ``read_discard`` of ``u_tx_fifo`` is tied low, because the transmitter drains the TX FIFO itself to count the WRITE packets in it. ``write_free`` of ``u_rx_fifo`` is left open, since the far side's flit credits bound the RX FIFO.
+
+Signals between the link units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - clock
+     - from, to
+     - meaning
+   * - ``txf_read_valid``, ``txf_read_data[127:0]``, ``txf_read_ready``, ``txf_read_empty``
+     - link
+     - TX FIFO read side to tx_link
+     - committed flits of the TX FIFO
+   * - ``rxf_write``, ``rxf_write_data[127:0]``, ``rxf_commit``, ``rxf_rewind``
+     - rx
+     - rx_parser to RX FIFO write side
+     - stored flits, one cycle behind the flit that decides their commit
+   * - ``session_up``, ``session_train``, ``session_flush``, ``locked_bit``
+     - link
+     - link_ctrl to tx_link
+     - link state UP, TRAIN or FLUSH (DOWN when none is set), and the synchronized aligner lock
+   * - ``train_sent``, ``tx_drained``, ``flushed_write``
+     - link
+     - tx_link to link_ctrl
+     - 16 locked TRAIN flits sent in this TRAIN state, TX FIFO empty outside a packet, and a pulse per discarded WRITE packet
+   * - ``pop_total[7:0]``, ``grant_total[7:0]``, ``far_credit_total[7:0]``
+     - link
+     - link_ctrl to tx_link
+     - binary totals of ``credit_pop``, ``doorbell_grant`` and received flit credits, decoded from their Gray counters
+   * - ``rx_enable``
+     - rx
+     - link_ctrl to rx_align and rx_parser
+     - state TRAIN or UP, synchronized
+   * - ``aligned_data[127:0]``, ``aligned_marker``, ``aligned_filler``, ``aligned_high``, ``aligned_low``
+     - rx
+     - rx_align to rx_parser
+     - deskewed flit, with registered flags for all 16 lanes holding the marker, all holding the filler, and all locked bits set or all clear
+   * - ``locked``, ``lock_lost``
+     - rx
+     - rx_align to rx_parser and link_ctrl
+     - aligner locked, and a pulse when an inconsistent TRAIN flit ends the lock
+   * - ``far_running``
+     - rx
+     - rx_parser to rx_align
+     - an IDLE or packet header was received, so the far side has left training
+   * - ``far_locked``, ``down_event``, ``proto_error``
+     - rx
+     - rx_parser to link_ctrl
+     - far locked bit seen, a pulse for each link-down event, and a pulse per protocol error
+   * - ``received_flit_credits[7:0]``, ``received_doorbell_credits[7:0]``
+     - rx
+     - rx_parser to link_ctrl
+     - binary totals of the credit fields received
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance or port
+     - reset synchronizer input
+     - clock
+   * - ``u_tx_fifo`` ``write_rst_n``
+     - ``core_rst_n`` and ``link_rst_n``
+     - core_clk
+   * - ``u_tx_fifo`` ``read_rst_n``, ``u_tx_link``
+     - ``core_rst_n`` and ``link_rst_n``
+     - link_clk
+   * - ``u_rx_fifo`` ``write_rst_n``
+     - ``core_rst_n`` and ``rx_rst_n``
+     - rx_clk
+   * - ``u_rx_fifo`` ``read_rst_n``
+     - ``core_rst_n`` and ``rx_rst_n``
+     - core_clk
+   * - ``u_rx_align``, ``u_rx_parser``, ``u_link_ctrl`` ``rx_rst_n``
+     - all three
+     - rx_clk
+   * - ``u_link_ctrl`` ``link_rst_n``
+     - all three
+     - link_clk
+   * - ``u_link_ctrl`` ``core_rst_n``
+     - all three
+     - core_clk
+   * - ``u_link_ctrl`` ``core_total_rst_n``
+     - ``core_rst_n`` alone
+     - core_clk
+
+The transmitter shares the reset of the TX FIFO rather than that of link control. A reset of ``rx_rst_n`` alone then leaves the TX FIFO and the transmitter's framing of it intact, and the WRITE packets in it are discarded and counted in the flush.
+
+Link control as built
+~~~~~~~~~~~~~~~~~~~~~
+
+``c2c_link_ctrl`` is one module with a part in each of the three domains. Every level crosses through ``c2c_sync`` and every count as a Gray counter whose two ends share a reset. The link part leaves DOWN when ``core_flushed`` and ``rx_stopped`` are both seen high, but only after each was seen low since the previous FLUSH ended, so a report from the last session is never taken. ``core_flushed`` must therefore fall once ``flush_request`` has fallen. For the same reason a down cause in TRAIN waits until both reports have been seen low, and the causes are levels that stay until the link goes down. FLUSH lasts at least four link cycles and until ``tx_drained``. The rx part reports ``rx_stopped`` once ``rx_enable`` is low and both received credit counters have caught up with their totals, so that no credit of the last session is still crossing when the next starts.
+
+In the core part, ``retrain`` and the ``mailbox_overflow`` level of rx_dispatch set a down request that is held until ``flush_request`` is seen. ``doorbell_credit_total`` is reset with the crossing, and the mailbox takes its value while ``flush_request`` is high as the zero of the next session. ``rx_proto_error_total`` and ``tx_flushed_write_total`` are reset by ``core_rst_n`` alone and only ever count up, so a reset of one link domain does not move DROPPED_WRITES or PROTOCOL_ERRORS back.
+
+Receiver and transmitter rules as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A TRAIN flit is recognized when all 16 lanes hold the marker or all hold the filler, with all locked bits set or all clear. The aligner checks the group position of TRAIN flits only until ``far_running`` is set, because a data flit may have the same form. The parser frames and stores flits while ``rx_enable`` and ``locked`` are high, and takes credits only from IDLE and packet headers. An unlocked TRAIN flit at a header position is a down event once the far locked bit has been seen, whether or not the far side has left training yet. This is the rule of the link model, and a far side that goes down before leaving training would otherwise be sent IDLE forever while it waits for TRAIN.
+
+When the link goes down inside a packet, the transmitter keeps its position in that packet, and in FLUSH it discards the rest of the packet before any other flit. A WRITE packet that was cut off this way is counted once in DROPPED_WRITES, as are the WRITE packets discarded whole.
+
+Request path
+------------
+
+``c2c_axi_slave`` holds a two-entry skid buffer (``c2c_skid_buffer``) on each channel. Ready, valid and every field leave from flops, and the data banks sit behind clock gates. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` follow ``request_enable`` one cycle later. The block does not use ``s_axi_awprot``, ``s_axi_arprot``, ``s_axi_wlast`` or address bits 3:0, so the top level leaves them unconnected. A burst consumes ``len``\ +1 W beats whatever ``wlast`` says.
+
+``c2c_remap`` stores into both macros in the cycle of ``table_write`` and holds both lookup pipelines off in that cycle. The clear walk writes entry ``n`` in the ``n``-th cycle after reset and ignores ``table_write`` meanwhile. ``table_ready`` and ``request_enable`` come from one flop. Each pipeline registers the macro output, compares in the next cycle and registers the hit, so a result follows its lookup by three cycles. The splitter keeps one lookup in flight per direction, for the burst at the head of its AW or AR skid buffer, while the previous burst is being cut.
+
+``c2c_burst_split`` cuts a run where the next beat leaves the line or is not the next beat of the line modulo 4. A 2-beat WRAP that wraps (start offset 0x10 or 0x30 in its 32 bytes) therefore makes two one-beat packets in both directions. Unsupported bursts are cut as INCR bursts of 16-byte beats, and DECERR and link-down bursts as their own type. The link is sampled when a burst enters the splitter, and again for every read packet, whose tag request carries ``alloc_error`` with SLVERR while ``link_active`` is low or ``flush_request`` is high, so that no tag waits for a READ that is never sent. B responses wait in a four-entry queue in AW order, and ``w_ready`` is low while it is full. The bytes of a write packet whose mask bit is clear are sent as zero.
+
+``c2c_tx_packetizer`` grants write packets, read packets and doorbells in round robin at packet boundaries, among those whose whole packet fits in ``txf_free`` less the flit in its output register. It writes only while ``link_active`` is high and ``flush_request`` low. Otherwise a write packet in progress is cut off with ``txf_rewind``, a held write packet is dropped, read packets are taken and discarded (their tags are completed by the flush), and doorbells are not taken. Every dropped write packet pulses ``write_dropped``, which DROPPED_WRITES counts and which turns its burst's B into SLVERR. This includes packets of a burst that was looked up with the link up and is still gathering its W beats. ``write_queued`` and ``write_dropped`` never pulse in one cycle and come in packet order.
+
+Interface additions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from, to
+     - meaning
+   * - ``write_lookup_valid``, ``write_lookup_ready``, ``write_lookup_address[47:12]``, and the same for ``read_lookup_*``
+     - burst_split to remap
+     - a lookup; the address is held until its result
+   * - ``write_result_valid``, ``write_result_hit``, ``write_result_die[1:0]``, ``write_result_base[15:0]``, and the same for ``read_result_*``
+     - remap to burst_split
+     - result pulse three cycles after the lookup; die and base are held until the next lookup
+   * - ``write_packet_valid``, ``write_packet_ready``, ``write_packet_die[1:0]``, ``write_packet_address[47:6]``, ``write_packet_mask[63:0]``, ``write_packet_data[511:0]``
+     - burst_split to tx_packetizer
+     - one line, data flit k on bits 128k+127:128k
+   * - ``read_packet_valid``, ``read_packet_ready``, ``read_packet_die[1:0]``, ``read_packet_address[47:6]``, ``read_packet_tag[4:0]``, ``read_packet_epoch[1:0]``
+     - burst_split to tx_packetizer
+     - one READ, with the tag and epoch of its grant
+   * - ``txf_rewind``
+     - tx_packetizer to the TX FIFO
+     - ``write_rewind`` of ``u_tx_fifo``
+   * - ``request_flushed``
+     - tx_packetizer to the top level
+     - its part of ``core_flushed``: registered, high while ``flush_request`` is high and no TX FIFO write or rewind is left, and low in the cycle after ``flush_request`` falls
+
+The inner AW and AR address fields are ``aw_addr[47:4]`` and ``ar_addr[47:4]``.
+
+Pipeline depths, counted from the cycle of the AXI handshake to the cycle in which ``txf_write`` carries the header, with tags and FIFO space free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - core cycles
+   * - AW to WRITE header, one-beat burst
+     - 8
+   * - AW to WRITE header, one line of four beats with W beats alongside
+     - 11
+   * - AR to READ header
+     - 7
+   * - sustained one-line writes
+     - 5.0 per 64-byte packet
+
+CSR block
+---------
+
+The ring node has one register stage between ``ring_in`` and ``ring_out``, so a word moves one node per ring cycle. ``ring_out_valid`` and ``ring_out_data`` leave from flops, and ``ring_in`` feeds only the word decode ahead of them, well within the 1.8 ns that the ring input budget leaves. A taken request is held in the node, behind a clock gate, until its response has left. A response echoes the request's address with a hop count of zero, and its data is zero except for a completed read.
+
+The node sends a request to ``c2c_csr`` by flipping ``csr_request_toggle``, with the request fields launched at the same edge and held until the response has been taken. The CSR block synchronizes the toggle, captures the fields, decodes the address in the next cycle, waits for ``table_ready`` and then completes the access, flipping ``csr_response_toggle`` with the response held beside it. Both halves are reset by ``core_rst_n`` or ``ring_rst_n``, through ``u_reset_csr_ring`` and ``u_reset_csr_core``. The node waits for the toggle value that it sent, kept in a register of its own reset, and takes a response only while its half of the handshake is out of reset. A handshake reset therefore never looks like a response.
+
+The node learns that the core domain is in reset from the output of ``u_reset_core_core``, synchronized into ring_clk. A request taken while that level is low is answered with status 2, without a CSR access, if the level is still low four ring cycles later. The wait is longer than the level takes to rise after ``core_rst_n`` is released, so a request taken after the release always reaches the CSR block and completes after the table clear, while one taken up to about three ring cycles before the release may do the same. A request that is waiting on the CSR block when the level falls is answered with status 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from, to
+     - meaning
+   * - ``csr_request_toggle``
+     - ring_node to csr
+     - flips once per request; crosses through ``c2c_sync``
+   * - ``csr_request_write``, ``csr_request_address[15:0]``, ``csr_request_data[31:0]``
+     - ring_node to csr
+     - the request, stable from the toggle until the response is taken
+   * - ``csr_response_toggle``
+     - csr to ring_node
+     - flips once per completed access; crosses through ``c2c_sync``
+   * - ``csr_response_error``, ``csr_response_data[31:0]``
+     - csr to ring_node
+     - status 1 for an unlisted address, and the read data, stable until the next request
+   * - ``mbox_out_write``, ``mbox_out_data[63:0]``
+     - csr to mailbox
+     - pulse after a write of MBOX_OUT_HI, with the written value above MBOX_OUT_LO; the CSR block holds MBOX_OUT_LO
+   * - ``mbox_out_count[4:0]``, ``mbox_out_credits[4:0]``, ``mbox_out_ignored``
+     - mailbox to csr
+     - the fields of MBOX_OUT_STATUS
+   * - ``mbox_in_data[63:0]``, ``mbox_in_count[4:0]``
+     - mailbox to csr
+     - the oldest inbound doorbell (zero when empty) and the number held
+   * - ``mbox_in_pop``
+     - csr to mailbox
+     - pulse after a read of MBOX_IN_HI
+   * - ``irq_enable``
+     - csr to mailbox
+     - CONTROL bit 1
+   * - ``link_epoch[1:0]``
+     - tag_tracker to csr
+     - the current link epoch, STATUS bits 3:2
+
+Register writes take effect in the cycle in which the access completes, and ``table_write``, ``retrain``, ``mbox_out_write`` and ``mbox_in_pop`` follow one cycle later, before the response can reach the ring. The counters add a registered step each cycle and saturate at 0xFFFF. PROTOCOL_ERRORS counts the increments of ``rx_proto_error_total`` and the ``mailbox_error`` pulses, DROPPED_WRITES the increments of ``tx_flushed_write_total`` and the ``write_dropped`` pulses, DROPPED_RESPONSES the ``dropped_response`` pulses, and LINK_DOWNS the rising edges of ``flush_request``. A flush that is already pending when ``core_rst_n`` ends is not counted, so the link down caused by the core reset itself leaves LINK_DOWNS at zero, while one caused by ``link_rst_n`` or ``rx_rst_n`` alone is counted.
+
+Top level
+---------
+
+Each reset port, or combination of ports, passes through one ``c2c_reset_sync`` per clock on which it is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - reset ports
+     - clock
+     - resets
+   * - ``u_reset_core_core``
+     - ``core_rst_n``
+     - core_clk
+     - axi_slave, burst_split, remap, tx_packetizer, rx_dispatch, tag_tracker, mailbox, the CSR registers and counters, ``core_total_rst_n`` of link_ctrl, and the ring node's view of the core domain
+   * - ``u_reset_transmit_core``, ``u_reset_transmit_link``
+     - ``core_rst_n``, ``link_rst_n``
+     - core_clk, link_clk
+     - the write and read sides of ``u_tx_fifo``, and tx_link on link_clk
+   * - ``u_reset_receive_rx``, ``u_reset_receive_core``
+     - ``core_rst_n``, ``rx_rst_n``
+     - rx_clk, core_clk
+     - the write and read sides of ``u_rx_fifo``
+   * - ``u_reset_link_core``, ``u_reset_link_link``, ``u_reset_link_rx``
+     - ``core_rst_n``, ``link_rst_n``, ``rx_rst_n``
+     - core_clk, link_clk, rx_clk
+     - the three parts of link_ctrl and the ``core_flushed`` register; rx_align and rx_parser on rx_clk
+   * - ``u_reset_csr_core``, ``u_reset_csr_ring``
+     - ``core_rst_n``, ``ring_rst_n``
+     - core_clk, ring_clk
+     - the two halves of the CSR handshake
+   * - ``u_reset_ring_ring``
+     - ``ring_rst_n``
+     - ring_clk
+     - the ring node
+
+``core_flushed`` is the AND of ``request_flushed``, ``dispatch_flushed`` and ``tracker_flushed``, registered at the top level so that link control synchronizes a single flop. ``scan_out`` is tied low and ``scan_in`` is left open in the RTL, since the flow stitches the chains.
+
+Response path
+-------------
+
+``c2c_rx_dispatch`` pops every committed flit as soon as it is shown, so ``rxf_ready`` is high from the first cycle after reset and the dispatcher never waits. A popped flit is registered and framed from that register. A READ_RESP header is looked up in the tag tracker there, and its four data flits are written to the return buffer at ``tag*4+beat``, with ``resp_done`` beside the write of the fourth. A header whose tag is not awaiting data, or whose epoch is not the current one, marks its packet as dropped, and the data flits are popped and discarded. A DOORBELL is offered to the mailbox in the same way. ``credit_pop`` is combinational on the pop, so the freed-credit Gray counter steps at the pop's own clock edge. ``dropped_response`` and ``mailbox_error`` are registered and follow their flit by one cycle. While ``flush_request`` is high the dispatcher drives ``rxf_discard``, abandons a packet in progress and writes nothing. ``dispatch_flushed`` rises once the RX FIFO reports empty during the flush and falls in the cycle after ``flush_request`` falls.
+
+``c2c_return_buffer`` holds the two macros only. Its output ``retbuf_data`` keeps the last read until the next one, and the tag tracker uses it as a pipeline stage.
+
+``c2c_tag_tracker`` follows the tag tracker decisions of the Sabie-C2C models document. The R pipeline holds at most three beats: the beat read in the previous cycle at the return buffer output, a waiting beat register and the output register that drives ``r_data``. A new tag is picked only when fewer than three beats are held at the start of the cycle, and a tag in progress goes on when fewer than three remain after this cycle's R acceptance. ``r_ready`` thus reaches the read issue but not the arbiter. A read reaches R two cycles after it issues, and a stream of one ID runs at one beat per cycle with no idle cycle between its tags. The RTL differs from the model in three points of form:
+
+- each tag keeps its predecessor and a linked bit instead of a successor, and a linked tag becomes head when the last read of its predecessor issues, which is the model's step in reverse;
+- the per-tag epoch is left out, as the models document allows, and the lookup compares the response's epoch with the epoch register;
+- tags without complete data are completed with SLVERR in every cycle of ``flush_request``, not only in the first, so that a READ that the packetizer discards during the flush never leaves its tag waiting. The epoch advances once, in the first cycle.
+
+The tag fields written at allocation sit behind one clock gate per tag. The longest paths run from the head and data-complete flags through the arbiter to the head flags, where a one-beat tag leaves its chain in the cycle it is picked (its successor becomes head, and an allocation on its ID bypasses it). A trial mapping with ideal clocks put them at about 900 ps in RVT cells and under 620 ps in SLVT cells (estimates), so the flow must give this cone SLVT cells.
+
+``c2c_mailbox`` holds the outbound queue and the inbound mailbox, 16 entries of 64 bits each, every entry behind its own clock gate. One-hot read and write pointers keep both read ports to and-or trees. The doorbell credits in hand are the difference between ``doorbell_credit_total`` and a count of credits consumed, which takes the total while ``flush_request`` is high and steps with every doorbell sent. ``doorbell_valid`` is high while ``link_active`` is high, ``flush_request`` is low, a doorbell is queued and a credit is in hand. Queued outbound doorbells stay across a link down. When ``link_active`` rises the mailbox counts one grant per free inbound entry and then one per pop, and issues them as ``doorbell_grant`` pulses, one per cycle. Grants not yet issued are dropped when ``link_active`` falls. ``mbox_irq`` is registered.
+
+.. list-table:: Response path signals beyond the internal interfaces
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``rxf_discard``
+     - rx_dispatch to ``read_discard`` of ``u_rx_fifo``
+     - high while ``flush_request`` is high
+   * - ``rxf_empty``
+     - ``read_empty`` of ``u_rx_fifo`` to rx_dispatch
+     - the RX FIFO holds no committed flit
+   * - ``dispatch_flushed``, ``tracker_flushed``
+     - rx_dispatch and tag_tracker to the top level
+     - their parts of ``core_flushed``; ``tracker_flushed`` is ``flush_request`` registered
+   * - ``mailbox_overflow``
+     - rx_dispatch to link_ctrl
+     - a level from a DOORBELL dropped at a full mailbox until ``flush_request`` rises
+   * - ``retbuf_data[127:0]``
+     - return_buffer to tag_tracker
+     - the return buffer's read data, replacing ``r_data`` at the return buffer
+   * - ``r_data[127:0]``
+     - tag_tracker to axi_slave
+     - read data, from the tag tracker's output register
+   * - ``scan_en``
+     - top level to tag_tracker and mailbox
+     - test pin of their clock gates
