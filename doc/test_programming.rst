@@ -14,7 +14,7 @@ Test ports
    * - ``test_mode``
      - 1 for shift and capture, held static through a test session
    * - ``scan_en``
-     - 1 in shift, 0 in capture; changes only while ``scan_clk`` is low
+     - 1 in shift, 0 in capture; changes only between 1 ns and 3 ns after a falling edge of ``scan_clk``, the window that the constraints time
    * - ``scan_clk``
      - tester clock, 10 ns period, 50% duty cycle
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
@@ -69,7 +69,7 @@ Capture
 1. With ``scan_clk`` low, set ``scan_en`` to 0.
 2. The next rising edge of ``scan_clk`` is the capture trigger. It does not reach any flop of the core or link domain, and it is the capture edge of the rx and ring domains.
 3. Each OCC synchronizes the trigger into its functional clock and passes exactly two pulses at the functional rate, the launch and the capture, on the third and fourth functional edges after the trigger. Its pulse gate is closed again 5.5 functional cycles after the trigger at the latest.
-4. Keep ``scan_en`` at 0 for at least six functional cycles after the trigger (6 ns for OCC B), then raise it while ``scan_clk`` is low. With a 10 ns ``scan_clk`` this is met by raising ``scan_en`` at least 1 ns after ``scan_clk`` falls.
+4. Keep ``scan_en`` at 0 for at least six functional cycles after the trigger (6 ns for OCC B), then raise it while ``scan_clk`` is low. With a 10 ns ``scan_clk`` this is met by raising ``scan_en`` between 1 ns and 3 ns after ``scan_clk`` falls.
 
 Further ``scan_clk`` edges in capture, before ``scan_en`` rises again, pass no more functional pulses. Static timing cannot check that the pulse gate is closed when ``scan_en`` changes, since the two clocks are asynchronous, so step 4 is a tester rule.
 
