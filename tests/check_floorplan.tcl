@@ -112,8 +112,10 @@ foreach inst $macros {
     set x1 [um [$box xMax]]
     set y1 [um [$box yMax]]
     set y_center [expr {($y0 + $y1) / 2.0}]
-    check "orientation $name" [expr {[$inst getOrient] in {R0 MX} && [$inst isFixed]}] \
-        "[$inst getOrient] [$inst getPlacementStatus], pins face west"
+    # the second return buffer macro may stand mirrored behind the first, its pins facing east
+    set orientations [expr {[string match *u_retbuf_hi.u_ram $name] ? {R0 MX MY R180} : {R0 MX}}]
+    check "orientation $name" [expr {[$inst getOrient] in $orientations && [$inst isFixed]}] \
+        "[$inst getOrient] [$inst getPlacementStatus], pins face west or, for the second return buffer, east"
     switch -glob $name {
         *u_remap_wr.u_ram {
             set ok [expr {$x1 <= $die_width / 2.0 && $y_center >= 0.5 * $die_height}]

@@ -107,7 +107,7 @@ proc require_legal_macros {spacing} {
         if {![$inst isFixed]} {
             lappend faults "$name is not fixed"
         }
-        if {[$inst getOrient] ni {R0 MX}} {
+        if {[$inst getOrient] ni {R0 MX MY R180}} {
             lappend faults "$name is in [$inst getOrient]"
         }
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {

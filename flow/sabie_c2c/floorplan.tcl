@@ -90,7 +90,8 @@ proc stack_height {wrappers} {
 }
 
 # west: the return buffer pair in the south-west, stacked where the height allows and else side by
-# side across a channel of two keep-outs for the pins of the second; the remap pair above it
+# side and back to back, the second mirrored so that its pins face east into the core rather than
+# into a channel between the two; the remap pair above it
 set west_x [expr {$core_x + $west_strip}]
 set west_y [expr {$core_y + $west_bottom}]
 if {$west_bottom + [stack_height [concat $return_pair $remap_pair]] + $macro_halo <= $core_height} {
@@ -99,8 +100,8 @@ if {$west_bottom + [stack_height [concat $return_pair $remap_pair]] + $macro_hal
     set first [find_macro [lindex $return_pair 0]]
     set second [find_macro [lindex $return_pair 1]]
     place_macro -macro_name [$first getName] -location [list $west_x $west_y] -orientation R0
-    place_macro -macro_name [$second getName] -orientation R0 \
-        -location [list [expr {[microns [[$first getBBox] xMax]] + 2.0 * $macro_halo}] $west_y]
+    place_macro -macro_name [$second getName] -orientation MY \
+        -location [list [expr {[microns [[$first getBBox] xMax]] + $macro_spacing}] $west_y]
     set west_y [expr {[microns [[$second getBBox] yMax]] + $macro_spacing}]
 }
 place_stack $remap_pair $west_x $west_y

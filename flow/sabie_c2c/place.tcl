@@ -47,6 +47,14 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 global_connect
 detailed_placement
+
+# setup repair with threshold swaps; the tag loop is the known long path at placement
+if {$timed} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+    global_connect
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose -report_file_name [report_file check_placement.txt]
 require_supplies_connected
