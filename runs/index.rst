@@ -1,0 +1,58 @@
+Sabie-C2C runs
+==============
+
+Each row is one run of the flow from committed files. Slack is the worst setup slack at SS (0.63 V, 100 C) with ideal clocks, placement parasitics, 5% OCV and the clock uncertainty of the targets, as the flow reports it for the functional legs of each clock. Hold, overflow and DRC count are given from the clock tree and routing stages on. A record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - core_clk WNS / TNS (ps)
+     - link_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - ring_clk WNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - synth-1
+     - 3683ee6
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 25,308
+     - 7,018
+   * - place-1
+     - 3683ee6
+     - detailed placement
+     - -91.7 / -8,907
+     - +188.1
+     - +242.2
+     - +1,326.5
+     - not run
+     - not run
+     - not run
+     - 30,562
+     - 7,954
+   * - place-2
+     - a4918d5
+     - detailed placement, setup repair
+     - +5.3 / 0
+     - +151.8
+     - +229.2
+     - +1,351.2
+     - not run
+     - not run
+     - not run
+     - 30,577
+     - 7,957
+
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`.
