@@ -76,7 +76,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sabie_c2c_tb",
+    "files": [
+      "model/c2c_reference.sv",
+      "tb/c2c_axi_master.sv",
+      "tb/c2c_ring_master.sv",
+      "tb/c2c_far_die.sv",
+      "tb/sabie_c2c_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=bursts",
+      "+test=remap",
+      "+test=csr",
+      "+test=credits",
+      "+test=training",
+      "+test=mailbox",
+      "+test=epoch",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_mix",
+      "+test=models"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/c2c_reference.sv",
   "macros": [

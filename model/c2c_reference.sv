@@ -18,7 +18,6 @@ package c2c_reference;
 
   localparam int FIFO_FLITS = 128;
   localparam int MAILBOX_DEPTH = 16;
-  localparam int READ_TAGS = 32;
   localparam int TABLE_CLEAR_CYCLES = 256;
   localparam int LOCK_GROUPS = 8;
   localparam int LOCKED_TRAIN_MINIMUM = 16;
@@ -128,7 +127,7 @@ package c2c_reference;
     return 1'b1;
   endfunction
 
-  // address of the 16-byte beat that beat number "beat" of a supported burst reads or writes
+  // 16-byte beat address
   function automatic logic [47:0] beat_address(logic [47:0] addr, logic [7:0] len, logic [1:0] burst, int beat);
     logic [47:0] aligned;
     logic [47:0] span;
@@ -179,12 +178,12 @@ package c2c_reference;
     return longint'(addr[47:6]);
   endfunction
 
-  // the far completer answers SLVERR in this remote region
+  // completer error region
   function automatic bit far_error_region(logic [47:0] remote);
     return remote[47:44] == 4'hE;
   endfunction
 
-  // contents of a far line that was never written
+  // unwritten far lines
   function automatic line_t pattern_line(longint key);
     line_t line;
     logic [63:0] state;
@@ -212,7 +211,7 @@ package c2c_reference;
     return bits;
   endfunction
 
-  // deterministic generator, so that runs repeat whatever the simulator seeds
+  // own generator, so that a run repeats whatever the simulator seeds
   class random_source;
     logic [63:0] state;
 
@@ -249,7 +248,7 @@ package c2c_reference;
 
   typedef class axi_burst;
 
-  // one write packet that the far completer must receive
+  // expected write packet
   class write_entry;
     longint key;
     int serial;
@@ -257,6 +256,12 @@ package c2c_reference;
     line_t data;
     bit required;
     bit acknowledged;
+  endclass
+
+  // READ packets of one burst and line
+  class read_slot;
+    axi_burst owner;
+    int remaining;
   endclass
 
   class doorbell_entry;
@@ -277,7 +282,7 @@ package c2c_reference;
     logic [127:0] data[$];
     logic [15:0] strobe[$];
 
-    // expectation, one or two table entries while a table write is in flight
+    // expectation, for one or two table entries
     int variants;
     int outcome[2];
     logic [1:0] die[2];
@@ -310,13 +315,14 @@ package c2c_reference;
     endfunction
   endclass
 
-  // reference model and scoreboard shared by the bench modules
+  // reference model and scoreboard
   class board_c;
     int errors;
     int checks;
     int quiet;
+    bit powered_up;
 
-    // window table as software wrote it, with the entry of a table write in flight
+    // window table
     logic [63:0] table_now[256];
     bit window_open;
     int window_index;
@@ -326,7 +332,7 @@ package c2c_reference;
     int disturb_count;
     bit stable;
 
-    // far memory as expected, with the bytes whose value is certain
+    // expected far memory and known bytes
     line_t memory_data[longint];
     logic [63:0] memory_known[longint];
 
@@ -350,7 +356,8 @@ package c2c_reference;
 
     // far side expectations
     write_entry line_entries[longint][$];
-    int read_expect[longint];
+    read_slot read_slots[longint][$];
+    axi_burst deferred_reads[$];
     int write_packets_matched;
     int read_packets_matched;
 
@@ -366,6 +373,7 @@ package c2c_reference;
       errors = 0;
       checks = 0;
       quiet = 0;
+      powered_up = 1'b0;
       window_open = 1'b0;
       disturb_count = 0;
       stable = 1'b0;
@@ -482,7 +490,7 @@ package c2c_reference;
         memory_known[key] = old_known & ~mask;
     endfunction
 
-    // outcome of a burst for each table entry that it may meet
+    // burst outcome per entry
     function void classify(axi_burst burst);
       int index;
       logic [63:0] entries[2];
@@ -510,7 +518,7 @@ package c2c_reference;
       return {burst.base[v], local_address[31:0]};
     endfunction
 
-    // line packets of a write burst: runs of beats in one line, each next beat the following one modulo 4
+    // write packets: runs of beats in one line, each beat the next one modulo 4
     function void register_write_packets(axi_burst burst, int v, bit required);
       write_entry entry;
       logic [47:0] address;
@@ -548,26 +556,34 @@ package c2c_reference;
     function void register_read_packets(axi_burst burst, int v);
       logic [47:0] address;
       longint key;
+      read_slot slot;
+      slot = null;
       for (int k = 0; k <= int'(burst.len); k++) begin
         address = beat_address(burst.addr, burst.len, burst.burst, k);
         key = line_key(burst.die[v], remote_address(burst, v, address));
-        if (read_expect.exists(key))
-          read_expect[key] = read_expect[key] + 1;
-        else
-          read_expect[key] = 1;
-        burst.read_keys.push_back(key);
+        if (slot == null || slot.owner != burst || read_slots[key].size() == 0 || read_slots[key][$] != slot) begin
+          slot = new();
+          slot.owner = burst;
+          slot.remaining = 0;
+          read_slots[key].push_back(slot);
+          burst.read_keys.push_back(key);
+        end
+        slot.remaining++;
       end
     endfunction
 
     function void release_read_packets(axi_burst burst);
       foreach (burst.read_keys[i]) begin
-        if (read_expect.exists(burst.read_keys[i]) && read_expect[burst.read_keys[i]] > 0)
-          read_expect[burst.read_keys[i]] = read_expect[burst.read_keys[i]] - 1;
+        longint key;
+        key = burst.read_keys[i];
+        for (int j = read_slots[key].size() - 1; j >= 0; j--)
+          if (read_slots[key][j].owner == burst)
+            read_slots[key].delete(j);
       end
       burst.read_keys.delete();
     endfunction
 
-    // busy lines keep reads and writes of one line apart
+    // busy lines
     function bit lines_free(logic [47:0] addr, logic [7:0] len, logic [1:0] burst, bit is_write);
       longint line;
       for (int k = 0; k <= int'(len); k++) begin
@@ -610,7 +626,7 @@ package c2c_reference;
         outstanding_reads--;
     endfunction
 
-    // acceptance on AW and AR
+    // AW and AR acceptance
     function void accept_write(axi_burst burst);
       burst.aw_done = 1'b1;
       burst.disturb_mark = disturb_count;
@@ -681,7 +697,7 @@ package c2c_reference;
       if (fitting == 0)
         fail($sformatf("B resp=%0d, expected %s for %s", resp, expected_b(burst, loose), burst.describe()));
 
-      // effect on the expected far memory
+      // expected memory update
       for (int v = 0; v < burst.variants; v++) begin
         if (burst.outcome[v] == OUTCOME_HIT && fitting > 0 && fits[v]) begin
           if (resp == RESP_OKAY && !loose && fitting_hits == 1)
@@ -855,7 +871,12 @@ package c2c_reference;
 
     function void finish_read(axi_burst burst);
       r_burst_count++;
-      release_read_packets(burst);
+
+      // a READ of a read ended by a link down may still be on its way to the far die
+      if (lenient(burst))
+        deferred_reads.push_back(burst);
+      else
+        release_read_packets(burst);
       free_lines(burst);
       foreach (reads_open[i]) begin
         if (reads_open[i] == burst) begin
@@ -865,7 +886,7 @@ package c2c_reference;
       end
     endfunction
 
-    // a READ_RESP for this line was cut short on the link
+    // READ_RESP cut on the link
     function void mark_cut(longint key);
       logic [47:0] address;
       foreach (reads_open[i]) begin
@@ -881,7 +902,7 @@ package c2c_reference;
       end
     endfunction
 
-    // core reset: the axi master is reset with the block
+    // core reset
     function void abort_axi();
       axi_burst burst;
       while (b_queue.size() > 0) begin
@@ -903,18 +924,17 @@ package c2c_reference;
       packet_open_id = -1;
     endfunction
 
-    // writes accepted but not yet answered on AW, which the master drops at a core reset
+    // bursts dropped before their AW or AR
     function void abort_unaccepted(axi_burst burst);
       free_lines(burst);
     endfunction
 
-    // far completer side
+    // far completer
     function void far_write(longint key, logic [63:0] mask, line_t data);
       write_entry entry;
       int first_required;
       int chosen;
       logic [63:0] rest;
-      logic [511:0] bits;
       int serial_seen;
       checks++;
       write_packets_matched++;
@@ -930,13 +950,13 @@ package c2c_reference;
         end
       end
 
-      // the first required entry, or an optional one ahead of it, must take the packet
+      // the first required entry, or an optional one ahead of it, takes the packet
       chosen = -1;
       for (int i = 0; i < line_entries[key].size(); i++) begin
         if (first_required >= 0 && i > first_required)
           break;
         entry = line_entries[key][i];
-        if (packet_fits(entry, key, mask, data)) begin
+        if (packet_fits(entry, mask, data)) begin
           chosen = i;
           break;
         end
@@ -982,7 +1002,7 @@ package c2c_reference;
       end
     endfunction
 
-    function bit packet_fits(write_entry entry, longint key, logic [63:0] mask, line_t data);
+    function bit packet_fits(write_entry entry, logic [63:0] mask, line_t data);
       logic [511:0] bits;
       logic [63:0] overlap;
       overlap = mask & entry.mask;
@@ -997,14 +1017,24 @@ package c2c_reference;
     function void far_read(longint key);
       checks++;
       read_packets_matched++;
-      if (!read_expect.exists(key) || read_expect[key] <= 0) begin
-        fail($sformatf("unexpected READ packet at the far die: key=%h", key));
-        return;
+      if (read_slots.exists(key)) begin
+        foreach (read_slots[key][i]) begin
+          if (read_slots[key][i].remaining > 0) begin
+            read_slots[key][i].remaining--;
+            return;
+          end
+        end
       end
-      read_expect[key] = read_expect[key] - 1;
+      fail($sformatf("unexpected READ packet at the far die: key=%h", key));
     endfunction
 
-    // the far die went down: packets not yet taken can no longer arrive
+    // nothing in flight
+    function void settle_reads();
+      while (deferred_reads.size() > 0)
+        release_read_packets(deferred_reads.pop_front());
+    endfunction
+
+    // far die link down
     function int far_link_down();
       int acknowledged;
       acknowledged = 0;
@@ -1015,6 +1045,7 @@ package c2c_reference;
       // READ packets of reads dropped at a core reset may arrive until now
       while (aborted_reads.size() > 0)
         release_read_packets(aborted_reads.pop_front());
+      settle_reads();
       foreach (line_entries[key]) begin
         foreach (line_entries[key][i]) begin
           if (line_entries[key][i].acknowledged) begin
@@ -1129,7 +1160,7 @@ package c2c_reference;
       return count;
     endfunction
 
-    // core reset clears both mailboxes and the outbound queue
+    // mailboxes cleared
     function void mailboxes_cleared();
       outbound.delete();
       inbound.delete();

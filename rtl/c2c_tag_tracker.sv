@@ -438,12 +438,19 @@ module c2c_tag_tracker #(
     assign tag_last[t] = last;
   end
 
-  // checks
-  released_tag_allocatable: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks, from the first reset on, since a random start state breaks them
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  released_tag_allocatable: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !$past(rst_n && pop && out_final) || allocatable_wide[$past(out_tag)])
     else $error("released tag not allocatable in the next cycle");
 
-  bypassed_tail_gives_head: assert property (@(posedge clk) disable iff (!rst_n)
+  bypassed_tail_gives_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !$past(rst_n && allocate && |(tail_match & exit_vector)) || head_wide[$past(alloc_tag)])
     else $error("allocation meeting the chain exit of its tail did not become head");
 
@@ -456,10 +463,10 @@ module c2c_tag_tracker #(
       orphan[t] = tag_linked[t] & ~chained_wide[tag_predecessor[t]];
   end
 
-  chained_or_head: assert property (@(posedge clk) disable iff (!rst_n) orphan == '0)
+  chained_or_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) orphan == '0)
     else $error("a tag not yet read is neither head nor behind a tag of its chain");
 
-  single_tail: assert property (@(posedge clk) disable iff (!rst_n)
+  single_tail: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !allocate || ((tail_match & (tail_match - 1'b1)) == '0))
     else $error("two tails for one id");
 
