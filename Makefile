@@ -35,3 +35,10 @@ ci: lock
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan-cases CHECK_PLACED=$(FLOW_BUILD)/3_1_global_place.odb
 	$(MAKE) --no-print-directory occ-sim occ-sim-bad
+
+# the readme's picture is generated from the newest database of the flow
+PICTURE_DB ?= $(lastword $(sort $(wildcard $(FLOW_BUILD)/[3-6]_*.odb)))
+.PHONY: layout-picture
+layout-picture:
+	test -n "$(PICTURE_DB)"
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
