@@ -27,14 +27,14 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 early: ci-flow
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_1_global_place.odb --out $(SIGNOFF_OUT)/early
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 ci: lock
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan-cases CHECK_PLACED=$(FLOW_BUILD)/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-floorplan-cases
 	$(MAKE) --no-print-directory occ-sim occ-sim-bad
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
 
 # the readme's picture is generated from the newest database of the flow
 PICTURE_DB ?= $(lastword $(sort $(wildcard $(FLOW_BUILD)/[3-6]_*.odb)))
