@@ -241,18 +241,12 @@ module c2c_burst_split (
   assign packet_handover = write_packet_valid & write_packet_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       packet_full <= 1'b0;
-      write_packet_mask <= 64'd0;
-    end else begin
-      if (packet_handover) begin
-        packet_full <= 1'b0;
-        write_packet_mask <= 64'd0;
-      end else if (write_take && write_gather) begin
-        packet_full <= write_packet_end;
-        write_packet_mask[16*write_beat[1:0] +: 16] <= w_strb;
-      end
-    end
+    else if (packet_handover)
+      packet_full <= 1'b0;
+    else if (write_take && write_gather)
+      packet_full <= write_packet_end;
   end
 
   always_ff @(posedge clk) begin
@@ -262,10 +256,22 @@ module c2c_burst_split (
     end
   end
 
+  // each slot keeps its own strobes instead of a variable part-select write,
+  // which Yosys writes out with a negative base that Verilator takes as zero
   for (genvar slot = 0; slot < 4; slot++) begin : slots
     logic [127:0] value;
+    logic [15:0]  strobe;
 
     assign slot_enable[slot] = write_take & write_gather & (write_beat[1:0] == 2'(slot));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        strobe <= 16'd0;
+      else if (packet_handover)
+        strobe <= 16'd0;
+      else if (slot_enable[slot])
+        strobe <= w_strb;
+    end
 
     c2c_clock_gate u_gate (
       .clk(clk),
@@ -278,6 +284,7 @@ module c2c_burst_split (
       value <= w_data;
     end
 
+    assign write_packet_mask[16*slot +: 16] = strobe;
     assign write_packet_data[128*slot +: 128] = value;
   end
 
