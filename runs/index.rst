@@ -55,4 +55,26 @@ Each row is one run of the flow from committed files. Slack is the worst setup s
      - 30,577
      - 7,957
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`.
+Function checks are recorded alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - check
+     - result
+   * - bench-1
+     - ba03163
+     - signoff lock, design, bench
+     - 12 of 12 runs pass; 5.00 and 5.01 link cycles per 64-byte write and read; credit return 10.8 link cycles
+   * - coverage-1
+     - ba03163
+     - signoff coverage
+     - 99.5% of lines, 98.7% of branches
+   * - mutants-1
+     - c10986b
+     - signoff mutants
+     - 26 of 30 and 18 of 20 caught after the fix
+
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`mutants-1`.
