@@ -235,6 +235,111 @@ Tag tracker
 
 The tag tracker's cycle-by-cycle rules are those checked by the tag tracker model (Sabie-C2C models, Tag tracker). A tag whose last R beat is accepted in cycle n is allocatable in cycle n+1. When its last return buffer read is issued, a tag leaves its ID's chain: its head and tail flags clear and its successor, if any, becomes head, so a new request on that ID in that cycle or later becomes head. Only its free bit waits for R acceptance.
 
+Test and modes
+--------------
+
+OCC A on ``core_clk`` and OCC B on ``link_clk`` each hold a switch for ``test_mode``, a plain mux selected by ``scan_en`` between ``scan_clk`` and a pulse gate on the free-running functional clock, and a pulse counter on that clock. The ``test_mode`` switch changes only while the functional clock is low, and its select is a register, so each mode's constraints hold that select by case analysis. In shift the OCC passes ``scan_clk`` and no functional pulse. In capture, the first ``scan_clk`` rising edge after ``scan_en`` falls is the trigger. It reaches no flop of the domain, and it is synchronized into the functional clock, which then passes exactly two full-width pulses. The pulse gate is an ICG with its SE tied low. The rx and ring domains take ``scan_clk`` through a plain mux whenever ``test_mode`` is 1. OCC flops and reset synchronizer flops are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks timed
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - core_clk, link_clk, rx_clk, ring_clk
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - scan_clk on every domain
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - core_clk and link_clk at their functional periods, scan_clk on rx and ring
+
+The flow optimizes one merged SDC with ``test_mode`` and ``scan_en`` free. It puts a generated clock on each leg of each OCC and test mux and declares the legs of one mux physically exclusive, so that no core_clk launch is timed against a scan_clk capture. Scan uses 16 chains, each within one domain: twelve on core_clk, one on link_clk, two on rx_clk and one on ring_clk, balanced by flop count within each domain.
+
+Floorplan
+---------
+
+Data flows west to east in the north half (requests) and east to west in the south half (responses). The AXI pins are on the west edge, AW and W in the north part, AR in the middle, R and B in the south part. The PHY pins are on the east edge, TX in the north half and RX in the south half. The ring, test and ``scan_clk`` pins are on the north edge.
+
+The outline follows from the synthesized design. After the swap to scan flops the standard cells take 4,591.5 um2 and the macros 3,089.9 um2, 7,681.4 um2 in all. At 54% starting utilization the core needs 14,225 um2, which at 1.6:1 gives a core of 93.906 um by 151.470 um on the rows and tracks, and a die of 95.968 um by 153.548 um with a 1.080 um margin. The plan's first estimate of about 113 um by 181 um assumed 50,000 cells. The design holds about 31,000 at ``READ_TAGS`` = 32, the largest value the requirements allow.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - instances
+     - size (um)
+     - place
+     - orientation
+   * - ``u_remap_wr``, ``u_remap_rd``
+     - 16.72 x 42.0
+     - west of center, write table beside AW, read table beside AR
+     - R0 and MX, pins west
+   * - ``u_retbuf_lo``, ``u_retbuf_hi``
+     - 8.36 x 33.6
+     - south-west corner, beside the R channel, back to back
+     - R0 with pins west, and MY with pins east
+   * - ``u_txfifo_lo``, ``u_txfifo_hi``, ``u_rxfifo_lo``, ``u_rxfifo_hi``
+     - 8.36 x 33.6
+     - one column 20 um in from the east edge, TX in the north half, RX in the south half
+     - R0 and MX, pins west
+
+The four west macros need about 160 um stacked, more than the 151.5 um core, so the return buffer pair stands side by side with the second one mirrored, so that neither faces a pin channel. Macro keep-outs are 2 um. The strip between the FIFO column and the east edge holds the PHY output and input registers. The 128-bit flit buses cross the macro column on M6, above the macros' M1 to M4 obstructions.
+
+Signals use M2 to M7. The chip reserves a third of the M7 tracks for its mesh wiring. The block carries vertical M7 routing blockages 2.048 um wide (32 tracks of 0.064 um) at a 6.144 um pitch, symmetric about the vertical center line. The die's 1,500 M7 tracks then keep 512 (34.1%) for the chip. Their positions are in the integration notes.
+
+Power grid
+----------
+
+The grid uses M1 and M2 followpins, M5 and M6 straps, and M8 and M9 as the top mesh, whose M9 straps are the block's supply pins. The M6 to M8 via stacks lie outside the reserved M7 bands. Static IR drop is judged at SS (0.63 V, 100 C), where 3% is 18.9 mV, with the workload's activity and 2.0 mW for each 256x64 macro and 1.5 mW for each 128x64 macro, 13 mW for the eight.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - AXI ports
+     - 355 ps in and out
+     - from the mean clock arrival at the port registers
+   * - PHY ports
+     - 350 ps
+     - against the clock at the pin, since the PHY's clocks are not balanced with the block's trees
+   * - ring ports
+     - 2.2 ns
+     - against the 4 ns ring clock
+   * - scan ports
+     - 3.0 ns in shift
+     - 30% of the 10 ns scan clock
+   * - crossing bound
+     - 0.8 ns, datapath only
+     - below the shortest period, 888.9 ps
+   * - setup uncertainty
+     - 25 ps core, 30 ps link, rx, ring and scan
+     - requirements; hold 10 ps
+   * - insertion delay and skew
+     - 350 ps and 80 ps per domain
+     - requirements, OCC included, at SS and FF
+   * - write throughput
+     - 5 link cycles per 64 bytes
+     - one header and four data flits; the core side needs 5 core cycles (4.4 ns) per packet
+   * - read throughput
+     - full link while a tag's lifetime is below 160 ns
+     - 32 tags of five flits at 1 ns each
+   * - credit return
+     - 10 link cycles
+     - one core cycle, three link cycles of synchronizer, at most four flits of waiting and one output register
+   * - lock time
+     - 64 TRAIN flits
+     - must exceed the round trip plus a five-flit packet, so the round trip stays within 59 link cycles
+   * - SLVT
+     - 28% of cells at most
+     - requirements
+
 Link side
 ---------
 
