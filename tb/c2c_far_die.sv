@@ -43,6 +43,8 @@ module c2c_far_die (
   int skew[16];
   bit new_skew_at_down = 1'b0;
   int extra_locked = 0;
+  bit short_groups = 1'b0;
+  bit marker_pending = 1'b0;
   int retrain_after_up = -1;
   int flight = 0;
   bit skew_pending = 1'b0;
@@ -215,6 +217,10 @@ module c2c_far_die (
 
   function automatic void retrain();
     go_down("retrain of the far die alone");
+  endfunction
+
+  function automatic void false_marker();
+    marker_pending = 1'b1;
   endfunction
 
   // receive side
@@ -546,7 +552,9 @@ module c2c_far_die (
       return train_flit(1'b0, 1'b0);
     end
     lockbit = rx_locked;
-    flit = train_flit(train_count == 0, lockbit);
+    flit = train_flit(train_count == 0 || (marker_pending && train_count == 4), lockbit);
+    if (train_count == 4)
+      marker_pending = 1'b0;
     if (train_count == 0)
       tx_markers++;
     if (lockbit) begin
@@ -554,7 +562,7 @@ module c2c_far_die (
       if (first_locked_sent == 0)
         first_locked_sent = $realtime;
     end
-    train_count = (train_count + 1) % 8;
+    train_count = (train_count + 1) % (short_groups ? 6 : 8);
     if (rx_locked && seen_dut_locked && locked_sent >= LOCKED_TRAIN_MINIMUM)
       ready_cycles++;
     if (rx_locked && seen_dut_locked && locked_sent >= LOCKED_TRAIN_MINIMUM && ready_cycles > extra_locked) begin

@@ -267,6 +267,47 @@ module sabie_c2c_tb;
     end
   end
 
+  // locked TRAIN ahead of the first packet flit
+  bit order_watch = 1'b0;
+  bit tx_down = 1'b0;
+  int tx_locked_run = 0;
+  int tx_frame_left = 0;
+  always @(posedge link_clk) begin
+    bit train;
+    bit marker;
+    bit locked;
+    if (order_watch) begin
+      train = is_train(phy_tx_data, marker, locked);
+      if (tx_frame_left > 0) begin
+        tx_frame_left--;
+      end
+      else if (train && !locked) begin
+        tx_down = 1'b1;
+        tx_locked_run = 0;
+      end
+      else if (train) begin
+        if (tx_down)
+          tx_locked_run++;
+      end
+      else begin
+        if (tx_down && tx_locked_run < LOCKED_TRAIN_MINIMUM)
+          board.fail($sformatf("block sent %h after %0d locked TRAIN flits since its last unlocked one", phy_tx_data, tx_locked_run));
+        tx_down = 1'b0;
+        if (phy_tx_data[3:0] == KIND_WRITE)
+          tx_frame_left = 4;
+      end
+    end
+  end
+
+  // shift and capture at the transmitter
+  bit shift_watch = 1'b0;
+  int tx_changes = 0;
+  always @(phy_tx_data) begin
+    tx_changes++;
+    if (shift_watch && scan_clk !== 1'b1)
+      board.fail($sformatf("phy_tx_data moved to %h in shift with scan_clk low", phy_tx_data));
+  end
+
   // doorbell interrupt
   realtime irq_rise = 0;
   logic irq_previous = 1'b0;
@@ -777,6 +818,7 @@ module sabie_c2c_tb;
     clear_of_edges();
     core_rst_n = 1'b1;
     board.powered_up = 1'b1;
+    order_watch = 1'b1;
     wait_link_up("bring-up");
     program_windows(all_windows);
   endtask
@@ -1348,6 +1390,10 @@ module sabie_c2c_tb;
     longint key;
     int kinds[5];
     int headers;
+    int waited;
+    bit marker;
+    bit locked;
+    axi_burst item;
     bring_up(1'b1);
     u_far.new_skew_at_down = 1'b1;
     offsets = '{0, 1, -1, 2, -2, 3, -3, 5, -5, 8, -8, 12, -12, 160};
@@ -1445,6 +1491,61 @@ module sabie_c2c_tb;
     end
     expect_counters("bad kinds", 5, 0, 1'b1);
     u_far.new_skew_at_down = 1'b0;
+
+    // six-flit groups never lock
+    u_far.short_groups = 1'b1;
+    retrain_by_csr();
+    wait_far_down();
+    for (int i = 0; i < 600; i++) begin
+      @(posedge link_clk);
+      board.checks++;
+      if (!is_train(phy_tx_data, marker, locked) || locked) begin
+        board.fail($sformatf("block sent %h while the far die sent six-flit groups", phy_tx_data));
+        break;
+      end
+    end
+    u_far.short_groups = 1'b0;
+    wait_link_up("after six-flit groups");
+
+    // one false marker before the far locked bit
+    u_far.next_rx_hold = 600;
+    retrain_by_csr();
+    wait_far_down();
+    u_far.next_rx_hold = 0;
+    waited = 0;
+    while (!(is_train(phy_tx_data, marker, locked) && locked) && waited < 400) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    board.checks++;
+    if (waited == 400)
+      board.fail("block never set its locked bit with the far die unlocked");
+    u_far.false_marker();
+    waited = 0;
+    while (!(is_train(phy_tx_data, marker, locked) && !locked) && waited < 40) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    board.checks++;
+    if (waited == 40)
+      board.fail("block kept its locked bit after a TRAIN marker out of place");
+    wait_link_up("after a false marker in training");
+
+    // marker bytes in read data, half the lanes a flit ahead
+    retrain_by_csr();
+    wait_far_down();
+    u_far.randomize_skew(0);
+    wait_link_up("lanes without skew");
+    address = window_address(WINDOW_MAIN, 32'h0007_2000);
+    item = new_burst(1'b1, 8'd2, address, 8'd3, 3'd4, BURST_INCR);
+    item.data[0] = {{8{8'h00}}, {8{8'h3C}}};
+    item.data[1] = {{8{8'h3C}}, {8{8'h00}}};
+    issue(item);
+    wait_axi_idle("marker bytes written");
+    for (int i = 0; i < 3; i++)
+      read_burst(8'd2, address, 8'd3, 3'd4, BURST_INCR);
+    random_traffic(20, 50, 4, 1'b0);
+    wait_axi_idle("marker bytes read");
     random_traffic(60, 40, 8, 1'b1);
     quiesce("training");
   endtask
@@ -1731,10 +1832,79 @@ module sabie_c2c_tb;
       board.fail("outbound doorbells lost after a long core reset");
   endtask
 
+  // transmitter sequence in shift, one flit per scan_clk edge
+  task automatic shift_flits(int count, int marker_at, string what);
+    for (int k = 1; k <= count; k++) begin
+      @(negedge scan_clk);
+      board.checks++;
+      if (phy_tx_data != train_flit(k == marker_at, 1'b0))
+        board.fail($sformatf("%s: phy_tx_data=%h at shift edge %0d, expected an unlocked TRAIN %s", what, phy_tx_data, k,
+                             k == marker_at ? "marker" : "filler"));
+    end
+  endtask
+
+  // test mode with the receiver and ring in reset, so the transmitter sends unlocked TRAIN
+  task automatic test_mode_session();
+    int found;
+
+    // entering test mode
+    @(negedge scan_clk);
+    #0.5;
+    test_mode = 1'b1;
+    #0.5;
+    scan_en = 1'b1;
+    @(negedge scan_clk);
+    #2.0;
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+
+    // shift
+    shift_watch = 1'b1;
+    found = 0;
+    for (int k = 0; k < 9 && found == 0; k++) begin
+      @(negedge scan_clk);
+      if (phy_tx_data == train_flit(1'b1, 1'b0))
+        found = 1;
+    end
+    board.checks++;
+    if (found == 0)
+      board.fail("no TRAIN marker on phy_tx_data in nine shift edges");
+    shift_flits(8, 8, "shift");
+    shift_flits(6, 0, "shift");
+
+    // capture passes two link_clk pulses, filler then marker
+    #1.5;
+    scan_en = 1'b0;
+    shift_watch = 1'b0;
+    tx_changes = 0;
+    @(posedge scan_clk);
+    #7.0;
+    board.checks++;
+    if (tx_changes != 1 || phy_tx_data != train_flit(1'b1, 1'b0))
+      board.fail($sformatf("capture: phy_tx_data=%h after %0d changes, expected one change to the marker", phy_tx_data, tx_changes));
+    scan_en = 1'b1;
+    shift_watch = 1'b1;
+    shift_flits(8, 8, "shift after capture");
+    shift_watch = 1'b0;
+
+    // leaving test mode, then a reset
+    @(negedge scan_clk);
+    #1.0;
+    scan_en = 1'b0;
+    #0.5;
+    test_mode = 1'b0;
+    #10.0;
+    clear_of_edges();
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    #20.0;
+  endtask
+
   task automatic test_reset_link();
     logic [31:0] value;
     int headers;
     int responses;
+    test_mode_session();
     bring_up(1'b1);
     read_counters();
 
