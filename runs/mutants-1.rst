@@ -33,3 +33,5 @@ The splitter now keeps one strobe register per slot, loaded under the same slot 
      - 18 of 20 caught
 
 The six survivors were two in the link-clock OCC (never exercised, since every run holds ``test_mode`` low), two in the aligner's lock and restart logic, one in the link state and one clock pin of an inbound mailbox entry. Gate-level simulation of the synthesized netlist from before the fix passed all twelve runs from three random starts and from all ones.
+
+A second round of tests answered the survivors (commit after c10986b): a test-mode phase in the reset_link run checks that ``phy_tx_data`` moves only on ``scan_clk`` in shift and exactly once (two link_clk pulses) in capture, a monitor holds the transmitter to 16 locked TRAIN flits after each link down, and the training run sends six-flit TRAIN groups and marker bytes inside read data. The mutants run then caught 29 of 30 and 20 of 20. The one survivor inverts the clock pin of one inbound mailbox entry's gate, which writes the same registered data half a cycle early into an entry that no read can see until the next cycle, so no port shows it.
