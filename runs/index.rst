@@ -75,6 +75,6 @@ Function checks are recorded alike.
    * - mutants-1
      - c10986b
      - signoff mutants
-     - 26 of 30 and 18 of 20 caught after the fix
+     - 26 of 30 and 18 of 20 caught after the fix, 29 of 30 and 20 of 20 after the new tests
 
 Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`mutants-1`.
