@@ -23,15 +23,17 @@ The block is **not signed off**. The RTL, testbench, models and the flow through
 | read throughput | full link | 5.01 link cycles per 64 bytes | bench workload |
 | credit return | at most 10 link cycles from the RX FIFO pop | 10.8, an upper bound measured at the ports (open) | bench workload |
 | OCC | two full-width pulses per trigger, none in shift | 2 per trigger over 300 rounds, 0 in shift | make occ-sim |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | make ci, f5ddc60 |
+| coverage | 90% of lines and branches | 99.5% and 98.7% | make ci, f5ddc60 |
 | setup and hold in all modes at SS and FF | met after routing | not run | open |
 | insertion delay and skew | 350 ps and 80 ps per domain | not run | open |
 | static IR drop | 3% per rail at SS | not run | open |
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models, the reference model, the full RTL at `READ_TAGS` = 32, the 12-run bench (signoff lock, design and bench pass), the OCC, four-state reset and scan shift simulations with their bad cases, the constraints of every mode with the early sign-off run passing, and the flow through detailed placement with the floorplan check.
+Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the full RTL at `READ_TAGS` = 32, the 12-run bench, the OCC, four-state reset and scan shift simulations with their bad cases, the constraints of every mode, and the flow through detailed placement with the floorplan check. On a clean clone at commit f5ddc60, `make ci` passed in 8 min 50 s: signoff lock, design, bench, coverage (99.5% of lines, 98.7% of branches) and mutants (29 of 30 and 20 of 20 caught) pass, and the early sign-off run on the placed database passes sdc, constrained and exceptions in all three modes.
 
-Open, with the reasons in `signoff/pending` and the run records in `runs/`: mutants (the bench does not yet pass on the RTL as Yosys reads it), the credit return figure, coverage, clock trees, routing, GDS, hand-off views and every check after placement. RTL freeze has not been declared.
+Open, with the reasons in `signoff/pending` and the run records in `runs/`: the credit return figure, clock trees, routing, GDS, the hand-off views (LEF, Liberty per mode, SPEF, final netlist) and every sign-off check after placement (gate-level simulation, equivalence, crossings, timing in all modes at SS and FF, power, IR drop, DRC and LVS). RTL freeze has not been declared, since the clock tree and routing runs that may call for RTL changes have not been made.
 
 ## Use
 
