@@ -14,7 +14,7 @@ include model/model.mk
 .PHONY: help lock bench ci early signoff
 
 help:
-	@echo "make ci         landing checks (lock, design, bench, mutants, flow to global placement, early sign-off, floorplan check, OCC simulation)"
+	@echo "make ci         landing checks (flow to placement, early sign-off, floorplan check, OCC and reset simulations, then lock, design, bench, coverage and mutants)"
 	@echo "make bench      signoff lock, design and bench checks"
 	@echo "make model      Murphi models of the link and the tag tracker (outside CI)"
 	@echo "make place      flow through detailed placement"
@@ -33,7 +33,7 @@ ci: lock
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan-cases
-	$(MAKE) --no-print-directory occ-sim occ-sim-bad
+	$(MAKE) --no-print-directory occ-sim occ-sim-bad reset4-sim reset4-sim-bad
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
 
 # the readme's picture is generated from the newest database of the flow

@@ -41,7 +41,7 @@ The installed `signoff` command is the project's sign-off and is required; only 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff lock, design, bench and mutants, the flow through placement, the early sign-off run on the placed database, the floorplan check and its bad cases, and the OCC simulation and its bad cases |
+| `make ci` | the test command: the flow through placement, the early sign-off run on the placed database, the floorplan check, the OCC and four-state reset simulations with their bad cases, then signoff lock, design, bench, coverage and mutants |
 | `make bench` | signoff lock, design and bench only |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone when the content of its inputs changes |
 | `make model` | the Murphi models of the link and the tag tracker (outside CI; needs the rumur package) |
