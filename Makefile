@@ -11,14 +11,13 @@ include tests/reset4/reset4.mk
 include tests/scan/scan.mk
 include model/model.mk
 
-.PHONY: help lock bench ci early signoff
+.PHONY: help lock bench ci early
 
 help:
 	@echo "make ci         landing checks (flow to placement, early sign-off, floorplan check, OCC and reset simulations, then lock, design, bench, coverage and mutants)"
 	@echo "make bench      signoff lock, design and bench checks"
 	@echo "make model      Murphi models of the link and the tag tracker (outside CI)"
 	@echo "make place      flow through detailed placement"
-	@echo "make signoff    every level from a clean checkout to GDS, then signoff and the project's own checks"
 
 lock:
 	signoff lock
