@@ -1,4 +1,4 @@
-# small layout picture for the readme; make layout-picture writes doc/layout.png from the newest database
+# readme picture, written to doc/layout.png by make layout-picture
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 set height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
