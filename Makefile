@@ -6,6 +6,7 @@ CONFIG := signoff/sabie_c2c.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include flow/backend.mk
 include tests/occ/occ.mk
 include tests/reset4/reset4.mk
 include tests/scan/scan.mk

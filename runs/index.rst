@@ -54,6 +54,18 @@ Each row is one run of the flow from committed files. Slack is the worst setup s
      - not run
      - 30,577
      - 7,957
+   * - route-1
+     - see record
+     - clock trees, hold repair, global route
+     - -0.7 / -1.6
+     - +120.1
+     - +191.3
+     - +1,180.6
+     - met at SS and FF
+     - 0
+     - not run
+     - 35,305
+     - 8,537
 
 Function checks are recorded alike.
 
@@ -77,4 +89,4 @@ Function checks are recorded alike.
      - signoff mutants
      - 26 of 30 and 18 of 20 caught after the fix, 29 of 30 and 20 of 20 after the new tests
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`mutants-1`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`.

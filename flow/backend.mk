@@ -1,0 +1,55 @@
+# the back end runs pinned to its own cores, the last BACKEND_THREADS of the machine
+BACKEND_THREADS ?= 8
+BACKEND_CPUS ?= $(shell n=$$(nproc); echo $$((n > $(BACKEND_THREADS) ? n - $(BACKEND_THREADS) : 0))-$$((n - 1)))
+# one corner a session, named by FLOW_CORNER
+backend_run = $(flow_env) FLOW_THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen \
+	taskset -c $(BACKEND_CPUS) $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit
+
+backend_libraries = $(flow_libraries) flow/backend.tcl flow/scan.tcl $(flow_setup) $(wildcard constraints/*.sdc)
+cts_inputs = $(FLOW_BUILD)/3_place.odb flow/$(FLOW_BLOCK)/clock.tcl flow/$(FLOW_BLOCK)/hold.tcl $(backend_libraries)
+route_inputs = $(FLOW_BUILD)/4_cts.odb flow/$(FLOW_BLOCK)/route.tcl $(backend_libraries)
+eco_inputs = $(FLOW_BUILD)/5_route.odb flow/$(FLOW_BLOCK)/eco.tcl $(backend_libraries)
+finish_inputs = $(FLOW_BUILD)/5_eco.odb flow/$(FLOW_BLOCK)/finish.tcl $(backend_libraries)
+
+.PHONY: cts route eco finish
+
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
+finish: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_STAMPS)/cts: $(FLOW_BUILD)/3_place.odb FORCE
+	$(call flow_stamp,$(cts_inputs),$(FLOW_SDC) $(BACKEND_THREADS))
+
+$(FLOW_STAMPS)/route: $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call flow_stamp,$(route_inputs),$(FLOW_SDC) $(BACKEND_THREADS))
+
+$(FLOW_STAMPS)/eco: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call flow_stamp,$(eco_inputs),$(FLOW_SDC) $(BACKEND_THREADS))
+
+$(FLOW_STAMPS)/finish: $(FLOW_BUILD)/5_eco.odb FORCE
+	$(call flow_stamp,$(finish_inputs),$(FLOW_SDC))
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_CORNER=slow $(backend_run) flow/$(FLOW_BLOCK)/clock.tcl > $(FLOW_LOGS)/4_1_cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_1_cts.log; exit 1; }
+	FLOW_CORNER=fast $(backend_run) flow/$(FLOW_BLOCK)/hold.tcl > $(FLOW_LOGS)/4_2_hold.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_2_hold.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/clock_tree_slow.txt $(FLOW_BUILD)/reports/clock_tree_fast.txt
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/route
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_CORNER=slow $(backend_run) flow/$(FLOW_BLOCK)/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/route_overflow.txt $(FLOW_BUILD)/reports/route_drc.txt
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_STAMPS)/eco
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_CORNER=slow $(backend_run) flow/$(FLOW_BLOCK)/eco.tcl > $(FLOW_LOGS)/5_1_eco_slow.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_1_eco_slow.log; exit 1; }
+	FLOW_CORNER=fast $(backend_run) flow/$(FLOW_BLOCK)/eco.tcl > $(FLOW_LOGS)/5_2_eco_fast.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_eco_fast.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/eco_summary_slow.txt $(FLOW_BUILD)/reports/eco_summary_fast.txt
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds &: $(FLOW_STAMPS)/finish
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_CORNER=slow $(backend_run) flow/$(FLOW_BLOCK)/finish.tcl > $(FLOW_LOGS)/6_1_finish_slow.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_1_finish_slow.log; exit 1; }
+	FLOW_CORNER=fast $(backend_run) flow/$(FLOW_BLOCK)/finish.tcl > $(FLOW_LOGS)/6_2_finish_fast.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_finish_fast.log; exit 1; }
+	FLOW_CORNER=typical $(backend_run) flow/$(FLOW_BLOCK)/finish.tcl > $(FLOW_LOGS)/6_3_finish_typical.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_3_finish_typical.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/finish_clock_tree_slow.txt $(FLOW_BUILD)/reports/finish_clock_tree_fast.txt
