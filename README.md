@@ -25,8 +25,8 @@ The block is **not signed off**. The RTL, testbench, models and the flow through
 | read throughput | full link | 5.01 link cycles per 64 bytes | bench workload |
 | credit return | at most 10 link cycles from the RX FIFO pop | 10.8, an upper bound measured at the ports (open) | bench workload |
 | OCC | two full-width pulses per trigger, none in shift | 2 per trigger over 300 rounds, 0 in shift | make occ-sim |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | make ci, f5ddc60 |
-| coverage | 90% of lines and branches | 99.5% and 98.7% | make ci, f5ddc60 |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | make ci, a654d2b |
+| coverage | 90% of lines and branches | 99.5% and 98.7% | make ci, a654d2b |
 | setup and hold in all modes at SS and FF | met after routing, with extracted parasitics | at global route: core_clk -0.7 ps (4 endpoints), others met; hold met at SS and FF; sign-off timing not run | route-1 |
 | insertion delay | 350 ps per domain, OCC included | functional legs 298.5 ps at most (SS); scan legs up to 377.9 ps | route-1 |
 | skew | 80 ps per domain | 58.5 ps at most (OpenSTA skew, SS); arrival spread up to 99.8 ps | route-1 |
@@ -35,7 +35,7 @@ The block is **not signed off**. The RTL, testbench, models and the flow through
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the full RTL at `READ_TAGS` = 32, the 12-run bench, the OCC, four-state reset and scan shift simulations with their bad cases, the constraints of every mode, and the flow through detailed placement with the floorplan check. On a clean clone at commit f5ddc60, `make ci` passed in 8 min 50 s: signoff lock, design, bench, coverage (99.5% of lines, 98.7% of branches) and mutants (29 of 30 and 20 of 20 caught) pass, and the early sign-off run on the placed database passes sdc, constrained and exceptions in all three modes.
+Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the full RTL at `READ_TAGS` = 32, the 12-run bench, the OCC, four-state reset and scan shift simulations with their bad cases, the constraints of every mode, and the flow through detailed placement with the floorplan check. On a clean clone at commit a654d2b, `make ci` passed in 8 min 15 s: signoff lock, design, bench, coverage (99.5% of lines, 98.7% of branches) and mutants (29 of 30 and 20 of 20 caught) pass, and the early sign-off run on the placed database passes sdc, constrained and exceptions in all three modes.
 
 Open, with the reasons in `signoff/pending` and the run records in `runs/`: the credit return figure, the scan-leg insertion delay, detailed routing, GDS, the hand-off views (LEF, Liberty per mode, SPEF, final netlist) and every sign-off check after placement (gate-level simulation, equivalence, crossings, timing in all modes at SS and FF, power, IR drop, DRC and LVS). RTL freeze has not been declared, since the clock tree and routing runs that may call for RTL changes have not been made.
 
