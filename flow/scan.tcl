@@ -314,9 +314,9 @@ proc buffer_scan_enable {master_name fanout strip_height} {
         set next {}
         set index 0
         foreach group [chain_cut $ordered [expr {([llength $ordered] + $fanout - 1) / $fanout}]] {
-            set name scan_enable_${level}_$index
-            set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            # a cell and a net of one name stop the netlist readers
+            set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$index]
+            set branch [odb::dbNet_create $block scan_enable_${level}_$index]
             [$buffer findITerm Y] connect $branch
             set x 0.0
             set y 0.0

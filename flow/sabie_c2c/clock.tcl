@@ -125,24 +125,26 @@ foreach {clock group root_name} $clock_roots {
     }
 }
 
-proc split_sinks {sinks limit} {
-    if {[llength $sinks] <= $limit} {
-        return [list $sinks]
-    }
+proc split_sinks {sinks limit span} {
     set xs [lmap sink $sinks { lindex $sink 0 }]
     set ys [lmap sink $sinks { lindex $sink 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $limit && $width + $height <= $span} {
+        return [list $sinks]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+    return [concat [split_sinks [lrange $sorted 0 $half-1] $limit $span] [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 # clock gates: each gate inside a domain is copied until no copy drives more than gate_fanout
-# registers, split by halving the longer side of their spread, and every copy stands at the centre
-# of its registers; a copy drives its registers directly from a leaf of the domain tree, so that
-# gated registers are later than free ones by one gate delay and no more
+# registers spread over more than gate_span of width and height, split by halving the longer side
+# of their spread, and every copy stands at the centre of its registers; a copy drives its
+# registers directly from a leaf of the domain tree, so that gated registers are later than free
+# ones by one gate delay and no more
 set gate_fanout 20
+set gate_span [dbu 20.0]
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_$clock_vt]
 set gate_report [open [report_file clock_gates.txt] w]
 puts $gate_report [format "%-56s %8s %8s" gate registers copies]
@@ -159,7 +161,7 @@ foreach gate [$block getInsts] {
     }
     $gate swapMaster $gate_master
     set index 0
-    foreach group [split_sinks $sinks $gate_fanout] {
+    foreach group [split_sinks $sinks $gate_fanout $gate_span] {
         if {$index == 0} {
             set copy $gate
         } else {

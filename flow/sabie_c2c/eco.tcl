@@ -24,24 +24,15 @@ set_dont_use $place_dont_use
 unset_dont_use [get_lib_cells */HB*]
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
 
-proc extract_corners {spef} {
-    global platform_dir corners
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach corner [dict keys $corners] {
-        read_spef -corner $corner $spef
-    }
-}
 
 proc worst_slack {delay} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 1]
-    return [expr {[llength $paths] == 0 ? 0.0 : [get_property [lindex $paths 0] slack]}]
+    return [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
 }
 
-# the last violations on extracted parasitics
+# the last violations on parasitics extracted when the input was written; extracting here would
+# drop the router's patches, which the detailed route below would then have to make again
 file delete -force [report_file eco_drc_$corner.rpt]
-extract_corners $build_dir/5_eco_before_$corner.spef
+read_spef -corner $corner $build_dir/[file rootname $input].spef
 report_corner_slack [report_file eco_slack_before_$corner.txt]
 utl::redirectFileBegin [report_file eco_electrical_before_$corner.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -52,18 +43,23 @@ set hold_slack [worst_slack min]
 set report [open [report_file eco_summary_$corner.txt] w]
 puts $report [format "before setup_wns_ps %.1f hold_wns_ps %.1f slew_cap_violations %d" $setup_slack $hold_slack $electrical]
 
-# an eco round: only new and resized cells move, the wires of every net whose pins changed are
-# rebuilt, and the detailed router works from the incremental global route
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+# an eco round wherever a slack is below the margin that sign-off's own extraction may take away:
+# only new and resized cells move; setup is mended by sizing alone, since rebuffering needs global
+# routes that a routed database does not carry (RSZ-0074), and so does buffer removal
+set margin 10.0
+if {$setup_slack < $margin || $hold_slack < $margin || $electrical > 0} {
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+
+    # the global router's callbacks crash a cell swap unless its incremental mode is open (Signal 11
+    # in GlobalRouter::addDirtyNet)
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin 10
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin $margin
 
     # unchanged cells are locked while the new and resized ones are legalized
     set locked {}
@@ -79,6 +75,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    global_route -end_incremental -allow_congestion
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -92,12 +89,17 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
             }
         }
     }
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} {
+
+    # every signal wire is routed again from a fresh global route: an incremental detailed route
+    # on this block stopped three times on pins of untouched nets that had lost their access points
+    # (DRT-1231), each time after several minutes
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -congestion_report_file [report_file eco_congestion_$corner.rpt]
+    pin_access
+    global_route -congestion_report_file [report_file eco_congestion_$corner.rpt] -congestion_iterations 60
     detailed_route -output_drc [report_file eco_drc_$corner.rpt] -verbose 1
     filler_placement [concat {*}[lmap vt $synth_vts { list FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt] }]]
     global_connect
@@ -106,9 +108,13 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
 
     # written before the extraction, which drops the router's patches
     write_stage_db $build_dir/$output
-    extract_corners $build_dir/5_eco_after_$corner.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/[file rootname $output].spef
+    read_spef -corner $corner $build_dir/[file rootname $output].spef
 } else {
     file copy -force $build_dir/$input $build_dir/$output
+    file copy -force $build_dir/[file rootname $input].spef $build_dir/[file rootname $output].spef
 }
 set violations 0
 if {[file exists [report_file eco_drc_$corner.rpt]]} {

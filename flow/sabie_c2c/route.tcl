@@ -89,4 +89,10 @@ if {$violations > 0} {
     error "$violations routing violations, see [report_file route_drc.rpt]"
 }
 write_stage_db $build_dir/5_route.odb
+
+# parasitics for the eco stage, extracted once the database is written, since extraction drops the
+# router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
 stage_end
