@@ -10,15 +10,19 @@ include flow/backend.mk
 include tests/occ/occ.mk
 include tests/reset4/reset4.mk
 include tests/scan/scan.mk
+include tests/clocks/clocks.mk
 include model/model.mk
 
-.PHONY: help lock bench ci early
+.PHONY: help lock bench ci early signoff check-floorplan-final
 
 help:
 	@echo "make ci         landing checks (flow to placement, early sign-off, floorplan check, OCC and reset simulations, then lock, design, bench, coverage and mutants)"
 	@echo "make bench      signoff lock, design and bench checks"
 	@echo "make model      Murphi models of the link and the tag tracker (outside CI)"
 	@echo "make place      flow through detailed placement"
+	@echo "make finish     flow through routing, eco and gds"
+	@echo "make handoff    gds, lef, netlist, spef, and timing models and sdc for each mode"
+	@echo "make signoff    the flow to gds, the hand-off views, the signoff command and the project's own checks"
 
 lock:
 	signoff lock
@@ -42,3 +46,31 @@ PICTURE_DB ?= $(lastword $(sort $(wildcard $(FLOW_BUILD)/[3-6]_*.odb)))
 layout-picture:
 	test -n "$(PICTURE_DB)"
 	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+# the whole sign-off from a clean build: every step runs, and the target fails if any one failed
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?= --record
+OWN_CHECKS := check-floorplan-final check-clocks check-clocks-bad scan-sim scan-sim-bad occ-sim occ-sim-bad \
+	reset4-sim reset4-sim-bad
+signoff: lock
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory handoff
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
+	result=$$?; tail -n 1 $(SIGNOFF_OUT)/full.log; \
+	echo "signoff exit $$result" > $(SIGNOFF_OUT)/summary.txt; \
+	test $$result -eq 0 || status=1; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check SCAN_DB=$(FLOW_BUILD)/6_final.odb > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
+			echo "PASS $$check" | tee -a $(SIGNOFF_OUT)/summary.txt; \
+		else \
+			echo "FAIL $$check, see $(SIGNOFF_OUT)/$$check.log" | tee -a $(SIGNOFF_OUT)/summary.txt; status=1; \
+		fi; \
+	done; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || status=1; \
+	exit $$status
+
+# the floorplan and scan targets held again on the final layout
+check-floorplan-final: $(FLOW_BUILD)/6_final.odb
+	CHECK_PLACED_DB=$(FLOW_BUILD)/6_final.odb $(check_floorplan_run)

@@ -116,7 +116,7 @@ A link end locks after 64 TRAIN flits. The link protocol stays correct only whil
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS``. The grid uses M1 and M2 followpins, M5 and M6 straps, and M8 and M9 as the top mesh, with the M6 to M8 via stacks outside the reserved M7 bands. The chip connects to the block's M9 straps. Static IR drop is judged at SS (0.63 V, 100 C), where the 3% limit is 18.9 mV, with 2.0 mW for each 256x64 macro and 1.5 mW for each 128x64 macro, and the drop counted here is the block's own share of that limit.
+The block's supplies are ``VDD`` and ``VSS``. The grid uses M1 and M2 followpins, M5 and M6 straps, and M8 and M9 as the top mesh, with the M6 to M8 via stacks outside the reserved M7 bands. The block has seven ``VDD`` and eight ``VSS`` straps on M9, 1.6 um wide at a 12.288 um pitch, running north to south over the full height. The chip must feed every M9 strap at five points or more, evenly spaced from its north end to its south end (37.65 um apart), as a bump or redistribution grid of about 40 um pitch does. The drop is judged with those 75 points. Fed at the strap ends alone, an earlier grid with half the M8 and M9 straps dropped 13% (run ir-1), so feed points inside the outline are required. Static IR drop is judged at SS (0.63 V, 100 C), where the 3% limit is 18.9 mV, with 2.0 mW for each 256x64 macro and 1.5 mW for each 128x64 macro, and the drop counted here is the block's own share of that limit.
 
 Test
 ----

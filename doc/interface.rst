@@ -97,7 +97,7 @@ All inputs and outputs are registered inside the block except the clocks, resets
      - north
      - register ring output
 
-The AXI channels carry ``id[7:0]``, ``addr[47:0]``, ``len[7:0]``, ``size[2:0]``, ``burst[1:0]`` and ``prot[2:0]`` on AW and AR, ``data[127:0]``, ``strb[15:0]`` and ``last`` on W, ``id[7:0]`` and ``resp[1:0]`` on B, and ``id[7:0]``, ``data[127:0]``, ``resp[1:0]`` and ``last`` on R. ``prot`` is accepted and ignored.
+The AXI channels carry ``id[7:0]``, ``addr[47:0]``, ``len[7:0]``, ``size[2:0]``, ``burst[1:0]`` and ``prot[2:0]`` on AW and AR, ``data[127:0]``, ``strb[15:0]`` and ``last`` on W, ``id[7:0]`` and ``resp[1:0]`` on B, and ``id[7:0]``, ``data[127:0]``, ``resp[1:0]`` and ``last`` on R. ``prot`` is accepted and ignored. So are ``addr[3:0]``, because every beat moves the full 16-byte word and ``strb`` selects the bytes of a write, and ``WLAST``, because the block counts the W beats of each burst from ``len``.
 
 AXI slave
 ---------

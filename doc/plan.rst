@@ -292,7 +292,7 @@ Signals use M2 to M7. The chip reserves a third of the M7 tracks for its mesh wi
 Power grid
 ----------
 
-The grid uses M1 and M2 followpins, M5 and M6 straps, and M8 and M9 as the top mesh, whose M9 straps are the block's supply pins. The M6 to M8 via stacks lie outside the reserved M7 bands. Static IR drop is judged at SS (0.63 V, 100 C), where 3% is 18.9 mV, with the workload's activity and 2.0 mW for each 256x64 macro and 1.5 mW for each 128x64 macro, 13 mW for the eight.
+The grid uses M1 and M2 followpins, M5 and M6 straps at a 5.4 um pitch, M7 strap pairs in every gap between the reserved bands, and M8 and M9 as the top mesh, whose M9 straps are the block's supply pins. M8 carries a 1.6 um pair every 10.8 um and M9 a 1.6 um pair every 12.288 um, twice the density of the first grid, because the chip feeds the M9 straps at points and the drop along them counts. The M6 to M8 via stacks lie outside the reserved M7 bands. Static IR drop is judged at SS (0.63 V, 100 C), where 3% is 18.9 mV, with the workload's activity and 2.0 mW for each 256x64 macro and 1.5 mW for each 128x64 macro, 13 mW for the eight.
 
 Budgets
 -------

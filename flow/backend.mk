@@ -53,3 +53,26 @@ $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FL
 	FLOW_CORNER=fast $(backend_run) flow/$(FLOW_BLOCK)/finish.tcl > $(FLOW_LOGS)/6_2_finish_fast.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_finish_fast.log; exit 1; }
 	FLOW_CORNER=typical $(backend_run) flow/$(FLOW_BLOCK)/finish.tcl > $(FLOW_LOGS)/6_3_finish_typical.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_3_finish_typical.log; exit 1; }
 	@cat $(FLOW_BUILD)/reports/finish_clock_tree_slow.txt $(FLOW_BUILD)/reports/finish_clock_tree_fast.txt
+
+# hand-off views: gds, lef, netlist, spef, and a timing model and sdc for each mode
+HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES := func shift capture
+handoff_libs := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(HANDOFF_DIR)/$(FLOW_BLOCK)_$(mode)_$(corner).lib))
+
+.PHONY: handoff
+handoff: $(handoff_libs)
+	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(HANDOFF_DIR)/
+	cp $(FLOW_BUILD)/6_final_slow.spef $(HANDOFF_DIR)/$(FLOW_BLOCK)_SS.spef
+	cp $(FLOW_BUILD)/6_final_fast.spef $(HANDOFF_DIR)/$(FLOW_BLOCK)_FF.spef
+	cp $(FLOW_BUILD)/reports/scan_chains.txt $(HANDOFF_DIR)/$(FLOW_BLOCK)_scan_chains.txt
+	@ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/$(FLOW_BLOCK)_%_SS.lib: $(FLOW_BUILD)/6_final.gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	FLOW_CORNER=slow HANDOFF_MODE=$* HANDOFF_DIR=$(HANDOFF_DIR) $(flow_env) FLOW_THREADS=4 $(OPENROAD) -no_init -no_splash -threads 4 -exit \
+		flow/handoff.tcl > $(FLOW_LOGS)/7_handoff_$*_SS.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_handoff_$*_SS.log; exit 1; }
+
+$(HANDOFF_DIR)/$(FLOW_BLOCK)_%_FF.lib: $(FLOW_BUILD)/6_final.gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	FLOW_CORNER=fast HANDOFF_MODE=$* HANDOFF_DIR=$(HANDOFF_DIR) $(flow_env) FLOW_THREADS=4 $(OPENROAD) -no_init -no_splash -threads 4 -exit \
+		flow/handoff.tcl > $(FLOW_LOGS)/7_handoff_$*_FF.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_handoff_$*_FF.log; exit 1; }

@@ -32,6 +32,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_awaddr[2]", "s_axi_awaddr[3]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_araddr[2]", "s_axi_araddr[3]", "s_axi_awprot", "s_axi_arprot", "s_axi_wlast"]
+reason = "the interface accepts and ignores prot, the byte offset within a 16-byte beat (strb selects the bytes of a write) and WLAST (W beats are counted from len)"
+
+# the chip's feed points on the M9 straps, five on each strap from end to end, as the integration
+# notes state; the positions follow the frozen outline and the grid's M9 pitch
+[power]
+sources.VDD = [["M9", 9.68, 1.5], ["M9", 9.68, 39.15], ["M9", 9.68, 76.8], ["M9", 9.68, 114.45], ["M9", 9.68, 152.1], ["M9", 21.968, 1.5], ["M9", 21.968, 39.15], ["M9", 21.968, 76.8], ["M9", 21.968, 114.45], ["M9", 21.968, 152.1], ["M9", 34.256, 1.5], ["M9", 34.256, 39.15], ["M9", 34.256, 76.8], ["M9", 34.256, 114.45], ["M9", 34.256, 152.1], ["M9", 46.544, 1.5], ["M9", 46.544, 39.15], ["M9", 46.544, 76.8], ["M9", 46.544, 114.45], ["M9", 46.544, 152.1], ["M9", 58.832, 1.5], ["M9", 58.832, 39.15], ["M9", 58.832, 76.8], ["M9", 58.832, 114.45], ["M9", 58.832, 152.1], ["M9", 71.12, 1.5], ["M9", 71.12, 39.15], ["M9", 71.12, 76.8], ["M9", 71.12, 114.45], ["M9", 71.12, 152.1], ["M9", 83.408, 1.5], ["M9", 83.408, 39.15], ["M9", 83.408, 76.8], ["M9", 83.408, 114.45], ["M9", 83.408, 152.1]]
+sources.VSS = [["M9", 6.08, 1.5], ["M9", 6.08, 39.15], ["M9", 6.08, 76.8], ["M9", 6.08, 114.45], ["M9", 6.08, 152.1], ["M9", 18.368, 1.5], ["M9", 18.368, 39.15], ["M9", 18.368, 76.8], ["M9", 18.368, 114.45], ["M9", 18.368, 152.1], ["M9", 30.656, 1.5], ["M9", 30.656, 39.15], ["M9", 30.656, 76.8], ["M9", 30.656, 114.45], ["M9", 30.656, 152.1], ["M9", 42.944, 1.5], ["M9", 42.944, 39.15], ["M9", 42.944, 76.8], ["M9", 42.944, 114.45], ["M9", 42.944, 152.1], ["M9", 55.232, 1.5], ["M9", 55.232, 39.15], ["M9", 55.232, 76.8], ["M9", 55.232, 114.45], ["M9", 55.232, 152.1], ["M9", 67.52, 1.5], ["M9", 67.52, 39.15], ["M9", 67.52, 76.8], ["M9", 67.52, 114.45], ["M9", 67.52, 152.1], ["M9", 79.808, 1.5], ["M9", 79.808, 39.15], ["M9", 79.808, 76.8], ["M9", 79.808, 114.45], ["M9", 79.808, 152.1], ["M9", 92.096, 1.5], ["M9", 92.096, 39.15], ["M9", 92.096, 76.8], ["M9", 92.096, 114.45], ["M9", 92.096, 152.1]]
+
 # scan_clk runs the occ capture triggers in functional mode, and the functional clocks run the
 # occs' own flops in shift, so each clock is timed in those modes too
 [[timing.clock]]

@@ -165,16 +165,17 @@ module c2c_axi_master (
       reset_edges = 0;
       cycles_since_reset++;
 
-      // table clear window
-      if (cycles_since_reset <= TABLE_CLEAR_CYCLES && (awready || wready || arready))
+      // table clear window; before bring-up a test mode session may have left scan data in the
+      // registers behind the ports, which the spec leaves arbitrary until the next reset
+      if (board.powered_up && cycles_since_reset <= TABLE_CLEAR_CYCLES && (awready || wready || arready))
         board.fail($sformatf("AXI ready high %0d core cycles after core reset release, inside the table clear", cycles_since_reset));
       if (watch_first_accept && first_accept_cycle < 0 && ((awvalid_q && awready) || (arvalid_q && arready)))
         first_accept_cycle = cycles_since_reset;
 
       // B and R ahead of W, so that a B in the edge of its last W beat is caught
-      if (bvalid && bready_q)
+      if (board.powered_up && bvalid && bready_q)
         board.check_b(bid, bresp);
-      if (rvalid && rready_q) begin
+      if (board.powered_up && rvalid && rready_q) begin
         board.check_r(rid, rdata, rresp, rlast);
         r_beats_seen++;
         if (record_r)

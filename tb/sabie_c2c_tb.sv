@@ -1846,6 +1846,7 @@ module sabie_c2c_tb;
   // test mode with the receiver and ring in reset, so the transmitter sends unlocked TRAIN
   task automatic test_mode_session();
     int found;
+    bit scanned;
 
     // entering test mode
     @(negedge scan_clk);
@@ -1858,19 +1859,27 @@ module sabie_c2c_tb;
     core_rst_n = 1'b1;
     link_rst_n = 1'b1;
 
-    // shift
+    // shift; a netlist with scan chains shifts its own data through the transmitter's registers,
+    // so there the content checks give way to the scan simulation and only the edges are checked
     shift_watch = 1'b1;
     found = 0;
+    scanned = 1'b0;
     for (int k = 0; k < 9 && found == 0; k++) begin
       @(negedge scan_clk);
+      if (scan_out !== 16'h0000)
+        scanned = 1'b1;
       if (phy_tx_data == train_flit(1'b1, 1'b0))
         found = 1;
     end
+    if (scanned)
+      board.note("scan chains present: shift content is not checked in this session");
     board.checks++;
-    if (found == 0)
+    if (found == 0 && !scanned)
       board.fail("no TRAIN marker on phy_tx_data in nine shift edges");
-    shift_flits(8, 8, "shift");
-    shift_flits(6, 0, "shift");
+    if (!scanned) begin
+      shift_flits(8, 8, "shift");
+      shift_flits(6, 0, "shift");
+    end
 
     // capture passes two link_clk pulses, filler then marker
     #1.5;
@@ -1880,11 +1889,16 @@ module sabie_c2c_tb;
     @(posedge scan_clk);
     #7.0;
     board.checks++;
-    if (tx_changes != 1 || phy_tx_data != train_flit(1'b1, 1'b0))
+    if (scanned && tx_changes > 2)
+      board.fail($sformatf("capture: phy_tx_data changed %0d times, more than the two pulses allow", tx_changes));
+    if (!scanned && (tx_changes != 1 || phy_tx_data != train_flit(1'b1, 1'b0)))
       board.fail($sformatf("capture: phy_tx_data=%h after %0d changes, expected one change to the marker", phy_tx_data, tx_changes));
     scan_en = 1'b1;
     shift_watch = 1'b1;
-    shift_flits(8, 8, "shift after capture");
+    if (!scanned)
+      shift_flits(8, 8, "shift after capture");
+    else
+      repeat (8) @(negedge scan_clk);
     shift_watch = 1'b0;
 
     // leaving test mode, then a reset

@@ -292,9 +292,10 @@ report_cts -out_file [report_file clock_cts.txt]
 report_clock_trees [report_file clock_tree_before_repair_slow.txt]
 report_corner_slack [report_file clock_slack_before_repair_slow.txt]
 
-# setup repair; hold follows in a session at the fast corner
+# setup repair; hold follows in a session at the fast corner. The margin covers what routing took
+# from the worst core path in run route-2 (from 0 after the tree to -7.7 ps after detailed routing)
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 global_connect
 detailed_placement
 check_placement -verbose -report_file_name [report_file clock_check_placement.txt]

@@ -10,18 +10,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps stand in every other gap between the reserved bands, so the M6 to M8 via stacks stay
-# outside the bands; each pair is centered in its gap
+# M7 straps stand in every gap between the reserved bands, so the M6 to M8 via stacks stay outside
+# the bands; each pair is centered in its gap
 set m7_strap_width 0.544
 set m7_strap_spacing 0.8
-set m7_strap_pitch [expr {2.0 * $m7_band_pitch}]
+set m7_strap_pitch $m7_band_pitch
 set gap_center [expr {([lindex $bands 0 1] + [lindex $bands 1 0]) / 2.0}]
 set pair_start [expr {$gap_center - $m7_strap_width - $m7_strap_spacing / 2.0}]
 set m7_offset [expr {$pair_start - $core_x - $m7_strap_pitch * floor(($pair_start - $core_x) / $m7_strap_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
     -pitch $m7_strap_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch [expr {4.0 * $m7_band_pitch}] -offset 5.0
+
+# the chip feeds the M9 straps at points, so the drop along M9 and M8 counts: both carry a pair at
+# about twice the density that the stock grid would give
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch [expr {2.0 * $m7_band_pitch}] -offset 5.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

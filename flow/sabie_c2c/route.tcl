@@ -51,7 +51,7 @@ global_route_checked route_first
 estimate_parasitics -global_routing
 report_corner_slack [report_file route_slack_before_repair_slow.txt]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 detailed_placement
 global_connect
 

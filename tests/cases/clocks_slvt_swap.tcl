@@ -1,0 +1,10 @@
+# every regular threshold cell swapped to its super-low threshold twin
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_R $name] && ![string match FILLER* $name] && ![string match TAPCELL* $name]} {
+        set twin [[ord::get_db] findMaster [regsub {_R$} $name _SL]]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+        }
+    }
+}
