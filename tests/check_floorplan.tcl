@@ -388,12 +388,12 @@ proc domain_of {inst} {
     return $domains
 }
 
-# repair buffers may stand between a scan cell and the next, or the scan port
+# repair and hold buffers may stand between a scan cell and the next, or the scan port
 proc through_buffers {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        if {[$iterm isInputSignal] && ([string match BUF* [$master getName]] || [string match HB* [$master getName]])} {
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend nets {*}[through_buffers [$output getNet]]
