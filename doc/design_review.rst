@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work, by working co
      - An OCC that switched between scan_clk and the functional clock through synchronizers on scan_en kept the scan leg open after scan_en fell. The trigger edge reached every core and link flop as an extra slow capture, and on return to shift the first one or two shift edges were lost on the 13 core and link chains.
      - serious
      - A plain mux on scan_en chooses between scan_clk and the pulse gate, with a clock gating check so that scan_en changes only while scan_clk is low and the gate is closed. The glitch-free switch serves test_mode alone, and the pulse gate's SE is tied low.
-     - OCC simulation counting pulses at each OCC output in shift, across the trigger and in capture; scan shift simulation of shift, capture, shift
+     - OCC simulation counting pulses at each OCC output in shift, across the trigger and in capture; scan shift simulation of shift, capture, shift on the final netlist (run signoff-1)
    * - DR-9
      - With test_mode and scan_en free and no clock groups, the merged flow SDC timed core_clk against scan_clk on every core path (closest edges 9.778 ns and 10 ns, 222 ps apart), and ring_clk against scan_clk within 2.0 ns, less than the ring's 2.2 ns input delay.
      - serious
@@ -61,17 +61,17 @@ The plan was reviewed against the requirements before design work, by working co
      - A copy turned by 90 degrees lays its M7 wiring and its M8 and M9 grid across the chip's, and leaves the chip none of the reserved M7 tracks.
      - serious
      - The block is placed in R0, MX, MY or R180 only. The M7 bands are symmetric about the vertical center line, so mirrored copies offer the same tracks.
-     - floorplan check script (band share, symmetry, no block wire in a band); integration notes
+     - floorplan check script (band share, symmetry, no block wire in a band), on the placed design in CI and on the final layout in run signoff-1; integration notes
    * - DR-11
      - IR drop was judged at the typical corner, while the targets are at SS (0.63 V, 100 C), where 3% is 18.9 mV and the macros' fixed power draws 11% more current.
      - minor
      - IR drop is judged at SS.
-     - signoff ir at SS with the workload's activity
+     - signoff ir at SS with the workload's activity, fed at the points that the integration notes state: 2.2% (runs ir-1 and signoff-1)
    * - DR-12
      - The flit buses were planned across the macro column on M5, which is a vertical layer.
      - minor
      - The buses cross the column on M6, whose strap pitch there leaves the tracks free.
-     - congestion map and layout picture at global route
+     - congestion map and layout picture at global route; on the final layout 286 wire segments cross the FIFO column on M6, against 44 on M2 and M4 through the gaps between macros (run signoff-1)
    * - R2-1
      - A WRITE cut off after its header and one data flit by a link down was completed by three TRAIN flits taken as data, and the far die wrote 48 bytes of training words. A cut READ_RESP filled its tag with TRAIN words and returned them with OKAY.
      - serious

@@ -16,7 +16,7 @@ A copy may be placed in R0, MX, MY or R180, and never turned by 90 degrees, beca
    * - die
      - 95.968 um by 153.548 um
    * - core
-     - 93.906 um by 151.470 um, inset 1.080 um
+     - 93.960 um by 151.470 um, inset 1.026 um west and east and 1.080 um south and north
    * - starting utilization
      - 54.0%
    * - signal layers

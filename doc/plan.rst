@@ -263,9 +263,9 @@ Floorplan
 
 Data flows west to east in the north half (requests) and east to west in the south half (responses). The AXI pins are on the west edge, AW and W in the north part, AR in the middle, R and B in the south part. The PHY pins are on the east edge, TX in the north half and RX in the south half. The ring, test and ``scan_clk`` pins are on the north edge.
 
-The outline follows from the synthesized design. After the swap to scan flops the standard cells take 4,591.5 um2 and the macros 3,089.9 um2, 7,681.4 um2 in all. At 54% starting utilization the core needs 14,225 um2, which at 1.6:1 gives a core of 93.906 um by 151.470 um on the rows and tracks, and a die of 95.968 um by 153.548 um with a 1.080 um margin. The plan's first estimate of about 113 um by 181 um assumed 50,000 cells. The design holds about 31,000 at ``READ_TAGS`` = 32, the largest value the requirements allow.
+The outline follows from the synthesized design. After the swap to scan flops the standard cells take 4,594.9 um2 and the macros 3,089.9 um2, 7,684.8 um2 in all. At 54% starting utilization the core needs 14,231 um2, which at 1.6:1 gives a core of 93.960 um by 151.470 um on the rows and sites, and a die of 95.968 um by 153.548 um with margins of 1.026 um west and east and 1.080 um south and north. The plan's first estimate of about 113 um by 181 um assumed 50,000 cells. The design holds about 31,000 at ``READ_TAGS`` = 32, the largest value the requirements allow.
 
-The outline is frozen with the RTL. Die width 95.968 um, die height 153.548 um and die area 14,735.7 um2 (``die_area_um2``), with a core of 93.906 um by 151.470 um (14,223.9 um2), follow from the trial netlist's 7,681.4 um2 of cells and macros at 54% starting utilization (14,224.8 um2) and the 1.6:1 aspect ratio, set to the nearest whole rows and sites.
+The outline is frozen with the RTL. Die width 95.968 um, die height 153.548 um and die area 14,735.7 um2 (``die_area_um2``), with a core of 93.960 um by 151.470 um (14,232.1 um2), follow from the trial netlist's 7,684.8 um2 of cells and macros at 54% starting utilization (14,231.1 um2) and the 1.6:1 aspect ratio, set to whole rows and sites.
 
 .. list-table:: Macros
    :header-rows: 1

@@ -1,7 +1,7 @@
 Sabie-C2C runs
 ==============
 
-Each row is one run of the flow from committed files. Slack is the worst setup slack at SS (0.63 V, 100 C) with ideal clocks, placement parasitics, 5% OCV and the clock uncertainty of the targets, as the flow reports it for the functional legs of each clock. Hold, overflow and DRC count are given from the clock tree and routing stages on. A record of each run that decided something follows the table.
+Each row is one run of the flow from committed files. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% OCV and the clock uncertainty of the targets, for the functional legs of each clock: with ideal clocks and placement parasitics up to place-2, with propagated clocks and OpenROAD's extraction in route-2, and from the signoff command in signoff-1, where the other clocks are reported as met because signoff gives one worst slack per mode. Hold, overflow and DRC count are given from the clock tree and routing stages on. A record of each run that decided something follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +66,30 @@ Each row is one run of the flow from committed files. Slack is the worst setup s
      - not run
      - 35,305
      - 8,537
+   * - route-2
+     - b2ec526
+     - GDS
+     - +8.4 / 0
+     - +193.0
+     - +184.2
+     - +1,198.9
+     - +6.6 at FF
+     - 0
+     - 0
+     - 32,780
+     - 8,701
+   * - signoff-1
+     - 939c865, 93ca6fd
+     - GDS, hand-off views, signoff (OPEN)
+     - +11.0 / 0
+     - met
+     - met
+     - met
+     - +5.6 at FF
+     - 0
+     - 0
+     - 32,805
+     - 8,703
 
 Function checks are recorded alike.
 
@@ -88,5 +112,9 @@ Function checks are recorded alike.
      - c10986b
      - signoff mutants
      - 26 of 30 and 18 of 20 caught after the fix, 29 of 30 and 20 of 20 after the new tests
+   * - signoff-1
+     - 939c865
+     - signoff bench, gatesim, coverage, mutants
+     - 12 runs pass on the RTL, 24 gatesim items on the synthesized and final netlists; 99.8% of lines, 99.6% of branches; 96.7% of 30 and 100% of 20 mutants caught
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`.
