@@ -11,6 +11,7 @@ include tests/occ/occ.mk
 include tests/reset4/reset4.mk
 include tests/scan/scan.mk
 include tests/clocks/clocks.mk
+include tests/credit/credit.mk
 include model/model.mk
 
 .PHONY: help lock bench ci early signoff check-floorplan-final
@@ -51,7 +52,7 @@ layout-picture:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS := check-floorplan-final check-clocks check-clocks-bad scan-sim scan-sim-bad occ-sim occ-sim-bad \
-	reset4-sim reset4-sim-bad
+	reset4-sim reset4-sim-bad credit-probe credit-probe-bad
 signoff: lock
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory handoff

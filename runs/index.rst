@@ -116,5 +116,9 @@ Function checks are recorded alike.
      - 939c865
      - signoff bench, gatesim, coverage, mutants
      - 12 runs pass on the RTL, 24 gatesim items on the synthesized and final netlists; 99.8% of lines, 99.6% of branches; 96.7% of 30 and 100% of 20 mutants caught
+   * - credit-1
+     - after d657e1a
+     - make credit-probe, credit-probe-bad
+     - 3.9 link cycles from the RX FIFO pop (10.8 at the ports); the late-pop case fails at 10.9
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`.

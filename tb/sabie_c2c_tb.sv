@@ -308,6 +308,15 @@ module sabie_c2c_tb;
       board.fail($sformatf("phy_tx_data moved to %h in shift with scan_clk low", phy_tx_data));
   end
 
+`ifdef CREDIT_PROBE
+  // the RX FIFO pop of each DOORBELL flit, for make credit-probe; no port shows it, so the probe
+  // looks inside the RTL. The flit is registered at the pop, so its kind is seen one cycle later.
+  realtime doorbell_pop = 0;
+  always @(posedge core_clk)
+    if (dut.u_rx_dispatch.inbound_valid)
+      doorbell_pop = $realtime - core_period;
+`endif
+
   // doorbell interrupt
   realtime irq_rise = 0;
   logic irq_previous = 1'b0;
@@ -963,10 +972,13 @@ module sabie_c2c_tb;
     real latency;
     real after_irq;
     real least_after_irq;
+    real from_pop;
+    real worst_from_pop;
     logic [63:0] value;
     int waited;
     worst = 0.0;
     least_after_irq = 99.0;
+    worst_from_pop = 0.0;
     wait_axi_idle("credit probe");
     set_irq(1'b1);
     for (int trial = 0; trial < 8; trial++) begin
@@ -989,12 +1001,20 @@ module sabie_c2c_tb;
         worst = latency;
       if (after_irq < least_after_irq)
         least_after_irq = after_irq;
+`ifdef CREDIT_PROBE
+      from_pop = (u_far.probe_credit - link_period - doorbell_pop) / link_period;
+      if (from_pop > worst_from_pop)
+        worst_from_pop = from_pop;
+`endif
       board.checks++;
       doorbell_in_pop(value);
     end
     set_irq(1'b0);
     board.note($sformatf("credit return: at most %0.1f link cycles after the releasing flit, at least %0.1f after mbox_irq rose",
                          worst, least_after_irq));
+`ifdef CREDIT_PROBE
+    $display("PROBE credit_return_from_pop_link_cycles %0.1f", worst_from_pop);
+`endif
   endtask
 
   // mixed stream

@@ -26,7 +26,7 @@ The RTL is frozen (see below).
 | M7 reservation | a third of the tracks, symmetric | 512 of 1,500 (34.1%), no block shape in a band | signoff-1, check-floorplan-final |
 | write throughput | 5 link cycles per 64-byte write | 5.00 | signoff-1 bench |
 | read throughput | full link | 5.01 link cycles per 64 bytes | signoff-1 bench |
-| credit return | at most 10 link cycles from the RX FIFO pop | 10.8, an upper bound measured at the ports (open) | signoff-1 bench |
+| credit return | at most 10 link cycles from the RX FIFO pop | 10.8 at the ports, an upper bound that includes the receive path (open); 3.9 from the pop, by a probe inside the RTL | signoff-1 bench, credit-1 |
 | OCC | two full-width pulses per trigger, none in shift | 2 per trigger over 300 rounds, 0 in shift | signoff-1, occ-sim |
 | scan | 16 chains within their domains | 16 chains, 8,244 flops, load, shift, capture and shift pass on the final netlist | signoff-1, scan-sim |
 | coverage | 90% of lines and branches | 99.8% and 99.6% | signoff-1 |
@@ -39,7 +39,7 @@ Worst paths (signoff-1; the full list per mode and corner is in `runs/signoff-1.
 
 Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the RTL at `READ_TAGS` = 32, the 12-run bench, the constraints of every mode, and the flow from synthesis to GDS with its hand-off views. Run signoff-1 passed lock, design, bench, gatesim, coverage, mutants, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions, and the project's own checks below.
 
-Open: the goal `bench_credit_return_link_cycles` (10.8 against 10). The bench sees only the ports, so it measures from the sample of the flit that frees the credit, which adds the receive path to the time that the requirement counts from the RX FIFO pop. The design has not been shown to miss the requirement, nor to meet it. Also noted and not acted on: the derated late arrival of the ring test leg (352.8 ps) is over 350 ps, while its delay without derate is 328.6 ps; the DRC deck ran on 36 of the die's 160 windows, as signoff samples them; the hand-off views were written but not read back into another tool; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck.
+Open: the goal `bench_credit_return_link_cycles` (10.8 against 10). The bench sees only the ports, so it measures from the sample of the flit that frees the credit, which adds the receive path to the time that the requirement counts from the RX FIFO pop. `make credit-probe` runs the same workload on the RTL with a probe on the pop and measures 3.9 link cycles (run credit-1), so the requirement is met in RTL simulation; the locked goal stays open, since the signoff figure is the port measurement. Also noted and not acted on: the derated late arrival of the ring test leg (352.8 ps) is over 350 ps, while its delay without derate is 328.6 ps; the DRC deck ran on 36 of the die's 160 windows, as signoff samples them; the hand-off views were written but not read back into another tool; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck.
 
 RTL freeze is declared at commit 93ca6fd, with the outline frozen at a die of 95.968 um by 153.548 um (die_area_um2 14,735.7) and a core of 93.960 um by 151.470 um, derived in doc/plan.rst from the trial netlist's 7,684.8 um2 of cells and macros at 54% starting utilization. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -59,6 +59,7 @@ The installed `signoff` command is the project's sign-off and is required; only 
 | `make occ-sim`, `make reset4-sim`, `make scan-sim` | the project's own simulations; each has a `-bad` target that must see it fail |
 | `make check-floorplan`, `make check-floorplan-final` | hold the placed and the final design to the floorplan, M7 reservation and scan targets |
 | `make check-clocks` | insertion delay and skew of every clock leg at SS and FF, and the SLVT share, on the final layout; `check-clocks-bad` must see it fail |
+| `make credit-probe` | the workload run on the RTL with a probe on the RX FIFO pop, for the credit return time that the ports do not show; `credit-probe-bad` must see it fail |
 
 The SDC sets no transition limit on clock paths, so no clock-slew check of the project's own is run; signoff's clocks check holds clock pins to 60 ps at TT.
 
