@@ -1,7 +1,7 @@
 Sabie-C2C test programming note
 ===============================
 
-The block has full scan with 16 chains and two on-chip clock controllers: OCC A on ``core_clk`` and OCC B on ``link_clk``. The rx and ring domains take ``scan_clk`` through plain test muxes whenever ``test_mode`` is 1. This note gives the tester the sequences that the controllers need. The chain order is in the scan chain description that the flow writes with each layout (``build/sabie_c2c/reports/scan_chains.txt``).
+The block has full scan with 16 chains and two on-chip clock controllers: OCC A on ``core_clk`` and OCC B on ``link_clk``. The rx and ring domains take ``scan_clk`` through plain test muxes whenever ``test_mode`` is 1. This note gives the tester the sequences that the controllers need. The chain order is in the scan chain description that the flow writes with each layout (``build/sabie_c2c/reports/scan_chains.txt``), which ``make handoff`` copies to ``build/handoff/sabie_c2c_scan_chains.txt``.
 
 Test ports
 ----------

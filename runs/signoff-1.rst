@@ -149,4 +149,4 @@ Insertion is the delay from the clock port to each sink without the 5% derate, m
 
 Every leg is within 350 ps and 80 ps at both corners. The ring test leg's derated late arrival, 352.8 ps, is over 350 ps. SLVT is 7.06% of the 32,805 logic cells.
 
-Hand-off views written by ``make handoff``: ``sabie_c2c.lef``, ``sabie_c2c_{func,shift,capture}_{SS,FF}.lib``, ``sabie_c2c_{func,shift,capture}.sdc``, ``sabie_c2c_{SS,FF}.spef``, ``6_final.v``, ``6_final.gds`` and ``sabie_c2c_scan_chains.txt``. They were written but not read back into another tool.
+Hand-off views written by ``make handoff``: ``sabie_c2c.lef``, ``sabie_c2c_{func,shift,capture}_{SS,FF}.lib``, ``sabie_c2c_{func,shift,capture}.sdc``, ``sabie_c2c_{SS,FF}.spef``, ``6_final.v``, ``6_final.gds`` and ``sabie_c2c_scan_chains.txt``. The LEF (880 pins, 95.968 um by 153.548 um) and the six timing models (905 pins each, buses included) were read back into OpenROAD after the run; nothing was timed against them.

@@ -39,7 +39,7 @@ Worst paths (signoff-1; the full list per mode and corner is in `runs/signoff-1.
 
 Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the RTL at `READ_TAGS` = 32, the 12-run bench, the constraints of every mode, and the flow from synthesis to GDS with its hand-off views. Run signoff-1 passed lock, design, bench, gatesim, coverage, mutants, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions, and the project's own checks below.
 
-Open: the goal `bench_credit_return_link_cycles` (10.8 against 10). The bench sees only the ports, so it measures from the sample of the flit that frees the credit, which adds the receive path to the time that the requirement counts from the RX FIFO pop. `make credit-probe` runs the same workload on the RTL with a probe on the pop and measures 3.9 link cycles (run credit-1), so the requirement is met in RTL simulation; the locked goal stays open, since the signoff figure is the port measurement. Also noted and not acted on: the derated late arrival of the ring test leg (352.8 ps) is over 350 ps, while its delay without derate is 328.6 ps; the DRC deck ran on 36 of the die's 160 windows, as signoff samples them; the hand-off views were written but not read back into another tool; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck.
+Open: the goal `bench_credit_return_link_cycles` (10.8 against 10). The bench sees only the ports, so it measures from the sample of the flit that frees the credit, which adds the receive path to the time that the requirement counts from the RX FIFO pop. `make credit-probe` runs the same workload on the RTL with a probe on the pop and measures 3.9 link cycles (run credit-1), so the requirement is met in RTL simulation; the locked goal stays open, since the signoff figure is the port measurement. Also noted and not acted on: the derated late arrival of the ring test leg (352.8 ps) is over 350 ps, while its delay without derate is 328.6 ps; the DRC deck ran on 36 of the die's 160 windows, as signoff samples them; of the hand-off views, only the LEF (880 pins, 95.968 x 153.548 um) and the six timing models (905 pins each, buses included) were read back, into OpenROAD, and nothing was timed against them; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck.
 
 RTL freeze is declared at commit 93ca6fd, with the outline frozen at a die of 95.968 um by 153.548 um (die_area_um2 14,735.7) and a core of 93.960 um by 151.470 um, derived in doc/plan.rst from the trial netlist's 7,684.8 um2 of cells and macros at 54% starting utilization. Later RTL changes need a reason from a report, a review or a failing test.
 
