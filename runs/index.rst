@@ -90,6 +90,18 @@ Each row is one run of the flow from committed files. Slack is the worst setup s
      - 0
      - 32,805
      - 8,703
+   * - signoff-2
+     - 6f5b17c
+     - GDS, hand-off views, signoff (OPEN)
+     - +11.0 / 0
+     - met
+     - met
+     - met
+     - +5.6 at FF
+     - 0
+     - 0
+     - 32,805
+     - 8,703
 
 Function checks are recorded alike.
 
@@ -121,4 +133,4 @@ Function checks are recorded alike.
      - make credit-probe, credit-probe-bad
      - 3.9 link cycles from the RX FIFO pop (10.8 at the ports); the late-pop case fails at 10.9
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`.
