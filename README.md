@@ -37,7 +37,7 @@ Worst paths (signoff-1; the full list per mode and corner is in `runs/signoff-1.
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the RTL at `READ_TAGS` = 32, the 12-run bench, the constraints of every mode, and the flow from synthesis to GDS with its hand-off views. Run signoff-1 passed lock, design, bench, gatesim, coverage, mutants, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions, and the project's own checks below. On a clean clone with an empty HOME at commit a351710, `make ci` passed in 7 min 21 s.
+Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the RTL at `READ_TAGS` = 32, the 12-run bench, the constraints of every mode, and the flow from synthesis to GDS with its hand-off views. Run signoff-1 passed lock, design, bench, gatesim, coverage, mutants, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions, and the project's own checks below. On a clean clone with an empty HOME at commit 6be9e68, `make ci` passed in 6 min 58 s.
 
 Open: the goal `bench_credit_return_link_cycles` (10.8 against 10). The bench sees only the ports, so it measures from the sample of the flit that frees the credit, which adds the receive path to the time that the requirement counts from the RX FIFO pop. `make credit-probe` runs the same workload on the RTL with a probe on the pop and measures 3.9 link cycles (run credit-1), so the requirement is met in RTL simulation; the locked goal stays open, since the signoff figure is the port measurement. Also noted and not acted on: the derated late arrival of the ring test leg (352.8 ps) is over 350 ps, while its delay without derate is 328.6 ps; the DRC deck ran on 36 of the die's 160 windows, as signoff samples them; of the hand-off views, only the LEF (880 pins, 95.968 x 153.548 um) and the six timing models (905 pins each, buses included) were read back, into OpenROAD, and nothing was timed against them; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck.
 
