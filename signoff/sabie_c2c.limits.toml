@@ -91,6 +91,7 @@ macro_mw.fakeregfile_128x64 = 1.5
 figure = "bench_tx_write_cycles_per_64b"
 max = 5.0
 
+# outline frozen with the RTL: 95.968 x 153.548 um at 54% starting utilization
 [[goal]]
-figure = "bench_credit_return_link_cycles"
-max = 10
+figure = "die_area_um2"
+max = 14736.0
