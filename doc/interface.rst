@@ -245,6 +245,8 @@ Credits
 
 Every packet flit, header included, takes one entry of the far RX FIFO, which holds 128 flits. The transmitter starts each link session with 128 flit credits, spends one per packet flit and starts a packet only when its credits cover the whole packet. TRAIN and IDLE flits are not stored and cost nothing. Each header and IDLE flit returns the entries that this side's RX FIFO has freed since the previous field. A freed entry is returned within 10 link cycles of its pop when the link is otherwise idle.
 
+The pop itself is not visible at the ports. Measured at the ports, from the link cycle in which the flit that frees an entry is sampled on ``phy_rx_data`` to the first TX flit that carries the credit, the return also includes the receive path (input register, lane aligner, hold-back and RX FIFO crossing). The testbench's workload run reports that figure as ``credit_return_port_link_cycles``, for information, and it is not held to the 10-cycle bound.
+
 Doorbell credits work alike for the far inbound mailbox. Each session starts with no doorbell credits. When a side's link comes up it returns one credit for each free entry of its inbound mailbox, and later one for each doorbell that software pops. A DOORBELL is sent only with a credit in hand.
 
 Training

@@ -911,7 +911,7 @@ module sabie_c2c_tb;
     $display("FIGURE rx_read_cycles_per_64b %0.2f", read_figure);
     $display("FIGURE rx_read_cycles_per_64b_single_id %0.2f", single_figure);
     $display("FIGURE rx_read_cycles_per_64b_multi_id %0.2f", multi_figure);
-    $display("FIGURE credit_return_link_cycles %0.1f", credit_figure);
+    $display("FIGURE credit_return_port_link_cycles %0.1f", credit_figure);
 
     mixed_stream(240, 1'b1);
     quiesce("workload");
