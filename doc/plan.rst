@@ -258,6 +258,17 @@ OCC A on ``core_clk`` and OCC B on ``link_clk`` each hold a switch for ``test_mo
 
 The flow optimizes one merged SDC with ``test_mode`` and ``scan_en`` free. It puts a generated clock on each leg of each OCC and test mux and declares the legs of one mux physically exclusive, so that no core_clk launch is timed against a scan_clk capture. Scan uses 16 chains, each within one domain: twelve on core_clk, one on link_clk, two on rx_clk and one on ring_clk, balanced by flop count within each domain.
 
+Clock trees
+-----------
+
+A clock leg is the path from a clock port through its OCC or test mux in one mode (``core_clk_func``, ``core_clk_pulse`` and ``core_clk_shift``, for example). The legs of one domain share the tree below the mux, which is built at SS. The 350 ps insertion delay and the 80 ps skew of the requirements are measured on the final layout with its extracted parasitics, one corner at a time, at SS and FF (``make check-clocks``).
+
+- A sink's arrival is taken from the clock port to the clock pin of the register or macro, through the OCC or test mux.
+- The insertion delay of a sink is midway between its early and late arrival. With the symmetric 5% OCV derate of the constraints, that is the arrival without derate, the nominal delay of the built tree.
+- A leg's insertion delay is the largest over its sinks, and its skew is the spread of those midway arrivals.
+
+The chip balances the mesh routers' clocks against this nominal figure, because the OCV derate is a timing margin applied to each path's launch and capture sides in the block's and the chip's own analysis, and not a shift of the point that the chip's tree must meet. The AXI budgets count from the same midway arrival, so the chip and the block meet at one reference. The derated late arrival of each leg is listed beside the insertion delay in the results table: on the test legs at SS it reaches 352.8 ps (ring clock) and 326.6 ps (rx clock), against nominal figures of 328.6 ps and 305.6 ps (run signoff-1), so a chip that balances against the late arrival must use those figures.
+
 Floorplan
 ---------
 
