@@ -13,6 +13,8 @@ include tests/scan/scan.mk
 include tests/clocks/clocks.mk
 include tests/credit/credit.mk
 include model/model.mk
+include $(sort $(wildcard tests/handoff/*.mk))
+include tests/margins/margins.mk
 
 .PHONY: help lock bench ci early signoff check-floorplan-final
 
@@ -24,6 +26,7 @@ help:
 	@echo "make finish     flow through routing, eco and gds"
 	@echo "make handoff    gds, lef, netlist, spef, and timing models and sdc for each mode"
 	@echo "make signoff    the flow to gds, the hand-off views, the signoff command and the project's own checks"
+	@echo "make release    make signoff with signoff's release bars"
 
 lock:
 	signoff lock
@@ -51,14 +54,16 @@ layout-picture:
 # the whole sign-off from a clean build: every step runs, and the target fails if any one failed
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
+SIGNOFF_RELEASE ?=
 OWN_CHECKS := check-floorplan-final check-clocks check-clocks-bad scan-sim scan-sim-bad occ-sim occ-sim-bad \
-	reset4-sim reset4-sim-bad credit-probe credit-probe-bad
+	reset4-sim reset4-sim-bad credit-probe credit-probe-bad \
+	check-model check-model-bad check-sdc check-sdc-bad check-lef check-lef-bad check-views check-views-bad macro-margins
 signoff: lock
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory handoff
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
 	result=$$?; tail -n 1 $(SIGNOFF_OUT)/full.log; \
 	echo "signoff exit $$result" > $(SIGNOFF_OUT)/summary.txt; \
 	test $$result -eq 0 || status=1; \
@@ -71,6 +76,11 @@ signoff: lock
 	done; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || status=1; \
 	exit $$status
+
+# a release: the same run with signoff's release bars, under which nothing may be open
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release
 
 # the floorplan and scan targets held again on the final layout
 check-floorplan-final: $(FLOW_BUILD)/6_final.odb

@@ -54,25 +54,49 @@ $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FL
 	FLOW_CORNER=typical $(backend_run) flow/$(FLOW_BLOCK)/finish.tcl > $(FLOW_LOGS)/6_3_finish_typical.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_3_finish_typical.log; exit 1; }
 	@cat $(FLOW_BUILD)/reports/finish_clock_tree_slow.txt $(FLOW_BUILD)/reports/finish_clock_tree_fast.txt
 
-# hand-off views: gds, lef, netlist, spef, and a timing model and sdc for each mode
+# hand-off views: gds, lef, netlist, spef, a timing model and an sdc for each mode, and the scan chains
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES := func shift capture
 handoff_libs := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(HANDOFF_DIR)/$(FLOW_BLOCK)_$(mode)_$(corner).lib))
+handoff_sdcs := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(FLOW_BLOCK)_$(mode).sdc)
+handoff_copies := $(HANDOFF_DIR)/6_final.gds $(HANDOFF_DIR)/6_final.v $(HANDOFF_DIR)/$(FLOW_BLOCK)_SS.spef $(HANDOFF_DIR)/$(FLOW_BLOCK)_FF.spef
+handoff_views := $(handoff_libs) $(handoff_sdcs) $(HANDOFF_DIR)/$(FLOW_BLOCK).lef $(HANDOFF_DIR)/$(FLOW_BLOCK)_scan_chains.txt \
+	$(handoff_copies)
+handoff_run = $(flow_env) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_THREADS=4 taskset -c $(BACKEND_CPUS) $(OPENROAD) -no_init -no_splash -threads 4 -exit
 
 .PHONY: handoff
-handoff: $(handoff_libs)
-	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(HANDOFF_DIR)/
-	cp $(FLOW_BUILD)/6_final_slow.spef $(HANDOFF_DIR)/$(FLOW_BLOCK)_SS.spef
-	cp $(FLOW_BUILD)/6_final_fast.spef $(HANDOFF_DIR)/$(FLOW_BLOCK)_FF.spef
-	cp $(FLOW_BUILD)/reports/scan_chains.txt $(HANDOFF_DIR)/$(FLOW_BLOCK)_scan_chains.txt
+handoff: $(handoff_views)
 	@ls -l $(HANDOFF_DIR)
 
-$(HANDOFF_DIR)/$(FLOW_BLOCK)_%_SS.lib: $(FLOW_BUILD)/6_final.gds flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
-	FLOW_CORNER=slow HANDOFF_MODE=$* HANDOFF_DIR=$(HANDOFF_DIR) $(flow_env) FLOW_THREADS=4 $(OPENROAD) -no_init -no_splash -threads 4 -exit \
-		flow/handoff.tcl > $(FLOW_LOGS)/7_handoff_$*_SS.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_handoff_$*_SS.log; exit 1; }
+$(HANDOFF_DIR)/6_final.%: $(FLOW_BUILD)/6_final.%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 
-$(HANDOFF_DIR)/$(FLOW_BLOCK)_%_FF.lib: $(FLOW_BUILD)/6_final.gds flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
-	FLOW_CORNER=fast HANDOFF_MODE=$* HANDOFF_DIR=$(HANDOFF_DIR) $(flow_env) FLOW_THREADS=4 $(OPENROAD) -no_init -no_splash -threads 4 -exit \
-		flow/handoff.tcl > $(FLOW_LOGS)/7_handoff_$*_FF.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_handoff_$*_FF.log; exit 1; }
+$(HANDOFF_DIR)/$(FLOW_BLOCK)_SS.spef: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_BUILD)/6_final_slow.spef $@
+
+$(HANDOFF_DIR)/$(FLOW_BLOCK)_FF.spef: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_BUILD)/6_final_fast.spef $@
+
+# one corner and one mode a session
+$(HANDOFF_DIR)/$(FLOW_BLOCK)_%_SS.lib: $(FLOW_BUILD)/6_final.gds flow/handoff.tcl $(flow_setup)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	FLOW_CORNER=slow HANDOFF_MODE=$* $(handoff_run) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*_SS.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*_SS.log; exit 1; }
+
+$(HANDOFF_DIR)/$(FLOW_BLOCK)_%_FF.lib: $(FLOW_BUILD)/6_final.gds flow/handoff.tcl $(flow_setup)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	FLOW_CORNER=fast HANDOFF_MODE=$* $(handoff_run) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*_FF.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*_FF.log; exit 1; }
+
+$(HANDOFF_DIR)/$(FLOW_BLOCK)_%.sdc: $(FLOW_BUILD)/6_final.gds flow/handoff_sdc.tcl $(flow_setup) $(wildcard constraints/*.sdc)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	FLOW_CORNER=slow HANDOFF_MODE=$* $(handoff_run) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$*_sdc.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*_sdc.log; exit 1; }
+
+$(HANDOFF_DIR)/$(FLOW_BLOCK).lef: $(FLOW_BUILD)/6_final.gds flow/handoff_lef.tcl $(flow_setup)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	FLOW_CORNER=slow $(handoff_run) flow/handoff_lef.tcl > $(HANDOFF_DIR)/logs/lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/lef.log; exit 1; }
+
+$(HANDOFF_DIR)/$(FLOW_BLOCK)_scan_chains.txt: $(FLOW_BUILD)/6_final.gds flow/handoff_scan.tcl $(flow_setup)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	FLOW_CORNER=slow $(handoff_run) flow/handoff_scan.tcl > $(HANDOFF_DIR)/logs/scan.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/scan.log; exit 1; }

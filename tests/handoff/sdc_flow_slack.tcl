@@ -1,0 +1,33 @@
+source $::env(FLOW_DIR)/lib/platform.tcl
+source $::env(FLOW_DIR)/lib/stage.tcl
+source $::env(FLOW_DIR)/lib/timing.tcl
+source $::env(FLOW_DIR)/backend.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+set build_dir $::env(BUILD_DIR)
+set corner $::env(FLOW_CORNER)
+set mode $::env(SDC_CHECK_MODE)
+set result [open $::env(SDC_CHECK_RESULT) w]
+set_thread_count $::env(FLOW_THREADS)
+
+# the project's mode sdc on the final database, one corner a session as the flow times it
+source $platform_dir/liberty_suppressions.tcl
+read_db $build_dir/6_final.odb
+read_corners
+read_spef -corner $corner $build_dir/6_final_$corner.spef
+set ::clock_tree_built 1
+read_sdc constraints/${design_name}_$mode.sdc
+set_propagated_clock [all_clocks]
+
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints -verbose
+set unconstrained [sta::redirect_string_end]
+foreach name [regexp -all -inline -line {^\s+\S+$} $unconstrained] {
+    puts $result "unconstrained [string trim $name]"
+}
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts $result [format "setup %.3f" $setup]
+puts $result [format "hold %.3f" $hold]
+puts [format "worst setup %.3f ps, hold %.3f ps" $setup $hold]
+close $result
