@@ -15,16 +15,11 @@ source $platform_dir/liberty_suppressions.tcl
 read_db $build_dir/6_final.odb
 read_corners
 read_spef -corner $corner $build_dir/6_final_$corner.spef
+# the top drives the clock pins itself, so the port driving cells stay out of every arc
+proc set_driving_cell {args} {}
 read_sdc constraints/${design_name}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # the port timing includes the insertion delay of the built trees
 write_timing_model -scene $corner -library_name ${design_name}_${mode}_[dict get $corners $corner] \
     -cell_name $design_name $out_dir/${design_name}_${mode}_[dict get $corners $corner].lib
-
-if {$corner eq "slow"} {
-    write_sdc -no_timestamp $out_dir/${design_name}_$mode.sdc
-}
-if {$corner eq "slow" && $mode eq "func"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/$design_name.lef
-}
