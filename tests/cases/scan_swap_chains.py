@@ -8,7 +8,7 @@ def chain_cells(path):
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if fields[:1] == ["cell"]:
+            if fields[:1] == ["flop"]:
                 chains.setdefault(int(fields[1]), {})[int(fields[2])] = fields[3]
     return chains
 

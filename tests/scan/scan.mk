@@ -1,14 +1,18 @@
-SCAN_BUILD := build/scansim
+SCAN_BUILD ?= build/scansim
 OPENROAD ?= openroad
-SCAN_DB ?= build/sabie_c2c/3_place.odb
-SCAN_DESCRIPTION ?= build/sabie_c2c/reports/scan_chains.txt
+SCAN_DB ?= $(FLOW_BUILD)/6_final.odb
+HANDOFF_DIR ?= build/handoff
+SCAN_DESCRIPTION ?= $(HANDOFF_DIR)/$(FLOW_BLOCK)_scan_chains.txt
 SCAN_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_KIT_FILES := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(SCAN_KIT_CELLS)/asap7sc7p5t_$(group)_RVT_*.v))
 SCAN_CELL_MODELS := $(foreach flavour,R L SL,$(SCAN_BUILD)/cells_$(flavour).v)
 SCAN_MODELS := tests/reset4/fakeram_256x64.v macros/fakeregfile_128x64.v $(SCAN_KIT_CELLS)/empty.v
 SCAN_BAD_CASES := scan_swap_chains scan_drop_flop
 
-.PHONY: scan-sim scan-sim-bad scan-netlist $(addprefix scan-bad-,$(SCAN_BAD_CASES))
+SCAN_DESCRIPTION_CASES := scan_unexplained_flop scan_chain_break
+
+.PHONY: scan-sim scan-sim-bad scan-netlist scan-description-bad scan-chains-bad $(addprefix scan-bad-,$(SCAN_BAD_CASES)) \
+	$(addprefix scan-description-bad-,$(SCAN_DESCRIPTION_CASES))
 
 # The kit models RVT cells only, so each flavour gets a renamed copy, primitives and
 # their include guards too. Flop and latch outputs get 10 ps: with ideal clocks, a
@@ -23,7 +27,7 @@ $(SCAN_BUILD)/cells_%.v: $(SCAN_KIT_FILES)
 	  -e '/Additional timing gates/,/specify/{/^\s*\(not\|and\|or\|buf\) (/d}' > $@
 
 scan-netlist: $(SCAN_CELL_MODELS)
-	@test -f $(SCAN_DB) || { echo "scan: no placed database $(SCAN_DB)"; exit 1; }
+	@test -f $(SCAN_DB) || { echo "scan: no database $(SCAN_DB)"; exit 1; }
 	@test -f $(SCAN_DESCRIPTION) || { echo "scan: no chain description $(SCAN_DESCRIPTION)"; exit 1; }
 	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_BUILD)/scan.v $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/scan/write_netlist.tcl \
 	  > $(SCAN_BUILD)/write_netlist.log 2>&1 || { cat $(SCAN_BUILD)/write_netlist.log; exit 1; }
@@ -50,9 +54,25 @@ scan-sim: scan-netlist
 	@test "$$(cat $(SCAN_BUILD)/good/chains.status)" = 0 && grep -q '^SCAN CHAINS PASS' $(SCAN_BUILD)/good/chains.log
 	@test "$$(cat $(SCAN_BUILD)/good/sim.status)" = 0 && grep -q '^SCAN SIM PASS' $(SCAN_BUILD)/good/sim.log
 
-# a case edits a copy of the netlist; both the structure check and the simulation must fail on it
-scan-sim-bad: $(addprefix scan-bad-,$(SCAN_BAD_CASES))
+scan-sim-bad: $(addprefix scan-bad-,$(SCAN_BAD_CASES)) scan-description-bad scan-chains-bad
 
+# a description that disagrees with the netlist beyond the chain order must fail the structure check
+scan-chains-bad: scan-netlist
+	@mkdir -p $(SCAN_BUILD)/description_edits
+	python3 tests/cases/scan_description_edits.py $(SCAN_DESCRIPTION) $(SCAN_BUILD)/description_edits/scan_chains.txt
+	@python3 tests/scan/scan_chains.py $(SCAN_BUILD)/scan.v $(SCAN_BUILD)/description_edits/scan_chains.txt \
+	  $(SCAN_BUILD)/description_edits/chains.svh > $(SCAN_BUILD)/description_edits/chains.log 2>&1; \
+	  status=$$?; \
+	  grep -v ' cells$$' $(SCAN_BUILD)/description_edits/chains.log; \
+	  if test $$status -eq 1 && grep -q 'neither on a chain nor listed as not scanned' $(SCAN_BUILD)/description_edits/chains.log \
+	      && grep -q '^chain 12 position 9 .* inversions, against' $(SCAN_BUILD)/description_edits/chains.log \
+	      && grep -q '^chain 13: capture on rx_clk through u_occ_a' $(SCAN_BUILD)/description_edits/chains.log; then \
+	    echo "scan_description_edits: structure check failed as it must"; \
+	  else \
+	    echo "scan_description_edits: the structure check did not catch every edit"; exit 1; \
+	  fi
+
+# a case edits a copy of the netlist; both the structure check and the simulation must fail on it
 $(addprefix scan-bad-,$(SCAN_BAD_CASES)): scan-bad-%: scan-netlist
 	@mkdir -p $(SCAN_BUILD)/$*
 	python3 tests/cases/$*.py $(SCAN_BUILD)/scan.v $(SCAN_DESCRIPTION) $(SCAN_BUILD)/$*/scan.v
@@ -67,3 +87,23 @@ $(addprefix scan-bad-,$(SCAN_BAD_CASES)): scan-bad-%: scan-netlist
 	else \
 	  echo "$*: the simulation did not catch it"; exit 1; \
 	fi
+
+# the hand-off description is written from the final database; each case edits that database in
+# memory, and the writer must stop with the case's message and leave no description behind
+scan_description_message_scan_unexplained_flop := is not scanned and has no known reason
+scan_description_message_scan_chain_break := chain 12 ends after position
+
+scan-description-bad: $(addprefix scan-description-bad-,$(SCAN_DESCRIPTION_CASES))
+
+$(addprefix scan-description-bad-,$(SCAN_DESCRIPTION_CASES)): scan-description-bad-%:
+	@mkdir -p $(SCAN_BUILD)/description_$*
+	@rm -f $(SCAN_BUILD)/description_$*/$(FLOW_BLOCK)_scan_chains.txt
+	@$(flow_env) HANDOFF_DIR=$(SCAN_BUILD)/description_$* SCAN_DESCRIPTION_CASE=tests/cases/$*.tcl \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/handoff_scan.tcl > $(SCAN_BUILD)/description_$*/description.log 2>&1; \
+	  status=$$?; \
+	  if test $$status -ne 0 && grep -q '$(scan_description_message_$*)' $(SCAN_BUILD)/description_$*/description.log \
+	      && ! test -f $(SCAN_BUILD)/description_$*/$(FLOW_BLOCK)_scan_chains.txt; then \
+	    echo "$*: the description writer failed as it must"; grep '^scan description' $(SCAN_BUILD)/description_$*/description.log | head -4; \
+	  else \
+	    echo "$*: the description writer did not catch it"; tail -5 $(SCAN_BUILD)/description_$*/description.log; exit 1; \
+	  fi

@@ -6,6 +6,10 @@ import sys
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bdhoBDHO][0-9a-fA-FxzXZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out", "rdata_out"}
 DOMAINS = {"core_clk": 0, "link_clk": 1, "rx_clk": 2, "ring_clk": 3}
+SHIFT_CLOCK = "scan_clk"
+CONTROLLERS = {"core_clk": "u_occ_a", "link_clk": "u_occ_b"}
+SCAN_CLOCK_CAPTURE = {"rx_clk", "ring_clk"}
+NONSCAN_STATE = ("DFF", "DHL", "DLL", "ICG")
 
 
 class ParseError(Exception):
@@ -189,31 +193,44 @@ class Netlist:
 def read_description(path):
     chains = {}
     cells = {}
-    nonscan = []
+    nonscan = {}
     problems = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
             if not fields or fields[0].startswith("#"):
                 continue
-            if fields[0] == "chain" and len(fields) == 6:
+            if fields[0] == "chain" and len(fields) == 10:
                 index = int(fields[1])
                 if index in chains:
                     problems.append(f"chain {index} is described twice")
-                chains[index] = {"domain": fields[2], "length": int(fields[3]), "scan_in": fields[4], "scan_out": fields[5]}
-            elif fields[0] == "cell" and len(fields) == 4:
-                cells.setdefault(int(fields[1]), []).append((int(fields[2]), fields[3]))
-            elif fields[0] == "nonscan" and len(fields) >= 3:
-                nonscan.append(fields[1])
+                chains[index] = {
+                    "scan_in": fields[2],
+                    "scan_out": fields[3],
+                    "shift_clock": fields[4],
+                    "domain": fields[5],
+                    "capture_clock": fields[6],
+                    "controller": fields[7],
+                    "length": int(fields[8]),
+                    "inverted": int(fields[9]),
+                }
+            elif fields[0] == "flop" and len(fields) == 6:
+                cells.setdefault(int(fields[1]), []).append((int(fields[2]), fields[3], fields[4], int(fields[5])))
+            elif fields[0] == "nonscan" and len(fields) >= 6:
+                if fields[1] in nonscan:
+                    problems.append(f"{fields[1]} is listed twice as not scanned")
+                nonscan[fields[1]] = {"cell": fields[2], "category": fields[4], "reason": " ".join(fields[5:])}
             else:
                 raise ParseError(f"{path}:{number}: unparsed line: {line.strip()}")
     for index in chains:
         members = sorted(cells.get(index, []))
-        if [position for position, _ in members] != list(range(len(members))):
+        if [member[0] for member in members] != list(range(len(members))):
             problems.append(f"chain {index}: positions are not 0 to {len(members) - 1} once each")
         if len(members) != chains[index]["length"]:
             problems.append(f"chain {index}: length {chains[index]['length']} but {len(members)} cells")
-        chains[index]["cells"] = [name for _, name in members]
+        chains[index]["cells"] = [member[1] for member in members]
+        chains[index]["masters"] = [member[2] for member in members]
+        chains[index]["polarities"] = [member[3] for member in members]
     for index in cells:
         if index not in chains:
             problems.append(f"cells of chain {index}, which has no chain line")
@@ -245,6 +262,8 @@ def check(netlist, chains, nonscan, expected_chains):
                 problems.append(f"{where}: not a scan flop in the netlist")
                 previous = None
                 continue
+            if netlist.cells[name] != chain["masters"][position]:
+                problems.append(f"{where}: cell {netlist.cells[name]} in the netlist, {chain['masters'][position]} in the description")
             pins = netlist.pins[name]
             enable = netlist.trace(pins["SE"]) if "SE" in pins else ("undriven", "SE", None, 0, False)
             if enable[0] != "port" or enable[1] != "scan_en" or enable[3] % 2:
@@ -256,22 +275,35 @@ def check(netlist, chains, nonscan, expected_chains):
                 problems.append(f"{where}: SI comes from {source[0]} {source[1]}, not {previous[1]}")
             elif previous[0] == "flop" and source[:3] != ("cell", previous[1], "QN"):
                 problems.append(f"{where}: SI comes from {source[0]} {source[1]}, not {previous[1]} QN")
-            inversions += source[3] + 1
+            inversions += source[3]
+            if inversions % 2 != chain["polarities"][position]:
+                problems.append(f"{where}: holds the bit from {chain['scan_in']} with {inversions} inversions, against {chain['polarities'][position]} in the description")
+            inversions += 1
             previous = ("flop", name)
         end = netlist.trace(chain["scan_out"])
         if previous is not None and end[:3] != ("cell", previous[1], "QN"):
             problems.append(f"chain {index}: {chain['scan_out']} comes from {end[0]} {end[1]}, not the last cell's QN")
         inversions += end[3]
-        if inversions % 2 != chain["length"] % 2:
+        if inversions % 2 != chain["inverted"]:
             problems.append(f"chain {index}: {inversions} inversions, so the polarity differs from the description")
+        if chain["shift_clock"] != SHIFT_CLOCK:
+            problems.append(f"chain {index}: shift clock {chain['shift_clock']}, not {SHIFT_CLOCK}")
+        expected_capture = (SHIFT_CLOCK, "-") if chain["domain"] in SCAN_CLOCK_CAPTURE else (chain["domain"], CONTROLLERS.get(chain["domain"]))
+        if (chain["capture_clock"], chain["controller"]) != expected_capture:
+            problems.append(f"chain {index}: capture on {chain['capture_clock']} through {chain['controller']}, not {expected_capture[0]} through {expected_capture[1]}")
 
     for name in sorted(scan_flops - set(placed)):
         problems.append(f"scan flop {name} is on no chain")
-    for name in nonscan:
+    for name, entry in sorted(nonscan.items()):
         if name in scan_flops:
             problems.append(f"{name} is listed as not scanned but is a scan flop")
         elif name not in netlist.cells:
             problems.append(f"{name}, listed as not scanned, is not in the netlist")
+        elif netlist.cells[name] != entry["cell"]:
+            problems.append(f"{name}: cell {netlist.cells[name]} in the netlist, {entry['cell']} in the description")
+    for name, cell in sorted(netlist.cells.items()):
+        if cell.startswith(NONSCAN_STATE) and name not in nonscan:
+            problems.append(f"{name} ({cell}) is neither on a chain nor listed as not scanned")
     return scan_flops, problems
 
 
@@ -299,7 +331,13 @@ def write_bench_parameters(path, netlist, chains):
     lines += ["    default: return 0;", "  endcase", "endfunction", "",
               "function automatic int chain_domain(int chain);", "  case (chain)"]
     lines += [f"    {index}: return {DOMAINS.get(chains[index]['domain'], -1)};" for index in indices]
-    lines += ["    default: return -1;", "  endcase", "endfunction", ""]
+    lines += ["    default: return -1;", "  endcase", "endfunction", "",
+              "function automatic int capture_edges(int chain);", "  case (chain)"]
+    lines += [f"    {index}: return {1 if chains[index]['controller'] == '-' else 2};" for index in indices]
+    lines += ["    default: return 0;", "  endcase", "endfunction", "",
+              "function automatic bit chain_inverted(int chain);", "  case (chain)"]
+    lines += [f"    {index}: return 1'b{chains[index]['inverted']};" for index in indices]
+    lines += ["    default: return 1'b0;", "  endcase", "endfunction", ""]
 
     gated = {"first": [], "last": []}
     probes = []
@@ -354,7 +392,8 @@ def main():
         print(f"SCAN CHAINS FAIL: {len(problems)} differences between the netlist and the description")
         return 1
     total = sum(chain["length"] for chain in chains.values())
-    print(f"SCAN CHAINS PASS: {len(chains)} chains, {total} cells, every one of the netlist's {len(scan_flops)} scan flops on exactly one chain")
+    print(f"SCAN CHAINS PASS: {len(chains)} chains, {total} cells, every one of the netlist's {len(scan_flops)} scan flops on exactly one chain, "
+          f"{len(nonscan)} registers, latches and clock gates listed as not scanned")
     return 0
 
 

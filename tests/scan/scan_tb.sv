@@ -171,11 +171,6 @@ module scan_tb;
     endcase
   endfunction
 
-  // the controllers give core and link two pulses, while rx and ring capture on the trigger edge
-  function automatic int capture_edges(int chain);
-    return chain_domain(chain) <= 1 ? 2 : 1;
-  endfunction
-
   function automatic bit unknown(logic value);
     return value !== 1'b0 && value !== 1'b1;
   endfunction
@@ -295,13 +290,14 @@ module scan_tb;
     shift(1'b1);
     check_shift_edges("unload", SHIFTS);
 
-    // A bit shifted in at cycle k leaves after LENGTH edges, complemented when
-    // LENGTH is odd. The first LENGTH bits of the unload are the capture.
+    // A bit shifted in at cycle k leaves after LENGTH edges, complemented where
+    // the description marks the chain inverted. The first LENGTH bits of the
+    // unload are the capture.
     $display("%5s %-9s %6s %8s %10s %8s %9s %8s %9s", "chain", "domain", "length", "compared", "mismatches",
              "unknown", "captured", "changed", "unknown");
     for (int chain = 0; chain < CHAINS; chain++) begin
       length = chain_length(chain);
-      invert = length % 2;
+      invert = chain_inverted(chain);
       mismatches = 0;
       unknowns = 0;
       compared = 0;
