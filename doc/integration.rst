@@ -72,12 +72,14 @@ Pins
    * - north
      - ``ring_clk``, ``ring_rst_n``, ring ports, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
 
-West and east pins are on horizontal layers and north pins on vertical ones. The exact positions are in the block's LEF.
+West and east pins are on M4 and north pins on M5. The exact positions are in the block's LEF.
 
 Reserved M7 tracks
 ------------------
 
 A third of the M7 tracks is left to the chip's mesh wiring over the block. The block carries 16 vertical M7 routing blockages, 2.048 um (32 tracks) wide at a 6.144 um pitch over the full height, placed symmetrically about the vertical center line (x = 47.984 um), so a mirrored copy offers the same tracks. They cover 512 of the 1,500 M7 tracks (34.1%). No block wire or via lies in them.
+
+The LEF obstructs M1 to M6 over the whole block except around its pins, obstructs M7 only between the bands, and leaves M9 to the supply pins, so the chip's router sees each band open over the full height.
 
 .. list-table:: Bands, x in um from the west die edge in R0
    :header-rows: 1
@@ -220,7 +222,51 @@ The five clocks are asynchronous to each other. The insertion delay of each cloc
      - 193.7
      - 29.1
 
-The OCCs' own seven flops on each functional clock are not in the table (59.5 ps on ``core_clk`` and 36.2 ps on ``link_clk`` at SS). The timing models of the hand-off carry each clock pin's insertion delay as well, for a chip that times the block from them.
+The OCCs' own seven flops on each functional clock are not in the table (59.5 ps on ``core_clk`` and 36.2 ps on ``link_clk`` at SS).
+
+The timing models of the hand-off carry each clock pin's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, measured from the pin without a driver in front of it, so they read lower than the table above, which includes the ``BUFx4_ASAP7_75t_R`` that the constraints put on each clock port. The model writer does not count the RX FIFO macros' write clock pins as sinks, so the ``rx_clk`` maximum in the models is 11.5 ps (SS) and 5.8 ps (FF) short. Rising edge, ps, run models-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - clock pin
+     - SS min / max
+     - FF min / max
+   * - func
+     - ``core_clk``
+     - 32.3 / 252.4
+     - 24.7 / 170.1
+   * - func
+     - ``link_clk``
+     - 21.6 / 160.9
+     - 15.3 / 106.1
+   * - func
+     - ``rx_clk``
+     - 115.6 / 132.5
+     - 76.3 / 87.9
+   * - func
+     - ``ring_clk``
+     - 94.5 / 143.0
+     - 62.7 / 96.8
+   * - shift
+     - ``scan_clk``
+     - 55.4 / 285.3
+     - 38.7 / 176.6
+   * - capture
+     - ``core_clk``
+     - 32.3 / 289.8
+     - 24.7 / 191.9
+   * - capture
+     - ``link_clk``
+     - 21.6 / 195.7
+     - 15.3 / 126.4
+   * - capture
+     - ``scan_clk``
+     - 55.4 / 314.2
+     - 38.7 / 189.3
+
+The models differ from flat timing of the layout by more than 5 ps at most ports (run models-1): the model writer leaves out the 5% OCV derate in its setup and hold arcs, folds the clock tree into the bounds that the constraints set without clock latency (resets and held ports), and writes no arc for a bound that has no capture clock. The chip should therefore time the block flat, from the netlist, the SPEF and the SDC of each mode, and use the models only for early planning.
 
 Port budgets
 ------------
@@ -337,3 +383,34 @@ Test
 ----
 
 The test programming note gives the scan and capture sequences. ``test_mode`` must be held at 0 in functional operation, and ``scan_en`` at 0 whenever ``test_mode`` is 0.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/``, each from the final database, and ``make signoff`` checks each by use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - checked by
+   * - ``sabie_c2c.lef``
+     - abstract: outline, 878 signal pins, ``VDD`` and ``VSS`` on M9, obstructions
+     - ``make check-lef``: size, pin edges and layers, obstructions against the floorplan's reports, bands open
+   * - ``6_final.gds``
+     - layout, top cell ``sabie_c2c``
+     - ``make check-views``: top cell, outline, layers up to M9, no shape in a band
+   * - ``6_final.v``, ``sabie_c2c_SS.spef``, ``sabie_c2c_FF.spef``
+     - netlist with fill and tap cells, and the parasitics of each corner
+     - ``make check-views``: linked and annotated in OpenSTA
+   * - ``sabie_c2c_func.sdc``, ``sabie_c2c_shift.sdc``, ``sabie_c2c_capture.sdc``
+     - constraints of each mode, with no sourced file
+     - ``make check-sdc``: read in OpenSTA with the netlist and SPEF, compared with the flow's own timing
+   * - ``sabie_c2c_MODE_SS.lib``, ``sabie_c2c_MODE_FF.lib``
+     - timing model of each mode and corner
+     - ``make check-model``: timed alone against flat timing
+   * - ``sabie_c2c_scan_chains.txt``
+     - scan chains and the cells outside them
+     - ``make scan-sim``, which shifts through every chain from this file
+
