@@ -19,6 +19,13 @@ dict for {corner library} $corners {
     read_spef -corner $corner $build_dir/6_final_$corner.spef
 }
 set ::clock_tree_built 1
+
+# in shift the registers behind the icgs are counted for the mean arrival only with SE held at 0,
+# the same line that the copy ends with
+set gated_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG* && name !~ u_occ_*"] -filter "name == SE"]
+if {$mode eq "shift"} {
+    set_case_analysis 0 $gated_enables
+}
 read_sdc constraints/${design_name}_$mode.sdc
 set_propagated_clock [all_clocks]
 
@@ -81,6 +88,31 @@ set text [flatten_sdc constraints/${design_name}_$mode.sdc]
 if {!$propagated_written} {
     error "constraints/${design_name}_$mode.sdc creates no clock in a sourced file"
 }
+# opensta endpoints
+# each mode's copy ends with lines for opensta, which counts a path as unconstrained when it starts
+# at a port without a clocked input delay, even under a bound, or reaches a register only through
+# an icg whose unconditional clock arc is switched off by a constant on its enable pins
+# the lines refer held ports to the tester's clock and leave every bound and exception in force
+set held_port_lines {
+# the tester drives the held ports on scan_clk, so they are referred to it, and the bound and the
+# hold false path on held_inputs still decide how their paths are timed
+set_input_delay -clock scan_clk 0 $held_inputs
+}
+set reset_lines {
+# in test mode each reset drives its domain directly while the tester holds it on scan_clk, so it
+# is referred to scan_clk, and the reset bound and hold false path still apply
+set_input_delay -clock scan_clk 0 [get_ports *_rst_n]
+}
+set gate_lines {
+# scan_en holds every icg's SE at 1, which makes opensta drop the rising clock arc to GCLK and leave
+# the registers behind the gate untimed; SE is held at 0 here instead, which keeps the same clock arc
+# and adds only the gates' enable checks (the occ pulse gates have SE tied low)
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG* && name !~ u_occ_*"] -filter "name == SE"]
+}
+set opensta_lines [dict create func $held_port_lines capture $held_port_lines$reset_lines \
+    shift $held_port_lines$reset_lines$gate_lines]
+append text "\n# opensta endpoints\n[string trimleft [dict get $opensta_lines $mode] \n]"
+
 set output [open $out_dir/${design_name}_$mode.sdc w]
 puts -nonewline $output $text
 close $output

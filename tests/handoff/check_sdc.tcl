@@ -98,6 +98,22 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose
 set unconstrained [sta::redirect_string_end]
+
+# the shift copy holds each clock gate's SE at 0 against the 1 that scan_en propagates, which the
+# timer reports once for each gate; any other such report stays a failure
+set gate_enables {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"] {
+    dict set gate_enables [get_full_name $pin] 1
+}
+set kept {}
+foreach line [split $unconstrained \n] {
+    if {[regexp {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin (\S+)\.$} $line -> pin]
+        && [dict exists $gate_enables $pin]} {
+        continue
+    }
+    lappend kept $line
+}
+set unconstrained [join $kept \n]
 set endpoints [lmap name [regexp -all -inline -line {^\s+\S+$} $unconstrained] { string trim $name }]
 if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $unconstrained -> count]} {
     if {$count != [llength $endpoints]} {

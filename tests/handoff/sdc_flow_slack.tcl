@@ -15,6 +15,12 @@ read_db $build_dir/6_final.odb
 read_corners
 read_spef -corner $corner $build_dir/6_final_$corner.spef
 set ::clock_tree_built 1
+
+# scan_en holds every icg's SE at 1 in shift, and the timer then drops the rising clock arc, so SE
+# is held at 0 to time the registers behind the gates, as the hand-off copy does
+if {$mode eq "shift"} {
+    set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG* && name !~ u_occ_*"] -filter "name == SE"]
+}
 read_sdc constraints/${design_name}_$mode.sdc
 set_propagated_clock [all_clocks]
 
