@@ -141,7 +141,7 @@ Clocks
 
 The five clocks are asynchronous to each other. The insertion delay of each clock leg is measured from the clock pin to every register and macro clock pin, through the OCC or test mux, midway between the early and late arrival, which with the symmetric 5% derate is the delay without derate (Sabie-C2C plan, Clock trees). The chip balances ``core_clk`` with the mesh routers against these figures. A leg is the clock's path in one mode: ``_func`` in functional operation, ``_pulse`` for the OCC's capture pulses, ``_shift`` and ``_test`` on ``scan_clk`` in test mode.
 
-.. list-table:: Insertion delay and skew of the final layout, ps (run signoff-1, ``make check-clocks``)
+.. list-table:: Insertion delay and skew of the final layout, ps (runs signoff-1 and signoff-3, ``make check-clocks``)
    :header-rows: 1
 
    * - leg
@@ -331,12 +331,12 @@ The block's supplies are ``VDD`` and ``VSS``. The grid uses M1 and M2 followpins
      - 8
      - 6.080, 18.368, 30.656, 42.944, 55.232, 67.520, 79.808, 92.096
 
-Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R180 a point moves to 153.548 um minus y. The mirrored straps do not fall on the R0 positions, so each copy's feed points follow its own orientation. The drop of run signoff-1 with these 75 points is 2.21% (13.9 mV) at SS.
+Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R180 a point moves to 153.548 um minus y. The mirrored straps do not fall on the R0 positions, so each copy's feed points follow its own orientation. The drop of runs signoff-1 and signoff-3 with these 75 points is 2.21% (13.9 mV) at SS.
 
 Typical-only SRAM views
 -----------------------
 
-The kit has only a typical Liberty view of each SRAM macro, so every figure that passes through a macro is an estimate. The constraints derate the macros' delays by 10% early and late at SS and FF to cover part of that, and the table gives the margin that each kind of path has. Figures are from ``make macro-margins`` on the final database of run signoff-1 with the flow's own extraction, worst over the modes, and they equal signoff's own at the worst hold path.
+The kit has only a typical Liberty view of each SRAM macro, so every figure that passes through a macro is an estimate. The constraints derate the macros' delays by 10% early and late at SS and FF to cover part of that, and the table gives the margin that each kind of path has. Figures are from ``make macro-margins`` on the final database of run signoff-2 (the layout of signoff-1 and signoff-3) with the flow's own extraction, worst over the modes, and they equal signoff's own at the worst hold path.
 
 .. list-table:: Margins of paths through the SRAM macros, ps
    :header-rows: 1
@@ -377,7 +377,7 @@ The kit has only a typical Liberty view of each SRAM macro, so every figure that
      - 690.5
      - 147.3
 
-The hold paths into the window table macros (5.6 ps and 9.5 ps at FF) have the least margin. They rest on the typical view's 50 ps hold time and its pin capacitance, so a real macro with a longer hold time at FF would need hold buffers there. Also estimates: the power figure (55.2 mW of the 66.7 mW in run signoff-1 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
+The hold paths into the window table macros (5.6 ps and 9.5 ps at FF) have the least margin. They rest on the typical view's 50 ps hold time and its pin capacitance, so a real macro with a longer hold time at FF would need hold buffers there. Also estimates: the power figure (55.2 mW of the 66.7 mW in runs signoff-1 and signoff-3 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
 
 Test
 ----

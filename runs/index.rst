@@ -132,5 +132,17 @@ Function checks are recorded alike.
      - after d657e1a
      - make credit-probe, credit-probe-bad
      - 3.9 link cycles from the RX FIFO pop (10.8 at the ports); the late-pop case fails at 10.9
+   * - signoff-3
+     - 044e39b
+     - make signoff, all checks
+     - SIGNOFF PASS; +11.0 ps setup, +5.6 ps hold, every own check passes
+   * - views-1
+     - c93243c
+     - check-lef, check-views, check-sdc, scan-sim on signoff-2's layout
+     - LEF, GDS, netlist with SPEF, SDC and scan description pass; the SDC within 0.3 ps of the flow's timing
+   * - models-1
+     - e766793
+     - check-model on signoff-2's layout
+     - fails: up to 299 ps between the models and flat timing, from limits of the model writer
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`.

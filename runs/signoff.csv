@@ -1,5 +1,5 @@
 name,figure,value
-sabie_c2c,bench_credit_return_link_cycles,10.8
+sabie_c2c,bench_credit_return_port_link_cycles,10.8
 sabie_c2c,bench_rx_read_cycles_per_64b,5.01
 sabie_c2c,bench_rx_read_cycles_per_64b_multi_id,5.01
 sabie_c2c,bench_rx_read_cycles_per_64b_single_id,4.99
