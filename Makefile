@@ -77,10 +77,11 @@ signoff: lock
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || status=1; \
 	exit $$status
 
-# a release: the same run with signoff's release bars, under which nothing may be open
+# a release: the same run with signoff's release bars, under which nothing may be open; it compares
+# its figures with runs/signoff.csv and may not rewrite it
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release SIGNOFF_RECORD=
 
 # the floorplan and scan targets held again on the final layout
 check-floorplan-final: $(FLOW_BUILD)/6_final.odb

@@ -43,7 +43,7 @@ Setup at FF is +305.7 ps (func), +311.0 ps (shift) and +302.9 ps (capture). Ever
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the RTL at `READ_TAGS` = 32, the 12-run bench, the constraints of every mode, the flow from synthesis to GDS, and sign-off (signoff-3). `signoff/pending` is empty. On a clean clone with an empty HOME, `make ci` passed at commit df8f2f0.
+Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the RTL at `READ_TAGS` = 32, the 12-run bench, the constraints of every mode, the flow from synthesis to GDS, and sign-off (signoff-3). `signoff/pending` is empty. On a clean clone with an empty HOME, `make ci` passed at commit 5d855e7 in 490 s.
 
 Open, in the hand-off views (run views-1 and models-1 on the layout of signoff-2, which equals signoff-3's):
 
