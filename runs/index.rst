@@ -144,5 +144,9 @@ Function checks are recorded alike.
      - e766793
      - check-model on signoff-2's layout
      - fails: up to 299 ps between the models and flat timing, from limits of the model writer
+   * - release-1.0
+     - bdf1e13
+     - make release, all checks, release bars
+     - SIGNOFF PASS, figures equal to signoff-3's; every own check passes except check-model
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`.
