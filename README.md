@@ -57,7 +57,7 @@ Setup at FF is +305.7 ps (func), +311.0 ps (shift) and +302.9 ps (capture). Ever
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the RTL at `READ_TAGS` = 32, the 12-run bench, the constraints of every mode, the flow from synthesis to GDS, and sign-off (signoff-3 and release-1.0). `signoff/pending` is empty. On a clean clone with an empty HOME, `make ci` passed at commit 5d855e7 in 490 s.
+Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the RTL at `READ_TAGS` = 32, the 12-run bench, the constraints of every mode, the flow from synthesis to GDS, and sign-off (signoff-3 and release-1.0). `signoff/pending` is empty. On a clean clone with an empty HOME, `make ci` passed at commit cebbec6 in 449 s.
 
 Open, in the hand-off views (runs views-1 and models-1 on the layout of signoff-2, repeated with the same results in release-1.0):
 
