@@ -6,6 +6,8 @@
     "rtl/c2c_clock_gate.sv",
     "rtl/c2c_clock_mux.sv",
     "rtl/c2c_occ.sv",
+    "rtl/c2c_spare_cluster.sv",
+    "rtl/c2c_revision_bit.sv",
     "rtl/c2c_sram_256x64.sv",
     "rtl/c2c_sram_128x64_2clk.sv",
     "rtl/c2c_async_fifo.sv",

@@ -114,3 +114,10 @@ set_max_delay 800 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clock
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks rx_clk_test]
 set_max_delay 800 -ignore_clock_latency -from [get_clocks link_clk_shift] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk_shift] -to [get_clocks link_clk]
+
+# sram hold margin
+# the kit's sram views are typical only, with a 50 ps hold time at every corner, so the flow repairs
+# the macros' inputs against 15 ps more hold uncertainty than the registers get; sign-off, which
+# reads the mode constraints without it, must then still find 15 ps of hold slack at each input
+set sram_cells [get_cells -filter "ref_name =~ fake*" *]
+set_clock_uncertainty -hold 25 [get_pins -of_objects $sram_cells -filter "direction == input && is_clock"]

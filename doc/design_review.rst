@@ -102,3 +102,73 @@ The plan was reviewed against the requirements before design work, by working co
      - serious
      - Each session starts with no doorbell credits. The receiver grants one for each free inbound entry when the link comes up, and one for each later pop.
      - link model; bench run retraining with doorbells in flight
+
+Tape-out base
+-------------
+
+Release 1.0 was reviewed for tape-out from its layout picture, worst paths, macro margins, timing models, LEF and final netlist. Each part of the work that followed is a case below (TB-1 to TB-6), and so is each trap that a review of the plan for that work found (T-1 to T-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TB-1
+     - The layout held no spare cells. After first silicon, a fix that keeps the base layers had nothing to connect to.
+     - serious
+     - 32 spare clusters of 16 kit cells, inputs tied and outputs open, fixed on a grid over the standard-cell area outside the macro keep-outs.
+     - ``make check-spares`` on the final database, run signoff-4
+   * - TB-2
+     - Synthesis folded the ID register (0x0C2C0001) into the read mux, so a metal revision could not be marked in it.
+     - serious
+     - Bits 3:0 are the metal revision, each from a kept tie pair whose two ties both carry a V1 via and M2.
+     - ``make check-spares``, bench ``+test=csr`` reading 0x0C2C0001, ECO trial metal-eco-1
+   * - TB-3
+     - The fill was filler cells only, with no decap in the core at 1.125 GHz.
+     - minor
+     - Decap before detailed routing in the route and eco stages, filler in the gaps left.
+     - ``make check-spares`` counts the decap in the final database, run signoff-4
+   * - TB-4
+     - Hold into the window table macros was +5.6 ps and +9.5 ps at FF, and +9.6 to +11.5 ps into the FIFOs and the return buffer, all resting on the typical-only view's 50 ps hold time.
+     - serious
+     - At least 15 ps of hold slack at FF into every macro input in every mode. The flow repairs the macro inputs against 25 ps of hold uncertainty.
+     - ``make macro-margins`` and signoff's slack, run signoff-4
+   * - TB-5
+     - The Liberty models missed flat timing by up to 299 ps (run models-1), so ``make signoff`` failed on a clean checkout.
+     - serious
+     - Models written from the project's own timing queries of the flat block, as the integration notes describe.
+     - ``make check-model``, run models-2
+   * - TB-6
+     - The eco stage reroutes every signal wire, so it cannot make a metal-only change.
+     - serious
+     - A metal-only ECO stage for the next revision that holds every unchanged net as special wiring and routes only the changed nets.
+     - trial metal-eco-1 on a scratch copy
+   * - T-1
+     - The kit has no scan flop with an asynchronous reset, and scan spares kept off the chains would fail the floorplan check's count of scan cells and the scan simulation's trace.
+     - serious
+     - One ``DFFHQNx1`` and one ``DFFASRHQNx1`` per cluster, outside the chains. The scan step leaves out every flop whose clock reaches no port.
+     - ``make check-floorplan-final`` and ``make scan-sim`` on the final database, run signoff-4
+   * - T-2
+     - The sign-off command reports constant outputs only at the block's ports, so an allowance for the spare outputs would match nothing and fail.
+     - minor
+     - No allowance for the spare cells.
+     - signoff's structure check, run signoff-4
+   * - T-3
+     - Placement's ``repair_tie_fanout`` replaces every tie that is not dont_touch with one beside each load, which would move a revision tie away from its twin and give each spare input a tie of its own. A dont_touch spare flop stops the clock tree builder.
+     - serious
+     - The revision ties, their twins, both nets of each pair and the spares' tie nets are dont_touch. The spare flops are free.
+     - ``make check-spares``
+   * - T-4
+     - The eco stage removes all filler and refills with filler only, so decap placed at routing is gone from the final database. The kit's Liberty has no decap cell, so power and IR do not see it.
+     - serious
+     - Decap is inserted again in the eco stage before its detailed route. The decap count is taken on the final database, and the plan states what power and IR leave out.
+     - ``make check-spares``, run signoff-4
+   * - T-5
+     - An incremental detailed route on this block stopped with DRT-1231, so the eco stage reroutes every signal wire. The router moves neighbours and clock trunks whatever their wire type, and removing filler changes the base layers. A tie's output pin is reached through V1, so a flip cannot be made in M1 and M2 alone without a via on each tie.
+     - serious
+     - The metal-only ECO stage keeps fill in place, holds unchanged nets as special wiring from the DEF and routes only the changed nets. Both ties of a pair carry a via and M2.
+     - trial metal-eco-1, whose record states the layers that changed

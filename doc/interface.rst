@@ -320,7 +320,7 @@ All registers are 32 bits wide. Counters are 16 bits, saturate at 0xFFFF and are
    * - 0x000
      - ID
      - RO
-     - 0x0C2C0001
+     - bits 31:16 block code 0x0C2C, bits 15:4 zero, bits 3:0 metal revision (1 in this base layer set), so the base reads 0x0C2C0001
    * - 0x004
      - CONTROL
      - RW

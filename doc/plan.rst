@@ -276,7 +276,7 @@ Data flows west to east in the north half (requests) and east to west in the sou
 
 The outline follows from the synthesized design. After the swap to scan flops the standard cells take 4,594.9 um2 and the macros 3,089.9 um2, 7,684.8 um2 in all. At 54% starting utilization the core needs 14,231 um2, which at 1.6:1 gives a core of 93.960 um by 151.470 um on the rows and sites, and a die of 95.968 um by 153.548 um with margins of 1.026 um west and east and 1.080 um south and north. The plan's first estimate of about 113 um by 181 um assumed 50,000 cells. The design holds about 31,000 at ``READ_TAGS`` = 32, the largest value the requirements allow.
 
-The outline is frozen with the RTL. Die width 95.968 um, die height 153.548 um and die area 14,735.7 um2 (``die_area_um2``), with a core of 93.960 um by 151.470 um (14,232.1 um2), follow from the trial netlist's 7,684.8 um2 of cells and macros at 54% starting utilization (14,231.1 um2) and the 1.6:1 aspect ratio, set to whole rows and sites.
+The outline is frozen with the RTL. Die width 95.968 um, die height 153.548 um and die area 14,735.7 um2 (``die_area_um2``), with a core of 93.960 um by 151.470 um (14,232.1 um2), follow from the trial netlist's 7,684.8 um2 of cells and macros at 54% starting utilization (14,231.1 um2) and the 1.6:1 aspect ratio, set to whole rows and sites. The floorplan now takes the outline from this stated size. The spare cells and revision ties of the tape-out base sit inside it, and with them the cells and macros take 54.3% of the core at the floorplan.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -302,10 +302,75 @@ The four west macros need about 160 um stacked, more than the 151.5 um core, so 
 
 Signals use M2 to M7. The chip reserves a third of the M7 tracks for its mesh wiring. The block carries vertical M7 routing blockages 2.048 um wide (32 tracks of 0.064 um) at a 6.144 um pitch, symmetric about the vertical center line. The die's 1,500 M7 tracks then keep 512 (34.1%) for the chip. Their positions are in the integration notes.
 
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix after first silicon keeps the base layers, so every gate it needs must already stand in the layout. The block carries 32 spare clusters (``c2c_spare_cluster``), 16 kit cells each and 512 in all. Their inputs are tied and their outputs are open. The mix follows the fixes that this design's logic would need: its control is counters, state machines, enables and Gray-coded crossings.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the cluster's tie nets, and a constant for a fix
+   * - ``DFFHQNx1``
+     - 1
+     - a pipeline stage on a long path, or a registered copy of a control bit
+   * - ``DFFASRHQNx1``
+     - 1
+     - a flop with asynchronous set and reset, for a sticky status or error bit or a reset stage
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating an enable, a valid or a ready, or adding a term to a condition
+   * - ``INVx1``
+     - 2
+     - the polarity of an enable or a reset
+   * - ``BUFx2``
+     - 1
+     - a repeater, or a delay on a repaired hold path
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-way select or an and-or term of a next-state equation
+   * - ``XOR2x1``
+     - 1
+     - a Gray code, toggle handshake or parity bit
+
+The kit has no scan flop with a reset, and a spare flop whose clock is tied reaches no clock port, so the scan step leaves both spare flops out of the chains. A fix that uses one adds a register that the chains do not test.
+
+The clusters stand on eight rows of points, from 1 um inside the core's south edge to 1 um inside its north edge, 21.3 um apart. Along each row the core outside the macro keep-outs falls into spans, and a span of length L takes ceil(L / 24 um) clusters at equal spacing, each moved to the nearest free sites clear of the tap cells. A cluster takes two rows, the flops, ties, inverters and buffer in the lower one and the other gates in the upper one, and is fixed. Every point of the standard-cell area is then within about 15 um of a cluster. The lower left corners of the clusters, in um:
+
+.. list-table:: Spare cluster positions
+   :header-rows: 1
+
+   * - y
+     - x
+   * - 1.890
+     - 10.854, 34.344, 57.834, 81.324
+   * - 23.220
+     - 8.100, 45.036, 57.456, 84.510
+   * - 44.550, 65.880, 87.210, 108.540
+     - 8.100, 44.280, 57.186, 84.510
+   * - 129.870
+     - 9.828, 31.374, 52.920, 84.510
+   * - 151.200
+     - 10.854, 34.344, 57.834, 81.324
+
+The ties of the spare clusters and their nets are kept (dont_touch), so that placement's ``repair_tie_fanout`` neither moves them nor gives each input a tie of its own. The spare flops are left free, because a dont_touch flop stops the clock tree builder. No entry in the sign-off configuration is needed, since the command reports constant outputs only at the block's ports.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Bits 3:0 of the ID register hold the metal revision, 1 in this base layer set. Each bit comes from a pair of tie cells (``c2c_revision_bit``), a ``TIEHIx1`` and a ``TIELOx1`` abutted and fixed in one row beside the CSR block, at x 44.982, 46.602, 48.222 and 49.842 um and y 119.880 um for bits 0 to 3. The tie of the bit's value drives the bit, and the other drives a net of its own. Both carry a V1 via on their output pin and M2 above it: the router gives the driving tie its access, and the flow gives the other one a 0.2 um M2 stub away from its twin. A revision moves the bit's M2 connection from one via to the other. The ties and both nets of each pair are dont_touch, for the reason given for the spare ties.
+
 Power grid
 ----------
 
 The grid uses M1 and M2 followpins, M5 and M6 straps at a 5.4 um pitch, M7 strap pairs in every gap between the reserved bands, and M8 and M9 as the top mesh, whose M9 straps are the block's supply pins. M8 carries a 1.6 um pair every 10.8 um and M9 a 1.6 um pair every 12.288 um, twice the density of the first grid, because the chip feeds the M9 straps at points and the drop along them counts. The M6 to M8 via stacks lie outside the reserved M7 bands. Static IR drop is judged at SS (0.63 V, 100 C), where 3% is 18.9 mV, with the workload's activity and 2.0 mW for each 256x64 macro and 1.5 mW for each 128x64 macro, 13 mW for the eight.
+
+Decap cells (``DECAPx1`` to ``DECAPx10``) fill the row gaps before detailed routing, in the route stage and again in the eco stage, whose cell changes remove them with the filler. Filler takes the gaps narrower than ``DECAPx1``, and the taps stay. The kit's Liberty has no decap cell, so the power and IR figures leave the decap out, both its leakage and the charge that it holds.
 
 Budgets
 -------
@@ -352,6 +417,9 @@ Budgets
    * - SLVT
      - 28% of cells at most
      - requirements
+   * - SRAM hold margin
+     - 15 ps of hold slack at FF into every macro input, in every mode
+     - The kit's macro views are typical only, with a 50 ps hold time at every corner. The flow repairs the macro inputs against 25 ps of hold uncertainty, 15 ps above the registers'.
 
 Link side
 ---------

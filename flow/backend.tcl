@@ -177,3 +177,50 @@ proc report_cells {report} {
     report_cell_usage
     utl::redirectFileEnd
 }
+
+# both ties of a revision pair carry a via to M2, so that a metal revision moves an M2 connection
+# from one to the other; the router gives the tie that drives the bit its own, and the other tie gets
+# a V1 and an M2 stub away from its twin, on the second M2 track above or below the row's middle
+proc add_revision_stubs {report} {
+    set block [ord::get_db_block]
+    set technology [[ord::get_db] getTech]
+    set via [$technology findVia VIA12]
+    set m2 [$technology findLayer M2]
+    set stub [dbu 0.2]
+    set file [open $report w]
+    foreach inst [$block getInsts] {
+        set name [string map {\\[ [ \\] ]} [$inst getName]]
+        if {![regexp {^(.*u_revision_bit)\.u_tie_(high|low)$} $name -> pair side]} {
+            continue
+        }
+        set iterm [$inst findITerm [expr {$side eq "high" ? "H" : "L"}]]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [string map {[ \\[ ] \\]} $pair].unused_$side]
+            $iterm connect $net
+        }
+        if {[llength [$net getITerms]] > 1} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+
+        # the output pin's vertical M1 bar is 0.135 um from the cell's west edge in either row
+        # orientation; the stub runs west from the high tie and east from the low one
+        set box [$inst getBBox]
+        set x [expr {[$box xMin] + [dbu 0.135]}]
+        set y [expr {[$box yMin] + [dbu [expr {[$inst getOrient] eq "MX" ? 0.153 : 0.117}]]}]
+        set end [expr {$side eq "high" ? $x - $stub : $x + $stub}]
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath $m2 ROUTED
+        $encoder addPoint $end $y
+        $encoder addPoint $x $y
+        $encoder addTechVia $via
+        $encoder end
+        puts $file [format "%s %s stub %.3f %.3f to %.3f" $pair $side [microns $x] [microns $y] [microns $end]]
+    }
+    close $file
+}

@@ -21,7 +21,7 @@ flow_env = FLOW_DIR=flow BLOCK_DIR=flow/$(FLOW_BLOCK) BUILD_DIR=$(FLOW_BUILD) FL
 openroad_run = $(flow_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads 6 -exit
 
 synth_inputs = $(RTL_FILES) flow/synth.tcl flow/lib/platform.tcl $(flow_setup)
-floorplan_inputs = $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth_units.txt flow/$(FLOW_BLOCK)/floorplan.tcl \
+floorplan_inputs = $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth_units.txt flow/$(FLOW_BLOCK)/floorplan.tcl flow/$(FLOW_BLOCK)/spares.tcl \
 	flow/$(FLOW_BLOCK)/pdn.tcl flow/scan.tcl $(flow_setup) $(flow_libraries)
 flow_sdc_files = $(wildcard $(FLOW_SDC)) \
 	$(filter-out /%,$(shell sed -n 's/^ *source  *\([^ ;]*\).*/\1/p' $(wildcard $(FLOW_SDC)) /dev/null))

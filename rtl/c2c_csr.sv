@@ -38,7 +38,8 @@ module c2c_csr (
   output logic        irq_enable
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h0C2C0001;
+  localparam logic [27:0] ID_BASE = 28'h0C2C000;
+  localparam logic [3:0] REVISION = 4'h1;
 
   typedef enum int {
     REG_ID,
@@ -86,6 +87,7 @@ module c2c_csr (
   logic [REG_COUNT-1:0] select;
   logic              known;
   logic [31:0]       read_value;
+  logic [3:0]        revision;
   logic              response_clk;
 
   logic              write_access;
@@ -156,6 +158,15 @@ module c2c_csr (
     access_data <= csr_request_data;
   end
 
+  // metal revision, one tie pair a bit
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : gen_revision
+    c2c_revision_bit #(
+      .VALUE(REVISION[bit_index])
+    ) u_revision_bit (
+      .value(revision[bit_index])
+    );
+  end
+
   // address decode
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
@@ -170,7 +181,7 @@ module c2c_csr (
   always_comb begin
     read_value = 32'd0;
     if (select[REG_ID])
-      read_value = read_value | ID_VALUE;
+      read_value = read_value | {ID_BASE, revision};
     if (select[REG_CONTROL])
       read_value = read_value | {30'd0, irq_enable, 1'b0};
     if (select[REG_STATUS])

@@ -64,6 +64,9 @@ module sabie_c2c #(
   output logic [63:0]  ring_out_data
 );
 
+  // eight rows of spare clusters, one every 24 um or less along each row
+  localparam int SPARE_CLUSTERS = 32;
+
   // clocks
   logic core_clock;
   logic link_clock;
@@ -957,5 +960,10 @@ module sabie_c2c #(
     .mbox_in_count(mbox_in_count),
     .irq_enable(irq_enable)
   );
+
+  // spare cells for metal-only fixes, placed on a grid by the floorplan
+  for (genvar cluster = 0; cluster < SPARE_CLUSTERS; cluster++) begin : gen_spare
+    c2c_spare_cluster u_spare ();
+  end
 
 endmodule

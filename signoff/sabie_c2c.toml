@@ -37,6 +37,10 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_awaddr[2]", "s_axi_awaddr[3]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_araddr[2]", "s_axi_araddr[3]", "s_axi_awprot", "s_axi_arprot", "s_axi_wlast"]
 reason = "the interface accepts and ignores prot, the byte offset within a 16-byte beat (strb selects the bytes of a write) and WLAST (W beats are counted from len)"
 
+[[coverage.exclude]]
+module = "c2c_revision_bit"
+reason = "a tie pair whose output is the constant metal revision bit"
+
 # the chip's feed points on the M9 straps, five on each strap from end to end, as the integration
 # notes state; the positions follow the frozen outline and the grid's M9 pitch
 [power]

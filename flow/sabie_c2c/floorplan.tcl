@@ -28,7 +28,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# die width w from (w - 2m)(r w - 2m) = core area, with margin m and aspect ratio r
+# die width w from (w - 2m)(r w - 2m) = core area, with margin m and aspect ratio r; the outline itself
+# is frozen, and the estimate is reported against it
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set b [expr {-2.0 * $core_margin * (1.0 + $aspect_ratio)}]
 set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
@@ -37,12 +38,14 @@ set site [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-# die width is 0.096 um plus a multiple of 0.128 um, so that the center line falls midway between two
-# M7 tracks (0.064 pitch, 0.016 offset), the tracks mirror about it and every band holds exactly 32 of them
-set site_count [expr {round(($die_estimate - 2.0 * $core_margin) / $site_width)}]
+# the die width is 0.096 um plus a multiple of 0.128 um, so that the center line falls midway between
+# two M7 tracks (0.064 pitch, 0.016 offset), the tracks mirror about it and every band holds exactly 32
+lassign $die_size die_width die_height
+if {abs(($die_width - 0.096) / 0.128 - round(($die_width - 0.096) / 0.128)) > 1e-6} {
+    error "die width $die_width um is not 0.096 um plus a multiple of 0.128 um"
+}
+set site_count [expr {int(($die_width - 2.0 * $core_margin) / $site_width + 1e-6)}]
 set core_width [expr {$site_count * $site_width}]
-set die_width [expr {0.096 + 0.128 * ceil(($core_width + 2.0 * $core_margin - 0.096) / 0.128)}]
-set die_height [expr {0.002 * round($aspect_ratio * $die_width / 0.002)}]
 set row_count [expr {int(($die_height - 2.0 * $core_margin) / $row_height)}]
 set core_height [expr {$row_count * $row_height}]
 set core_x [expr {$site_width * ceil(($die_width - $core_width) / 2.0 / $site_width - 1e-6)}]
@@ -134,6 +137,9 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# spare clusters and revision pairs
+source $::env(BLOCK_DIR)/spares.tcl
+
 # pins, spread evenly over each interface's span in bit order and set on the layer's tracks
 set pin_depth 0.24
 foreach {edge span patterns} $pin_groups {
@@ -195,10 +201,12 @@ foreach band $bands {
 
 # power grid
 source $::env(BLOCK_DIR)/pdn.tcl
+keep_spares [concat $spare_paths $revision_paths]
 
 # reports
 set report [open [report_file floorplan.txt] w]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
+puts $report [format "die_estimate_um %.3f %.3f" $die_estimate [expr {$aspect_ratio * $die_estimate}]]
 puts $report [format "core_um %.3f %.3f %.3f %.3f" $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 puts $report [format "core_size_um %.3f %.3f" $core_width $core_height]
 puts $report [format "cell_area_um2 %.1f" $cell_area]

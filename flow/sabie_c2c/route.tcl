@@ -55,6 +55,10 @@ repair_timing -setup -setup_margin 15 -repair_tns 100
 detailed_placement
 global_connect
 
+# decap before detailed routing, so that the router sees its M1
+filler_placement $decap_cells
+global_connect
+
 # the repair's incremental route left overflow once where a full one found none, so the repaired
 # placement is routed afresh
 global_route_checked route
@@ -64,6 +68,7 @@ report_clock_trees [report_file route_clock_tree_slow.txt]
 
 # detailed route; the kit's technology lef has no antenna rules, so the antenna check records that
 # nothing is found rather than guarding anything
+add_revision_stubs [report_file route_revision_stubs.txt]
 detailed_route -output_drc [report_file route_drc.rpt] -verbose 1
 set antennas [check_antennas -report_file [report_file route_antenna.rpt]]
 set violations 0
@@ -77,7 +82,7 @@ puts $file "router_violations $violations"
 puts $file "antenna_violations $antennas"
 close $file
 
-# fill every row gap, taps kept
+# fill the gaps that decap left, taps kept
 filler_placement [concat {*}[lmap vt $synth_vts { list FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt] }]]
 global_connect
 check_placement -verbose -report_file_name [report_file route_check_placement.txt]

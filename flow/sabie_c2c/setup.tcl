@@ -13,7 +13,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFHQNx
 set flop_cell DFFHQNx1
 set scan_flop_cell SDFHx1
 
-# floorplan
+# floorplan; the outline was frozen with the rtl at 54% starting utilization and 1.6:1
+set die_size {95.968 153.548}
 set core_utilization 0.54
 set aspect_ratio 1.6
 set core_margin 1.0
@@ -46,6 +47,20 @@ set pin_groups {
     north {0.62 0.98} {scan_clk test_mode scan_en scan_in* scan_out*}
 }
 
+# spare clusters: rows from spare_edge inside the core's south edge to spare_edge inside its north
+# edge, and clusters spread over each row's spans outside the macro keep-outs, at most spare_pitch apart
+set spare_module c2c_spare_cluster
+set spare_rows 8
+set spare_pitch 24.0
+set spare_edge 1.0
+set spare_lower_cells {u_flop_reset u_flop u_tie_low u_tie_high u_inv_0 u_inv_1 u_buf}
+set spare_upper_cells {u_nand_0 u_nand_1 u_nor_0 u_nor_1 u_aoi21 u_oai21 u_aoi22 u_oai22 u_xor}
+
+# revision tie pairs beside the csr block's read mux, one pair every revision_step along a row
+set revision_module c2c_revision_bit
+set revision_origin {45.0 120.0}
+set revision_step 1.62
+
 # M7 tracks reserved for the chip's mesh wiring, symmetric about the vertical center line
 set m7_band_width 2.048
 set m7_band_pitch 6.144
@@ -62,6 +77,10 @@ set scan_excluded_modules {c2c_occ}
 set sync_first_stage_pattern *first_stage*
 set scan_strip_height 10.0
 set scan_enable_fanout 16
+
+# decap in the row gaps before detailed routing, widest first; filler takes the gaps narrower than
+# the smallest
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
 
 # placement
 set place_density 0.70

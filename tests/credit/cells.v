@@ -26,3 +26,48 @@ endmodule
 module INVx1_ASAP7_75t_R (output Y, input A);
   assign Y = ~A;
 endmodule
+
+module TIEHIx1_ASAP7_75t_R (output H);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_R (output L);
+  assign L = 1'b0;
+endmodule
+
+module DFFHQNx1_ASAP7_75t_R (output reg QN, input D, input CLK);
+  always @(posedge CLK)
+    QN <= ~D;
+endmodule
+
+module NAND2x1_ASAP7_75t_R (output Y, input A, input B);
+  assign Y = ~(A & B);
+endmodule
+
+module NOR2x1_ASAP7_75t_R (output Y, input A, input B);
+  assign Y = ~(A | B);
+endmodule
+
+module BUFx2_ASAP7_75t_R (output Y, input A);
+  assign Y = A;
+endmodule
+
+module AOI21x1_ASAP7_75t_R (output Y, input A1, input A2, input B);
+  assign Y = ~((A1 & A2) | B);
+endmodule
+
+module OAI21x1_ASAP7_75t_R (output Y, input A1, input A2, input B);
+  assign Y = ~((A1 | A2) & B);
+endmodule
+
+module AOI22x1_ASAP7_75t_R (output Y, input A1, input A2, input B1, input B2);
+  assign Y = ~((A1 & A2) | (B1 & B2));
+endmodule
+
+module OAI22x1_ASAP7_75t_R (output Y, input A1, input A2, input B1, input B2);
+  assign Y = ~((A1 | A2) & (B1 | B2));
+endmodule
+
+module XOR2x1_ASAP7_75t_R (output Y, input A, input B);
+  assign Y = A ^ B;
+endmodule

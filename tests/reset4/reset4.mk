@@ -2,7 +2,9 @@ RESET4_BUILD := build/reset4
 RESET4_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RESET4_CELL_FILES := $(RESET4_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                      $(RESET4_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-                     $(RESET4_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v
+                     $(RESET4_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+                     $(RESET4_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v \
+                     $(RESET4_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 RESET4_MODELS := tests/reset4/fakeram_256x64.v macros/fakeregfile_128x64.v
 RESET4_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESET4_BAD_CASES := reset4_skid_valid reset4_tx_phase
