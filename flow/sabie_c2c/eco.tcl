@@ -99,15 +99,13 @@ if {$setup_slack < $margin || $hold_slack < $margin || $electrical > 0} {
         }
     }
 
-    # remove_fillers took the decap too, so it goes in again before detailed routing
-    filler_placement $decap_cells
+    # remove_fillers took the decap too, so decap and filler go in again before detailed routing
+    filler_placement [concat $decap_cells {*}[lmap vt $synth_vts { list FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt] }]]
     global_connect
     pin_access
     global_route -congestion_report_file [report_file eco_congestion_$corner.rpt] -congestion_iterations 60
     add_revision_stubs [report_file eco_revision_stubs_$corner.txt]
     detailed_route -output_drc [report_file eco_drc_$corner.rpt] -verbose 1
-    filler_placement [concat {*}[lmap vt $synth_vts { list FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt] }]]
-    global_connect
     check_placement -verbose -report_file_name [report_file eco_check_placement_$corner.txt]
     puts $report "changed_nets [dict size $touched]"
 

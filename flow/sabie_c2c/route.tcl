@@ -55,8 +55,9 @@ repair_timing -setup -setup_margin 15 -repair_tns 100
 detailed_placement
 global_connect
 
-# decap before detailed routing, so that the router sees its M1
-filler_placement $decap_cells
+# decap before detailed routing, so that the router sees its M1, and filler in the gaps that no decap
+# fits, taps kept
+filler_placement [concat $decap_cells {*}[lmap vt $synth_vts { list FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt] }]]
 global_connect
 
 # the repair's incremental route left overflow once where a full one found none, so the repaired
@@ -82,9 +83,6 @@ puts $file "router_violations $violations"
 puts $file "antenna_violations $antennas"
 close $file
 
-# fill the gaps that decap left, taps kept
-filler_placement [concat {*}[lmap vt $synth_vts { list FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt] }]]
-global_connect
 check_placement -verbose -report_file_name [report_file route_check_placement.txt]
 report_cells [report_file route_area.txt]
 
