@@ -60,7 +60,7 @@ OWN_CHECKS := check-floorplan-final check-clocks check-clocks-bad scan-sim scan-
 	check-model check-model-bad check-sdc check-sdc-bad check-lef check-lef-bad check-views check-views-bad macro-margins
 signoff: lock
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory -j 3 handoff
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \

@@ -224,49 +224,88 @@ The five clocks are asynchronous to each other. The insertion delay of each cloc
 
 The OCCs' own seven flops on each functional clock are not in the table (59.5 ps on ``core_clk`` and 36.2 ps on ``link_clk`` at SS).
 
-The timing models of the hand-off carry each clock pin's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, measured from the pin without a driver in front of it, so they read lower than the table above, which includes the ``BUFx4_ASAP7_75t_R`` that the constraints put on each clock port. The model writer does not count the RX FIFO macros' write clock pins as sinks, so the ``rx_clk`` maximum in the models is 11.5 ps (SS) and 5.8 ps (FF) short. Rising edge, ps, run models-1:
+Timing models
+-------------
+
+The hand-off holds two Liberty views of ``sabie_c2c`` for each mode and corner, ``sabie_c2c_MODE_CORNER.lib`` for the late analysis and ``sabie_c2c_MODE_CORNER_early.lib`` for the early one. Both are written from the block's own timing of the final layout in OpenSTA, one corner a session, with that corner's SPEF and the mode's constraints, port drivers, loads and budgets. Every arc is the worst path of the layout behind its pin, with the 5% OCV derate and the macros' 10% derate already applied. Liberty holds one delay per arc, so the clock-to-output arcs are late in the one view and early in the other, while the checks are the same in both.
+
+A reduced interface netlist was not chosen. It would keep the port registers with their clock trees and parasitics, so the chip would time most of the block's clock network again, and the installed tools have no writer for one. The Liberty views give the block's flat slack at every port with one cell.
+
+The chip reads the late view for setup and the early view for hold, loads one mode's pair at a time with that mode's constraints and propagated clocks, and keeps its own derate off each copy of the block, since the arcs already carry the block's. In OpenSTA, for a copy ``u_c2c_east`` in functional operation at SS:
+
+.. code-block:: tcl
+
+   read_liberty -max sabie_c2c_func_SS.lib
+   read_liberty -min sabie_c2c_func_SS_early.lib
+   set_timing_derate -cell_delay -cell_check -early 1.0 [get_cells u_c2c_east]
+   set_timing_derate -cell_delay -cell_check -late 1.0 [get_cells u_c2c_east]
+
+.. list-table:: Arcs of the views
+   :header-rows: 1
+
+   * - arc
+     - from, to
+     - content
+   * - ``setup_rising``, ``recovery_rising``
+     - clock pin, input pin
+     - late data path from the pin and the setup or recovery time, less the early capture tree from the clock pin
+   * - ``hold_rising``, ``removal_rising``
+     - clock pin, input pin
+     - hold or removal time and the late capture tree, less the early data path
+   * - ``rising_edge``
+     - clock pin, output pin
+     - launch tree, clock to output and the path to the pin, late in the late view and early in the early view
+   * - ``min_clock_tree_path``, ``max_clock_tree_path``
+     - clock pin
+     - insertion to the earliest and the latest register or macro clock pin, midway between early and late arrival
+
+Where a mode's constraints bound a path with ``-ignore_clock_latency`` (the resets in every mode, the held ports of each mode and the crossings between clocks), the arc leaves out the clock trees, as the bound does. The chip must therefore apply those bounds with ``-ignore_clock_latency``, as the hand-off SDC does, and a view is valid only with its own mode's constraints. In shift, the clock gates pass only the falling edge of ``scan_clk`` to the registers behind them, so 324 inputs end at registers without a capture clock, among them the 274 that had no arc in run models-1. Their setup arcs are related to ``scan_clk``, and under the 800 ps bound the chip's timer reads them without the clock, exactly as the block's own timing does.
+
+The arcs start at the pins. The capacitance of an input pin is that of the routed net behind it, wire and cell pins together, and its arcs count from the arrival that a ``BUFx4_ASAP7_75t_R`` driving that capacitance gives at the pin, so the block's wire to its first cell is inside the arcs. The arcs are scalar. The checks hold for the slew of that driver, and the clock-to-output arcs for the loads given under Port budgets, so a chip that drives or loads a pin differently must allow for the difference. Where the block has no early path to an output (bounds without hold), the early view repeats the late arc.
+
+Timed alone with the budgets under Port budgets, each pair gives the flat slack at every port within 0.01 ps and the insertion within 0.1 ps (run models-2), where ``make check-model`` allows 5 ps. In functional operation, 18 ends on the four reset inputs lie behind pins that the case analysis blocks. The reset bound times them, no clock reaches them, and the views have no arc for them. None is the worst end at its pin, so no port's slack changes. The views have no arc from an input to an output, and the writer stops if the layout ever has such a path.
+
+The clock tree paths count from the arrival at the pin, so they read lower than the insertion table under Clocks, which starts at the driver's input, by that arrival (22.0 ps on ``core_clk``, 8.5 to 15.2 ps on the other clocks at SS). Rising edge, ps, run models-2:
 
 .. list-table::
    :header-rows: 1
 
-   * - model
+   * - views
      - clock pin
      - SS min / max
      - FF min / max
    * - func
      - ``core_clk``
-     - 32.3 / 252.4
-     - 24.7 / 170.1
+     - 36.9 / 249.9
+     - 24.2 / 165.5
    * - func
      - ``link_clk``
-     - 21.6 / 160.9
-     - 15.3 / 106.1
+     - 27.1 / 160.4
+     - 17.2 / 104.8
    * - func
      - ``rx_clk``
-     - 115.6 / 132.5
-     - 76.3 / 87.9
+     - 124.7 / 144.0
+     - 80.0 / 93.7
    * - func
      - ``ring_clk``
-     - 94.5 / 143.0
-     - 62.7 / 96.8
+     - 102.9 / 142.8
+     - 66.1 / 95.2
    * - shift
      - ``scan_clk``
-     - 55.4 / 285.3
-     - 38.7 / 176.6
+     - 62.4 / 290.6
+     - 40.4 / 177.0
    * - capture
      - ``core_clk``
-     - 32.3 / 289.8
-     - 24.7 / 191.9
+     - 36.9 / 286.7
+     - 24.2 / 187.0
    * - capture
      - ``link_clk``
-     - 21.6 / 195.7
-     - 15.3 / 126.4
+     - 27.1 / 194.6
+     - 17.2 / 124.8
    * - capture
      - ``scan_clk``
-     - 55.4 / 314.2
-     - 38.7 / 189.3
-
-The models differ from flat timing of the layout by more than 5 ps at most ports (run models-1): the model writer leaves out the 5% OCV derate in its setup and hold arcs, folds the clock tree into the bounds that the constraints set without clock latency (resets and held ports), and writes no arc for a bound that has no capture clock. The chip should therefore time the block flat, from the netlist, the SPEF and the SDC of each mode, and use the models only for early planning.
+     - 62.4 / 313.4
+     - 40.4 / 186.6
 
 Port budgets
 ------------
@@ -407,9 +446,9 @@ Views
    * - ``sabie_c2c_func.sdc``, ``sabie_c2c_shift.sdc``, ``sabie_c2c_capture.sdc``
      - constraints of each mode, with no sourced file
      - ``make check-sdc``: read in OpenSTA with the netlist and SPEF, compared with the flow's own timing
-   * - ``sabie_c2c_MODE_SS.lib``, ``sabie_c2c_MODE_FF.lib``
-     - timing model of each mode and corner
-     - ``make check-model``: timed alone against flat timing
+   * - ``sabie_c2c_MODE_SS.lib``, ``sabie_c2c_MODE_FF.lib``, ``sabie_c2c_MODE_SS_early.lib``, ``sabie_c2c_MODE_FF_early.lib``
+     - late and early timing views of each mode and corner (Timing models)
+     - ``make check-model``: timed alone against flat timing, within 5 ps at every port
    * - ``sabie_c2c_scan_chains.txt``
      - scan chains and the cells outside them
      - ``make scan-sim``, which shifts through every chain from this file

@@ -57,7 +57,7 @@ $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FL
 # hand-off views: gds, lef, netlist, spef, a timing model and an sdc for each mode, and the scan chains
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES := func shift capture
-handoff_libs := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(HANDOFF_DIR)/$(FLOW_BLOCK)_$(mode)_$(corner).lib))
+handoff_libs := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(foreach view,.lib _early.lib,$(HANDOFF_DIR)/$(FLOW_BLOCK)_$(mode)_$(corner)$(view))))
 handoff_sdcs := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(FLOW_BLOCK)_$(mode).sdc)
 handoff_copies := $(HANDOFF_DIR)/6_final.gds $(HANDOFF_DIR)/6_final.v $(HANDOFF_DIR)/$(FLOW_BLOCK)_SS.spef $(HANDOFF_DIR)/$(FLOW_BLOCK)_FF.spef
 handoff_views := $(handoff_libs) $(handoff_sdcs) $(HANDOFF_DIR)/$(FLOW_BLOCK).lef $(HANDOFF_DIR)/$(FLOW_BLOCK)_scan_chains.txt \
@@ -80,12 +80,14 @@ $(HANDOFF_DIR)/$(FLOW_BLOCK)_FF.spef: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_BUILD)/6_final_fast.spef $@
 
-# one corner and one mode a session
-$(HANDOFF_DIR)/$(FLOW_BLOCK)_%_SS.lib: $(FLOW_BUILD)/6_final.gds flow/handoff.tcl $(flow_setup)
+# one corner and one mode a session, which writes the late and the early view
+handoff_model_inputs = $(FLOW_BUILD)/6_final.gds flow/handoff.tcl flow/backend.tcl $(flow_setup) $(wildcard constraints/*.sdc)
+
+$(HANDOFF_DIR)/$(FLOW_BLOCK)_%_SS.lib $(HANDOFF_DIR)/$(FLOW_BLOCK)_%_SS_early.lib: $(handoff_model_inputs)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	FLOW_CORNER=slow HANDOFF_MODE=$* $(handoff_run) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*_SS.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*_SS.log; exit 1; }
 
-$(HANDOFF_DIR)/$(FLOW_BLOCK)_%_FF.lib: $(FLOW_BUILD)/6_final.gds flow/handoff.tcl $(flow_setup)
+$(HANDOFF_DIR)/$(FLOW_BLOCK)_%_FF.lib $(HANDOFF_DIR)/$(FLOW_BLOCK)_%_FF_early.lib: $(handoff_model_inputs)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	FLOW_CORNER=fast HANDOFF_MODE=$* $(handoff_run) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*_FF.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*_FF.log; exit 1; }
 

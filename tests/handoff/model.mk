@@ -22,7 +22,9 @@ check-model:
 		session=$$( [ $$corner = SS ] && echo slow || echo fast ); \
 		out=$(MODEL_CHECK_DIR)/$${mode}_$$corner; lib=$(HANDOFF_DIR)/$(FLOW_BLOCK)_$${mode}_$$corner.lib; \
 		mkdir -p $$out; start=$$(date +%s); \
-		test -f $$lib || { echo "MODEL CHECK FAIL: $$lib is missing"; exit 1; }; \
+		for view in $$lib $${lib%.lib}_early.lib; do \
+			test -f $$view || { echo "MODEL CHECK FAIL: $$view is missing"; exit 1; }; \
+		done; \
 		$(call model_flat,$$mode,$$session,$$out) > $$out/flat.log 2>&1 || { tail -5 $$out/flat.log; echo "MODEL CHECK FAIL: flat $$mode $$corner stopped"; exit 1; }; \
 		$(call model_context,$$mode,$$session,$$out,$$out,$$lib) > $$out/context.log 2>&1 || { tail -5 $$out/context.log; echo "MODEL CHECK FAIL: context $$mode $$corner stopped"; exit 1; }; \
 		echo "$$mode $$corner: flat and context in $$(( $$(date +%s) - start )) s"; \
@@ -30,13 +32,16 @@ check-model:
 	done; done; \
 	python3 tests/handoff/model_compare.py $$runs --report $(MODEL_CHECK_DIR)/compare.txt
 
-# each bad model must fail with its own message, which the good model of the same run does not give
+# each bad model must fail with its own message, which the good model of the same run does not give;
+# a case edits the late and the early view alike
 check-model-bad:
 	@out=$(MODEL_CHECK_DIR)/bad; flat=$$out/flat; lib=$(HANDOFF_DIR)/$(FLOW_BLOCK)_$(MODEL_BAD_RUN).lib; \
 	mode=$$(echo $(MODEL_BAD_RUN) | cut -d_ -f1); corner=$$(echo $(MODEL_BAD_RUN) | cut -d_ -f2); \
 	session=$$( [ $$corner = SS ] && echo slow || echo fast ); \
 	mkdir -p $$flat $$out/good; \
-	test -f $$lib || { echo "check-model-bad: $$lib is missing"; exit 1; }; \
+	for view in $$lib $${lib%.lib}_early.lib; do \
+		test -f $$view || { echo "check-model-bad: $$view is missing"; exit 1; }; \
+	done; \
 	$(call model_flat,$$mode,$$session,$$flat) > $$flat/flat.log 2>&1 || { tail -5 $$flat/flat.log; exit 1; }; \
 	$(call model_context,$$mode,$$session,$$flat,$$out/good,$$lib) > $$out/good/context.log 2>&1 || { tail -5 $$out/good/context.log; exit 1; }; \
 	python3 tests/handoff/model_compare.py $$mode:$$corner:$$flat:$$out/good:$$lib --report $$out/good/compare.txt > /dev/null; \
@@ -44,6 +49,7 @@ check-model-bad:
 	for case in model_drop_arc model_shift_setup; do \
 		mkdir -p $$out/$$case; \
 		python3 tests/cases/$$case.py $$lib $(MODEL_BAD_PORT) $$out/$$case/model.lib || exit 1; \
+		python3 tests/cases/$$case.py $${lib%.lib}_early.lib $(MODEL_BAD_PORT) $$out/$$case/model_early.lib || exit 1; \
 		$(call model_context,$$mode,$$session,$$flat,$$out/$$case,$$out/$$case/model.lib) > $$out/$$case/context.log 2>&1 || { tail -5 $$out/$$case/context.log; exit 1; }; \
 		if python3 tests/handoff/model_compare.py $$mode:$$corner:$$flat:$$out/$$case:$$out/$$case/model.lib \
 			--report $$out/$$case/compare.txt > $$out/$$case/compare.log 2>&1; then \

@@ -5,22 +5,25 @@ set mode $::env(MODEL_MODE)
 set flat_dir $::env(MODEL_FLAT)
 set out_dir $::env(MODEL_OUT)
 set model_lib $::env(MODEL_LIB)
+set early_lib [file rootname $model_lib]_early.lib
 file mkdir $out_dir
 set started [clock milliseconds]
 
-foreach path [list $model_lib $flat_dir/flat.sdc $flat_dir/references.txt $flat_dir/context.v] {
+foreach path [list $model_lib $early_lib $flat_dir/flat.sdc $flat_dir/references.txt $flat_dir/context.v] {
     if {![file exists $path]} {
         error "context: $path is missing"
     }
 }
 
-# kit cells for the port drivers only, then the model
+# kit cells for the port drivers only, then the late view of the model for setup and its early view
+# for hold
 set library [dict get {slow SS fast FF} $corner]
 set driver_lib [lsearch -inline -glob [liberty_files $library RVT] *_INVBUF_*]
 read_liberty $driver_lib
-read_liberty $model_lib
-if {[llength [get_lib_cells -quiet */$design_name]] != 1} {
-    error "context: $model_lib holds no cell $design_name"
+read_liberty -max $model_lib
+read_liberty -min $early_lib
+if {[llength [get_lib_cells -quiet */$design_name]] != 2} {
+    error "context: $model_lib and $early_lib must each hold one cell $design_name, in libraries of their own names"
 }
 
 read_verilog $flat_dir/context.v
@@ -106,6 +109,10 @@ puts $file [join $dropped "\n"]
 close $file
 puts "context: [llength $kept] constraints kept, [llength $dropped] on cells or pins inside the block left out"
 read_sdc $out_dir/context.sdc
+
+# the arcs carry the block's own derate, so the top's is kept off the model
+set_timing_derate -cell_delay -cell_check -early 1.0 [get_cells u_block]
+set_timing_derate -cell_delay -cell_check -late 1.0 [get_cells u_block]
 
 # worst slack of the paths that start or end at each port, in ps
 sta::worst_slack_cmd max
