@@ -15,6 +15,7 @@ include tests/credit/credit.mk
 include model/model.mk
 include $(sort $(wildcard tests/handoff/*.mk))
 include tests/margins/margins.mk
+include tests/spares/spares.mk
 
 .PHONY: help lock bench ci early signoff check-floorplan-final
 
@@ -57,7 +58,8 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_RELEASE ?=
 OWN_CHECKS := check-floorplan-final check-clocks check-clocks-bad scan-sim scan-sim-bad occ-sim occ-sim-bad \
 	reset4-sim reset4-sim-bad credit-probe credit-probe-bad \
-	check-model check-model-bad check-sdc check-sdc-bad check-lef check-lef-bad check-views check-views-bad macro-margins
+	check-model check-model-bad check-sdc check-sdc-bad check-lef check-lef-bad check-views check-views-bad macro-margins macro-margins-bad \
+	check-spares check-spares-bad
 signoff: lock
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory -j 3 handoff

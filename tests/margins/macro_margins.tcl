@@ -18,6 +18,9 @@ read_corners
 read_spef -corner $corner $::env(MARGIN_SPEF)
 read_sdc constraints/${design_name}_$mode.sdc
 set_propagated_clock [all_clocks]
+if {[info exists ::env(MARGIN_CASE)] && $::env(MARGIN_CASE) ne ""} {
+    source $::env(MARGIN_CASE)
+}
 
 # worst path into and out of each macro; their timing rests on the kit's typical view alone
 proc worst {delay args} {

@@ -1,0 +1,515 @@
+source $::env(BLOCK_DIR)/setup.tcl
+set failures 0
+
+proc check {name ok detail} {
+    global failures
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
+proc um {dbu} {
+    global dbu_per_micron
+    return [expr {double($dbu) / $dbu_per_micron}]
+}
+
+proc read_text {path} {
+    if {![file exists $path]} {
+        puts "FAIL input: $path is missing"
+        exit 1
+    }
+    set file [open $path]
+    set text [read $file]
+    close $file
+    return $text
+}
+
+proc plain_name {inst} {
+    return [string map {\\\[ [ \\\] ]} [$inst getName]]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# pins on a net other than the given one
+proc other_pins {net iterm} {
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set pins [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+            lappend pins "[plain_name [$other getInst]]/[[$other getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+
+# the first few of a list, for the detail of a failed check
+proc first {items} {
+    if {[llength $items] == 0} {
+        return ""
+    }
+    return " ([join [lrange $items 0 2] {, }][expr {[llength $items] > 3 ? {, ...} : {}}])"
+}
+
+proc boxes_overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# units, floorplan reports and rtl
+set units_text [read_text $::env(SPARES_UNITS)]
+
+proc unit_paths {module} {
+    global units_text
+    set paths {}
+    foreach line [split $units_text "\n"] {
+        if {[llength $line] == 2 && [lindex $line 0] eq $module} {
+            lappend paths [lindex $line 1]
+        }
+    }
+    return [lsort -dictionary $paths]
+}
+
+proc report_places {name} {
+    set places {}
+    foreach line [split [read_text $::env(SPARES_REPORTS)/$name] "\n"] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {![regexp {^(\S+) ([0-9.]+) ([0-9.]+)$} $line -> path x y]} {
+            puts "FAIL input: unparsed line in $name: $line"
+            exit 1
+        }
+        dict set places $path [list $x $y]
+    }
+    return $places
+}
+
+set spare_paths [unit_paths $spare_module]
+set revision_paths [unit_paths $revision_module]
+set spare_places [report_places spare_cells.txt]
+set revision_places [report_places revision_pairs.txt]
+
+# cells of the cluster and the rtl net on each pin, as the module is written
+set expected_masters {}
+set expected_nets {}
+set cluster_text [read_text rtl/$spare_module.sv]
+foreach {all master name body} [regexp -all -inline {(\w+_ASAP7_75t_\w+)\s+(\w+)\s*\(([^;]*)\);} $cluster_text] {
+    dict set expected_masters $name $master
+    foreach {all pin net} [regexp -all -inline {\.(\w+)\s*\(\s*(\w*)\s*\)} $body] {
+        dict set expected_nets $name $pin $net
+    }
+}
+if {[dict size $expected_masters] != 16} {
+    puts "FAIL input: [dict size $expected_masters] kit cells read from rtl/$spare_module.sv, not 16"
+    exit 1
+}
+set csr_text [read_text rtl/c2c_csr.sv]
+if {![regexp {localparam\s+logic\s*\[3:0\]\s*REVISION\s*=\s*4'([hbd])([0-9a-fA-F_]+)\s*;} $csr_text -> base digits] ||
+    ![regexp {\.VALUE\(REVISION\[\w+\]\)} $csr_text]} {
+    puts "FAIL input: no REVISION parameter and revision bit instances in rtl/c2c_csr.sv"
+    exit 1
+}
+set revision [scan [string map {_ {}} $digits] [dict get {h %x b %b d %d} $base]]
+
+if {![file exists $::env(SPARES_DB)]} {
+    puts "FAIL input: $::env(SPARES_DB) is missing"
+    exit 1
+}
+read_db $::env(SPARES_DB)
+set block [ord::get_db_block]
+set dbu_per_micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+if {[info exists ::env(CHECK_CASE)]} {
+    source $::env(CHECK_CASE)
+}
+
+set instances {}
+foreach inst [$block getInsts] {
+    dict set instances [plain_name $inst] $inst
+}
+set macro_boxes {}
+set halo [expr {round($macro_halo * $dbu_per_micron)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+# clusters present with their cells
+set clusters {}
+set missing {}
+set wrong_masters {}
+foreach path $spare_paths {
+    set cells {}
+    dict for {name master} $expected_masters {
+        if {![dict exists $instances $path.$name]} {
+            lappend missing $path.$name
+            continue
+        }
+        set inst [dict get $instances $path.$name]
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend wrong_masters "$path.$name [[$inst getMaster] getName]"
+        }
+        dict set cells $name $inst
+    }
+    dict set clusters $path $cells
+}
+
+# a cluster in the database is a path holding at least half of the cluster's cell names
+set extra {}
+set hits {}
+dict for {name inst} $instances {
+    if {![regexp {^(.*)\.([^.]+)$} $name -> prefix leaf]} {
+        continue
+    }
+    if {[dict exists $expected_masters $leaf]} {
+        dict incr hits $prefix
+    } elseif {$prefix in $spare_paths} {
+        lappend extra $name
+    }
+}
+set found_paths [lsort -dictionary [dict keys [dict filter $hits script {prefix count} { expr {$count >= 8} }]]]
+set report_paths [lsort -dictionary [dict keys $spare_places]]
+check spare_count [expr {[llength $spare_paths] > 0 && $found_paths eq $spare_paths && $report_paths eq $spare_paths}] \
+    "[llength $found_paths] clusters in the database, [llength $spare_paths] $spare_module units in the synthesis units, [llength $report_paths] in the floorplan's report"
+check spare_cells [expr {[llength $missing] + [llength $wrong_masters] + [llength $extra] == 0}] \
+    "[dict size $expected_masters] cells a cluster, [llength $missing] missing[first $missing], [llength $wrong_masters] on another master[first $wrong_masters], [llength $extra] added[first $extra]"
+
+# fixed, at the floorplan's place on two abutted rows, clear of the macro keep-outs
+set loose {}
+set moved {}
+set in_halo {}
+set cluster_boxes {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+dict for {path cells} $clusters {
+    set rows {}
+    set box {}
+    dict for {name inst} $cells {
+        if {![$inst isFixed]} {
+            lappend loose "$path.$name [$inst getPlacementStatus]"
+        }
+        set cell_box [$inst getBBox]
+        set corners [list [$cell_box xMin] [$cell_box yMin] [$cell_box xMax] [$cell_box yMax]]
+        dict lappend rows [$cell_box yMin] [list [$cell_box xMin] [$cell_box xMax]]
+        foreach macro_box $macro_boxes {
+            if {[boxes_overlap $corners $macro_box]} {
+                lappend in_halo $path.$name
+            }
+        }
+        if {$box eq ""} {
+            set box $corners
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
+                [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+        }
+    }
+    if {$box eq ""} {
+        continue
+    }
+    dict set cluster_boxes $path $box
+    lassign $box x0 y0
+    set row_ys [lsort -integer [dict keys $rows]]
+    set shape_ok [expr {[llength $row_ys] == 2 && [lindex $row_ys 1] - [lindex $row_ys 0] == $row_height}]
+    foreach row_y $row_ys {
+        set x $x0
+        foreach span [lsort -integer -index 0 [dict get $rows $row_y]] {
+            if {[lindex $span 0] != $x} {
+                set shape_ok 0
+            }
+            set x [lindex $span 1]
+        }
+    }
+    set place_ok 0
+    if {[dict exists $spare_places $path]} {
+        lassign [dict get $spare_places $path] report_x report_y
+        set place_ok [expr {abs([um $x0] - $report_x) < 0.0005 && abs([um $y0] - $report_y) < 0.0005}]
+    }
+    if {!$shape_ok || !$place_ok} {
+        lappend moved [format "%s at %.3f %.3f" $path [um $x0] [um $y0]]
+    }
+}
+check spare_fixed [expr {[llength $loose] == 0}] "[llength $loose] spare cells not FIRM or stronger[first $loose]"
+check spare_place [expr {[llength $moved] == 0 && [dict size $cluster_boxes] == [llength $spare_paths]}] \
+    "[llength $moved] clusters off the floorplan's lower row and x or not on two abutted rows from one left edge[first $moved]"
+check spare_halo [expr {[llength $in_halo] == 0}] "[llength $in_halo] spare cells within $macro_halo um of a macro[first $in_halo]"
+
+# grid: the standard-cell area sampled every step, each point's distance to the nearest cluster box
+set step 0.25
+set core [$block getCoreArea]
+set x_count [expr {int(ceil([um [$core dx]] / $step))}]
+set y_count [expr {int(ceil([um [$core dy]] / $step))}]
+set boxes [lmap {path box} $cluster_boxes { lmap value $box { um $value } }]
+set free_boxes [lmap box $macro_boxes { lmap value $box { um $value } }]
+set farthest 0.0
+set farthest_point {}
+for {set i 0} {$i <= $x_count} {incr i} {
+    set x [expr {min([um [$core xMin]] + $i * $step, [um [$core xMax]])}]
+    for {set j 0} {$j <= $y_count} {incr j} {
+        set y [expr {min([um [$core yMin]] + $j * $step, [um [$core yMax]])}]
+        set covered 0
+        foreach box $free_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set covered 1
+                break
+            }
+        }
+        if {$covered} {
+            continue
+        }
+        set nearest Inf
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+            set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0.0)}]
+            set nearest [expr {min($nearest, $dx * $dx + $dy * $dy)}]
+        }
+        if {$nearest > $farthest * $farthest} {
+            set farthest [expr {sqrt($nearest)}]
+            set farthest_point [format "%.2f %.2f" $x $y]
+        }
+    }
+}
+check spare_grid [expr {[llength $boxes] > 0 && $farthest <= 16.0}] \
+    [format "farthest point of the standard-cell area %.2f um from the nearest cluster (limit 16), at %s, sampled every %.2f um" \
+        $farthest $farthest_point $step]
+
+# share of the placed cells, taps, endcaps, fill and decap left out
+set placed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} ||
+        [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+        continue
+    }
+    incr placed
+}
+set spare_cells [tcl::mathop::+ 0 {*}[lmap {path cells} $clusters { dict size $cells }]]
+set share [expr {$placed > 0 ? 100.0 * $spare_cells / $placed : 0.0}]
+check spare_share [expr {$share >= 1.0 && $share <= 2.0}] \
+    [format "%d spare cells of %d placed standard cells, %.2f%% (1%% to 2%%)" $spare_cells $placed $share]
+
+# connections: inputs on the cluster's own ties, tie nets private, outputs open
+set wrong_inputs {}
+set shared_ties {}
+set driven_outputs {}
+set touch_faults {}
+dict for {path cells} $clusters {
+    set tie_nets {}
+    dict for {name pins} $expected_nets {
+        dict for {pin net} $pins {
+            if {$net ne "" && [dict exists $cells $name]} {
+                set iterm [[dict get $cells $name] findITerm $pin]
+                if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+                    dict set tie_nets $net [$iterm getNet]
+                }
+            }
+        }
+    }
+    dict for {name inst} $cells {
+        set flop [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+        if {$flop == [$inst isDoNotTouch]} {
+            lappend touch_faults "$path.$name [expr {$flop ? {dont_touch} : {free}}]"
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                set wanted [expr {[dict exists $expected_nets $name $pin] ? [dict get $expected_nets $name $pin] : ""}]
+                if {![dict exists $tie_nets $wanted] || [dict get $tie_nets $wanted] eq "NULL" || [$iterm getNet] ne [dict get $tie_nets $wanted]} {
+                    lappend wrong_inputs "$path.$name/$pin"
+                }
+            } elseif {[$iterm isOutputSignal] && ![string match TIE* [[$inst getMaster] getName]]} {
+                set others [other_pins [$iterm getNet] $iterm]
+                if {[llength $others] > 0} {
+                    lappend driven_outputs "$path.$name/$pin to [lindex $others 0]"
+                }
+            }
+        }
+    }
+    dict for {rtl_net net} $tie_nets {
+        if {$net eq "NULL"} {
+            lappend shared_ties "$path $rtl_net open"
+            continue
+        }
+        if {![$net isDoNotTouch]} {
+            lappend touch_faults "$path net $rtl_net free"
+        }
+        foreach pin [other_pins $net ""] {
+            if {[string first $path. $pin] != 0} {
+                lappend shared_ties "$path $rtl_net to $pin"
+            }
+        }
+    }
+}
+check spare_inputs [expr {[llength $wrong_inputs] == 0}] \
+    "[llength $wrong_inputs] cluster inputs off the net that the rtl gives them from the cluster's own tie[first $wrong_inputs]"
+check spare_tie_nets [expr {[llength $shared_ties] == 0}] \
+    "[llength $shared_ties] tie nets reaching a pin outside their cluster[first $shared_ties]"
+check spare_outputs [expr {[llength $driven_outputs] == 0}] \
+    "[llength $driven_outputs] cluster outputs driving a net with another pin[first $driven_outputs]"
+check spare_dont_touch [expr {[llength $touch_faults] == 0}] \
+    "gates, ties and tie nets dont_touch, flops free, [llength $touch_faults] otherwise[first $touch_faults]"
+
+# revision pairs: abutted, fixed, kept, at the floorplan's place
+set pair_faults {}
+set pairs {}
+foreach path $revision_paths {
+    set high [expr {[dict exists $instances $path.u_tie_high] ? [dict get $instances $path.u_tie_high] : ""}]
+    set low [expr {[dict exists $instances $path.u_tie_low] ? [dict get $instances $path.u_tie_low] : ""}]
+    if {$high eq "" || $low eq "" || ![string match TIEHI* [[$high getMaster] getName]] || ![string match TIELO* [[$low getMaster] getName]]} {
+        lappend pair_faults "$path has no TIEHI u_tie_high and TIELO u_tie_low"
+        continue
+    }
+    dict set pairs $path [list $high $low]
+    set high_box [$high getBBox]
+    set low_box [$low getBBox]
+    if {[$high_box yMin] != [$low_box yMin] || ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+        lappend pair_faults "$path ties not abutted in one row"
+    }
+    foreach inst [list $high $low] {
+        if {![$inst isFixed] || ![$inst isDoNotTouch]} {
+            lappend pair_faults "[plain_name $inst] [$inst getPlacementStatus] dont_touch [$inst isDoNotTouch]"
+        }
+    }
+    set x [um [expr {min([$high_box xMin], [$low_box xMin])}]]
+    set y [um [$high_box yMin]]
+    if {![dict exists $revision_places $path] || abs([lindex [dict get $revision_places $path] 0] - $x) > 0.0005 ||
+        abs([lindex [dict get $revision_places $path] 1] - $y) > 0.0005} {
+        lappend pair_faults [format "%s at %.3f %.3f, off the floorplan's report" $path $x $y]
+    }
+}
+check revision_pairs [expr {[llength $revision_paths] == 4 && [dict size $revision_places] == 4 && [llength $pair_faults] == 0}] \
+    "[llength $revision_paths] $revision_module units, [dict size $revision_places] in the floorplan's report, [llength $pair_faults] faults[first $pair_faults]"
+
+# the tie that drives the bit is the one that REVISION gives; its twin's net has no other pin
+set value_faults {}
+set bits {}
+dict for {path ties} $pairs {
+    if {![regexp {gen_revision\[(\d+)\]} $path -> index]} {
+        lappend value_faults "$path has no bit index"
+        continue
+    }
+    set value [expr {($revision >> $index) & 1}]
+    set driving {}
+    foreach inst $ties side {high low} {
+        set iterm [output_iterm $inst]
+        if {[llength [other_pins [$iterm getNet] $iterm]] > 0} {
+            lappend driving $side
+        }
+    }
+    lappend bits "$index=[expr {$driving eq "high" ? 1 : ($driving eq "low" ? 0 : "?")}]"
+    if {$driving ne [expr {$value ? "high" : "low"}]} {
+        lappend value_faults "bit $index wants the [expr {$value ? "high" : "low"}] tie, [llength $driving] drive [join $driving ,]"
+    }
+}
+check revision_value [expr {[dict size $pairs] > 0 && [llength $value_faults] == 0}] \
+    [format "REVISION 4'h%X in the csr rtl, ties give %s, %d faults%s" $revision [join $bits { }] [llength $value_faults] [first $value_faults]]
+
+# both ties reached through a V1 on the output pin and an M2 wire from that via; the router may stack
+# V1 and V2 on the pin with M2 only as a patch, and a flip there would change a via layer, so a patch
+# does not count
+proc pin_access {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        return "no wire"
+    }
+    set pin_boxes {}
+    foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        if {[$layer getName] eq "M1"} {
+            lappend pin_boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    set vias {}
+    set segments {}
+    set patches {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set point {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set point {}
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set next [lrange [$decoder getPoint] 0 1]
+            if {$point ne "" && $next ne $point && [[$decoder getLayer] getName] eq "M2"} {
+                lappend segments [concat $point $next]
+            }
+            set point $next
+        } elseif {$op == $odb::dbWireDecoder_RECT && [[$decoder getLayer] getName] eq "M2"} {
+            lappend patches $point
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set point [lrange [$decoder getPoint] 0 1]
+            set via [$decoder getTechVia]
+            if {[[$via getBottomLayer] getName] eq "M1" && [[$via getTopLayer] getName] eq "M2"} {
+                lappend vias $point
+            }
+        }
+    }
+    set access "no V1 on the pin"
+    foreach via $vias {
+        lassign $via x y
+        set over 0
+        foreach box $pin_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set over 1
+            }
+        }
+        if {!$over} {
+            continue
+        }
+        set access [expr {$via in $patches ? "V1 on the pin with M2 only as a patch" : "V1 on the pin without M2 wire"}]
+        foreach segment $segments {
+            lassign $segment ax ay bx by
+            if {$x >= min($ax, $bx) && $x <= max($ax, $bx) && $y >= min($ay, $by) && $y <= max($ay, $by)} {
+                return ""
+            }
+        }
+    }
+    return $access
+}
+
+set wire_faults {}
+dict for {path ties} $pairs {
+    foreach inst $ties {
+        set fault [pin_access [output_iterm $inst]]
+        if {$fault ne ""} {
+            lappend wire_faults "[plain_name $inst] $fault"
+        }
+    }
+}
+check revision_wires [expr {[dict size $pairs] > 0 && [llength $wire_faults] == 0}] \
+    "[expr {2 * [dict size $pairs]}] ties, each with a V1 over its output pin and an M2 wire of its net from it, [llength $wire_faults] faults[first $wire_faults]"
+
+# decap
+set decap_count 0
+set decap_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match DECAP* [$master getName]]} {
+        incr decap_count
+        set decap_area [expr {$decap_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+check decap [expr {$decap_count > 0}] [format "%d decap cells, %.2f um2" $decap_count $decap_area]
+
+if {$failures > 0} {
+    puts "spare check: $failures failed on $::env(SPARES_DB)"
+    exit 1
+}
+puts "spare check: all passed on $::env(SPARES_DB)"
