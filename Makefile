@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include flow/backend.mk
+include eco/metal_eco.mk
 include tests/occ/occ.mk
 include tests/reset4/reset4.mk
 include tests/scan/scan.mk

@@ -418,6 +418,15 @@ The kit has only a typical Liberty view of each SRAM macro, so every figure that
 
 The hold paths into the window table macros (5.6 ps and 9.5 ps at FF) have the least margin. They rest on the typical view's 50 ps hold time and its pin capacitance, so a real macro with a longer hold time at FF would need hold buffers there. Also estimates: the power figure (55.2 mW of the 66.7 mW in runs signoff-1 and signoff-3 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
 
+Spare cells, metal revision and decap
+-------------------------------------
+
+The block carries 32 spare clusters of 16 kit cells, 512 cells or 1.5% of the placed cells, fixed on a grid that puts every point of the standard-cell area within 14 um of a cluster (``make check-spares``, run signoff-4). The plan gives their contents and positions. A metal-only revision of the block connects spare cells and changes only wiring and vias, so its GDS replaces the block's without a change to the chip's floorplan, pins or grid, and the chip's checks of the block's abstract stand.
+
+Bits 3:0 of the ID register (CSR 0x000) give the metal revision. This base layer set reads 0x0C2C0001, revision 1, and a metal revision that changes the block sets its own value by moving tie connections, so software can tell the revisions apart.
+
+The row gaps hold 12,860 decap cells (2,448 um2, run signoff-4) and filler in the gaps too narrow for decap. The kit's Liberty has no decap cell, so the power and IR figures of this note include neither their leakage nor the charge that they hold.
+
 Test
 ----
 

@@ -4,16 +4,16 @@ sabie_c2c,bench_rx_read_cycles_per_64b,5.01
 sabie_c2c,bench_rx_read_cycles_per_64b_multi_id,5.01
 sabie_c2c,bench_rx_read_cycles_per_64b_single_id,4.99
 sabie_c2c,bench_tx_write_cycles_per_64b,5
-sabie_c2c,cell_area_um2,5514.99
+sabie_c2c,cell_area_um2,5567.2
 sabie_c2c,core_area_um2,14232.1
 sabie_c2c,die_area_um2,14735.7
-sabie_c2c,excepted_endpoints,8844
+sabie_c2c,excepted_endpoints,8846
 sabie_c2c,exceptions,36
-sabie_c2c,hold_slack_ns,0.005632
+sabie_c2c,hold_slack_ns,0.001115
 sabie_c2c,max_delays_ns,0.8
 sabie_c2c,period_ns,0.8889
-sabie_c2c,power_mw,66.6615
-sabie_c2c,setup_slack_ns,0.011026
-sabie_c2c,synth_cells,25310
-sabie_c2c,timed_endpoints,54462
-sabie_c2c,wire_length_um,226053
+sabie_c2c,power_mw,66.7728
+sabie_c2c,setup_slack_ns,0.007148
+sabie_c2c,synth_cells,25804
+sabie_c2c,timed_endpoints,54486
+sabie_c2c,wire_length_um,221848

@@ -1,0 +1,99 @@
+# metal-only eco on the base's final database, in a build folder of its own
+METAL_ECO_BUILD ?= build/$(FLOW_BLOCK)_metal_eco
+METAL_ECO_BASE ?= $(FLOW_BUILD)
+METAL_ECO_THREADS ?= $(BACKEND_THREADS)
+METAL_ECO_CPUS ?= $(BACKEND_CPUS)
+METAL_ECO_LOGS = $(METAL_ECO_BUILD)/logs
+
+# the base is named by its absolute path, so that make takes its files as they are and never
+# reruns the base flow to bring them up to date
+metal_eco_base = $(abspath $(METAL_ECO_BASE))
+metal_eco_scripts = eco/metal_eco_setup.tcl flow/lib/platform.tcl flow/lib/stage.tcl $(flow_setup)
+metal_eco_run = FLOW_DIR=flow BLOCK_DIR=flow/$(FLOW_BLOCK) ECO_DIR=eco BUILD_DIR=$(METAL_ECO_BUILD) \
+	BASE_BUILD=$(metal_eco_base) FLOW_THREADS=$(METAL_ECO_THREADS) QT_QPA_PLATFORM=offscreen \
+	taskset -c $(METAL_ECO_CPUS) $(OPENROAD) -no_init -no_splash -threads $(METAL_ECO_THREADS) -exit
+
+.PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-clean
+
+metal-eco: $(METAL_ECO_BUILD)/6_final.gds $(METAL_ECO_BUILD)/reports/metal_eco_layers.txt $(METAL_ECO_BUILD)/reports/metal_eco_xor.txt \
+		$(METAL_ECO_BUILD)/reports/metal_eco_drc_base.txt $(METAL_ECO_BUILD)/reports/metal_eco_paths_slow.txt \
+		$(METAL_ECO_BUILD)/reports/metal_eco_paths_fast.txt
+	@cat $(METAL_ECO_BUILD)/reports/metal_eco_edits.txt
+	@sed -n '1,/^# by net/p' $(METAL_ECO_BUILD)/reports/metal_eco_layers.txt
+	@awk 'NR == 1 || $$5 > 0' $(METAL_ECO_BUILD)/reports/metal_eco_xor.txt
+	@echo "eco  $$(cat $(METAL_ECO_BUILD)/reports/metal_eco_drc.txt)"
+	@echo "base $$(cat $(METAL_ECO_BUILD)/reports/metal_eco_drc_base.txt)"
+	@paste $(METAL_ECO_BUILD)/reports/metal_eco_paths_slow.txt $(METAL_ECO_BUILD)/reports/metal_eco_paths_fast.txt
+
+# the eco's rtl and bench: a copy with the patch applied, and a design file that points at it
+metal-eco-rtl: $(METAL_ECO_BUILD)/src/design.json
+
+$(METAL_ECO_BUILD)/src/design.json: eco/metal_eco.patch design.json $(wildcard rtl/*.sv tb/*.sv model/*.sv)
+	rm -rf $(METAL_ECO_BUILD)/src
+	mkdir -p $(METAL_ECO_BUILD)/src
+	cp -r rtl tb model $(METAL_ECO_BUILD)/src/
+	patch -p1 -d $(METAL_ECO_BUILD)/src --no-backup-if-mismatch < eco/metal_eco.patch
+	sed -e 's|"\(rtl\|tb\|model\)/|"$(METAL_ECO_BUILD)/src/\1/|g' design.json > $@
+
+# the patched rtl synthesized, for the equivalence check against the eco's netlist
+metal-eco-synth: $(METAL_ECO_BUILD)/synth/1_synth.v
+
+$(METAL_ECO_BUILD)/synth/1_synth.v: $(METAL_ECO_BUILD)/src/design.json flow/synth.tcl flow/lib/platform.tcl $(flow_setup)
+	@mkdir -p $(METAL_ECO_LOGS)
+	TMPDIR=/tmp FLOW_DIR=flow BLOCK_DIR=flow/$(FLOW_BLOCK) BUILD_DIR=$(METAL_ECO_BUILD)/synth \
+		RTL_FILES="$(patsubst rtl/%,$(METAL_ECO_BUILD)/src/rtl/%,$(RTL_FILES))" RTL_INCLUDES="$(RTL_INCLUDES)" \
+		RTL_DEFINES="$(RTL_DEFINES)" taskset -c $(METAL_ECO_CPUS) $(YOSYS) -c flow/synth.tcl \
+		> $(METAL_ECO_LOGS)/1_synth.log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/1_synth.log; exit 1; }
+
+# netlist edits on the base database; the changed nets lose their wiring
+$(METAL_ECO_BUILD)/eco_patched.def $(METAL_ECO_BUILD)/eco_changed_nets.txt &: $(metal_eco_base)/6_final.odb \
+		eco/metal_eco_edit.tcl $(metal_eco_scripts) $(METAL_ECO_BUILD)/src/design.json
+	@mkdir -p $(METAL_ECO_LOGS)
+	$(metal_eco_run) eco/metal_eco_edit.tcl > $(METAL_ECO_LOGS)/1_edit.log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/1_edit.log; exit 1; }
+
+# every other net held as special wiring while the changed nets are routed
+$(METAL_ECO_BUILD)/eco_routed_scratch.def: $(METAL_ECO_BUILD)/eco_patched.def eco/metal_eco_route.tcl $(metal_eco_scripts)
+	$(metal_eco_run) eco/metal_eco_route.tcl > $(METAL_ECO_LOGS)/2_route.log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/2_route.log; exit 1; }
+	@grep -B1 -A5 'DRT-0199' $(METAL_ECO_LOGS)/2_route.log | tail -7
+
+# the routed nets spliced into the patched def, then database, netlist and gds
+$(METAL_ECO_BUILD)/6_final.def $(METAL_ECO_BUILD)/6_final.odb $(METAL_ECO_BUILD)/6_final.v $(METAL_ECO_BUILD)/6_final.gds &: \
+		$(METAL_ECO_BUILD)/eco_routed_scratch.def eco/metal_eco_finish.tcl $(metal_eco_scripts)
+	$(metal_eco_run) eco/metal_eco_finish.tcl > $(METAL_ECO_LOGS)/3_finish.log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/3_finish.log; exit 1; }
+
+# shapes added and removed on each layer, from the base's def and the eco's
+$(METAL_ECO_BUILD)/shapes_base.txt: $(metal_eco_base)/6_final.def eco/metal_eco_shapes.tcl
+	@mkdir -p $(METAL_ECO_LOGS)
+	SHAPES_DEF=$< SHAPES_OUT=$@ $(metal_eco_run) eco/metal_eco_shapes.tcl > $(METAL_ECO_LOGS)/4_shapes_base.log 2>&1 || \
+		{ tail -20 $(METAL_ECO_LOGS)/4_shapes_base.log; exit 1; }
+
+$(METAL_ECO_BUILD)/shapes_eco.txt: $(METAL_ECO_BUILD)/6_final.def eco/metal_eco_shapes.tcl
+	SHAPES_DEF=$< SHAPES_OUT=$@ $(metal_eco_run) eco/metal_eco_shapes.tcl > $(METAL_ECO_LOGS)/4_shapes_eco.log 2>&1 || \
+		{ tail -20 $(METAL_ECO_LOGS)/4_shapes_eco.log; exit 1; }
+
+$(METAL_ECO_BUILD)/reports/metal_eco_layers.txt: $(METAL_ECO_BUILD)/shapes_base.txt $(METAL_ECO_BUILD)/shapes_eco.txt eco/metal_eco_compare.tcl
+	taskset -c $(METAL_ECO_CPUS) tclsh eco/metal_eco_compare.tcl $(METAL_ECO_BUILD)/shapes_base.txt $(METAL_ECO_BUILD)/shapes_eco.txt $@
+
+# the same on the masks: an xor of the base's gds and the eco's on every layer
+$(METAL_ECO_BUILD)/reports/metal_eco_xor.txt: $(METAL_ECO_BUILD)/6_final.gds $(metal_eco_base)/6_final.gds eco/metal_eco_xor.py
+	taskset -c $(METAL_ECO_CPUS) klayout -b -r eco/metal_eco_xor.py -rd base_gds=$(metal_eco_base)/6_final.gds \
+		-rd eco_gds=$(METAL_ECO_BUILD)/6_final.gds -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd report=$@ > $(METAL_ECO_LOGS)/4_xor.log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/4_xor.log; exit 1; }
+
+# the router's checker around the changed nets, on the eco and on the base over the same box
+$(METAL_ECO_BUILD)/reports/metal_eco_drc.txt: $(METAL_ECO_BUILD)/6_final.def eco/metal_eco_drc.tcl
+	DRC_DEF=$< DRC_REPORT=$@ $(metal_eco_run) eco/metal_eco_drc.tcl > $(METAL_ECO_LOGS)/5_drc.log 2>&1 || \
+		{ tail -20 $(METAL_ECO_LOGS)/5_drc.log; exit 1; }
+
+$(METAL_ECO_BUILD)/reports/metal_eco_drc_base.txt: $(METAL_ECO_BUILD)/reports/metal_eco_drc.txt $(metal_eco_base)/6_final.def
+	DRC_DEF=$(metal_eco_base)/6_final.def DRC_REPORT=$@ DRC_BOX="$$(cut -d' ' -f2-5 $<)" $(metal_eco_run) eco/metal_eco_drc.tcl \
+		> $(METAL_ECO_LOGS)/5_drc_base.log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/5_drc_base.log; exit 1; }
+
+# slack on the rerouted nets with parasitics extracted from the eco, one corner a session
+$(METAL_ECO_BUILD)/reports/metal_eco_paths_%.txt: $(METAL_ECO_BUILD)/6_final.odb eco/metal_eco_timing.tcl flow/lib/timing.tcl \
+		flow/backend.tcl $(flow_sdc_files)
+	FLOW_SDC=$(FLOW_SDC) FLOW_CORNER=$* $(metal_eco_run) eco/metal_eco_timing.tcl \
+		> $(METAL_ECO_LOGS)/6_timing_$*.log 2>&1 || { tail -20 $(METAL_ECO_LOGS)/6_timing_$*.log; exit 1; }
+
+metal-eco-clean:
+	rm -rf $(METAL_ECO_BUILD)
