@@ -30,7 +30,7 @@ def read_floorplan(path):
         words = line.split()
         if words[:1] == ["die_um"] and len(words) == 3:
             die = (float(words[1]), float(words[2]))
-        elif words[:1] not in (["core_um"], ["core_size_um"], ["cell_area_um2"], ["macro_area_um2"],
+        elif words[:1] not in (["die_estimate_um"], ["core_um"], ["core_size_um"], ["cell_area_um2"], ["macro_area_um2"],
                                ["utilization_pct"], ["macro"]):
             fail(f"{path}: line not understood: {line.strip()}")
     if die is None:

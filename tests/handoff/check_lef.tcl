@@ -107,7 +107,7 @@ set floorplan {}
 foreach line [read_numbers $report_dir/floorplan.txt] {
     if {[regexp {^(die_um|core_um) ([0-9. ]+)$} $line -> key values]} {
         dict set floorplan $key [lmap value $values { expr {round($value * $dbu_per_micron)} }]
-    } elseif {![regexp {^(core_size_um|cell_area_um2|macro_area_um2|utilization_pct|macro) } $line]} {
+    } elseif {![regexp {^(die_estimate_um|core_size_um|cell_area_um2|macro_area_um2|utilization_pct|macro) } $line]} {
         give_up "floorplan.txt: line not understood: $line"
     }
 }
