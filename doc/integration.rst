@@ -141,7 +141,7 @@ Clocks
 
 The five clocks are asynchronous to each other. The insertion delay of each clock leg is measured from the clock pin to every register and macro clock pin, through the OCC or test mux, midway between the early and late arrival, which with the symmetric 5% derate is the delay without derate (Sabie-C2C plan, Clock trees). The chip balances ``core_clk`` with the mesh routers against these figures. A leg is the clock's path in one mode: ``_func`` in functional operation, ``_pulse`` for the OCC's capture pulses, ``_shift`` and ``_test`` on ``scan_clk`` in test mode.
 
-.. list-table:: Insertion delay and skew of the final layout, ps (runs signoff-1 and signoff-3, ``make check-clocks``)
+.. list-table:: Insertion delay and skew of the final layout, ps (run signoff-4, ``make check-clocks``)
    :header-rows: 1
 
    * - leg
@@ -153,76 +153,76 @@ The five clocks are asynchronous to each other. The insertion delay of each cloc
      - skew FF
    * - ``core_clk_func``
      - 6,726
-     - 271.2
-     - 291.2
-     - 55.9
-     - 175.1
-     - 40.0
+     - 258.6
+     - 278.6
+     - 53.9
+     - 169.3
+     - 41.1
    * - ``core_clk_pulse``
      - 6,726
-     - 308.2
-     - 331.0
-     - 55.9
-     - 196.8
-     - 40.0
+     - 301.7
+     - 324.6
+     - 53.9
+     - 193.3
+     - 41.1
    * - ``core_clk_shift``
      - 6,726
-     - 310.3
-     - 333.1
-     - 55.9
-     - 199.9
-     - 40.0
+     - 315.0
+     - 338.5
+     - 53.9
+     - 203.8
+     - 41.1
    * - ``link_clk_func``
      - 471
-     - 168.6
-     - 182.6
-     - 34.1
-     - 108.8
-     - 24.3
+     - 168.7
+     - 182.0
+     - 32.8
+     - 106.5
+     - 21.4
    * - ``link_clk_pulse``
      - 471
-     - 203.1
-     - 219.7
-     - 34.1
-     - 129.0
-     - 24.3
+     - 200.8
+     - 216.5
+     - 32.8
+     - 125.3
+     - 21.4
    * - ``link_clk_shift``
      - 471
-     - 303.4
-     - 326.0
-     - 34.1
-     - 183.4
-     - 24.3
+     - 304.7
+     - 326.4
+     - 32.8
+     - 182.3
+     - 21.4
    * - ``rx_clk_func``
      - 918
-     - 152.8
-     - 164.0
-     - 19.3
-     - 97.7
-     - 13.7
+     - 152.6
+     - 163.8
+     - 17.4
+     - 97.1
+     - 11.5
    * - ``rx_clk_test``
      - 918
-     - 305.6
-     - 326.6
-     - 19.3
-     - 183.8
-     - 13.7
+     - 303.5
+     - 324.3
+     - 17.4
+     - 182.5
+     - 11.5
    * - ``ring_clk_func``
      - 165
-     - 150.8
-     - 163.7
-     - 39.9
-     - 99.0
-     - 29.1
+     - 151.1
+     - 163.6
+     - 36.8
+     - 98.3
+     - 26.6
    * - ``ring_clk_test``
      - 165
-     - 328.6
-     - 352.8
-     - 39.9
-     - 193.7
-     - 29.1
+     - 326.5
+     - 350.3
+     - 36.8
+     - 191.7
+     - 26.6
 
-The OCCs' own seven flops on each functional clock are not in the table (59.5 ps on ``core_clk`` and 36.2 ps on ``link_clk`` at SS).
+The OCCs' own seven flops on each functional clock are not in the table (49.1 ps on ``core_clk`` and 36.2 ps on ``link_clk`` at SS).
 
 Timing models
 -------------
@@ -370,12 +370,12 @@ The block's supplies are ``VDD`` and ``VSS``. The grid uses M1 and M2 followpins
      - 8
      - 6.080, 18.368, 30.656, 42.944, 55.232, 67.520, 79.808, 92.096
 
-Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R180 a point moves to 153.548 um minus y. The mirrored straps do not fall on the R0 positions, so each copy's feed points follow its own orientation. The drop of runs signoff-1 and signoff-3 with these 75 points is 2.21% (13.9 mV) at SS.
+Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R180 a point moves to 153.548 um minus y. The mirrored straps do not fall on the R0 positions, so each copy's feed points follow its own orientation. The drop of runs signoff-1, signoff-3 and signoff-4 with these 75 points is 2.21% (13.9 mV) at SS.
 
 Typical-only SRAM views
 -----------------------
 
-The kit has only a typical Liberty view of each SRAM macro, so every figure that passes through a macro is an estimate. The constraints derate the macros' delays by 10% early and late at SS and FF to cover part of that, and the table gives the margin that each kind of path has. Figures are from ``make macro-margins`` on the final database of run signoff-2 (the layout of signoff-1 and signoff-3) with the flow's own extraction, worst over the modes, and they equal signoff's own at the worst hold path.
+The kit has only a typical Liberty view of each SRAM macro, so every figure that passes through a macro is an estimate. The constraints derate the macros' delays by 10% early and late at SS and FF to cover part of that. The view's hold time is 50 ps at every corner, so the flow repairs the macros' inputs against 25 ps of hold uncertainty, 15 ps more than the registers get, and ``make macro-margins`` fails if less than 15 ps of hold slack remains at FF at any macro input in any mode, or if setup into the return buffer is not positive. The table gives the margin of each kind of path, from ``make macro-margins`` on the final database of run signoff-4, worst over the modes. Signoff's own parasitics give the same figures at the worst paths.
 
 .. list-table:: Margins of paths through the SRAM macros, ps
    :header-rows: 1
@@ -386,37 +386,37 @@ The kit has only a typical Liberty view of each SRAM macro, so every figure that
      - out of, setup (SS)
      - out of, hold
    * - window table, read (``u_remap.u_remap_rd``)
-     - 316.6
-     - 5.6
-     - 522.0
-     - 199.8
+     - 180.0
+     - 40.8
+     - 521.0
+     - 195.1
    * - window table, write (``u_remap.u_remap_wr``)
-     - 195.2
-     - 9.5
-     - 532.6
-     - 204.2
+     - 203.3
+     - 35.2
+     - 531.8
+     - 201.7
    * - return buffer, low (``u_return_buffer.u_retbuf_lo``)
-     - 36.8
-     - 11.5
-     - 565.5
-     - 139.3
+     - 7.1
+     - 26.0
+     - 565.8
+     - 144.4
    * - return buffer, high (``u_return_buffer.u_retbuf_hi``)
-     - 50.5
-     - 10.8
-     - 541.7
-     - 148.7
+     - 15.4
+     - 28.2
+     - 539.8
+     - 150.8
    * - RX FIFO (``u_rxfifo_lo``, ``u_rxfifo_hi``)
-     - 396.7
-     - 11.5
-     - 595.9
-     - 146.8
+     - 378.3
+     - 26.4
+     - 589.3
+     - 143.0
    * - TX FIFO (``u_txfifo_lo``, ``u_txfifo_hi``)
-     - 381.7
-     - 9.6
-     - 690.5
-     - 147.3
+     - 300.7
+     - 24.3
+     - 701.0
+     - 150.5
 
-The hold paths into the window table macros (5.6 ps and 9.5 ps at FF) have the least margin. They rest on the typical view's 50 ps hold time and its pin capacitance, so a real macro with a longer hold time at FF would need hold buffers there. Also estimates: the power figure (55.2 mW of the 66.7 mW in runs signoff-1 and signoff-3 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
+The setup paths into the return buffer's read address (7.1 ps and 15.4 ps at SS) have the least margin, and they rest on the typical view's setup time and pin capacitance. Every hold path into a macro keeps at least 24.3 ps at FF, so a real macro whose hold time at FF is up to 24 ps longer than the typical view's 50 ps still meets it. Also estimates: the power figure (55.2 mW of the 66.8 mW in run signoff-4 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
 
 Spare cells, metal revision and decap
 -------------------------------------

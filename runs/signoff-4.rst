@@ -85,7 +85,12 @@ The SRAM figures come from ``tests/margins/macro_margins.tcl`` with signoff's ow
 Own checks
 ----------
 
-Every own check of ``make signoff`` passed except ``check-clocks-bad``, whose SLVT case tried to swap a dont_touch spare gate (ODB-0368) and stopped without a verdict. The case now skips dont_touch cells, and ``make check-clocks-bad`` then failed both cases as it must (63.68% SLVT on the swapped database). The checks added for the tape-out base were run by hand on the same database:
+Three own checks of ``make signoff`` failed on this run's new inputs rather than on the layout, and each was fixed and run again on the same database:
+
+- ``check-clocks-bad``: the SLVT case tried to swap a dont_touch spare gate (ODB-0368) and stopped without a verdict. The case now skips dont_touch cells, and both cases then failed as they must (63.68% SLVT on the swapped database).
+- ``check-lef`` and ``check-views`` with their bad cases: both stopped on the floorplan report's new ``die_estimate_um`` line (``line not understood``). They now read it, and then passed, and their bad cases failed as they must.
+
+Every other own check of ``make signoff`` passed, ``check-model`` among them: the models of this layout agree with its flat timing at every port in every mode and corner. The checks added for the tape-out base were run by hand on the same database:
 
 .. list-table::
    :header-rows: 1

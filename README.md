@@ -76,7 +76,7 @@ Open:
 - A revision flip is not yet an edit of M2 alone. In trial metal-eco-1 the flipped bit's net was routed again from the other tie and changed V1 to M3. An M2-only flip needs the base flow to route each bit to an M2 point from which one M2 edit reaches either tie's stub. The trial's spare-gate tap on `flush_request_reg` also took the block's setup slack at SS from +18.6 ps to +15.9 ps in the flow's timing, and the rest of that ECO's sign-off was not run.
 - The hand-off SDCs end with a short section that OpenSTA needs to time every endpoint: clocked delays on the held ports and, in shift, the clock gates' test enables held at 0, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. The project's own mode constraints do not have these lines, so OpenSTA leaves endpoints unconstrained with them, while signoff times them.
 - The kit's Liberty has no decap cell, so power and IR leave out the decap's leakage and charge.
-- Noted and not acted on: the DRC deck runs on sampled windows, as signoff samples them; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck; the flow's SS and FF SPEF files are equal, since its extraction has one rule set (signoff extracts its own).
+- Noted and not acted on: the ring test leg's derated late arrival (350.3 ps) is just over 350 ps, while the nominal figure that the target is measured by is 326.5 ps (doc/plan.rst, Clock trees); the DRC deck runs on sampled windows, as signoff samples them; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck; the flow's SS and FF SPEF files are equal, since its extraction has one rule set (signoff extracts its own).
 
 RTL freeze is declared at commit 93ca6fd, with the outline frozen at a die of 95.968 um by 153.548 um (die_area_um2 14,735.7) and a core of 93.960 um by 151.470 um, derived in doc/plan.rst. The tape-out base's RTL changes (the spare clusters and the revision field) have the release 1.0 review as their reason (doc/design_review.rst, Tape-out base). Later RTL changes need a reason from a report, a review or a failing test.
 
