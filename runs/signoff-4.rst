@@ -109,4 +109,6 @@ Every other own check of ``make signoff`` passed, ``check-model`` among them: th
 Open
 ----
 
-The revision wires stay a listed miss. The flow gives the unused tie of each pair its V1 and M2 stub before detailed routing, but it does not control the router's access to the driving tie, so a flip of bit 0 or bit 2 also changes V2. A V2 routing blockage over each pair, with a stub on the driving tie too, would keep V2 away from the pins; it was not tried in this run.
+The revision wires stay a listed miss. The flow gives the unused tie of each pair its V1 and M2 stub before detailed routing, but it does not control the router's access to the driving tie, so a flip of bit 0 or bit 2 also changes V2.
+
+One remedy was tried on a scratch copy of this run's ``4_cts.odb``: the route stage ran with both ties of each pair given a V1 and an M2 stub to a common end east of the pair, on two tracks, and a V2 routing blockage over the pair, so that one M2 jog between the stub ends would move the bit. Detailed routing reported 0 violations, but it did not route the bit nets from the stubs. The nets of bits 0 and 2 kept the stub alone and never reached their loads, and those of bits 1 and 3 lost their stubs and were left without wiring, so all four were open (read from the DEF of the trial's ``5_route.odb``). ``make check-spares`` flagged only bits 1 and 3, because it looks for the via and the M2 at each tie and does not trace a bit's net to its load; signoff's LVS and routing checks would have caught the opens, and the check's blind spot is listed here. In this trial the router did not complete a net that already carried regular wiring, so a stub on the driving tie must be added after detailed routing and joined to the router's wire, or the bit nets must be routed by the ECO method of holding other nets as special wiring. The trial's database was not used further.

@@ -72,7 +72,7 @@ Closed: the specification (doc/), both Murphi models (`make model`), the referen
 
 Open:
 
-- `make check-spares` fails on one item, and `make check-spares-bad` with it: the router reached the driving ties of revision bits 0 and 2 by a V2 stacked on the V1 over the pin, so a flip of those two bits changes V2 as well as M2. The unused tie of every pair has its V1 and M2 stub. `make signoff` and `make release` therefore exit non-zero while signoff itself passes.
+- `make check-spares` fails on one item, and `make check-spares-bad` with it: the router reached the driving ties of revision bits 0 and 2 by a V2 stacked on the V1 over the pin, so a flip of those two bits changes V2 as well as M2. The unused tie of every pair has its V1 and M2 stub. `make signoff` and `make release` therefore exit non-zero while signoff itself passes. A stub on the driving tie before detailed routing, tried on a scratch copy, left the bit nets open (runs/signoff-4.rst, Open). `check-spares` does not trace a bit's net to its load, so it relies on signoff's LVS and routing checks for opens there.
 - A revision flip is not yet an edit of M2 alone. In trial metal-eco-1 the flipped bit's net was routed again from the other tie and changed V1 to M3. An M2-only flip needs the base flow to route each bit to an M2 point from which one M2 edit reaches either tie's stub. The trial's spare-gate tap on `flush_request_reg` also took the block's setup slack at SS from +18.6 ps to +15.9 ps in the flow's timing, and the rest of that ECO's sign-off was not run.
 - The hand-off SDCs end with a short section that OpenSTA needs to time every endpoint: clocked delays on the held ports and, in shift, the clock gates' test enables held at 0, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. The project's own mode constraints do not have these lines, so OpenSTA leaves endpoints unconstrained with them, while signoff times them.
 - The kit's Liberty has no decap cell, so power and IR leave out the decap's leakage and charge.
