@@ -156,9 +156,13 @@ Function checks are recorded alike.
      - 0351fc4
      - make signoff with --record, tape-out base (spare cells, metal revision, decap, SRAM hold margin)
      - SIGNOFF PASS; +7.1 ps setup, +1.1 ps hold, SRAM hold +24.3 ps at FF; check-spares fails on the revision wires of bits 0 and 2
+   * - release-1.1
+     - f35e73c
+     - make release, all checks, release bars
+     - SIGNOFF PASS, figures equal to signoff-4's; every own check passes except check-spares and check-spares-bad (revision wires of bits 0 and 2)
    * - metal-eco-1
      - 950a46d
      - make metal-eco on a scratch copy of signoff-4's final database
      - revision bit 1 flipped and three spare gates connected; 9 nets routed with every other net held, 0 violations, only M1 to M4 and V1 to V3 changed, frozen check 13 of 13
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`.
