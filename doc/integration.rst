@@ -263,9 +263,9 @@ Where a mode's constraints bound a path with ``-ignore_clock_latency`` (the rese
 
 The arcs start at the pins. The capacitance of an input pin is that of the routed net behind it, wire and cell pins together, and its arcs count from the arrival that a ``BUFx4_ASAP7_75t_R`` driving that capacitance gives at the pin, so the block's wire to its first cell is inside the arcs. The arcs are scalar. The checks hold for the slew of that driver, and the clock-to-output arcs for the loads given under Port budgets, so a chip that drives or loads a pin differently must allow for the difference. Where the block has no early path to an output (bounds without hold), the early view repeats the late arc.
 
-Timed alone with the budgets under Port budgets, each pair gives the flat slack at every port within 0.01 ps and the insertion within 0.1 ps (run models-2), where ``make check-model`` allows 5 ps. In functional operation, 18 ends on the four reset inputs lie behind pins that the case analysis blocks. The reset bound times them, no clock reaches them, and the views have no arc for them. None is the worst end at its pin, so no port's slack changes. The views have no arc from an input to an output, and the writer stops if the layout ever has such a path.
+Timed alone with the budgets under Port budgets, each pair gives the flat slack at every port within 0.01 ps and the insertion within 0.1 ps (run models-2 on release 1.0's layout, and again in run release-1.1), where ``make check-model`` allows 5 ps. In functional operation, 18 ends on the four reset inputs lie behind pins that the case analysis blocks. The reset bound times them, no clock reaches them, and the views have no arc for them. None is the worst end at its pin, so no port's slack changes. The views have no arc from an input to an output, and the writer stops if the layout ever has such a path.
 
-The clock tree paths count from the arrival at the pin, so they read lower than the insertion table under Clocks, which starts at the driver's input, by that arrival (22.0 ps on ``core_clk``, 8.5 to 15.2 ps on the other clocks at SS). Rising edge, ps, run models-2:
+The clock tree paths count from the arrival at the pin, so they read lower than the insertion table under Clocks, which starts at the driver's input, by that arrival (22.0 ps on ``core_clk`` and 8.5 to 15.2 ps on the other clocks at SS in run models-2). Rising edge, ps, from the views of run release-1.1:
 
 .. list-table::
    :header-rows: 1
@@ -276,36 +276,36 @@ The clock tree paths count from the arrival at the pin, so they read lower than 
      - FF min / max
    * - func
      - ``core_clk``
-     - 36.9 / 249.9
-     - 24.2 / 165.5
+     - 32.8 / 243.4
+     - 20.6 / 162.3
    * - func
      - ``link_clk``
-     - 27.1 / 160.4
-     - 17.2 / 104.8
+     - 26.8 / 160.4
+     - 16.9 / 102.6
    * - func
      - ``rx_clk``
-     - 124.7 / 144.0
-     - 80.0 / 93.7
+     - 125.3 / 142.7
+     - 81.2 / 92.7
    * - func
      - ``ring_clk``
-     - 102.9 / 142.8
-     - 66.1 / 95.2
+     - 104.6 / 141.4
+     - 67.2 / 93.8
    * - shift
      - ``scan_clk``
-     - 62.4 / 290.6
-     - 40.4 / 177.0
+     - 63.8 / 288.2
+     - 41.5 / 181.5
    * - capture
      - ``core_clk``
-     - 36.9 / 286.7
-     - 24.2 / 187.0
+     - 32.8 / 286.1
+     - 20.6 / 186.0
    * - capture
      - ``link_clk``
-     - 27.1 / 194.6
-     - 17.2 / 124.8
+     - 26.8 / 192.2
+     - 16.9 / 121.0
    * - capture
      - ``scan_clk``
-     - 62.4 / 313.4
-     - 40.4 / 186.6
+     - 63.8 / 311.0
+     - 41.5 / 184.5
 
 Port budgets
 ------------

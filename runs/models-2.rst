@@ -1,7 +1,7 @@
 models-2: timing views written from the flat timing
 ===================================================
 
-The timing models were written again, this time from the block's own timing queries of the final layout instead of ``write_timing_model``, and ``make check-model`` timed each of them against flat timing as in :doc:`models-1`, with the same 5 ps bound at every port, the same flat reference and the same budgets. The database is the final database of release 1.0 (commit bdf1e13): ``6_final.odb`` with ``6_final_slow.spef`` and ``6_final_fast.spef``, copied into a build folder of this run, timed with this checkout's constraints, which are those of bdf1e13. The figures must be repeated on the final database of the next release.
+The timing models were written again, this time from the block's own timing queries of the final layout instead of ``write_timing_model``, and ``make check-model`` timed each of them against flat timing as in :doc:`models-1`, with the same 5 ps bound at every port, the same flat reference and the same budgets. The database is the final database of release 1.0 (commit bdf1e13): ``6_final.odb`` with ``6_final_slow.spef`` and ``6_final_fast.spef``, copied into a build folder of this run, timed with this checkout's constraints, which are those of bdf1e13. The figures must be repeated on the final database of the next release, and were: ``make check-model`` and ``make check-model-bad`` passed on the tape-out base's layout in runs :doc:`signoff-4` and :doc:`release-1.1`.
 
 Verdict: **MODEL CHECK PASS** in every mode and corner. ``make check-model-bad`` fails both bad views as it must.
 
