@@ -68,7 +68,7 @@ Setup at FF is +307.9 ps in every mode. Every figure on a path through an SRAM m
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the constraints of every mode, the flow from synthesis to GDS, the timing models, and sign-off (signoff-4 and release-1.1). `signoff/pending` is empty.
+Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the constraints of every mode, the flow from synthesis to GDS, the timing models, and sign-off (signoff-4 and release-1.1). `signoff/pending` is empty. On a clean clone with an empty HOME, `make ci` passed at commit 0a2aa6f in 527 s.
 
 Open:
 
