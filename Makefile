@@ -21,14 +21,15 @@ include tests/spares/spares.mk
 .PHONY: help lock bench ci early signoff check-floorplan-final
 
 help:
-	@echo "make ci         landing checks (flow to placement, early sign-off, floorplan check, OCC and reset simulations, then lock, design, bench, coverage and mutants, and those with the faults on the revision 2 rtl)"
+	@echo "make ci         landing checks (flow to placement, early sign-off, floorplan check, OCC, reset and crossing simulations, then lock, design, bench, coverage, mutants and faults)"
 	@echo "make bench      signoff lock, design and bench checks"
 	@echo "make model      Murphi models of the link and the tag tracker (outside CI)"
 	@echo "make place      flow through detailed placement"
 	@echo "make finish     flow through routing, eco and gds"
 	@echo "make handoff    gds, lef, netlist, spef, and timing models and sdc for each mode"
-	@echo "make metal-eco  revision 2 as a metal-only eco on the base's final database"
-	@echo "make signoff    the base flow to gds, the eco, the hand-off views from the eco, the signoff command on both and the project's own checks"
+	@echo "make metal-eco  a metal-only eco on the final database, as eco/metal_eco_setup.tcl gives it"
+	@echo "make revision-trial  all four revision bits flipped by M2 on a copy of the final database"
+	@echo "make signoff    the flow to gds, the hand-off views, the signoff command and the project's own checks"
 	@echo "make release    make signoff with signoff's release bars"
 
 lock:
@@ -45,9 +46,8 @@ ci: lock
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan-cases
 	$(MAKE) --no-print-directory occ-sim occ-sim-bad reset4-sim reset4-sim-bad
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
-	$(MAKE) --no-print-directory metal-eco-rtl
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults -j 6 --out $(SIGNOFF_OUT)/function_eco
+	$(MAKE) --no-print-directory $(CDC_CHECKS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j 6 --out $(SIGNOFF_OUT)/function
 
 # the readme's picture is generated from the newest database of the flow
 PICTURE_DB ?= $(lastword $(sort $(wildcard $(FLOW_BUILD)/[3-6]_*.odb)))
@@ -56,38 +56,34 @@ layout-picture:
 	test -n "$(PICTURE_DB)"
 	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
-# the whole sign-off from a clean build: the base layers from the base rtl, the metal-only eco on
-# them, the hand-off views from the eco's database, both configurations signed off side by side,
-# and the project's own checks on the eco's database; the target fails if any one failed
+# the whole sign-off from a clean build: the flow to gds, the hand-off views, the signoff command
+# and, beside it, the project's own checks on the final database; the target fails if any one failed
 SIGNOFF_JOBS ?= 7
 SIGNOFF_RECORD ?= --record
 SIGNOFF_RELEASE ?=
-ECO_CONFIG := signoff/sabie_c2c_metal_eco.toml
+CDC_CHECKS := cdc-fifo cdc-fifo-bad cdc-flush cdc-flush-bad
 OWN_CHECKS := check-floorplan-final check-clocks check-clocks-bad scan-sim scan-sim-bad occ-sim occ-sim-bad \
-	reset4-sim reset4-sim-bad credit-probe credit-probe-bad \
+	reset4-sim reset4-sim-bad credit-probe credit-probe-bad $(CDC_CHECKS) cdc-fifo-gap \
 	check-model check-model-bad check-sdc check-sdc-bad check-lef check-lef-bad check-views check-views-bad macro-margins macro-margins-bad \
-	check-spares check-spares-bad
-final_checks_env = FINAL_BUILD=$(METAL_ECO_BUILD) SPARES_RTL=$(METAL_ECO_BUILD)/src/rtl SPARES_ECO=eco/metal_eco_setup.tcl
+	check-spares check-spares-bad revision-trial
 signoff: lock
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory metal-eco metal-eco-synth
-	$(MAKE) --no-print-directory -j 3 handoff FINAL_BUILD=$(METAL_ECO_BUILD)
+	$(MAKE) --no-print-directory -j 3 handoff
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
-	result=$$?; wait $$!; base_result=$$?; \
-	echo "base: $$(tail -n 1 $(SIGNOFF_OUT)/base.log)"; echo "eco:  $$(tail -n 1 $(SIGNOFF_OUT)/full.log)"; \
-	echo "signoff exit $$base_result (base), $$result (eco)" > $(SIGNOFF_OUT)/summary.txt; \
-	test $$result -eq 0 -a $$base_result -eq 0 || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & \
+	: > $(SIGNOFF_OUT)/summary.txt; \
 	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check $(final_checks_env) > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
+		if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
 			echo "PASS $$check" | tee -a $(SIGNOFF_OUT)/summary.txt; \
 		else \
 			echo "FAIL $$check, see $(SIGNOFF_OUT)/$$check.log" | tee -a $(SIGNOFF_OUT)/summary.txt; status=1; \
 		fi; \
 	done; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/base.log || status=1; \
+	wait $$!; result=$$?; \
+	echo "signoff: $$(tail -n 1 $(SIGNOFF_OUT)/full.log)"; \
+	echo "signoff exit $$result" >> $(SIGNOFF_OUT)/summary.txt; \
+	test $$result -eq 0 || status=1; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || status=1; \
 	exit $$status
 

@@ -17,17 +17,21 @@ set_false_path -hold -to $held_outputs
 # two-flop synchronizer or data held under a synchronized handshake, so each pair of clocks gets a
 # bound on its data path and no hold check
 
-# tx fifo commit pointer, credit counters, flush report
+# tx fifo commit word and request toggle, credit counters, flush report
 set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 
-# tx fifo read pointer, link state levels, drop counter
+# tx fifo read pointer and commit acknowledge, link state levels, drop counter
 set_max_delay 800 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 
-# rx fifo commit pointer, doorbell credit and error counters
+# rx fifo commit word and request toggle, doorbell credit and error counters
 set_max_delay 800 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+
+# rx fifo commit acknowledge
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # receiver enable level
 set_max_delay 800 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks rx_clk]

@@ -93,7 +93,7 @@ set_false_path -hold -from [get_ports test_mode]
 # a crossing between two shift legs, all on scan_clk, is an ordinary path
 set functional_legs [dict create core {core_clk_func core_clk_pulse} link {link_clk_func link_clk_pulse} rx rx_clk_func ring ring_clk_func]
 set shift_legs [dict create core core_clk_shift link link_clk_shift rx rx_clk_test ring ring_clk_test]
-foreach {launch capture} {core link link core rx core link rx rx link core ring ring core} {
+foreach {launch capture} {core link link core rx core core rx link rx rx link core ring ring core} {
     set from_functional [get_clocks [dict get $functional_legs $launch]]
     set from_shift [get_clocks [dict get $shift_legs $launch]]
     set to_functional [get_clocks [dict get $functional_legs $capture]]

@@ -247,6 +247,8 @@ Every packet flit, header included, takes one entry of the far RX FIFO, which ho
 
 The pop itself is not visible at the ports. Measured at the ports, from the link cycle in which the flit that frees an entry is sampled on ``phy_rx_data`` to the first TX flit that carries the credit, the return also includes the receive path (input register, lane aligner, hold-back and RX FIFO crossing). The testbench's workload run reports that figure as ``credit_return_port_link_cycles``, for information, and it is not held to the 10-cycle bound.
 
+A packet crosses each two-clock FIFO only once its last flit is written, and then all of its flits become visible to the reader together. From revision 3 the FIFO's commit crosses under a handshake, which takes up to 4.15 ns (TX FIFO) or 3.82 ns (RX FIFO) when no other commit is crossing, as the Gray pointer of earlier revisions did. A commit that follows another within one handshake round trip waits for it, up to 11.23 ns (TX) and 10.78 ns (RX) in all. Revision 3 therefore adds at most 7.97 ns to a packet's time through each FIFO, and so at most about 16 ns to the round trip of a read, which stays far inside the 160 ns for which 32 tags keep the link full. Throughput is unchanged, because a commit word carries every packet committed while the previous one was crossing.
+
 Doorbell credits work alike for the far inbound mailbox. Each session starts with no doorbell credits. When a side's link comes up it returns one credit for each free entry of its inbound mailbox, and later one for each doorbell that software pops. A DOORBELL is sent only with a credit in hand.
 
 Training
@@ -320,7 +322,7 @@ All registers are 32 bits wide. Counters are 16 bits, saturate at 0xFFFF and are
    * - 0x000
      - ID
      - RO
-     - bits 31:16 block code 0x0C2C, bits 15:4 zero, bits 3:0 metal revision: 1 on the base layer set of release 1.1 (0x0C2C0001) and 2 after the metal-only revision of release 1.2 (0x0C2C0002)
+     - bits 31:16 block code 0x0C2C, bits 15:4 zero, bits 3:0 metal revision: 1 on the base layer set of release 1.1 (0x0C2C0001), 2 after the metal-only revision of release 1.2 (0x0C2C0002), and 3 on the base layer set of release 2.0 (0x0C2C0003)
    * - 0x004
      - CONTROL
      - RW
@@ -328,7 +330,7 @@ All registers are 32 bits wide. Counters are 16 bits, saturate at 0xFFFF and are
    * - 0x008
      - STATUS
      - RO
-     - bit 0 link up, bit 1 window table ready, bits 3:2 link epoch, bit 4 write drops pending (revision 2; reads 0 in revision 1)
+     - bit 0 link up, bit 1 window table ready, bits 3:2 link epoch, bit 4 write drops pending (revision 2 and later; reads 0 in revision 1)
    * - 0x00C
      - PROTOCOL_ERRORS
      - RO
@@ -386,7 +388,7 @@ All registers are 32 bits wide. Counters are 16 bits, saturate at 0xFFFF and are
      - RO
      - bits 4:0 doorbells held
 
-Bit 4 of STATUS tells software when DROPPED_WRITES is complete while the link stays down. LINK_DOWNS steps two core cycles after the link down is seen in the core domain, but the writes discarded from the TX FIFO are counted later, once the link domain has flushed them and the count has crossed to the core domain. The packets of a write burst that was accepted while the link was up are also dropped and counted while the link is down, one as each line's W beats arrive, after the flush is over. Bit 4 is defined by register reads: once a STATUS read returns bit 4 = 0, every later DROPPED_WRITES read includes every write dropped at earlier link downs. Bit 4 reads 1 from the link down while the flush is in progress, and while a write burst accepted before the link down, with an OKAY response, still has W beats to take while the link is down. It may read 1 after ``core_rst_n`` until the first flush ends. Once STATUS bit 0 reads 1 again, the counts of earlier link downs are final in both revisions.
+Bit 4 of STATUS tells software when DROPPED_WRITES is complete while the link stays down. LINK_DOWNS steps two core cycles after the link down is seen in the core domain, but the writes discarded from the TX FIFO are counted later, once the link domain has flushed them and the count has crossed to the core domain. The packets of a write burst that was accepted while the link was up are also dropped and counted while the link is down, one as each line's W beats arrive, after the flush is over. Bit 4 is defined by register reads: once a STATUS read returns bit 4 = 0, every later DROPPED_WRITES read includes every write dropped at earlier link downs. Bit 4 reads 1 from the link down while the flush is in progress, and while a write burst accepted before the link down, with an OKAY response, still has W beats to take while the link is down. It may read 1 after ``core_rst_n`` until the first flush ends. Once STATUS bit 0 reads 1 again, the counts of earlier link downs are final in every revision.
 
 Register reads of other registers have no side effects. A CSR access and an AXI request never meet on one resource except the window table, whose order is given above.
 
@@ -409,7 +411,7 @@ Each domain has its own active-low reset, asserted asynchronously and released o
    * - ``ring_rst_n``
      - clears the ring node. ``ring_out_valid`` is low in reset. A request in progress is lost without a response, and a CSR write in progress is either done or not done.
 
-A ``link_rst_n`` or ``rx_rst_n`` asserted during a flush clears the link domain's count of flushed writes before it has crossed to the core domain. The writes whose discard from the TX FIFO ends between one link cycle and four core cycles before the reset and the first ``link_clk`` edge after it (under 6 ns in all) may then be missing from DROPPED_WRITES for good. STATUS bit 4 falls with the flush in that case. This is a known limit of both revisions.
+A ``link_rst_n`` or ``rx_rst_n`` asserted during a flush clears the link domain's count of flushed writes before it has crossed to the core domain. The writes whose discard from the TX FIFO ends between one link cycle and four core cycles before the reset and the first ``link_clk`` edge after it (under 6 ns in all) may then be missing from DROPPED_WRITES for good. STATUS bit 4 falls with the flush in that case. This is a known limit of every revision.
 
 After any reset the link trains again. Each reset is released through a two-flop synchronizer, so a domain's logic leaves reset on the second edge of its clock after the port rises. The first transfer after a reset is handled as described above when it comes at the earliest edge that the logic can take it: an AXI request in the first cycle in which ready is high, a ring word sampled on the third ``ring_clk`` edge after ``ring_rst_n`` rises, and flits sampled from the third ``rx_clk`` edge after ``rx_rst_n`` rises. Registered outputs take their reset values at the first edge of their clock after the reset port falls.
 

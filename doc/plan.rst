@@ -34,7 +34,96 @@ Clocks
      - tester
      - every domain in shift, the rx and ring domains in capture
 
-All five clocks are asynchronous to each other. Every crossing is a Gray-coded pointer or counter, a two-flop synchronizer on a single-bit level, or data held stable under a synchronized handshake.
+All five clocks are asynchronous to each other. Every crossing is a Gray count that steps by at most one per cycle of its source clock, a two-flop synchronizer on a single-bit level, or a word held stable under a synchronized handshake.
+
+Crossings
+~~~~~~~~~
+
+A count may cross in Gray code only if it steps by at most one per edge of its source clock. A count that jumps, such as a FIFO's commit pointer, which moves by a whole packet, crosses as a word under a handshake instead, because a synchronizer can capture a multi-bit change half old and half new. Each multi-bit crossing carries an assertion on its source register in the RTL, and the assertions run in every bench run and in the crossing tests. The single-bit levels (link state, flush and lock reports, handshake toggles, the core reset level, the OCC trigger) each pass one ``c2c_sync`` and are listed with the rest in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - source register
+     - width
+     - clocks
+     - kind
+     - assertion
+   * - TX FIFO commit pointer
+     - ``u_tx_fifo.commit_word``
+     - 8
+     - core to link
+     - word held under the ``commit_request`` and ``commit_acknowledge`` toggles
+     - ``commit_word_stable``
+   * - RX FIFO commit pointer
+     - ``u_rx_fifo.commit_word``
+     - 8
+     - rx to core
+     - word held under the ``commit_request`` and ``commit_acknowledge`` toggles
+     - ``commit_word_stable``
+   * - TX FIFO read pointer
+     - ``u_tx_fifo.read_gray``
+     - 8
+     - link to core
+     - Gray count stepping by one
+     - ``read_gray_step``
+   * - RX FIFO read pointer
+     - ``u_rx_fifo.read_gray``
+     - 8
+     - core to rx
+     - Gray count stepping by one; its free count is unused, so synthesis removes the crossing
+     - ``read_gray_step``
+   * - freed flit credits
+     - ``u_link_ctrl.pop_gray``
+     - 8
+     - core to link
+     - Gray count stepping by one
+     - ``pop_gray_step``
+   * - doorbell grants
+     - ``u_link_ctrl.grant_gray``
+     - 8
+     - core to link
+     - Gray count stepping by one
+     - ``grant_gray_step``
+   * - received flit credits
+     - ``u_link_ctrl.flit_gray``
+     - 8
+     - rx to link
+     - Gray count stepping by one toward the binary total
+     - ``flit_gray_step``
+   * - received doorbell credits
+     - ``u_link_ctrl.doorbell_gray``
+     - 8
+     - rx to core
+     - Gray count stepping by one toward the binary total
+     - ``doorbell_gray_step``
+   * - protocol errors
+     - ``u_link_ctrl.error_gray``
+     - 8
+     - rx to core
+     - Gray count stepping by one
+     - ``error_gray_step``
+   * - flushed WRITE packets
+     - ``u_link_ctrl.flushed_gray``
+     - 8
+     - link to core
+     - Gray count stepping by one
+     - ``flushed_gray_step``
+   * - CSR request
+     - ``csr_request_write``, ``csr_request_address``, ``csr_request_data``
+     - 49
+     - ring to core
+     - word held under ``csr_request_toggle`` until the response toggle returns
+     - ``request_word_stable``
+   * - CSR response
+     - ``csr_response_error``, ``csr_response_data``
+     - 33
+     - core to ring
+     - word written only with a step of ``csr_response_toggle``
+     - ``response_word_stable``
+
+Up to revision 2 both FIFOs sent the commit pointer as a Gray count of a pointer that jumps by five at a WRITE or READ_RESP commit. Revision 3 replaced it with the handshake (Two-clock FIFO below). Run cdc-gap-1 shows the fault on revision 2.
 
 Units
 -----
@@ -219,7 +308,7 @@ Link sessions
 
 1. Any link-down cause moves the state to DOWN. The transmitter sends unlocked TRAIN at once. ``link_active`` falls, ``flush_request`` rises in the core, and ``rx_enable`` falls in the rx domain.
 2. With ``rx_enable`` low, the aligner is held unlocked, the parser discards its uncommitted packet and writes nothing, and the rx domain reports ``rx_stopped``. The core answers ``flush_request`` by stopping TX FIFO writes, discarding the RX FIFO, completing every outstanding tag with SLVERR, dropping queued packets and advancing the epoch, and then reports ``core_flushed``.
-3. In FLUSH, once both reports are seen, the TX FIFO reader discards every committed flit, counting WRITE headers, and the credit return counters are taken as already sent. After four more link cycles, so that the last pointers have crossed, ``flush_request`` falls and ``rx_enable`` rises, and the state is TRAIN. Flit credits restart at 128 and doorbell credits at zero.
+3. In FLUSH, once both reports are seen, the TX FIFO reader discards every committed flit, counting WRITE headers, and the credit return counters are taken as already sent. Both reports wait until the commit handshake of their FIFO has settled, so every commit of the session is visible to its reader by then. After at least four more link cycles, so that the last credit counts have crossed, and once the TX FIFO is drained, ``flush_request`` falls and ``rx_enable`` rises, and the state is TRAIN. Flit credits restart at 128 and doorbell credits at zero.
 4. In TRAIN the transmitter sends TRAIN. The locked bit is set once the synchronized aligner lock is high, the core is out of reset and the flush is complete. The parser stores packets from the far side from then on.
 5. The state moves to UP when the receiver is locked, the far locked bit has been seen and at least 16 locked TRAIN flits have been sent. ``link_active`` rises, and the core grants the doorbell credits of its free inbound entries.
 
@@ -522,6 +611,10 @@ Two-clock FIFO
      - out
      - write
      - registered lower bound of the free entries (0 to 128), counting uncommitted flits as used
+   * - ``write_settled``
+     - out
+     - write
+     - registered; every commit so far has reached the reader, and no commit word is crossing
    * - ``read_clk``, ``read_rst_n``
      - in
      - read
@@ -555,7 +648,39 @@ Two-clock FIFO
      - read
      - macro read data
 
-The write pointer advances with every accepted write, but the commit pointer, which alone is published to the reader as a Gray count, moves only with a write that carries ``write_commit``. Every flit that the reader can see therefore belongs to a packet that is wholly in the FIFO, and a reader that starts a packet never finds the FIFO empty inside it, whatever the relative clock rates. A rewind returns the write pointer to the commit pointer. The read side shows flits ahead through the macro and a 128-bit output register behind a clock gate, one flit per cycle. A discard moves the read pointer to the commit pointer at once. The read pointer seen by the writer steps toward it by one count per cycle, so the crossing stays a Gray counter, and the free count is only late, never high.
+The write pointer advances with every accepted write, but the commit pointer moves only with a write that carries ``write_commit``, by a whole packet at once. It therefore crosses to the reader as a word held stable under a synchronized handshake, never as a Gray count, since a jump of several bits can be captured half old and half new. When the handshake is idle and the commit pointer differs from the last word sent, the writer loads the word (``commit_word``) and toggles ``commit_request``. The reader synchronizes the toggle, takes the word into ``commit_seen`` in the cycle that the synchronized toggle differs from its ``commit_acknowledge``, and copies the toggle into ``commit_acknowledge``, which is synchronized back to the writer. The word never changes between a toggle and the return of its acknowledge. Commits made meanwhile go into the next word. Every flit that the reader can see therefore belongs to a packet that is wholly in the FIFO, a packet's flits become visible together, and a reader that starts a packet never finds the FIFO empty inside it, whatever the relative clock rates. ``write_settled`` is high when the handshake is idle and the last word equals the commit pointer. The flush reports wait for it (see Link control as built).
+
+A rewind returns the write pointer to the commit pointer. The read side shows flits ahead through the macro and a 128-bit output register behind a clock gate, one flit per cycle. A discard moves the read pointer to ``commit_seen`` at once. The read pointer seen by the writer steps toward it by one count per cycle, so that crossing stays a Gray counter, and the free count is only late, never high.
+
+Commit latency
+^^^^^^^^^^^^^^
+
+Each crossing of the handshake takes at most d + 3 T of the receiving clock: the path delay d, one cycle in which the first flop may resolve to the old value, and the second flop and the capturing register. The crossing bound is 0.8 ns datapath only, and the two clock trees may differ by up to their 350 ps insertion cap, so d is at most 1.15 ns. With the handshake idle, a commit reaches ``commit_seen`` within d + 3 Tr, as the Gray pointer did before revision 3. A commit made just after a word was sent waits for that word's acknowledge. The worst case is then
+
+  L = 2 (d + 3 Tr) + (d + 3 Tw) - Tw = 6 Tr + 2 Tw + 3 d
+
+where Tr and Tw are the reader's and the writer's periods. The fix adds at most one handshake round trip, 3 Tr + 3 Tw + 2 d, to the latency of a commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - writer, reader
+     - idle latency
+     - worst latency L
+     - added at most
+   * - TX
+     - core_clk (0.889 ns), link_clk (1.0 ns)
+     - 4.15 ns
+     - 11.23 ns
+     - 7.97 ns
+   * - RX
+     - rx_clk (1.0 ns), core_clk (0.889 ns)
+     - 3.82 ns
+     - 10.78 ns
+     - 7.97 ns
+
+The reader takes the first flit of a newly visible packet one cycle after ``commit_seen`` moves, and a discard moves ``read_pointer`` to it on the next edge while ``read_discard`` is high.
 
 At the top level, ``write_rewind`` of ``u_tx_fifo`` is driven by ``txf_rewind`` of the packetizer, and ``read_discard`` of ``u_rx_fifo`` by ``rxf_discard`` of rx_dispatch. ``read_discard`` of ``u_tx_fifo`` is tied low, because the transmitter drains the TX FIFO itself to count the WRITE packets in it. ``write_free`` of ``u_rx_fifo`` is left open, since the far side's flit credits bound the RX FIFO.
 
@@ -653,7 +778,20 @@ The transmitter shares the reset of the TX FIFO rather than that of link control
 Link control as built
 ~~~~~~~~~~~~~~~~~~~~~
 
-``c2c_link_ctrl`` is one module with a part in each of the three domains. Every level crosses through ``c2c_sync`` and every count as a Gray counter whose two ends share a reset. The link part leaves DOWN when ``core_flushed`` and ``rx_stopped`` are both seen high, but only after each was seen low since the previous FLUSH ended, so a report from the last session is never taken. ``core_flushed`` must therefore fall once ``flush_request`` has fallen. For the same reason a down cause in TRAIN waits until both reports have been seen low, and the causes are levels that stay until the link goes down. FLUSH lasts at least four link cycles and until ``tx_drained``. The rx part reports ``rx_stopped`` once ``rx_enable`` is low and both received credit counters have caught up with their totals, so that no credit of the last session is still crossing when the next starts.
+``c2c_link_ctrl`` is one module with a part in each of the three domains. Every level crosses through ``c2c_sync`` and every count as a Gray counter whose two ends share a reset. The link part leaves DOWN when ``core_flushed`` and ``rx_stopped`` are both seen high, but only after each was seen low since the previous FLUSH ended, so a report from the last session is never taken. ``core_flushed`` must therefore fall once ``flush_request`` has fallen. For the same reason a down cause in TRAIN waits until both reports have been seen low, and the causes are levels that stay until the link goes down. FLUSH lasts at least four link cycles and until ``tx_drained``. The rx part reports ``rx_stopped`` once ``rx_enable`` is low, the RX FIFO's ``write_settled`` is high and both received credit counters have caught up with their totals, so that no commit or credit of the last session is still crossing when the next starts. In the core, ``core_flushed`` includes the TX FIFO's ``write_settled`` for the same reason.
+
+Flush timing
+^^^^^^^^^^^^
+
+A commit of the old session must reach its reader's pointer before ``flush_request`` falls, or an old WRITE leaves after the link comes up without being counted, or an old READ_RESP or DOORBELL is popped in the new session with its credits. Up to revision 2 the FLUSH settle count of four link cycles covered this, because a Gray commit pointer crossed in at most d + 3 T (about 4.2 ns). The commit handshake can take up to L = 11.23 ns (TX) or 10.78 ns (RX) (Commit latency below), more than the settle count covers, so revision 3 makes the reports wait for it instead of a count:
+
+* ``write_settled`` rises one writer cycle after the acknowledge of the last word comes out of its synchronizer, and the reader took that word into ``commit_seen`` at the edge that sent the acknowledge. When either report is seen in the link domain, every commit of the session is therefore in the reader's ``commit_seen``.
+* The parser commits only while ``rx_enable`` is high, and ``rx_stopped`` requires it low. The packetizer writes nothing while ``flush_request`` is high, and ``request_flushed`` requires a cycle without a write. No commit follows either report.
+* TX: FLUSH begins after the reports, and ``tx_drained`` requires ``read_pointer`` to equal ``commit_seen``, so the reader discards every committed flit before TRAIN.
+* RX: the reader discards while ``flush_request`` is high, and ``flush_request`` falls at least five link cycles and three core cycles after FLUSH begins, so ``read_pointer`` takes the final ``commit_seen`` while the discard is on.
+
+A report waits at most L plus three writer cycles after the last commit, so FLUSH begins at most about 14 ns later than with the Gray pointer. The settle count stays at four link cycles. What it still covers are the freed-credit and grant counts, which stop before ``core_flushed`` rises and cross in at most d + 3 Tl = 4.15 ns, while FLUSH begins at least 2 Tc + 2 Tl = 3.78 ns after the last pop and lasts at least four link cycles more.
+
 
 In the core part, ``retrain`` and the ``mailbox_overflow`` level of rx_dispatch set a down request that is held until ``flush_request`` is seen. ``doorbell_credit_total`` is reset with the crossing, and the mailbox takes its value while ``flush_request`` is high as the zero of the next session. ``rx_proto_error_total`` and ``tx_flushed_write_total`` are reset by ``core_rst_n`` alone and only ever count up, so a reset of one link domain does not move DROPPED_WRITES or PROTOCOL_ERRORS back.
 

@@ -65,7 +65,15 @@ package c2c_reference;
   localparam logic [15:0] CSR_MBOX_IN_HI = 16'h054;
   localparam logic [15:0] CSR_MBOX_IN_STATUS = 16'h058;
 
-  localparam logic [31:0] ID_VALUE = 32'h0C2C0001;
+  localparam logic [31:0] ID_VALUE = 32'h0C2C0003;
+
+  localparam int STATUS_WRITE_DROPS_PENDING = 4;
+
+  // once a STATUS read shows no write drops pending, every later DROPPED_WRITES read holds the writes
+  // dropped at the link downs before that STATUS read
+  function automatic bit drops_counted(logic [31:0] status);
+    return !status[STATUS_WRITE_DROPS_PENDING];
+  endfunction
 
   // training flits
   function automatic flit_t train_flit(bit marker, bit locked);

@@ -6,6 +6,7 @@ module c2c_async_fifo (
   input  logic         write_commit,
   input  logic         write_rewind,
   output logic [7:0]   write_free,
+  output logic         write_settled,
 
   input  logic         read_clk,
   input  logic         read_rst_n,
@@ -42,10 +43,15 @@ module c2c_async_fifo (
   logic [7:0] write_pointer_next;
   logic [7:0] commit_pointer;
   logic [7:0] commit_pointer_next;
-  logic [7:0] commit_gray;
+  logic [7:0] commit_word;
+  logic       commit_request;
+  logic       commit_acknowledge;
+  logic       commit_acknowledge_synced;
+  logic       commit_request_synced;
+  logic       commit_idle;
+  logic       commit_arrived;
   logic [7:0] read_gray_synced;
   logic [7:0] read_pointer_seen;
-  logic [7:0] commit_gray_synced;
   logic [7:0] commit_seen;
   logic [7:0] read_pointer;
   logic [7:0] published;
@@ -76,17 +82,45 @@ module c2c_async_fifo (
     if (!write_rst_n) begin
       write_pointer <= 8'd0;
       commit_pointer <= 8'd0;
-      commit_gray <= 8'd0;
       read_pointer_seen <= 8'd0;
       write_free <= 8'd0;
     end else begin
       write_pointer <= write_pointer_next;
       commit_pointer <= commit_pointer_next;
-      commit_gray <= to_gray(commit_pointer_next);
       read_pointer_seen <= from_gray(read_gray_synced);
       write_free <= 8'd128 - (write_pointer_next - read_pointer_seen);
     end
   end
+
+  // commit handshake
+  // A commit moves the pointer by a whole packet, so the pointer crosses as a word held stable
+  // from its request toggle until the reader's acknowledge returns. The reader then sees every
+  // flit of a packet at once. Commits made meanwhile go in the next word.
+  assign commit_idle = commit_request == commit_acknowledge_synced;
+
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n) begin
+      commit_word <= 8'd0;
+      commit_request <= 1'b0;
+      write_settled <= 1'b0;
+    end else begin
+      if (commit_idle && (commit_word != commit_pointer_next)) begin
+        commit_word <= commit_pointer_next;
+        commit_request <= ~commit_request;
+      end
+      write_settled <= commit_idle & (commit_word == commit_pointer_next);
+    end
+  end
+
+  c2c_sync u_commit_acknowledge_sync (
+    .clk(write_clk),
+    .d(commit_acknowledge),
+    .q(commit_acknowledge_synced)
+  );
+
+  commit_word_stable: assert property (@(posedge write_clk) disable iff (!write_rst_n)
+    $past(commit_idle) || (commit_word == $past(commit_word)))
+    else $error("commit word changed while its request was crossing");
 
   c2c_sync #(.WIDTH(8)) u_read_gray_sync (
     .clk(write_clk),
@@ -99,11 +133,13 @@ module c2c_async_fifo (
   assign mem_write_data = write_data;
 
   // read side
-  c2c_sync #(.WIDTH(8)) u_commit_gray_sync (
+  c2c_sync u_commit_request_sync (
     .clk(read_clk),
-    .d(commit_gray),
-    .q(commit_gray_synced)
+    .d(commit_request),
+    .q(commit_request_synced)
   );
+
+  assign commit_arrived = commit_request_synced != commit_acknowledge;
 
   assign take = output_valid & read_ready;
   assign move = memory_valid & (~output_valid | take);
@@ -115,13 +151,17 @@ module c2c_async_fifo (
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
       commit_seen <= 8'd0;
+      commit_acknowledge <= 1'b0;
       read_pointer <= 8'd0;
       published <= 8'd0;
       read_gray <= 8'd0;
       memory_valid <= 1'b0;
       output_valid <= 1'b0;
     end else begin
-      commit_seen <= from_gray(commit_gray_synced);
+      if (commit_arrived) begin
+        commit_seen <= commit_word;
+        commit_acknowledge <= commit_request_synced;
+      end
       published <= published_next;
       read_gray <= to_gray(published_next);
       if (read_discard) begin
@@ -135,6 +175,10 @@ module c2c_async_fifo (
       end
     end
   end
+
+  read_gray_step: assert property (@(posedge read_clk) disable iff (!read_rst_n)
+    $countones(read_gray ^ $past(read_gray)) <= 1)
+    else $error("read pointer Gray count changed more than one bit");
 
   assign mem_read_enable = fetch;
   assign mem_read_address = read_pointer[6:0];

@@ -73,7 +73,9 @@ module c2c_burst_split (
   output logic [1:0]   read_packet_die,
   output logic [47:6]  read_packet_address,
   output logic [4:0]   read_packet_tag,
-  output logic [1:0]   read_packet_epoch
+  output logic [1:0]   read_packet_epoch,
+
+  output logic         okay_write_active
 );
 
   localparam logic [1:0] BURST_INCR = 2'd1;
@@ -206,6 +208,7 @@ module c2c_burst_split (
   // write burst engine
   assign write_gather = (write_error == RESP_OKAY);
   assign write_take = w_valid & w_ready;
+  assign okay_write_active = write_active & write_gather;
   assign w_ready = write_active & (~write_gather | ~packet_full) & ~response_full;
   assign write_last_beat = (write_remaining == 8'd0);
   assign write_packet_end = write_last_beat | ((write_beat[1:0] == 2'd3) & ~(write_wrap & (write_wrap_mask == 4'd3))) | (write_wrap & (write_wrap_mask == 4'd1) & write_beat[0]);

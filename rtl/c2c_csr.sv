@@ -26,6 +26,8 @@ module c2c_csr (
   input  logic        dropped_response,
   input  logic        mailbox_error,
   input  logic        write_dropped,
+  input  logic        okay_write_active,
+  input  logic        link_was_active,
 
   output logic        mbox_out_write,
   output logic [63:0] mbox_out_data,
@@ -39,7 +41,7 @@ module c2c_csr (
 );
 
   localparam logic [27:0] ID_BASE = 28'h0C2C000;
-  localparam logic [3:0] REVISION = 4'h1;
+  localparam logic [3:0] REVISION = 4'h3;
 
   typedef enum int {
     REG_ID,
@@ -101,6 +103,7 @@ module c2c_csr (
   logic [7:0]        rx_error_seen;
   logic [7:0]        flushed_write_seen;
   logic              flush_previous;
+  logic              write_drops_pending;
   logic [7:0]        rx_error_delta;
   logic [7:0]        flushed_write_delta;
   logic [8:0]        protocol_step;
@@ -185,7 +188,7 @@ module c2c_csr (
     if (select[REG_CONTROL])
       read_value = read_value | {30'd0, irq_enable, 1'b0};
     if (select[REG_STATUS])
-      read_value = read_value | {28'd0, link_epoch, table_ready, link_active};
+      read_value = read_value | {27'd0, write_drops_pending, link_epoch, table_ready, link_active};
     if (select[REG_PROTOCOL_ERRORS])
       read_value = read_value | {16'd0, protocol_errors};
     if (select[REG_DROPPED_WRITES])
@@ -223,6 +226,11 @@ module c2c_csr (
     csr_response_error <= ~known;
     csr_response_data <= access_write ? 32'd0 : read_value;
   end
+
+  response_word_stable: assert property (@(posedge clk) disable iff (!handshake_rst_n)
+    ({csr_response_error, csr_response_data} == $past({csr_response_error, csr_response_data}))
+      || (csr_response_toggle != $past(csr_response_toggle)))
+    else $error("CSR response word changed while its toggle was crossing");
 
   // register writes
   assign write_access = complete & access_write;
@@ -305,6 +313,11 @@ module c2c_csr (
 
   assign rx_error_delta = rx_proto_error_total - rx_error_seen;
   assign flushed_write_delta = tx_flushed_write_total - flushed_write_seen;
+
+  // write drops pending: a flush, or an okay write burst that drops its packets while the link is down.
+  // It is made of registers only, one cycle behind flush_request and link_active, so that spare gates
+  // can build it. The count lags it by a few cycles, which the ring's spacing of accesses covers.
+  assign write_drops_pending = flush_previous | (~link_was_active & okay_write_active);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -35,6 +35,7 @@ module c2c_link_ctrl (
   input  logic       proto_error,
   input  logic [7:0] received_flit_credits,
   input  logic [7:0] received_doorbell_credits,
+  input  logic       rx_fifo_settled,
   output logic       rx_enable
 );
 
@@ -134,6 +135,14 @@ module c2c_link_ctrl (
       flushed_seen <= flushed_binary;
     end
   end
+
+  pop_gray_step: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    $countones(pop_gray ^ $past(pop_gray)) <= 1)
+    else $error("pop Gray count changed more than one bit");
+
+  grant_gray_step: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    $countones(grant_gray ^ $past(grant_gray)) <= 1)
+    else $error("grant Gray count changed more than one bit");
 
   // the totals are cleared by the core reset alone and do not step back when a link-side reset clears their counters
   always_ff @(posedge core_clk) begin
@@ -243,6 +252,10 @@ module c2c_link_ctrl (
     end
   end
 
+  flushed_gray_step: assert property (@(posedge link_clk) disable iff (!link_rst_n)
+    $countones(flushed_gray ^ $past(flushed_gray)) <= 1)
+    else $error("flushed write Gray count changed more than one bit");
+
   assign session_up = state == UP;
   assign session_train = state == TRAIN;
   assign session_flush = state == FLUSH;
@@ -276,7 +289,7 @@ module c2c_link_ctrl (
       error_gray <= 8'd0;
     end else begin
       rx_down <= rx_enable & (rx_down | down_event | lock_lost);
-      rx_stopped <= ~rx_enable & (flit_follow == received_flit_credits) & (doorbell_follow == received_doorbell_credits);
+      rx_stopped <= ~rx_enable & rx_fifo_settled & (flit_follow == received_flit_credits) & (doorbell_follow == received_doorbell_credits);
       flit_follow <= flit_follow_next;
       flit_gray <= to_gray(flit_follow_next);
       doorbell_follow <= doorbell_follow_next;
@@ -285,5 +298,17 @@ module c2c_link_ctrl (
       error_gray <= to_gray(error_count_next);
     end
   end
+
+  flit_gray_step: assert property (@(posedge rx_clk) disable iff (!rx_rst_n)
+    $countones(flit_gray ^ $past(flit_gray)) <= 1)
+    else $error("flit credit Gray count changed more than one bit");
+
+  doorbell_gray_step: assert property (@(posedge rx_clk) disable iff (!rx_rst_n)
+    $countones(doorbell_gray ^ $past(doorbell_gray)) <= 1)
+    else $error("doorbell credit Gray count changed more than one bit");
+
+  error_gray_step: assert property (@(posedge rx_clk) disable iff (!rx_rst_n)
+    $countones(error_gray ^ $past(error_gray)) <= 1)
+    else $error("protocol error Gray count changed more than one bit");
 
 endmodule

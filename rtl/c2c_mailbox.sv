@@ -27,7 +27,8 @@ module c2c_mailbox (
   output logic        doorbell_grant,
 
   input  logic        irq_enable,
-  output logic        mbox_irq
+  output logic        mbox_irq,
+  output logic        link_was_active
 );
 
   localparam int DEPTH = 16;
@@ -191,6 +192,8 @@ module c2c_mailbox (
         grants_pending <= grants_pending + 5'(inbound_pop) - 5'(doorbell_grant);
     end
   end
+
+  assign link_was_active = link_active_previous;
 
   // interrupt
   always_ff @(posedge clk) begin

@@ -6,8 +6,10 @@ module c2c_revision_bit #(
 
   logic high;
   logic low;
+  logic selected;
 
-  // a tie of each value side by side; a metal revision moves the output from one to the other
+  // a tie of each value on either side of a driver; a metal revision moves the driver's input
+  // from one tie to the other with an M2 edit alone
   TIEHIx1_ASAP7_75t_R u_tie_high (
     .H(high)
   );
@@ -16,6 +18,11 @@ module c2c_revision_bit #(
     .L(low)
   );
 
-  assign value = VALUE ? high : low;
+  assign selected = VALUE ? high : low;
+
+  BUFx2_ASAP7_75t_R u_driver (
+    .A(selected),
+    .Y(value)
+  );
 
 endmodule

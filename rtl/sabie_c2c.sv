@@ -289,6 +289,7 @@ module sabie_c2c #(
   logic         txf_commit;
   logic         txf_rewind;
   logic [7:0]   txf_free;
+  logic         txf_settled;
 
   // response path
   logic         rxf_valid;
@@ -296,6 +297,7 @@ module sabie_c2c #(
   logic         rxf_ready;
   logic         rxf_discard;
   logic         rxf_empty;
+  logic         rxf_settled;
 
   logic         resp_write;
   logic [4:0]   resp_tag;
@@ -327,6 +329,8 @@ module sabie_c2c #(
   // link units
   logic         link_active;
   logic         flush_request;
+  logic         okay_write_active;
+  logic         link_was_active;
   logic         core_flushed;
   logic         request_flushed;
   logic         dispatch_flushed;
@@ -537,7 +541,8 @@ module sabie_c2c #(
     .read_packet_die(read_packet_die),
     .read_packet_address(read_packet_address),
     .read_packet_tag(read_packet_tag),
-    .read_packet_epoch(read_packet_epoch)
+    .read_packet_epoch(read_packet_epoch),
+    .okay_write_active(okay_write_active)
   );
 
   // window tables
@@ -606,6 +611,7 @@ module sabie_c2c #(
     .write_commit(txf_commit),
     .write_rewind(txf_rewind),
     .write_free(txf_free),
+    .write_settled(txf_settled),
     .read_clk(link_clock),
     .read_rst_n(reset_transmit_link_n),
     .read_valid(txf_read_valid),
@@ -680,6 +686,7 @@ module sabie_c2c #(
     .proto_error(proto_error),
     .received_flit_credits(received_flit_credits),
     .received_doorbell_credits(received_doorbell_credits),
+    .rx_fifo_settled(rxf_settled),
     .rx_enable(rx_enable)
   );
 
@@ -689,7 +696,7 @@ module sabie_c2c #(
     if (!reset_link_core_n)
       core_flushed <= 1'b0;
     else
-      core_flushed <= request_flushed & dispatch_flushed & tracker_flushed;
+      core_flushed <= request_flushed & txf_settled & dispatch_flushed & tracker_flushed;
   end
 
   // transmitter
@@ -760,6 +767,7 @@ module sabie_c2c #(
     .write_commit(rxf_commit),
     .write_rewind(rxf_rewind),
     .write_free(),
+    .write_settled(rxf_settled),
     .read_clk(core_clock),
     .read_rst_n(reset_receive_core_n),
     .read_valid(rxf_valid),
@@ -902,7 +910,8 @@ module sabie_c2c #(
     .mbox_in_count(mbox_in_count),
     .doorbell_grant(doorbell_grant),
     .irq_enable(irq_enable),
-    .mbox_irq(mbox_irq)
+    .mbox_irq(mbox_irq),
+    .link_was_active(link_was_active)
   );
 
   // register ring
@@ -950,6 +959,8 @@ module sabie_c2c #(
     .dropped_response(dropped_response),
     .mailbox_error(mailbox_error),
     .write_dropped(write_dropped),
+    .okay_write_active(okay_write_active),
+    .link_was_active(link_was_active),
     .mbox_out_write(mbox_out_write),
     .mbox_out_data(mbox_out_data),
     .mbox_out_count(mbox_out_count),

@@ -17,21 +17,3 @@ sabie_c2c,setup_slack_ns,0.007148
 sabie_c2c,synth_cells,25804
 sabie_c2c,timed_endpoints,54486
 sabie_c2c,wire_length_um,221848
-sabie_c2c_metal_eco,bench_credit_return_port_link_cycles,10.8
-sabie_c2c_metal_eco,bench_rx_read_cycles_per_64b,5.01
-sabie_c2c_metal_eco,bench_rx_read_cycles_per_64b_multi_id,5.01
-sabie_c2c_metal_eco,bench_rx_read_cycles_per_64b_single_id,4.99
-sabie_c2c_metal_eco,bench_tx_write_cycles_per_64b,5
-sabie_c2c_metal_eco,cell_area_um2,5567.2
-sabie_c2c_metal_eco,core_area_um2,14232.1
-sabie_c2c_metal_eco,die_area_um2,14735.7
-sabie_c2c_metal_eco,excepted_endpoints,8846
-sabie_c2c_metal_eco,exceptions,36
-sabie_c2c_metal_eco,hold_slack_ns,0.001121
-sabie_c2c_metal_eco,max_delays_ns,0.8
-sabie_c2c_metal_eco,period_ns,0.8889
-sabie_c2c_metal_eco,power_mw,66.7732
-sabie_c2c_metal_eco,setup_slack_ns,0.007153
-sabie_c2c_metal_eco,synth_cells,25908
-sabie_c2c_metal_eco,timed_endpoints,54486
-sabie_c2c_metal_eco,wire_length_um,222071

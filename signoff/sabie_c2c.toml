@@ -149,13 +149,23 @@ driver = "BUFx4_ASAP7_75t_R"
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tx_fifo.commit_gray*", "u_tx_fifo.read_gray*", "u_tx_fifo.published*", "u_rx_fifo.commit_gray*"]
-reason = "two-clock FIFO pointers in Gray code, each bit through a c2c_sync; the top bit of a Gray pointer equals its binary count, which synthesis may keep in its place"
+from = ["u_tx_fifo.read_gray*", "u_tx_fifo.published*"]
+reason = "the TX FIFO's read pointer as the writer sees it, a Gray count that steps by one per link cycle, each bit through a c2c_sync; the top bit of a Gray count equals its binary count, which synthesis may keep in its place. The RX FIFO's free count is unused, so its read pointer does not cross"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.commit_request*", "u_tx_fifo.commit_acknowledge*", "u_rx_fifo.commit_request*", "u_rx_fifo.commit_acknowledge*"]
+reason = "toggles of each FIFO's commit handshake, request to the reader and acknowledge back to the writer, through c2c_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.commit_word*", "u_rx_fifo.commit_word*"]
+reason = "each FIFO's commit pointer, a word held from its request toggle until the acknowledge returns and taken by the reader under an enable that follows the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_ctrl.pop_gray*", "u_link_ctrl.pop_count*", "u_link_ctrl.grant_gray*", "u_link_ctrl.grant_count*", "u_link_ctrl.flit_gray*", "u_link_ctrl.flit_follow*", "u_link_ctrl.doorbell_gray*", "u_link_ctrl.doorbell_follow*", "u_link_ctrl.error_gray*", "u_link_ctrl.error_count*", "u_link_ctrl.flushed_gray*", "u_link_ctrl.flushed_count*"]
-reason = "credit, grant, error and drop counters that step by one, crossing in Gray code through c2c_sync; the top bit may be kept in the binary count"
+reason = "credit, grant, error and drop counts in Gray code that step by one per cycle of their own clock, crossing through c2c_sync; the top bit may be kept in the binary count"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -199,3 +209,16 @@ scheme = "other"
 modes = ["shift", "capture"]
 from = ["core_rst_n", "link_rst_n", "rx_rst_n", "ring_rst_n"]
 reason = "in test mode each reset synchronizer passes its port straight to the domain so that ATPG controls it, and the tester holds it through capture"
+
+# status bit 4 and the revision, held by the bench
+[[fault]]
+patch = "tests/cases/bit4_flush_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bit4_never.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revision_two.patch"
+fails = "bench"

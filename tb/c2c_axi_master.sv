@@ -51,12 +51,14 @@ module c2c_axi_master (
   axi_burst early_bursts[$];
   axi_burst ar_current;
   int w_beat;
+  int w_wait = 0;
 
   // traffic shape
   int valid_gap_percent = 0;
   int bready_percent = 100;
   int rready_percent = 100;
   bit w_early = 1'b0;
+  int w_interval = 0;
   random_source random = new(64'd17);
 
   // observations
@@ -139,6 +141,7 @@ module c2c_axi_master (
     aw_current = null;
     ar_current = null;
     w_beat = 0;
+    w_wait = 0;
     w_ahead = 0;
     board.abort_axi();
   endfunction
@@ -188,6 +191,7 @@ module c2c_axi_master (
         aw_current = null;
       end
       if (wvalid_q && wready) begin
+        w_wait = w_interval;
         if (!w_queue[0].aw_done && (early_bursts.size() == 0 || early_bursts[$] != w_queue[0]))
           early_bursts.push_back(w_queue[0]);
         board.w_beat(w_queue[0]);
@@ -228,8 +232,10 @@ module c2c_axi_master (
         awprot <= aw_current.prot;
       end
 
-      // next W beat
-      if (w_queue.size() > 0 && (w_early || w_queue[0].aw_done || w_queue[0] == aw_current)
+      // next W beat, at most one every w_interval cycles
+      if (w_wait > 0)
+        w_wait--;
+      if (w_queue.size() > 0 && (w_early || w_queue[0].aw_done || w_queue[0] == aw_current) && w_wait == 0
           && !(wvalid_q && !wready) && !random.chance(valid_gap_percent)) begin
         wvalid_q <= 1'b1;
         wdata <= w_queue[0].data[w_beat];
