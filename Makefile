@@ -13,6 +13,8 @@ include tests/reset4/reset4.mk
 include tests/scan/scan.mk
 include tests/clocks/clocks.mk
 include tests/credit/credit.mk
+include tests/cdc/cdc.mk
+include tests/flush/flush.mk
 include model/model.mk
 include $(sort $(wildcard tests/handoff/*.mk))
 include tests/margins/margins.mk

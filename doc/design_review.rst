@@ -217,3 +217,48 @@ Revision 2 adds STATUS bit 4 as a metal-only change of release 1.1. Before the w
      - serious
      - The ECO stage runs the router's checker on the spliced layout and routes again with a keep-out at each corner spacing marker on a changed net.
      - ECO route rounds, run signoff-5
+
+Revision 3
+----------
+
+Revision 3 fixes the commit pointer crossing of both two-clock FIFOs and is taped out again from synthesis as release 2.0, in the frozen outline with release 1.2's pins. The job was worked through against the RTL, the plan and the sign-off command's rules before the work started. Each finding is a case below (C-1 to C-6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - Up to revision 2 a commit moved the published commit pointer by a whole packet, and it crossed as a Gray count through two plain flops. A capture in the synchronizer's window can be half old and half new: 82 to 87 is Gray 01111011 to 01111100, and 01111001 decodes as 81. The TX reader, which sends a packet's flits without looking at ``read_valid``, then sends a flit twice inside a WRITE. Simulation with the plain ``c2c_sync`` cannot show it, and signoff's crossings check does not judge Gray coding.
+     - serious
+     - The commit pointer crosses as a word held stable under a request and acknowledge handshake, so a packet's flits become visible together (plan, Two-clock FIFO). A Gray follower that steps by one was rejected: it makes ``commit_seen`` pass through mid-packet values, which the TX reader does not tolerate.
+     - run cdc-gap-1 (``make cdc-fifo-gap``) on revision 2; ``make cdc-fifo`` on revision 3; fault ``commit_jump_unchecked``
+   * - C-2
+     - The assertion that a Gray count changes one bit per edge fails at the first commit of revision 2, so a gap run with it on never reaches a flit. The bench's core half period rounds to 0.444 ns, so its edges fall on an 8 ps grid against link_clk, and a narrow window may never be hit.
+     - serious
+     - The crossing test replaces ``c2c_sync`` with a model in which a bit that changes within 25 ps before or 15 ps after the edge takes its old or new value at random from a seed, with clocks that drift through every phase. The gap run uses revision 2's own RTL, which has no assertions, and the record counts the commits in the window. A second fault is caught by the assertions alone.
+     - runs cdc-gap-1 and cdc-1; faults ``commit_jump_unchecked`` (``make cdc-fifo``) and ``cdc_commit_jump_checked`` (bench)
+   * - C-3
+     - FLUSH waits four link cycles for the last pointers to cross, and the readers discard only while ``flush_request`` is high. The handshake can take up to 11.23 ns, so an old WRITE could leave after the link is up, uncounted, or an old READ_RESP or DOORBELL could be popped in the new session with its credits.
+     - serious
+     - The flush reports wait for each FIFO's ``write_settled``, which rises only after the reader has taken the last commit word. The settle count stays at four link cycles for the credit counts, derived in the plan (Flush timing).
+     - ``make cdc-flush``: link down by a CSR retrain and by the far side, and each of ``core_rst_n``, ``link_rst_n`` and ``rx_rst_n`` alone, at every reader cycle from 0 to 17 after a commit of each FIFO; ``make cdc-flush-bad``
+   * - C-4
+     - Every multi-bit crossing relied on its kind being right without a check, and the configuration named the commit pointer a Gray synchroniser.
+     - minor
+     - The plan's crossing table lists each multi-bit crossing with its source register, width, kind and assertion. The assertions are in the RTL and run in every bench run and in the crossing tests. The configuration names the commit words as qualified and their toggles as synchronisers.
+     - bench (19 of 19 with the assertions on), signoff crossings check
+   * - C-5
+     - The ECO stage flipped a revision bit by moving its loads to the twin tie and routing the bit net again, so a trial flip changed V1 to M3 whatever the base allowed, and the router had stacked a V2 on bit 2's tie.
+     - serious
+     - Each revision bit has a driver buffer between its two ties, joined to the chosen tie by flow-drawn M2 on one track, and the ECO stage moves that M2 bridge in place.
+     - ``make check-spares`` (revision wires), ``make revision-trial``
+   * - C-6
+     - A new clock tree a few picoseconds later than release 1.2's passes every block check, while the chip balances its mesh routers against release 1.2's ``core_clk`` legs and AXI hold at FF is +1.1 ps with zero hold budgets.
+     - serious
+     - The ``core_clk`` legs and the mean ``core_clk`` arrival at the AXI port registers must stay within 5 ps of release 1.2's at SS and FF, or the integration notes give the new figures and the README lists the miss.
+     - ``make check-clocks`` and signoff's clock arrival figures, run release-2.0

@@ -222,3 +222,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/revision_two.patch"
 fails = "bench"
+
+# the commit pointer's old Gray jump: unchecked, the window simulation must see a wrong flit; with a
+# word that changes while it crosses, the assertion alone must stop the bench
+[[fault]]
+name = "commit_jump_unchecked"
+patch = "tests/cases/cdc_commit_jump_unchecked.patch"
+command = "make cdc-fifo"
+says = "flit check failed"
+
+[[fault]]
+patch = "tests/cases/cdc_commit_jump_checked.patch"
+fails = "bench"
