@@ -29,15 +29,16 @@ metal-eco: $(METAL_ECO_BUILD)/6_final.gds $(METAL_ECO_BUILD)/reports/metal_eco_l
 	@echo "base $$(cat $(METAL_ECO_BUILD)/reports/metal_eco_drc_base.txt)"
 	@paste $(METAL_ECO_BUILD)/reports/metal_eco_paths_slow.txt $(METAL_ECO_BUILD)/reports/metal_eco_paths_fast.txt
 
-# the eco's rtl and bench: a copy with the patches applied, and a design file that points at it
-METAL_ECO_PATCHES := eco/revision2_rtl.patch eco/revision2_bench.patch
+# the eco's rtl and bench: a copy with the eco's patches applied, if any, and a design file that
+# points at it
+metal_eco_patches = $(sort $(wildcard eco/*.patch))
 metal-eco-rtl: $(METAL_ECO_BUILD)/src/design.json
 
-$(METAL_ECO_BUILD)/src/design.json: $(METAL_ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv model/*.sv)
+$(METAL_ECO_BUILD)/src/design.json: $(metal_eco_patches) design.json $(wildcard rtl/*.sv tb/*.sv model/*.sv)
 	rm -rf $(METAL_ECO_BUILD)/src
 	mkdir -p $(METAL_ECO_BUILD)/src
 	cp -r rtl tb model $(METAL_ECO_BUILD)/src/
-	for patch in $(METAL_ECO_PATCHES); do patch -p1 -d $(METAL_ECO_BUILD)/src --no-backup-if-mismatch < $$patch || exit 1; done
+	for patch in $(metal_eco_patches); do patch -p1 -d $(METAL_ECO_BUILD)/src --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -e 's#"\(rtl\|tb\|model\)/#"$(METAL_ECO_BUILD)/src/\1/#g' design.json > $@
 	test $$(grep -c '"$(METAL_ECO_BUILD)/src/' $@) -eq $$(grep -c '"\(rtl\|tb\|model\)/' design.json)
 
@@ -118,16 +119,56 @@ $(addprefix $(METAL_ECO_BUILD)/,$(metal_eco_base_files)): $(METAL_ECO_BUILD)/%: 
 metal-eco-clean:
 	rm -rf $(METAL_ECO_BUILD)
 
-# the revision 2 bench on the revision 1 rtl: the run that shows the gap that revision 2 closes, and
-# that must fail
-METAL_ECO_GAP ?= build/$(FLOW_BLOCK)_metal_eco_gap
-.PHONY: metal-eco-gap
-metal-eco-gap: eco/revision2_bench.patch design.json
-	rm -rf $(METAL_ECO_GAP)/src
-	mkdir -p $(METAL_ECO_GAP)/src
-	cp -r rtl tb model $(METAL_ECO_GAP)/src/
-	patch -p1 -d $(METAL_ECO_GAP)/src --no-backup-if-mismatch < eco/revision2_bench.patch
-	sed -e 's#"\(rtl\|tb\|model\)/#"$(METAL_ECO_GAP)/src/\1/#g' design.json > $(METAL_ECO_GAP)/src/design.json
-	! signoff run signoff/sabie_c2c_metal_eco.toml -D eco=$(METAL_ECO_GAP) --only lock,design,bench --out $(METAL_ECO_GAP)/signoff
-	grep -h "DROPPED_WRITES read\|shows no write drops pending" $(METAL_ECO_GAP)/signoff/bench/run.*.log > $(METAL_ECO_GAP)/gap_lines.txt
-	sort -u $(METAL_ECO_GAP)/gap_lines.txt
+# a trial revision on a scratch copy of the final database: every bit flipped (3 to C), the value
+# read back through the ties, the gds streamed as the finish stage does it and compared with the
+# base's on every layer, and the router's checker and the kit's drc deck on the revision bits, in
+# the base and in the trial. Only M2 may change, and the trial may have no marker that the base has not.
+REVISION_TRIAL_BUILD ?= build/revision_trial
+REVISION_TRIAL_BASE ?= $(FINAL_BUILD)
+REVISION_TRIAL ?= 3 C
+revision_trial_base = $(abspath $(REVISION_TRIAL_BASE))
+revision_trial_reports = $(REVISION_TRIAL_BUILD)/reports
+revision_trial_run = FLOW_DIR=flow BLOCK_DIR=flow/$(FLOW_BLOCK) ECO_DIR=eco BUILD_DIR=$(REVISION_TRIAL_BUILD) \
+	FLOW_THREADS=$(METAL_ECO_THREADS) QT_QPA_PLATFORM=offscreen \
+	taskset -c $(METAL_ECO_CPUS) $(OPENROAD) -no_init -no_splash -threads $(METAL_ECO_THREADS) -exit
+
+.PHONY: revision-trial
+revision-trial:
+	rm -rf $(REVISION_TRIAL_BUILD)
+	mkdir -p $(REVISION_TRIAL_BUILD)/logs $(revision_trial_reports)
+	TRIAL_BASE_DB=$(revision_trial_base)/6_final.odb TRIAL_REVISION="$(REVISION_TRIAL)" $(revision_trial_run) eco/revision_trial.tcl \
+		> $(REVISION_TRIAL_BUILD)/logs/1_flip.log 2>&1 || { tail -20 $(REVISION_TRIAL_BUILD)/logs/1_flip.log; exit 1; }
+	cat $(revision_trial_reports)/revision_trial_edits.txt $(revision_trial_reports)/revision_trial_value.txt
+	taskset -c $(METAL_ECO_CPUS) klayout -b -r eco/metal_eco_xor.py -rd base_gds=$(revision_trial_base)/6_final.gds \
+		-rd eco_gds=$(REVISION_TRIAL_BUILD)/6_final.gds -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd report=$(revision_trial_reports)/revision_trial_xor.txt > $(REVISION_TRIAL_BUILD)/logs/2_xor.log 2>&1 || \
+		{ tail -20 $(REVISION_TRIAL_BUILD)/logs/2_xor.log; exit 1; }
+	awk 'NR > 1 && NF == 6 && $$5 > 0 { print $$1, $$2, $$5, $$6 }' $(revision_trial_reports)/revision_trial_xor.txt \
+		> $(revision_trial_reports)/revision_trial_layers.txt
+	@echo "layers with changes (layer, name, xor polygons, xor area um2):"; cat $(revision_trial_reports)/revision_trial_layers.txt
+	test $$(awk 'NR > 1' $(revision_trial_reports)/revision_trial_xor.txt | wc -l) -gt 10
+	test "$$(cut -d' ' -f2 $(revision_trial_reports)/revision_trial_layers.txt)" = M2_drawing
+	for side in base trial; do \
+		db=$$(test $$side = base && echo $(revision_trial_base) || echo $(REVISION_TRIAL_BUILD))/6_final.odb; \
+		DRC_DB=$$db DRC_REPORT=$(revision_trial_reports)/revision_trial_drc_$$side.txt $(revision_trial_run) eco/revision_trial_drc.tcl \
+			> $(REVISION_TRIAL_BUILD)/logs/3_drc_$$side.log 2>&1 || { tail -20 $(REVISION_TRIAL_BUILD)/logs/3_drc_$$side.log; exit 1; }; \
+		echo "drc $$side: $$(cat $(revision_trial_reports)/revision_trial_drc_$$side.txt)"; \
+	done
+	awk '$$NF != 0 { exit 1 }' $(revision_trial_reports)/revision_trial_drc_base.txt $(revision_trial_reports)/revision_trial_drc_trial.txt
+	test $$(awk '{ print $$7 }' $(revision_trial_reports)/revision_trial_drc_trial.txt) -le \
+		$$(awk '{ print $$7 }' $(revision_trial_reports)/revision_trial_drc_base.txt)
+	for side in base trial; do \
+		gds=$$(test $$side = base && echo $(revision_trial_base) || echo $(REVISION_TRIAL_BUILD))/6_final.gds; \
+		box=$$(awk '{ print $$2, $$3, $$4, $$5 }' $(revision_trial_reports)/revision_trial_drc_trial.txt); \
+		inner=$$(awk '{ print $$2 + 0.7, $$3 + 0.7, $$4 - 0.7, $$5 - 0.7 }' $(revision_trial_reports)/revision_trial_drc_trial.txt); \
+		taskset -c $(METAL_ECO_CPUS) klayout -b -r eco/revision_trial_clip.py -rd gds=$$gds -rd box="$$box" \
+			-rd clip_gds=$(REVISION_TRIAL_BUILD)/clip_$$side.gds > $(REVISION_TRIAL_BUILD)/logs/4_clip_$$side.log 2>&1 && \
+		taskset -c $(METAL_ECO_CPUS) klayout -b -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc -rd in_gds=$(abspath $(REVISION_TRIAL_BUILD))/clip_$$side.gds \
+			-rd report_file=$(abspath $(REVISION_TRIAL_BUILD))/deck_$$side.lyrdb > $(REVISION_TRIAL_BUILD)/logs/5_deck_$$side.log 2>&1 && \
+		taskset -c $(METAL_ECO_CPUS) klayout -b -r eco/revision_trial_markers.py -rd lyrdb=$(REVISION_TRIAL_BUILD)/deck_$$side.lyrdb \
+			-rd box="$$inner" -rd report=$(revision_trial_reports)/revision_trial_deck_$$side.txt \
+			> $(REVISION_TRIAL_BUILD)/logs/6_markers_$$side.log 2>&1 || { echo "kit deck on the $$side clip failed"; exit 1; }; \
+		echo "kit deck $$side, markers within 0.3 um of the revision bits: $$(paste -sd' ' $(revision_trial_reports)/revision_trial_deck_$$side.txt)"; \
+	done
+	awk 'FNR == NR { base[$$1] = $$2; next } $$2 > base[$$1] + 0 { print "more", $$1, "markers in the trial than in the base"; bad = 1 } \
+		END { exit bad }' $(revision_trial_reports)/revision_trial_deck_base.txt $(revision_trial_reports)/revision_trial_deck_trial.txt

@@ -10,15 +10,27 @@ foreach lef [lef_files $synth_vts $macro_masters] {
 read_def $::env(DRC_DEF)
 set block [ord::get_db_block]
 
-# the router's checker on the box around the changed nets' wiring in the eco, a micron wider on each
-# side; the base is checked on the same box, since the checker also marks its tiles' edges
+# the router's checker on the box around the changed nets' wiring and the revision bits in the eco, a
+# micron wider on each side; the base is checked on the same box, since the checker also marks its tiles' edges
 set file [open $build_dir/eco_changed_nets.txt]
-set names [split [string trim [read $file]] "\n"]
+set names [lsearch -all -inline -not -exact [split [string trim [read $file]] "\n"] ""]
 close $file
 if {[info exists ::env(DRC_BOX)]} {
     set box $::env(DRC_BOX)
 } else {
     set x0 ""
+    foreach inst [$block getInsts] {
+        if {[regexp {u_revision_bit\.u_(tie_high|tie_low|driver)$} [string map {\\[ [ \\] ]} [$inst getName]]]} {
+            set cell_box [$inst getBBox]
+            if {$x0 eq ""} {
+                lassign [list [$cell_box xMin] [$cell_box yMin] [$cell_box xMax] [$cell_box yMax]] x0 y0 x1 y1
+            }
+            set x0 [expr {min($x0, [$cell_box xMin])}]
+            set y0 [expr {min($y0, [$cell_box yMin])}]
+            set x1 [expr {max($x1, [$cell_box xMax])}]
+            set y1 [expr {max($y1, [$cell_box yMax])}]
+        }
+    }
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net getWire] eq "NULL"} {

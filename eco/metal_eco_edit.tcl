@@ -82,92 +82,12 @@ if {![regexp {localparam\s+logic\s*\[3:0\]\s*REVISION\s*=\s*4'h([0-9a-fA-F])\s*;
     error "the eco's rtl copy does not give revision $revision_to"
 }
 
-# revision bits: the loads of each changed bit move from the tie that drives them to its twin, and
-# the tie left without loads keeps the V1 on its pin and the M2 wire on that V1 from the old route,
-# and nothing else of it: the V1 alone breaks the M2 minimum area, and a new M2 stub there can short
-# a wire that the base routed past the tie while it was in use
-set kept_wiring {}
-set kept_nets {}
-for {set bit 0} {$bit < 4} {incr bit} {
-    if {((($revision_from ^ $revision_to) >> $bit) & 1) == 0} {
-        continue
-    }
-    set pair u_csr.gen_revision\[$bit\].u_revision_bit
-    set high [find_cell $pair.u_tie_high]
-    set low [find_cell $pair.u_tie_low]
-    if {[llength [[pin_net $low L] getITerms]] > 1} {
-        lassign [list $low L $high H] driver driver_pin twin twin_pin
-    } else {
-        lassign [list $high H $low L] driver driver_pin twin twin_pin
-    }
-    if {(($revision_to >> $bit) & 1) != ($twin eq $high)} {
-        error "bit $bit of the base already gives revision $revision_to"
-    }
-    set bit_net [pin_net $driver $driver_pin]
-    set twin_net [pin_net $twin $twin_pin]
-    foreach object [list $high $low $bit_net $twin_net] {
-        $object setDoNotTouch 0
-    }
+# revision bits flip in place, on M2 alone and with no routing
+source $::env(ECO_DIR)/metal_eco_revision.tcl
+flip_revision $revision_from $revision_to $log
 
-    set pin_box [[$driver findITerm $driver_pin] getBBox]
-    set kept_vias {}
-    set m2_boxes {}
-    set paths [odb::dbWirePathItr]
-    $paths begin [$bit_net getWire]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            set point [$path_shape cget -point]
-            set x [$point getX]
-            set y [$point getY]
-            if {[$shape isVia]} {
-                if {[$shape getTechVia] ne "NULL" && [[[$shape getTechVia] getBottomLayer] getName] eq "M1" &&
-                    $x >= [$pin_box xMin] && $x <= [$pin_box xMax] && $y >= [$pin_box yMin] && $y <= [$pin_box yMax]} {
-                    lappend kept_vias [list [$shape getTechVia] $x $y]
-                }
-            } elseif {[[$shape getTechLayer] getName] eq "M2"} {
-                lappend m2_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
-    }
-    if {[llength $kept_vias] == 0} {
-        error "no V1 on [$driver getName]/$driver_pin in the base's wiring of [$bit_net getName]"
-    }
-    set kept_wires {}
-    foreach box $m2_boxes {
-        lassign $box x0 y0 x1 y1
-        foreach item $kept_vias {
-            lassign $item via x y
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                lappend kept_wires $box
-                break
-            }
-        }
-    }
-
-    # where the base stacked V2 on the V1, no M2 wire is left and the V1's pad alone breaks the M2
-    # minimum area: the tie gets the 0.2 um M2 stub that the base flow gives an unused tie, west
-    # from a high tie and east from a low one
-    if {[llength $kept_wires] == 0} {
-        lassign [lindex $kept_vias 0] via x y
-        set half [dbu 0.009]
-        set end [expr {$driver eq $high ? $x - [dbu 0.2] : $x + [dbu 0.2]}]
-        lappend kept_wires [list [expr {min($x, $end) - $half}] [expr {$y - $half}] [expr {max($x, $end) + $half}] [expr {$y + $half}]]
-    }
-    foreach iterm [$bit_net getITerms] {
-        if {[$iterm getInst] ne $driver} {
-            move_pin [$iterm getInst] [[$iterm getMTerm] getName] $twin_net
-        }
-    }
-    puts $log "revision bit $bit now driven by [$twin getName]"
-    lappend kept_wiring [list $bit_net $kept_vias $kept_wires]
-    lappend kept_nets $bit_net $twin_net
-}
-
-# status bit 4 from spare gates; the spares and their tie nets are dont_touch, which stops any
-# connection change (ODB-0370)
+# spare connections; the spares and their tie nets are dont_touch, which stops any connection change
+# (ODB-0370)
 set spare_cells {}
 foreach entry $eco_connections {
     lassign $entry cell pin source
@@ -234,40 +154,7 @@ dict for {name net} $rerouted {
     }
 }
 
-# each unused tie's kept via and M2 wire
-set m2 [[[ord::get_db] getTech] findLayer M2]
-foreach item $kept_wiring {
-    lassign $item bit_net kept_vias kept_wires
-    set wire [odb::dbWire_create $bit_net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    foreach via_item $kept_vias {
-        lassign $via_item via x y
-        $encoder newPath [$via getBottomLayer] ROUTED
-        $encoder addPoint $x $y
-        $encoder addTechVia $via
-        puts $log [format "%s keeps %s at %.3f %.3f" [$bit_net getName] [$via getName] [microns $x] [microns $y]]
-    }
-    foreach box $kept_wires {
-        lassign $box x0 y0 x1 y1
-        $encoder newPath $m2 ROUTED
-        if {$x1 - $x0 >= $y1 - $y0} {
-            set half [expr {($y1 - $y0) / 2}]
-            $encoder addPoint [expr {$x0 + $half}] [expr {$y0 + $half}]
-            $encoder addPoint [expr {$x1 - $half}] [expr {$y0 + $half}]
-        } else {
-            set half [expr {($x1 - $x0) / 2}]
-            $encoder addPoint [expr {$x0 + $half}] [expr {$y0 + $half}]
-            $encoder addPoint [expr {$x0 + $half}] [expr {$y1 - $half}]
-        }
-        puts $log [format "%s keeps M2 %.3f %.3f %.3f %.3f" [$bit_net getName] [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
-    }
-    $encoder end
-}
 close $log
-foreach net $kept_nets {
-    $net setDoNotTouch 1
-}
 
 set file [open $build_dir/eco_changed_nets.txt w]
 puts $file [join [lsort $names] "\n"]

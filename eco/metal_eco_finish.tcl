@@ -37,7 +37,7 @@ proc net_entries {path} {
 set entries [net_entries $build_dir/eco_routed_scratch.def]
 set file [open $build_dir/eco_changed_nets.txt]
 set routed {}
-foreach name [split [string trim [read $file]] "\n"] {
+foreach name [lsearch -all -inline -not -exact [split [string trim [read $file]] "\n"] ""] {
     if {![dict exists $entries $name] || ![string match "*+ ROUTED *" [dict get $entries $name]]} {
         error "changed net $name has no routing in the scratch def"
     }
@@ -80,6 +80,7 @@ file rename -force $build_dir/6_final.def.tmp $build_dir/6_final.def
 read_platform SS
 read_def $build_dir/6_final.def
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/lib/revision_wiring.tcl
 
 # a def carries no routing layer range either; the block keeps the base's
 set technology [[ord::get_db] getTech]
@@ -98,12 +99,12 @@ foreach line [split [string trim [read $file]] "\n"] {
 }
 close $file
 
-# nor dont_touch, so the spares, the revision ties and their nets get it again
+# nor dont_touch, so the spares, the revision cells and their tie nets get it again
 foreach inst [$block getInsts] {
     set name [string map {\\[ [ \\] ]} [$inst getName]]
     set master [[$inst getMaster] getName]
     if {([regexp {^gen_spare\[[0-9]+\]\.u_spare\.} $name] && ![string match DFF* $master]) ||
-        [regexp {u_revision_bit\.u_tie_(high|low)$} $name]} {
+        [regexp {u_revision_bit\.u_(tie_high|tie_low|driver)$} $name]} {
         $inst setDoNotTouch 1
         if {[string match TIE* $master]} {
             foreach iterm [$inst getITerms] {
@@ -114,6 +115,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+revision_wiring_routed
 write_stage_db $build_dir/6_final.odb
 write_verilog -remove_cells [get_lib_cells {*/TAPCELL* */FILLER*}] $build_dir/6_final.v
 

@@ -3,7 +3,7 @@ lassign $argv report_path changed_path keepouts_path
 
 set file [open $changed_path]
 set changed {}
-foreach name [split [string trim [read $file]] "\n"] {
+foreach name [lsearch -all -inline -not -exact [split [string trim [read $file]] "\n"] ""] {
     dict set changed [string map {\\[ [ \\] ]} $name] 1
 }
 close $file

@@ -17,13 +17,21 @@ set technology [[ord::get_db] getTech]
 
 set changed {}
 set file [open $build_dir/eco_changed_nets.txt]
-foreach name [split [string trim [read $file]] "\n"] {
+foreach name [lsearch -all -inline -not -exact [split [string trim [read $file]] "\n"] ""] {
     if {[$block findNet $name] eq "NULL"} {
         error "changed net $name is not in the patched def"
     }
     dict set changed $name 1
 }
 close $file
+
+# a revision flip alone changes no routed net
+if {[dict size $changed] == 0} {
+    file copy -force $build_dir/eco_patched.def $build_dir/eco_routed_scratch.def
+    file delete -force [report_file metal_eco_drc.rpt]
+    stage_end
+    exit
+}
 
 # every other net is held: its wires and vias become special wiring of the same net, which the
 # routers take as fixed shapes

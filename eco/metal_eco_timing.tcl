@@ -21,7 +21,7 @@ read_spef -corner $corner $build_dir/6_final_$corner.spef
 # worst setup and hold slack over the pins of each rerouted net; a path search through the nets
 # did not end within 15 minutes
 set file [open $build_dir/eco_changed_nets.txt]
-set names [split [string trim [read $file]] "\n"]
+set names [lsearch -all -inline -not -exact [split [string trim [read $file]] "\n"] ""]
 close $file
 set report [open [report_file metal_eco_paths_$corner.txt] w]
 puts $report [format "%-48s %9s %9s" net setup_ps hold_ps]

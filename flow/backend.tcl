@@ -178,49 +178,143 @@ proc report_cells {report} {
     utl::redirectFileEnd
 }
 
-# both ties of a revision pair carry a via to M2, so that a metal revision moves an M2 connection
-# from one to the other; the router gives the tie that drives the bit its own, and the other tie gets
-# a V1 and an M2 stub away from its twin, on the second M2 track above or below the row's middle
-proc add_revision_stubs {report} {
+# revision bits: a V1 on each tie pin and on the driver's input, all on one M2 track, an M2 bridge
+# from the driver's input to the tie whose net it is on, and on the other tie an M2 stub toward the
+# input that stops one track pitch short of the input's via. The tie nets become special, so that the
+# routers keep off them, and an M2 routing obstruction fills the gap between stub and via. A metal
+# revision then moves the bridge from one side to the other on M2 alone.
+proc revision_pin_bar {iterm} {
+    set bar {}
+    foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        if {[$layer getName] eq "M1" && ($bar eq "" || [$rect dy] > [lindex $bar 3] - [lindex $bar 1])} {
+            set bar [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    if {$bar eq ""} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no M1 shape"
+    }
+    return $bar
+}
+
+proc revision_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc add_revision_wiring {report} {
     set block [ord::get_db_block]
     set technology [[ord::get_db] getTech]
     set via [$technology findVia VIA12]
     set m2 [$technology findLayer M2]
-    set stub [dbu 0.2]
+    set half [expr {[$m2 getWidth] / 2}]
+    set tracks [[$block findTrackGrid $m2] getGridY]
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $m2} {
+            set pad [$box xMax]
+        } elseif {[[$box getTechLayer] getName] eq "M1"} {
+            set enclosure [$box yMax]
+        }
+    }
     set file [open $report w]
+    puts $file "# bit, track y, high tie, driver input and low tie V1 x in um, driving tie"
+
+    set groups {}
     foreach inst [$block getInsts] {
         set name [string map {\\[ [ \\] ]} [$inst getName]]
-        if {![regexp {^(.*u_revision_bit)\.u_tie_(high|low)$} $name -> pair side]} {
-            continue
+        if {[regexp {^(.*u_revision_bit)\.(u_tie_high|u_tie_low|u_driver)$} $name -> path cell]} {
+            dict set groups $path $cell $inst
         }
-        set iterm [$inst findITerm [expr {$side eq "high" ? "H" : "L"}]]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block [string map {[ \\[ ] \\]} $pair].unused_$side]
-            $iterm connect $net
+    }
+    if {[dict size $groups] == 0} {
+        error "no revision bits in the design"
+    }
+
+    foreach path [lsort -dictionary [dict keys $groups]] {
+        set cells [dict get $groups $path]
+        foreach cell {u_tie_high u_driver u_tie_low} {
+            if {![dict exists $cells $cell]} {
+                error "revision bit $path has no $cell"
+            }
         }
-        if {[llength [$net getITerms]] > 1} {
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        set high [dict get $cells u_tie_high]
+        set driver [dict get $cells u_driver]
+        set low [dict get $cells u_tie_low]
+        set high_net [revision_net [$high findITerm H] $path.unused_high]
+        set low_net [revision_net [$low findITerm L] $path.unused_low]
+        set input [$driver findITerm A]
+        if {[$input getNet] ne $high_net && [$input getNet] ne $low_net} {
+            error "the driver of revision bit $path is on neither tie"
         }
 
-        # the output pin's vertical M1 bar is 0.135 um from the cell's west edge in either row
-        # orientation; the stub runs west from the high tie and east from the low one
-        set box [$inst getBBox]
-        set x [expr {[$box xMin] + [dbu 0.135]}]
-        set y [expr {[$box yMin] + [dbu [expr {[$inst getOrient] eq "MX" ? 0.153 : 0.117}]]}]
-        set end [expr {$side eq "high" ? $x - $stub : $x + $stub}]
-        set wire [odb::dbWire_create $net]
-        set encoder [odb::dbWireEncoder]
-        $encoder begin $wire
-        $encoder newPath $m2 ROUTED
-        $encoder addPoint $end $y
-        $encoder addPoint $x $y
-        $encoder addTechVia $via
-        $encoder end
-        puts $file [format "%s %s stub %.3f %.3f to %.3f" $pair $side [microns $x] [microns $y] [microns $end]]
+        # the three pin bars, and the M2 track nearest the middle of their common span that leaves
+        # the V1's M1 pad inside every bar
+        set bottom -Inf
+        set top Inf
+        set pin_x {}
+        foreach {name iterm} [list high [$high findITerm H] input $input low [$low findITerm L]] {
+            lassign [revision_pin_bar $iterm] x0 y0 x1 y1
+            dict set pin_x $name [expr {($x0 + $x1) / 2}]
+            set bottom [expr {max($bottom, $y0)}]
+            set top [expr {min($top, $y1)}]
+        }
+        set track ""
+        foreach y $tracks {
+            if {$y - $enclosure >= $bottom && $y + $enclosure <= $top &&
+                ($track eq "" || abs(2 * $y - $bottom - $top) < abs(2 * $track - $bottom - $top))} {
+                set track $y
+            }
+        }
+        set high_x [dict get $pin_x high]
+        set input_x [dict get $pin_x input]
+        set low_x [dict get $pin_x low]
+        if {$track eq "" || !($high_x < $input_x && $input_x < $low_x)} {
+            error "revision bit $path is not placed as high tie, driver and low tie in one row"
+        }
+
+        # earlier wiring and gap obstructions of this bit go first
+        foreach net [list $high_net $low_net] {
+            foreach swire [$net getSWires] {
+                odb::dbSWire_destroy $swire
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] eq $m2 && [$box yMin] == $track - $half && [$box yMax] == $track + $half &&
+                [$box xMin] >= $high_x && [$box xMax] <= $low_x} {
+                odb::dbObstruction_destroy $obstruction
+            }
+        }
+
+        set gap [$m2 getPitchY]
+        set driving [expr {[$input getNet] eq $high_net ? "high" : "low"}]
+        foreach side {high low} net [list $high_net $low_net] tie_x [list $high_x $low_x] {
+            set toward [expr {$tie_x < $input_x ? 1 : -1}]
+            set swire [odb::dbSWire_create $net FIXED]
+            odb::dbSBox_create $swire $via $tie_x $track NONE
+            if {$side eq $driving} {
+                odb::dbSBox_create $swire $via $input_x $track NONE
+                set end $input_x
+            } else {
+                set end [expr {$input_x - $toward * ($pad + $gap)}]
+                set stop [expr {$input_x - $toward * $pad}]
+                odb::dbObstruction_create $block $m2 [expr {min($end, $stop)}] [expr {$track - $half}] \
+                    [expr {max($end, $stop)}] [expr {$track + $half}]
+            }
+            odb::dbSBox_create $swire $m2 [expr {min($tie_x, $end)}] [expr {$track - $half}] \
+                [expr {max($tie_x, $end)}] [expr {$track + $half}] NONE
+            $net setSpecial
+            $net setDoNotTouch 1
+        }
+        puts $file [format "%s %.3f %.3f %.3f %.3f %s" $path [microns $track] [microns $high_x] [microns $input_x] \
+            [microns $low_x] $driving]
     }
     close $file
 }

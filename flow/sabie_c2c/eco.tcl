@@ -104,7 +104,6 @@ if {$setup_slack < $margin || $hold_slack < $margin || $electrical > 0} {
     global_connect
     pin_access
     global_route -congestion_report_file [report_file eco_congestion_$corner.rpt] -congestion_iterations 60
-    add_revision_stubs [report_file eco_revision_stubs_$corner.txt]
     detailed_route -output_drc [report_file eco_drc_$corner.rpt] -verbose 1
     check_placement -verbose -report_file_name [report_file eco_check_placement_$corner.txt]
     puts $report "changed_nets [dict size $touched]"

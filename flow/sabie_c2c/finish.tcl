@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/lib/timing.tcl
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(FLOW_DIR)/lib/revision_wiring.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 set build_dir $::env(BUILD_DIR)
 set flow_sdc $::env(FLOW_SDC)
@@ -13,6 +14,7 @@ source $platform_dir/liberty_suppressions.tcl
 read_db $build_dir/5_eco.odb
 read_corners
 set block [ord::get_db_block]
+revision_wiring_routed
 set ::clock_tree_built 1
 read_flow_sdc $flow_sdc [report_file finish_sdc_unmatched_$corner.txt]
 

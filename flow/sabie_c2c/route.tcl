@@ -22,6 +22,7 @@ set_dont_use $place_dont_use
 set signal_range [join $signal_layers -]
 set_routing_layers -signal $signal_range -clock M4-[lindex $signal_layers 1]
 set_global_routing_layer_adjustment $signal_range 0.25
+add_revision_wiring [report_file route_revision_wiring.txt]
 pin_access
 
 proc save_congestion_image {path} {
@@ -69,7 +70,6 @@ report_clock_trees [report_file route_clock_tree_slow.txt]
 
 # detailed route; the kit's technology lef has no antenna rules, so the antenna check records that
 # nothing is found rather than guarding anything
-add_revision_stubs [report_file route_revision_stubs.txt]
 detailed_route -output_drc [report_file route_drc.rpt] -verbose 1
 set antennas [check_antennas -report_file [report_file route_antenna.rpt]]
 set violations 0

@@ -56,8 +56,9 @@ set spare_edge 1.0
 set spare_lower_cells {u_flop_reset u_flop u_tie_low u_tie_high u_inv_0 u_inv_1 u_buf}
 set spare_upper_cells {u_nand_0 u_nand_1 u_nor_0 u_nor_1 u_aoi21 u_oai21 u_aoi22 u_oai22 u_xor}
 
-# revision tie pairs beside the csr block's read mux, one pair every revision_step along a row
+# revision bits beside the csr block's read mux, one group of cells every revision_step along a row
 set revision_module c2c_revision_bit
+set revision_cells {u_tie_high u_driver u_tie_low}
 set revision_origin {45.0 120.0}
 set revision_step 1.62
 

@@ -173,19 +173,30 @@ foreach path $spare_paths point $spare_points {
 }
 close $spare_report
 
-# revision pairs: a tie of each value abutted, a pair every revision_step along one row
+# revision bits: high tie, driver and low tie abutted in one row, a group every revision_step. The
+# ties are mirrored, so that both tie pins and the driver's input can take a V1 on one M2 track, with
+# the driver's output between the input and the low tie.
 set revision_paths [unit_paths $build_dir/1_synth_units.txt $revision_module]
 lassign $revision_origin revision_x revision_y
 set row_y [expr {[dbu $core_y] + $row_dbu * round(($revision_y - $core_y) / $row_height)}]
+set row_orient [dict get $row_orients $row_y]
+set tie_orient [dict get {R0 MY MX R180} $row_orient]
 set revision_report [open [report_file revision_pairs.txt] w]
-puts $revision_report "# pair, lower left x and y in um, high tie then low tie"
+puts $revision_report "# bit, lower left x and y in um, [join $revision_cells {, }] abutted"
 foreach path [lsort -dictionary $revision_paths] {
-    set width [cells_width $path {u_tie_high u_tie_low}]
+    set width [cells_width $path $revision_cells]
     set x [legal_x [dbu $revision_x] $width [list $core_left $core_right] [list $row_y]]
     if {$x eq ""} {
-        error "no free place for revision pair $path"
+        error "no free place for revision bit $path"
     }
-    place_row $path {u_tie_high u_tie_low} $x $row_y
+    set left $x
+    foreach name $revision_cells {
+        set inst [unit_cell $path $name]
+        $inst setOrient [expr {[string match TIE* [[$inst getMaster] getName]] ? $tie_orient : $row_orient}]
+        $inst setLocation $left $row_y
+        $inst setPlacementStatus FIRM
+        incr left [[$inst getMaster] getWidth]
+    }
     take_span $row_y $x [expr {$x + $width}]
     puts $revision_report [format "%s %.3f %.3f" $path [microns $x] [microns $row_y]]
     set revision_x [expr {[microns $x] + $revision_step}]

@@ -6,26 +6,15 @@ for {set bit 0} {$bit < 4} {incr bit} {
         continue
     }
     set path "u_csr.gen_revision\\\[$bit\\\].u_revision_bit"
+    set driver [$block findInst $path.u_driver]
+    set input [$driver findITerm A]
     set high [[$block findInst $path.u_tie_high] findITerm H]
     set low [[$block findInst $path.u_tie_low] findITerm L]
-    foreach pin [list $high $low] {
-        if {[$pin getNet] eq "NULL"} {
-            [odb::dbNet_create $block "[[$pin getInst] getName]_output"] setDoNotTouch 1
-            $pin connect [$block findNet "[[$pin getInst] getName]_output"]
-        }
+    set to [expr {[$input getNet] eq [$high getNet] ? [$low getNet] : [$high getNet]}]
+    foreach object [list $driver [$input getNet] $to] {
+        $object setDoNotTouch 0
     }
-    set from [expr {[llength [[$high getNet] getITerms]] > 1 ? $high : $low}]
-    set to [expr {$from eq $high ? $low : $high}]
-    foreach net [list [$from getNet] [$to getNet]] {
-        $net setDoNotTouch 0
-    }
-    foreach load [[$from getNet] getITerms] {
-        if {$load ne $from} {
-            $load disconnect
-            $load connect [$to getNet]
-        }
-    }
-    foreach net [list [$from getNet] [$to getNet]] {
-        $net setDoNotTouch 1
-    }
+    $input disconnect
+    $input connect $to
+    $driver setDoNotTouch 1
 }

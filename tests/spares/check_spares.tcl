@@ -187,6 +187,10 @@ if {![file exists $::env(SPARES_DB)]} {
 read_db $::env(SPARES_DB)
 set block [ord::get_db_block]
 set dbu_per_micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# the final database holds the tie nets as routed wiring; the checks below read them as boxes and vias
+source $::env(FLOW_DIR)/lib/revision_wiring.tcl
+revision_wiring_special
 if {[info exists ::env(CHECK_CASE)]} {
     source $::env(CHECK_CASE)
 }
@@ -509,139 +513,360 @@ check spare_eco [expr {[llength $eco_faults] == 0}] \
         [expr {$eco_setup eq "" ? "no eco setup" : $eco_setup}] [dict size $used_cells] [llength $used_clusters] \
         [dict size $listed_pins] $outside [llength $eco_faults] [first $eco_faults]]
 
-# revision pairs: abutted, fixed, kept, at the floorplan's place
-set pair_faults {}
-set pairs {}
+# revision bits: high tie, driver and low tie abutted in that order along one row, fixed, kept, at the
+# floorplan's place
+set group_faults {}
+set groups {}
 foreach path $revision_paths {
-    set high [expr {[dict exists $instances $path.u_tie_high] ? [dict get $instances $path.u_tie_high] : ""}]
-    set low [expr {[dict exists $instances $path.u_tie_low] ? [dict get $instances $path.u_tie_low] : ""}]
-    if {$high eq "" || $low eq "" || ![string match TIEHI* [[$high getMaster] getName]] || ![string match TIELO* [[$low getMaster] getName]]} {
-        lappend pair_faults "$path has no TIEHI u_tie_high and TIELO u_tie_low"
-        continue
-    }
-    dict set pairs $path [list $high $low]
-    set high_box [$high getBBox]
-    set low_box [$low getBBox]
-    if {[$high_box yMin] != [$low_box yMin] || ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
-        lappend pair_faults "$path ties not abutted in one row"
-    }
-    foreach inst [list $high $low] {
-        if {![$inst isFixed] || ![$inst isDoNotTouch]} {
-            lappend pair_faults "[plain_name $inst] [$inst getPlacementStatus] dont_touch [$inst isDoNotTouch]"
+    set cells {}
+    foreach {name pattern} {u_tie_high TIEHI* u_driver BUF* u_tie_low TIELO*} {
+        if {[dict exists $instances $path.$name] && [string match $pattern [[[dict get $instances $path.$name] getMaster] getName]]} {
+            lappend cells [dict get $instances $path.$name]
         }
     }
-    set x [um [expr {min([$high_box xMin], [$low_box xMin])}]]
-    set y [um [$high_box yMin]]
+    if {[llength $cells] != 3} {
+        lappend group_faults "$path has no TIEHI u_tie_high, BUF u_driver and TIELO u_tie_low"
+        continue
+    }
+    dict set groups $path $cells
+    set boxes [lmap inst $cells { $inst getBBox }]
+    set x [[lindex $boxes 0] xMin]
+    set y [[lindex $boxes 0] yMin]
+    foreach box $boxes {
+        if {[$box yMin] != $y || [$box xMin] != $x} {
+            lappend group_faults "$path cells not abutted in one row as high tie, driver, low tie"
+            break
+        }
+        set x [$box xMax]
+    }
+    foreach inst $cells {
+        if {![$inst isFixed] || ![$inst isDoNotTouch]} {
+            lappend group_faults "[plain_name $inst] [$inst getPlacementStatus] dont_touch [$inst isDoNotTouch]"
+        }
+    }
+    set x [um [[lindex $boxes 0] xMin]]
+    set y [um $y]
     if {![dict exists $revision_places $path] || abs([lindex [dict get $revision_places $path] 0] - $x) > 0.0005 ||
         abs([lindex [dict get $revision_places $path] 1] - $y) > 0.0005} {
-        lappend pair_faults [format "%s at %.3f %.3f, off the floorplan's report" $path $x $y]
+        lappend group_faults [format "%s at %.3f %.3f, off the floorplan's report" $path $x $y]
     }
 }
-check revision_pairs [expr {[llength $revision_paths] == 4 && [dict size $revision_places] == 4 && [llength $pair_faults] == 0}] \
-    "[llength $revision_paths] $revision_module units, [dict size $revision_places] in the floorplan's report, [llength $pair_faults] faults[first $pair_faults]"
+check revision_pairs [expr {[llength $revision_paths] == 4 && [dict size $revision_places] == 4 && [llength $group_faults] == 0}] \
+    "[llength $revision_paths] $revision_module units, [dict size $revision_places] in the floorplan's report, [llength $group_faults] faults[first $group_faults]"
 
-# the tie that drives the bit is the one that REVISION gives; its twin's net has no other pin
+# the driver's input sits on the net of the tie that REVISION gives, and the other tie's net has no
+# other pin
 set value_faults {}
 set bits {}
-dict for {path ties} $pairs {
+dict for {path cells} $groups {
     if {![regexp {gen_revision\[(\d+)\]} $path -> index]} {
         lappend value_faults "$path has no bit index"
         continue
     }
-    set value [expr {($revision >> $index) & 1}]
+    lassign $cells high driver low
+    set input [$driver findITerm A]
     set driving {}
-    foreach inst $ties side {high low} {
+    foreach inst [list $high $low] side {high low} {
         set iterm [output_iterm $inst]
-        if {[llength [other_pins [$iterm getNet] $iterm]] > 0} {
+        set others [other_pins [$iterm getNet] $iterm]
+        if {[$iterm getNet] ne "NULL" && [$input getNet] eq [$iterm getNet]} {
             lappend driving $side
+            set others [lsearch -all -inline -not -exact $others [plain_name $driver]/A]
+        }
+        if {[llength $others] > 0} {
+            lappend value_faults "[plain_name $inst] also reaches [lindex $others 0]"
         }
     }
+    set value [expr {($revision >> $index) & 1}]
     lappend bits "$index=[expr {$driving eq "high" ? 1 : ($driving eq "low" ? 0 : "?")}]"
     if {$driving ne [expr {$value ? "high" : "low"}]} {
-        lappend value_faults "bit $index wants the [expr {$value ? "high" : "low"}] tie, [llength $driving] drive [join $driving ,]"
+        lappend value_faults "bit $index wants the [expr {$value ? "high" : "low"}] tie, the driver is on [expr {$driving eq "" ? "neither" : $driving}]"
+    }
+    set output [[$driver findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [other_pins $output [$driver findITerm Y]]] == 0} {
+        lappend value_faults "[plain_name $driver]/Y drives nothing"
     }
 }
 if {$eco_revision ne "" && [lindex $eco_revision 1] != $revision} {
     lappend value_faults "the eco setup revises to [lindex $eco_revision 1]"
 }
-check revision_value [expr {[dict size $pairs] > 0 && [llength $value_faults] == 0}] \
+check revision_value [expr {[dict size $groups] > 0 && [llength $value_faults] == 0}] \
     [format "REVISION 4'h%X in %s, ties give %s, %d faults%s" $revision $rtl_dir/c2c_csr.sv [join $bits { }] [llength $value_faults] [first $value_faults]]
 
-# both ties reached through a V1 on the output pin and an M2 wire from that via; the router may stack
-# V1 and V2 on the pin with M2 only as a patch, and a flip there would change a via layer, so a patch
-# does not count
-proc pin_access {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        return "no wire"
-    }
-    set pin_boxes {}
+# wiring of the tie nets, read as special wiring: a V1 on each tie pin and on the driver's input, all on
+# one M2 track, the driving tie joined to the input by M2 alone, the idle tie's M2 stub pointing at
+# the input and ending at least the kit's M2 end-to-end spacing (0.031 um) short of the input's via,
+# no other shape of any net on the track between them, and no layer above M2
+proc pin_bar {iterm} {
+    set bar {}
     foreach shape [$iterm getGeometries] {
         lassign $shape layer rect
-        if {[$layer getName] eq "M1"} {
-            lappend pin_boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        if {[$layer getName] eq "M1" && ($bar eq "" || [$rect dy] > [lindex $bar 3] - [lindex $bar 1])} {
+            set bar [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
         }
     }
-    set vias {}
-    set segments {}
-    set patches {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set point {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            set point {}
-        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set next [lrange [$decoder getPoint] 0 1]
-            if {$point ne "" && $next ne $point && [[$decoder getLayer] getName] eq "M2"} {
-                lappend segments [concat $point $next]
-            }
-            set point $next
-        } elseif {$op == $odb::dbWireDecoder_RECT && [[$decoder getLayer] getName] eq "M2"} {
-            lappend patches $point
-        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-            set point [lrange [$decoder getPoint] 0 1]
-            set via [$decoder getTechVia]
-            if {[[$via getBottomLayer] getName] eq "M1" && [[$via getTopLayer] getName] eq "M2"} {
-                lappend vias $point
-            }
-        }
-    }
-    set access "no V1 on the pin"
-    foreach via $vias {
-        lassign $via x y
-        set over 0
-        foreach box $pin_boxes {
-            lassign $box x0 y0 x1 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                set over 1
-            }
-        }
-        if {!$over} {
-            continue
-        }
-        set access [expr {$via in $patches ? "V1 on the pin with M2 only as a patch" : "V1 on the pin without M2 wire"}]
-        foreach segment $segments {
-            lassign $segment ax ay bx by
-            if {$x >= min($ax, $bx) && $x <= max($ax, $bx) && $y >= min($ay, $by) && $y <= max($ay, $by)} {
-                return ""
-            }
-        }
-    }
-    return $access
+    return $bar
 }
 
+proc inside {x y box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+# V1 centers and M2 boxes of a net's special wiring, and whatever else it has
+proc tie_wiring {net} {
+    set vias {}
+    set m2 {}
+    set other {}
+    if {[$net getWire] ne "NULL"} {
+        lappend other "router wiring"
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M1" && [[$via getTopLayer] getName] eq "M2"} {
+                    lappend vias [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+                    foreach box [$via getBoxes] {
+                        if {[[$box getTechLayer] getName] eq "M2"} {
+                            set pad [$box xMax]
+                        }
+                    }
+                } else {
+                    lappend other "via [expr {$via eq "NULL" ? [[$sbox getBlockVia] getName] : [$via getName]}]"
+                }
+            } elseif {[[$sbox getTechLayer] getName] eq "M2"} {
+                lappend m2 [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            } else {
+                lappend other [[$sbox getTechLayer] getName]
+            }
+        }
+    }
+    set pad_half [expr {[info exists pad] ? $pad : 0}]
+    return [list $vias $m2 $other $pad_half]
+}
+
+# x extent of the M2 of a net on the track that runs through x, with the via pads, or {} if none
+proc track_extent {m2 vias pad y x} {
+    set intervals {}
+    foreach box $m2 {
+        lassign $box x0 y0 x1 y1
+        if {$y0 <= $y && $y1 >= $y} {
+            lappend intervals [list $x0 $x1]
+        }
+    }
+    foreach via $vias {
+        lassign $via vx vy
+        if {$vy == $y} {
+            lappend intervals [list [expr {$vx - $pad}] [expr {$vx + $pad}]]
+        }
+    }
+    set extent {}
+    foreach interval [lsort -integer -index 0 $intervals] {
+        lassign $interval x0 x1
+        if {$extent eq ""} {
+            set extent $interval
+        } elseif {$x0 <= [lindex $extent 1]} {
+            lset extent 1 [expr {max([lindex $extent 1], $x1)}]
+        } elseif {[lindex $extent 1] < $x} {
+            set extent $interval
+        }
+    }
+    if {$extent eq "" || [lindex $extent 0] > $x || [lindex $extent 1] < $x} {
+        return {}
+    }
+    return $extent
+}
+
+set end_to_end [expr {round(0.031 * $dbu_per_micron)}]
 set wire_faults {}
-dict for {path ties} $pairs {
-    foreach inst $ties {
-        set fault [pin_access [output_iterm $inst]]
-        if {$fault ne ""} {
-            lappend wire_faults "[plain_name $inst] $fault"
+set gaps {}
+dict for {path cells} $groups {
+    lassign $cells high driver low
+    set input [$driver findITerm A]
+    set tie_pins [list [output_iterm $high] [output_iterm $low]]
+    if {[lindex $tie_pins 0] eq "" || [[lindex $tie_pins 0] getNet] eq "NULL" || [[lindex $tie_pins 1] getNet] eq "NULL"} {
+        lappend wire_faults "$path tie without a net"
+        continue
+    }
+    set input_net [$input getNet]
+    set track ""
+    set found {}
+    foreach iterm $tie_pins side {high low} {
+        set net [$iterm getNet]
+        lassign [tie_wiring $net] vias m2 other pad
+        if {![$net isSpecial]} {
+            lappend wire_faults "$path $side tie net not special"
+        }
+        foreach item [lsort -unique $other] {
+            lappend wire_faults "$path $side tie net has $item"
+        }
+        set pin_via ""
+        set input_via ""
+        foreach via $vias {
+            if {[inside {*}$via [pin_bar $iterm]]} {
+                set pin_via $via
+            } elseif {[inside {*}$via [pin_bar $input]]} {
+                set input_via $via
+            } else {
+                lappend wire_faults "$path $side tie net has a V1 off its pins"
+            }
+        }
+        if {$pin_via eq ""} {
+            lappend wire_faults "$path $side tie has no V1 on its pin"
+            continue
+        }
+        if {$track eq ""} {
+            set track [lindex $pin_via 1]
+        } elseif {[lindex $pin_via 1] != $track} {
+            lappend wire_faults "$path tie V1s on different M2 tracks"
+        }
+        dict set found $side [list $net $pin_via $input_via $m2 $vias $pad]
+    }
+    if {[dict size $found] != 2} {
+        continue
+    }
+    set driving ""
+    foreach side {high low} {
+        lassign [dict get $found $side] net pin_via input_via m2 vias pad
+        set extent [track_extent $m2 $vias $pad $track [lindex $pin_via 0]]
+        if {$net eq $input_net} {
+            set driving $side
+            if {$input_via eq ""} {
+                lappend wire_faults "$path $side tie drives the input without a V1 on it"
+            } elseif {[lindex $input_via 1] != $track} {
+                lappend wire_faults "$path input V1 off the ties' track"
+            } elseif {$extent eq "" || [lindex $extent 0] > min([lindex $pin_via 0], [lindex $input_via 0]) ||
+                      [lindex $extent 1] < max([lindex $pin_via 0], [lindex $input_via 0])} {
+                lappend wire_faults "$path $side tie not joined to the input by M2"
+            } else {
+                set input_pad [list [expr {[lindex $input_via 0] - $pad}] [expr {[lindex $input_via 0] + $pad}]]
+            }
+        } else {
+            if {$input_via ne ""} {
+                lappend wire_faults "$path idle $side tie net has a V1 on the input"
+            }
+            dict set found $side [list $net $pin_via $extent]
+        }
+    }
+    if {$driving eq "" || ![info exists input_pad]} {
+        lappend wire_faults "$path input on neither tie's wiring"
+        unset -nocomplain input_pad
+        continue
+    }
+    set idle [expr {$driving eq "high" ? "low" : "high"}]
+    lassign [dict get $found $idle] net pin_via extent
+    lassign $input_pad pad_left pad_right
+    set x [lindex $pin_via 0]
+    if {$extent eq ""} {
+        lappend wire_faults "$path idle $idle tie has no M2 on its V1"
+    } elseif {$x < $pad_left} {
+        set gap [expr {$pad_left - [lindex $extent 1]}]
+        if {[lindex $extent 1] - $x <= $pad || $gap < $end_to_end} {
+            lappend wire_faults [format "%s idle %s stub ends %.3f um from the input's via, reaching %.3f um past its own" \
+                $path $idle [um $gap] [um [expr {[lindex $extent 1] - $x - $pad}]]]
+        }
+        lappend gaps [list $path [lindex $extent 1] [expr {$track - 1}] $pad_left [expr {$track + 1}]]
+    } else {
+        set gap [expr {[lindex $extent 0] - $pad_right}]
+        if {$x - [lindex $extent 0] <= $pad || $gap < $end_to_end} {
+            lappend wire_faults [format "%s idle %s stub ends %.3f um from the input's via, reaching %.3f um past its own" \
+                $path $idle [um $gap] [um [expr {$x - [lindex $extent 0] - $pad}]]]
+        }
+        lappend gaps [list $path $pad_right [expr {$track - 1}] [lindex $extent 0] [expr {$track + 1}]]
+    }
+    unset input_pad
+}
+
+# any shape of any net in a gap between an idle stub and the input's via
+proc box_hits {box x0 y0 x1 y1} {
+    lassign $box bx0 by0 bx1 by1
+    return [expr {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1}]
+}
+
+proc on_m2 {shape} {
+    if {![$shape isVia]} {
+        return [expr {[[$shape getTechLayer] getName] eq "M2"}]
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL" && [catch {$shape getBlockVia} via]} {
+        set via [$shape getVia]
+    }
+    return [expr {"M2" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+}
+# a quick pass over the decoded wires finds the nets that come near the gaps at all, and only those
+# are taken apart into shapes
+if {[llength $gaps] > 0} {
+    set near [lrange [lindex $gaps 0] 1 4]
+    foreach gap $gaps {
+        lassign $gap path x0 y0 x1 y1
+        set near [list [expr {min([lindex $near 0], $x0)}] [expr {min([lindex $near 1], $y0)}] \
+            [expr {max([lindex $near 2], $x1)}] [expr {max([lindex $near 3], $y1)}]]
+    }
+    set margin [expr {round(0.2 * $dbu_per_micron)}]
+    lassign $near near_x0 near_y0 near_x1 near_y1
+    set near [list [expr {$near_x0 - $margin}] [expr {$near_y0 - $margin}] [expr {$near_x1 + $margin}] [expr {$near_y1 + $margin}]]
+    set decoder [odb::dbWireDecoder]
+    set path_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+    set point_ops [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA \
+        $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT]
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![box_hits $near [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] || ![on_m2 $sbox]} {
+                    continue
+                }
+                foreach gap $gaps {
+                    if {[box_hits [lrange $gap 1 4] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+                        lappend wire_faults "[plain_name $net] in the gap of [lindex $gap 0]"
+                    }
+                }
+            }
+        }
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set close 0
+        set point {}
+        $decoder begin [$net getWire]
+        while {!$close && [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in $path_ops} {
+                set point {}
+            } elseif {$op in $point_ops} {
+                set next [lrange [$decoder getPoint] 0 1]
+                if {$point eq ""} {
+                    set point $next
+                }
+                lassign [concat $point $next] ax ay bx by
+                set close [box_hits $near [expr {min($ax, $bx) - $margin}] [expr {min($ay, $by) - $margin}] \
+                    [expr {max($ax, $bx) + $margin}] [expr {max($ay, $by) + $margin}]]
+                set point $next
+            }
+        }
+        if {!$close} {
+            continue
+        }
+        set paths [odb::dbWirePathItr]
+        $paths begin [$net getWire]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {![on_m2 $shape]} {
+                    continue
+                }
+                foreach gap $gaps {
+                    if {[box_hits [lrange $gap 1 4] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                        lappend wire_faults "[plain_name $net] in the gap of [lindex $gap 0]"
+                    }
+                }
+            }
         }
     }
 }
-check revision_wires [expr {[dict size $pairs] > 0 && [llength $wire_faults] == 0}] \
-    "[expr {2 * [dict size $pairs]}] ties, each with a V1 over its output pin and an M2 wire of its net from it, [llength $wire_faults] faults[first $wire_faults]"
+check revision_wires [expr {[dict size $groups] > 0 && [llength $gaps] == [dict size $groups] && [llength $wire_faults] == 0}] \
+    "[dict size $groups] bits, each with V1 on both tie pins and the driver's input on one M2 track, an M2 bridge from the driving tie, an M2 stub from the idle one and a clear gap, [llength $wire_faults] faults[first $wire_faults]"
 
 # decap
 set decap_count 0

@@ -12,7 +12,7 @@ spares_bad_cases := spares_cluster_removed:spare_count spares_cell_swapped:spare
 	spares_share_low:spare_share spares_input_rewired:spare_inputs spares_tie_borrowed:spare_tie_nets \
 	spares_output_loaded:spare_outputs spares_flop_kept:spare_dont_touch spares_revision_apart:revision_pairs \
 	spares_revision_flipped:revision_value spares_revision_stub_removed:revision_wires spares_revision_via_only:revision_wires \
-	spares_no_decap:decap
+	spares_revision_bridge_via2:revision_wires spares_revision_gap_wire:revision_wires spares_no_decap:decap
 spares_eco_cases := spares_eco_input_on_tie:spare_eco spares_eco_output_moved:spare_eco spares_eco_unlisted_spare:spare_eco \
 	spares_eco_setup_cut:spare_eco spares_eco_revision_kept:revision_value
 
