@@ -121,3 +121,9 @@ set_false_path -hold -from [get_clocks link_clk_shift] -to [get_clocks link_clk]
 # reads the mode constraints without it, must then still find 15 ps of hold slack at each input
 set sram_cells [get_cells -filter "ref_name =~ fake*" *]
 set_clock_uncertainty -hold 25 [get_pins -of_objects $sram_cells -filter "direction == input && is_clock"]
+
+# sram setup margin
+# the flow's extraction gave the read address paths into the return buffer 11 to 25 ps more slack
+# than sign-off's in two builds (release-1.2, and run signoff-6, where sign-off found -5.5 ps), so the
+# flow repairs every macro input against 15 ps more setup uncertainty than the registers get
+set_clock_uncertainty -setup 40 [get_pins -of_objects $sram_cells -filter "direction == input && is_clock"]

@@ -452,12 +452,16 @@ The ties of the spare clusters and their nets are kept (dont_touch), so that pla
 Metal revision
 ~~~~~~~~~~~~~~
 
-Bits 3:0 of the ID register hold the metal revision, 1 in this base layer set. Each bit comes from a pair of tie cells (``c2c_revision_bit``), a ``TIEHIx1`` and a ``TIELOx1`` abutted and fixed in one row beside the CSR block, at x 44.982, 46.602, 48.222 and 49.842 um and y 119.880 um for bits 0 to 3. The tie of the bit's value drives the bit, and the other drives a net of its own. The flow gives the unused tie a V1 via on its output pin and a 0.2 um M2 stub away from its twin, before detailed routing, so that a revision can move the bit's M2 connection from one via to the other. The router reaches the driving tie by its own V1, and its M2 from there is not under the flow's control: in run signoff-4 it stacked a V2 on the V1 of the driving ties of bits 0 and 2, so a flip of those two bits also changes V2 (``make check-spares`` lists it). A flip made by routing the bit's net again, as in trial metal-eco-1 and in revision 2, changes V1 to M3. Revision 2 flipped bits 0 and 1, and after it both ties of those bits carry a V1 and M2, while bit 2 keeps the stacked V2 (run signoff-5). An edit of M2 alone needs the base flow to route each bit to an M2 point from which one M2 edit reaches either tie's stub, which it does not yet do. The ties and both nets of each pair are dont_touch, for the reason given for the spare ties.
+Bits 3:0 of the ID register hold the metal revision, 3 in the base layer set of release 2.0. Each bit comes from ``c2c_revision_bit``: a ``TIEHIx1``, a ``BUFx2`` driver and a ``TIELOx1`` abutted and fixed in one row beside the CSR block, at x 44.982, 46.602, 48.222 and 49.842 um and y 119.880 um for bits 0 to 3. The ties are mirrored, so that both tie pins and the driver's input can each take a V1 on one M2 track, with the driver's output pin between its input and the low tie. The driver drives the bit, and only its output is routed by the router.
+
+Between the ties and the driver's input the flow draws the wiring itself before global routing: a V1 on each tie pin and on the input, an M2 bridge from the input to the tie of the bit's value, and on the other tie an M2 stub toward the input that stops one M2 pitch (0.036 um) short of the input's via, more than the kit's 0.031 um end-to-end spacing. While the routers run, both tie nets are held as special wiring with an M2 routing obstruction in the gap, so that no router wire takes the track there. The finish stage turns them into ordinary routed wiring of the same shapes and removes the obstructions, because extraction reads ordinary wiring only and a sign-off check takes an obstruction that touches routed wiring as a short. A revision then deletes the bridge on one side and draws it on the other, and the tie that drove keeps a stub of the same length: only M2 changes, and every V1 stays. ``make revision-trial`` shows this on a copy of the final database, and ``make check-spares`` holds every bit to the structure. The ties, the driver and both nets of each bit are dont_touch, for the reason given for the spare ties.
+
+Up to release 1.2 each bit was a tie pair whose driving tie the router reached on its own. In run signoff-4 the router stacked a V2 on the driving tie of bit 2, so a flip of that bit would have changed V2 too, and the ECO stage flipped a bit by routing its net again, which changed V1 to M3.
 
 Revision 2
 ~~~~~~~~~~
 
-Revision 2 adds STATUS bit 4, write drops pending (interface, Registers), as a metal-only change of the release 1.1 layout. Run gap-1 showed the reason on revision 1: with the link down after a retrain, a DROPPED_WRITES read taken after LINK_DOWNS had stepped was lower than a later one, while nothing at the registers told software to wait. The revision sets the ID's metal revision to 2.
+Revision 2 added STATUS bit 4, write drops pending (interface, Registers), as a metal-only change of the release 1.1 layout. Revision 3 keeps the bit, in the RTL as revision 2 defined it. Run gap-1 showed the reason on revision 1: with the link down after a retrain, a DROPPED_WRITES read taken after LINK_DOWNS had stepped was lower than a later one, while nothing at the registers told software to wait. The revision sets the ID's metal revision to 2.
 
 The bit is a combinational term of registers that the base already has, so that spare gates can build it and no spare flop is needed:
 

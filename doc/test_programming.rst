@@ -97,12 +97,12 @@ Chains
      - two ``core_clk`` pulses from OCC A
    * - 12
      - ``link_clk``
-     - 465
+     - 452
      - ``scan_clk`` through OCC B
      - two ``link_clk`` pulses from OCC B
    * - 13, 14
      - ``rx_clk``
-     - 456
+     - 458 and 459
      - ``scan_clk`` through the rx test mux
      - ``scan_clk``
    * - 15
@@ -111,7 +111,7 @@ Chains
      - ``scan_clk`` through the ring test mux
      - ``scan_clk``
 
-The lengths are those of the final layout, 8,244 scan flops in all. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains of one domain are balanced by flop count. The order of the flops follows the placement and is given only by the chain description.
+The lengths are those of the final layout of release 2.0, 8,228 scan flops in all. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains of one domain are balanced by flop count. The order of the flops follows the placement and is given only by the chain description.
 
 Chain description
 -----------------
@@ -137,7 +137,7 @@ In a ``chain`` record, CONTROLLER names the OCC that gives the capture pulses, o
 ``SDFHx1`` has only the inverted output QN, so each flop passes the complement of its state to the next flop and the last one drives ``scan_out`` from QN. The description gives the resulting polarity, which also counts any inverter on the chain (the final layout has none).
 
 - A ``flop`` record's INVERTED is 1 where the flop holds the complement of the bit that was applied at ``scan_in``. Without inverters it is the parity of POSITION.
-- A ``chain`` record's INVERTED is 1 where a bit applied at ``scan_in`` appears complemented at ``scan_out``, LENGTH shift edges later. Without inverters it is the parity of LENGTH, so chains 0 and 6 (558) and 13 and 14 (456) are not inverted and the other twelve are.
+- A ``chain`` record's INVERTED is 1 where a bit applied at ``scan_in`` appears complemented at ``scan_out``, LENGTH shift edges later. Without inverters it is the parity of LENGTH, so chains 5 and 11 (559), 14 (459) and 15 (161) are inverted and the other twelve are not.
 - After a capture, the state of the flop at position ``p`` appears at ``scan_out`` after LENGTH-1-``p`` shift edges, complemented where the chain's and the flop's INVERTED differ.
 
 Cells outside the chains
