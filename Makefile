@@ -67,7 +67,7 @@ CDC_CHECKS := cdc-fifo cdc-fifo-bad cdc-flush cdc-flush-bad
 OWN_CHECKS := check-floorplan-final check-clocks check-clocks-bad scan-sim scan-sim-bad occ-sim occ-sim-bad \
 	reset4-sim reset4-sim-bad credit-probe credit-probe-bad $(CDC_CHECKS) cdc-fifo-gap \
 	check-model check-model-bad check-sdc check-sdc-bad check-lef check-lef-bad check-views check-views-bad macro-margins macro-margins-bad \
-	check-spares check-spares-bad revision-trial
+	check-spares check-spares-bad revision-trial check-lef-frozen check-lef-frozen-bad
 signoff: lock
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory -j 3 handoff

@@ -418,6 +418,16 @@ The kit has only a typical Liberty view of each SRAM macro, so every figure that
 
 The setup paths into the return buffer's read address (7.1 ps and 15.4 ps at SS) have the least margin, and they rest on the typical view's setup time and pin capacitance. Every hold path into a macro keeps at least 24.3 ps at FF, so a real macro whose hold time at FF is up to 24 ps longer than the typical view's 50 ps still meets it. Also estimates: the power figure (55.2 mW of the 66.8 mW in run signoff-4 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
 
+Erratum of releases 1.0, 1.1 and 1.2
+------------------------------------
+
+Releases 1.0, 1.1 and 1.2 (ID 0x0C2C0001 and 0x0C2C0002) carry a fault in the commit pointer crossing of both two-clock FIFOs, the TX FIFO from ``core_clk`` to ``link_clk`` and the RX FIFO from ``rx_clk`` to ``core_clk``. Release 2.0 (ID 0x0C2C0003) corrects it.
+
+* Where: each FIFO publishes its commit pointer to the reader as a Gray count through a two-flop synchronizer, and a commit moves it by a whole packet, five entries for a WRITE or a READ_RESP.
+* When: a commit whose change of several bits reaches the reader's first synchronizer stage inside that flop's setup and hold window. The bits can then resolve differently, so the reader takes a value that the pointer never held. In run cdc-gap-1, with a 40 ps window and drifting clocks, 104 of 2,955 TX commits and 147 of 3,576 RX commits crossed inside the window, and the TX FIFO first failed after 15.7 us.
+* What it does: a value below the reader's own pointer empties the FIFO inside a packet, and the transmitter, which sends a packet's flits without waiting, sends a flit twice in place of the next. In cdc-gap-1 a commit from 82 to 87 was taken as 81, and flit 4 of a WRITE left as a copy of flit 3, so the far side writes wrong data with no error. A value above the commit would let a reader fetch entries that hold no committed flit. That case was not seen in cdc-gap-1, nor did the RX FIFO fail there.
+* Why no metal-only fix: the fix needs new flops on both sides of each FIFO's crossing, close to its logic. The spare clusters hold two flops each, spread over the block, and clocking one would mean editing a clock net routed on M4 to M7. Release 2.0 is therefore a new set of base layers in the same outline and pins.
+
 Spare cells, metal revision and decap
 -------------------------------------
 

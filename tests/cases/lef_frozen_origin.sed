@@ -1,0 +1,1 @@
+s/^  ORIGIN 0 0 ;/  ORIGIN 0 0.001 ;/
