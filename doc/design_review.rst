@@ -221,7 +221,7 @@ Revision 2 adds STATUS bit 4 as a metal-only change of release 1.1. Before the w
 Revision 3
 ----------
 
-Revision 3 fixes the commit pointer crossing of both two-clock FIFOs and is taped out again from synthesis as release 2.0, in the frozen outline with release 1.2's pins. The job was worked through against the RTL, the plan and the sign-off command's rules before the work started. Each finding is a case below (C-1 to C-6).
+Revision 3 fixes the commit pointer crossing of both two-clock FIFOs and is taped out again from synthesis as release 2.0, in the frozen outline with release 1.2's pins. The job was worked through against the RTL, the plan and the sign-off command's rules before the work started. Each finding is a case below (C-1 to C-6). RTL freeze is declared again at commit b7320b7, the revision 3 RTL, with C-1 and run cdc-gap-1 as its reason.
 
 .. list-table::
    :header-rows: 1

@@ -433,9 +433,11 @@ Spare cells, metal revision and decap
 
 The block carries 32 spare clusters of 16 kit cells, 512 cells or 1.5% of the placed cells, fixed on a grid that puts every point of the standard-cell area within 14 um of a cluster (``make check-spares``, run signoff-4). The plan gives their contents and positions. A metal-only revision of the block connects spare cells and changes only wiring and vias, so its GDS replaces the block's without a change to the chip's floorplan, pins or grid, and the chip's checks of the block's abstract stand.
 
-Bits 3:0 of the ID register (CSR 0x000) give the metal revision, set by tie connections. The base layer set of release 1.1 reads 0x0C2C0001, revision 1. Release 1.2 is revision 2 (0x0C2C0002), a metal-only change of that base that adds STATUS bit 4 from nine spare gates and changes only M1 to M4 and V1 to V3 (run signoff-5). Software that needs bit 4 reads the ID first, since revision 1 reads bit 4 as 0.
+Bits 3:0 of the ID register (CSR 0x000) give the metal revision, set by tie connections. The base layer set of release 1.1 reads 0x0C2C0001, revision 1, and release 1.2 is revision 2 (0x0C2C0002), a metal-only change of that base that adds STATUS bit 4 from nine spare gates. Release 2.0 is a new base layer set, revision 3 (0x0C2C0003), with STATUS bit 4 in its RTL and the commit pointer crossing corrected (see the erratum above). Software that needs bit 4 reads the ID first, since revision 1 reads bit 4 as 0.
 
-The views of release 1.2 replace those of release 1.1. The LEF and each mode's SDC are the same files as release 1.1's, and the scan chain description holds the same lines, since the revision adds no flop (its non-scan cells are now listed in name order). The netlist, GDS, SPEF and timing models are the ECO's.
+In release 2.0 each revision bit can flip by an edit of M2 alone: its driver's input is joined to one of two ties by an M2 bridge on one track, and a revision moves the bridge to the other tie (Sabie-C2C plan, Metal revision). A trial that flipped all four bits on a copy of the final database changed only M2 (``make revision-trial``).
+
+The views of release 2.0 replace those of release 1.2. The LEF is the same file as release 1.2's (``make check-lef-frozen``), so the chip's floorplan, pins and grid stand. The netlist, GDS, SPEF, timing models, SDCs and the scan chain description are new, since the layout is new.
 
 The row gaps hold 12,860 decap cells (2,448 um2, run signoff-4) and filler in the gaps too narrow for decap. The kit's Liberty has no decap cell, so the power and IR figures of this note include neither their leakage nor the charge that they hold.
 

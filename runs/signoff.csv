@@ -4,16 +4,16 @@ sabie_c2c,bench_rx_read_cycles_per_64b,5.01
 sabie_c2c,bench_rx_read_cycles_per_64b_multi_id,5.01
 sabie_c2c,bench_rx_read_cycles_per_64b_single_id,4.99
 sabie_c2c,bench_tx_write_cycles_per_64b,5
-sabie_c2c,cell_area_um2,5567.2
+sabie_c2c,cell_area_um2,5563.25
 sabie_c2c,core_area_um2,14232.1
 sabie_c2c,die_area_um2,14735.7
-sabie_c2c,excepted_endpoints,8846
-sabie_c2c,exceptions,36
-sabie_c2c,hold_slack_ns,0.001115
+sabie_c2c,excepted_endpoints,8896
+sabie_c2c,exceptions,38
+sabie_c2c,hold_slack_ns,0.000679
 sabie_c2c,max_delays_ns,0.8
 sabie_c2c,period_ns,0.8889
-sabie_c2c,power_mw,66.7728
-sabie_c2c,setup_slack_ns,0.007148
-sabie_c2c,synth_cells,25804
-sabie_c2c,timed_endpoints,54486
-sabie_c2c,wire_length_um,221848
+sabie_c2c,power_mw,66.7311
+sabie_c2c,setup_slack_ns,0.001539
+sabie_c2c,synth_cells,25852
+sabie_c2c,timed_endpoints,54423
+sabie_c2c,wire_length_um,223380
