@@ -141,7 +141,7 @@ Clocks
 
 The five clocks are asynchronous to each other. The insertion delay of each clock leg is measured from the clock pin to every register and macro clock pin, through the OCC or test mux, midway between the early and late arrival, which with the symmetric 5% derate is the delay without derate (Sabie-C2C plan, Clock trees). The chip balances ``core_clk`` with the mesh routers against these figures. A leg is the clock's path in one mode: ``_func`` in functional operation, ``_pulse`` for the OCC's capture pulses, ``_shift`` and ``_test`` on ``scan_clk`` in test mode.
 
-.. list-table:: Insertion delay and skew of the final layout, ps (run signoff-4, ``make check-clocks``)
+.. list-table:: Insertion delay and skew of the final layout, ps (runs signoff-7 and release-2.0, ``make check-clocks``)
    :header-rows: 1
 
    * - leg
@@ -152,77 +152,79 @@ The five clocks are asynchronous to each other. The insertion delay of each cloc
      - insertion FF
      - skew FF
    * - ``core_clk_func``
-     - 6,726
-     - 258.6
-     - 278.6
-     - 53.9
-     - 169.3
-     - 41.1
+     - 6,718
+     - 267.3
+     - 287.3
+     - 54.5
+     - 173.9
+     - 40.2
    * - ``core_clk_pulse``
-     - 6,726
-     - 301.7
-     - 324.6
-     - 53.9
-     - 193.3
-     - 41.1
+     - 6,718
+     - 306.6
+     - 329.4
+     - 54.5
+     - 196.2
+     - 40.2
    * - ``core_clk_shift``
-     - 6,726
-     - 315.0
-     - 338.5
-     - 53.9
-     - 203.8
-     - 41.1
+     - 6,718
+     - 316.3
+     - 339.5
+     - 54.5
+     - 204.2
+     - 40.2
    * - ``link_clk_func``
-     - 471
-     - 168.7
-     - 182.0
-     - 32.8
-     - 106.5
-     - 21.4
+     - 458
+     - 165.7
+     - 179.2
+     - 32.4
+     - 105.1
+     - 20.9
    * - ``link_clk_pulse``
-     - 471
-     - 200.8
-     - 216.5
-     - 32.8
-     - 125.3
-     - 21.4
+     - 458
+     - 199.9
+     - 215.9
+     - 32.4
+     - 124.6
+     - 20.9
    * - ``link_clk_shift``
-     - 471
-     - 304.7
-     - 326.4
-     - 32.8
-     - 182.3
-     - 21.4
+     - 458
+     - 305.4
+     - 327.5
+     - 32.4
+     - 182.1
+     - 20.9
    * - ``rx_clk_func``
-     - 918
-     - 152.6
-     - 163.8
-     - 17.4
-     - 97.1
-     - 11.5
+     - 923
+     - 153.6
+     - 164.9
+     - 19.3
+     - 98.7
+     - 14.3
    * - ``rx_clk_test``
-     - 918
-     - 303.5
-     - 324.3
-     - 17.4
-     - 182.5
-     - 11.5
+     - 923
+     - 308.8
+     - 329.9
+     - 19.3
+     - 185.5
+     - 14.3
    * - ``ring_clk_func``
      - 165
-     - 151.1
-     - 163.6
-     - 36.8
-     - 98.3
-     - 26.6
+     - 152.8
+     - 165.6
+     - 39.5
+     - 100.8
+     - 29.5
    * - ``ring_clk_test``
      - 165
-     - 326.5
-     - 350.3
-     - 36.8
-     - 191.7
-     - 26.6
+     - 318.9
+     - 342.4
+     - 39.5
+     - 190.4
+     - 29.5
 
-The OCCs' own seven flops on each functional clock are not in the table (49.1 ps on ``core_clk`` and 36.2 ps on ``link_clk`` at SS).
+The OCCs' own seven flops on each functional clock are not in the table (55.4 ps on ``core_clk`` and 36.1 ps on ``link_clk`` at SS).
+
+Release 1.2's ``core_clk`` legs were 258.6 ps (func), 301.7 ps (pulse) and 315.0 ps (shift) at SS, and 169.3, 193.3 and 203.8 ps at FF. Release 2.0's functional leg is 8.7 ps later at SS and 4.6 ps later at FF, the pulse leg 4.9 and 2.9 ps, and the shift leg 1.3 and 0.4 ps. The mean ``core_clk`` arrival at the port registers, which the AXI budgets count from, is 241.9 ps at SS and 152.9 ps at FF in functional operation (release 1.2: 238.1 and 150.5), and 280.8 and 174.9 ps in capture (280.7 and 174.2). A chip balanced to release 1.2 must take the new functional figures, since the functional leg at SS moved by more than 5 ps. With the zero hold budgets, the AXI inputs keep +8.2 ps of hold at FF in capture (release 1.2: +1.1 ps).
 
 Timing models
 -------------
@@ -370,7 +372,7 @@ The block's supplies are ``VDD`` and ``VSS``. The grid uses M1 and M2 followpins
      - 8
      - 6.080, 18.368, 30.656, 42.944, 55.232, 67.520, 79.808, 92.096
 
-Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R180 a point moves to 153.548 um minus y. The mirrored straps do not fall on the R0 positions, so each copy's feed points follow its own orientation. The drop of runs signoff-1, signoff-3 and signoff-4 with these 75 points is 2.21% (13.9 mV) at SS.
+Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R180 a point moves to 153.548 um minus y. The mirrored straps do not fall on the R0 positions, so each copy's feed points follow its own orientation. The drop of runs signoff-1, signoff-3, signoff-4 and signoff-7 with these 75 points is 2.21% (13.9 mV) at SS.
 
 Typical-only SRAM views
 -----------------------
@@ -431,7 +433,7 @@ Releases 1.0, 1.1 and 1.2 (ID 0x0C2C0001 and 0x0C2C0002) carry a fault in the co
 Spare cells, metal revision and decap
 -------------------------------------
 
-The block carries 32 spare clusters of 16 kit cells, 512 cells or 1.5% of the placed cells, fixed on a grid that puts every point of the standard-cell area within 14 um of a cluster (``make check-spares``, run signoff-4). The plan gives their contents and positions. A metal-only revision of the block connects spare cells and changes only wiring and vias, so its GDS replaces the block's without a change to the chip's floorplan, pins or grid, and the chip's checks of the block's abstract stand.
+The block carries 32 spare clusters of 16 kit cells, 512 cells or 1.5% of the placed cells, fixed on a grid that puts every point of the standard-cell area within 14 um of a cluster (``make check-spares``, runs signoff-4 and signoff-7). The plan gives their contents and positions. A metal-only revision of the block connects spare cells and changes only wiring and vias, so its GDS replaces the block's without a change to the chip's floorplan, pins or grid, and the chip's checks of the block's abstract stand.
 
 Bits 3:0 of the ID register (CSR 0x000) give the metal revision, set by tie connections. The base layer set of release 1.1 reads 0x0C2C0001, revision 1, and release 1.2 is revision 2 (0x0C2C0002), a metal-only change of that base that adds STATUS bit 4 from nine spare gates. Release 2.0 is a new base layer set, revision 3 (0x0C2C0003), with STATUS bit 4 in its RTL and the commit pointer crossing corrected (see the erratum above). Software that needs bit 4 reads the ID first, since revision 1 reads bit 4 as 0.
 
@@ -439,7 +441,7 @@ In release 2.0 each revision bit can flip by an edit of M2 alone: its driver's i
 
 The views of release 2.0 replace those of release 1.2. The LEF is the same file as release 1.2's (``make check-lef-frozen``), so the chip's floorplan, pins and grid stand. The netlist, GDS, SPEF, timing models, SDCs and the scan chain description are new, since the layout is new.
 
-The row gaps hold 12,860 decap cells (2,448 um2, run signoff-4) and filler in the gaps too narrow for decap. The kit's Liberty has no decap cell, so the power and IR figures of this note include neither their leakage nor the charge that they hold.
+The row gaps hold 13,220 decap cells (2,529 um2, run signoff-7) and filler in the gaps too narrow for decap. The kit's Liberty has no decap cell, so the power and IR figures of this note include neither their leakage nor the charge that they hold.
 
 Test
 ----
