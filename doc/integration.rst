@@ -377,7 +377,7 @@ Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R1
 Typical-only SRAM views
 -----------------------
 
-The kit has only a typical Liberty view of each SRAM macro, so every figure that passes through a macro is an estimate. The constraints derate the macros' delays by 10% early and late at SS and FF to cover part of that. The view's hold time is 50 ps at every corner, so the flow repairs the macros' inputs against 25 ps of hold uncertainty, 15 ps more than the registers get, and ``make macro-margins`` fails if less than 15 ps of hold slack remains at FF at any macro input in any mode, or if setup into the return buffer is not positive. The table gives the margin of each kind of path, from ``make macro-margins`` on the final database of run signoff-4, worst over the modes. Signoff's own parasitics give the same figures at the worst paths.
+The kit has only a typical Liberty view of each SRAM macro, so every figure that passes through a macro is an estimate. The constraints derate the macros' delays by 10% early and late at SS and FF to cover part of that. The view's hold time is 50 ps at every corner, so the flow repairs the macros' inputs against 25 ps of hold uncertainty, 15 ps more than the registers get, and ``make macro-margins`` fails if less than 15 ps of hold slack remains at FF at any macro input in any mode, or if setup into the return buffer is not positive. The table gives the margin of each kind of path, from ``make macro-margins`` on the final database of run release-2.0, worst over the modes. Signoff's own parasitics give the same figures at the worst paths.
 
 .. list-table:: Margins of paths through the SRAM macros, ps
    :header-rows: 1
@@ -388,37 +388,37 @@ The kit has only a typical Liberty view of each SRAM macro, so every figure that
      - out of, setup (SS)
      - out of, hold
    * - window table, read (``u_remap.u_remap_rd``)
-     - 180.0
-     - 40.8
-     - 521.0
-     - 195.1
+     - 219.2
+     - 21.6
+     - 541.1
+     - 194.2
    * - window table, write (``u_remap.u_remap_wr``)
-     - 203.3
-     - 35.2
-     - 531.8
-     - 201.7
+     - 263.2
+     - 36.5
+     - 533.9
+     - 187.2
    * - return buffer, low (``u_return_buffer.u_retbuf_lo``)
-     - 7.1
-     - 26.0
-     - 565.8
-     - 144.4
+     - 38.0
+     - 26.8
+     - 560.9
+     - 141.6
    * - return buffer, high (``u_return_buffer.u_retbuf_hi``)
-     - 15.4
-     - 28.2
-     - 539.8
-     - 150.8
+     - 38.1
+     - 24.7
+     - 546.7
+     - 147.4
    * - RX FIFO (``u_rxfifo_lo``, ``u_rxfifo_hi``)
-     - 378.3
-     - 26.4
-     - 589.3
-     - 143.0
+     - 347.9
+     - 24.6
+     - 591.9
+     - 144.3
    * - TX FIFO (``u_txfifo_lo``, ``u_txfifo_hi``)
-     - 300.7
-     - 24.3
-     - 701.0
-     - 150.5
+     - 339.8
+     - 26.8
+     - 702.4
+     - 148.6
 
-The setup paths into the return buffer's read address (7.1 ps and 15.4 ps at SS) have the least margin, and they rest on the typical view's setup time and pin capacitance. Every hold path into a macro keeps at least 24.3 ps at FF, so a real macro whose hold time at FF is up to 24 ps longer than the typical view's 50 ps still meets it. Also estimates: the power figure (55.2 mW of the 66.8 mW in run signoff-4 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
+The setup paths into the return buffer's read address (38.0 ps and 38.1 ps at SS) have the least setup margin into a macro, and they rest on the typical view's setup time and pin capacitance. The flow repairs every macro input against 15 ps more setup uncertainty than the registers get, because its extraction gave these paths 11 to 25 ps more slack than sign-off's in earlier builds. Every hold path into a macro keeps at least 21.6 ps at FF, so a real macro whose hold time at FF is up to 21 ps longer than the typical view's 50 ps still meets it. Also estimates: the power figure (55.2 mW of the 66.7 mW in run release-2.0 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
 
 Erratum of releases 1.0, 1.1 and 1.2
 ------------------------------------

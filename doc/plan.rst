@@ -429,7 +429,7 @@ A metal-only fix after first silicon keeps the base layers, so every gate it nee
 
 The kit has no scan flop with a reset, and a spare flop whose clock is tied reaches no clock port, so the scan step leaves both spare flops out of the chains. A fix that uses one adds a register that the chains do not test.
 
-The clusters stand on eight rows of points, from 1 um inside the core's south edge to 1 um inside its north edge, 21.3 um apart. Along each row the core outside the macro keep-outs falls into spans, and a span of length L takes ceil(L / 24 um) clusters at equal spacing, each moved to the nearest free sites clear of the tap cells. A cluster takes two rows, the flops, ties, inverters and buffer in the lower one and the other gates in the upper one, and is fixed. Every point of the standard-cell area is then within about 15 um of a cluster (13.93 um at most in run signoff-4, ``make check-spares``). The lower left corners of the clusters, in um:
+The clusters stand on eight rows of points, from 1 um inside the core's south edge to 1 um inside its north edge, 21.3 um apart. Along each row the core outside the macro keep-outs falls into spans, and a span of length L takes ceil(L / 24 um) clusters at equal spacing, each moved to the nearest free sites clear of the tap cells. A cluster takes two rows, the flops, ties, inverters and buffer in the lower one and the other gates in the upper one, and is fixed. Every point of the standard-cell area is then within about 15 um of a cluster (13.93 um at most in runs signoff-4 and signoff-7, ``make check-spares``). The lower left corners of the clusters, in um:
 
 .. list-table:: Spare cluster positions
    :header-rows: 1

@@ -102,6 +102,30 @@ Each row is one run of the flow from committed files. Slack is the worst setup s
      - 0
      - 32,805
      - 8,703
+   * - signoff-6
+     - b7320b7
+     - GDS, signoff (stopped after the slack check)
+     - -5.5 / -10.3
+     - met
+     - met
+     - met
+     - met
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - signoff-7
+     - 80798fe
+     - GDS, hand-off views, signoff (PASS, recorded)
+     - +1.5 / 0
+     - met
+     - met
+     - met
+     - +0.7 at FF
+     - 0
+     - 0
+     - 33,227
+     - 8,653
 
 Function checks are recorded alike.
 
@@ -180,5 +204,17 @@ Function checks are recorded alike.
      - e624b68
      - make release, both configurations, all checks, release bars
      - SIGNOFF PASS for both, figures equal to signoff-5's; every own check passes except check-spares and check-spares-bad (revision wire of bit 2)
+   * - cdc-gap-1
+     - a27702f
+     - make cdc-fifo-gap: the crossing test under a synchronizer window on revision 2's RTL
+     - fails on a flit as it must: commit 82 to 87 taken as 81, flit 3 of a WRITE sent in place of flit 4 at 15.7 us; 104 TX and 147 RX commits in the window
+   * - cdc-1
+     - b7320b7, a27702f
+     - make cdc-fifo, cdc-fifo-bad, cdc-flush, cdc-flush-bad on revision 3
+     - pass: 15.2 million flits checked, 155,000 commits in the window; 741 flush and reset trials; each bad input fails as it must
+   * - release-2.0
+     - da9a493
+     - make release, all checks, release bars
+     - SIGNOFF PASS, figures equal to signoff-7's; every own check passes, check-spares in full; make release exit 0
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`.

@@ -2,28 +2,30 @@
 
 Sabie-C2C is the chip-to-chip link bridge of a many-core server die, implemented in ASAP7. An AXI4 slave at 1.125 GHz (128-bit data, 48-bit address, 8-bit ID) takes requests from the on-die mesh, cuts them into 64-byte packets, translates them through a 256-entry window table and sends them over a 16-lane link at 1.0 GHz. Read data returns on a forwarded receive clock and leaves the R channel in AXI order per ID, through 32 read tags and a return buffer. A doorbell mailbox runs in each direction, and a 250 MHz register ring carries control, status and window table writes. The block holds eight SRAM macros and is closed in functional, scan-shift and at-speed capture modes.
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 is revision 2 of the block, made as a metal-only change of the release 1.1 layout. It adds STATUS bit 4, write drops pending, which tells software when DROPPED_WRITES is complete while the link stays down (Sabie-C2C interface, Registers). Run gap-1 (`make metal-eco-gap`, `runs/gap-1.rst`) showed the gap on revision 1: after a retrain with a slow write burst in progress, DROPPED_WRITES read 19 after LINK_DOWNS had stepped and 80 after the burst's B response, with the link still down and nothing at the registers to say that the count was not final. The ID register reads 0x0C2C0002.
+Release 2.0 is revision 3 of the block, taped out again from synthesis in the frozen outline with release 1.2's pins. It corrects the commit pointer crossing of both two-clock FIFOs, and it keeps revision 2's STATUS bit 4 in the RTL. The ID register reads 0x0C2C0003.
 
-- The base layers are release 1.1's, built by the same flow from the base RTL in the same run. The ECO stage (`make metal-eco`, eco/) then flips revision bits 0 and 1 and connects nine spare gates of clusters 12 and 25 (a NAND2, a NOR2 and the BUF in cluster 12; two NAND2, two INV, a NOR2 and the AOI21 in cluster 25). It taps seven register outputs and the old D net of the response register, all with their base wiring on M2 to M4 (Sabie-C2C plan, Revision 2).
-- Only M1 to M4 and V1 to V3 changed: an XOR of the two GDS files gives 36 polygons on M1, 109 on V1, 211 on M2, 365 on V2, 226 on M3, 112 on V3 and 52 on M4 (8.5 um2 in all), and none on any other layer. 23 nets were rerouted. No cell was added, removed, moved or resized, and signoff's frozen check held the base layers, pins, outline and V4 to M9 unchanged.
-- The revision 2 RTL and bench are patches applied to a copy (eco/revision2_rtl.patch, eco/revision2_bench.patch). Signoff proves the ECO's netlist equal to the synthesis of the revision 2 RTL and to the RTL itself, and three faults (bit 4 from the flush alone, bit 4 never set, the revision left at 1) must fail the bench.
-- The hand-off views are written from the ECO's database. The LEF and the three SDCs are the same files as release 1.1's, and the scan chain description holds the same lines, since the revision adds no flop.
+**Erratum of releases 1.0, 1.1 and 1.2.** Both two-clock FIFOs (the TX FIFO from core_clk to link_clk and the RX FIFO from rx_clk to core_clk) published their commit pointer to the reader as a Gray count through a two-flop synchronizer, and a commit moves that pointer by a whole packet, five entries for a WRITE or a READ_RESP. When such a commit reaches the reader's synchronizer inside its setup and hold window, the bits can resolve differently, and the reader takes a value that the pointer never held. A value below the reader's own pointer empties the FIFO inside a packet, and the transmitter, which sends a packet's flits without waiting, then sends one flit twice in place of the next, so the far side writes wrong data with no error. A value above the commit would let a reader fetch entries that hold no committed flit. In run cdc-gap-1 (`runs/cdc-gap-1.rst`), with a 40 ps window and drifting clocks, 104 of 2,955 TX commits and 147 of 3,576 RX commits crossed inside the window, and a commit from 82 to 87 taken as 81 sent flit 3 of a WRITE in place of flit 4 after 15.7 us. The RX FIFO did not fail there, and no fetch above the commit was seen. No metal-only fix is practical: the fix needs new flops on both sides of each FIFO's crossing, close to its logic, while the spare clusters hold two flops each, spread over the block, and clocking one would mean editing a clock net routed on M4 to M7. The integration notes give the same erratum.
 
-Release 1.2 is commit e624b68. `make release` from a clean checkout of it (run release-1.2, `runs/release-1.2.rst`) gave **SIGNOFF PASS** under signoff's release bars for both configurations, `sabie_c2c_metal_eco` (the ECO'd design, 31 checks, the faults and the frozen check among them) and `sabie_c2c` (the base layers, 29 checks), in the functional, shift and capture modes at SS and FF, with `signoff/pending` empty and every figure equal to its own record of run signoff-5 (`runs/signoff-5.rst`). Every own check passed on the ECO's database except `check-spares` and `check-spares-bad`, a listed miss (see Closed and open), so `make release` exits 2. Later commits change only documents and run records.
+- The fix: each FIFO's commit pointer crosses as a word held stable under a request and acknowledge handshake, so the reader sees a packet's flits together (Sabie-C2C plan, Two-clock FIFO). It adds nothing while no other commit is crossing, and at most 7.97 ns to a packet's time through either FIFO when one is (at most 11.23 ns from commit to reader in the TX FIFO and 10.78 ns in the RX FIFO). The flush reports now wait for the handshake to settle, so no commit of a session is still crossing when the flush ends, and the FLUSH settle count stays at four link cycles for the credit counts (plan, Flush timing). Throughput holds: 5.00 link cycles per 64-byte write and 5.01 per 64-byte read in the bench's workload.
+- Every multi-bit crossing, twelve in all, is listed in the plan (Crossings) with its source register, width, kind and an assertion in the RTL that holds it. The assertions run in every bench run and in the crossing tests, and the sign-off configuration names the commit words as qualified crossings and their toggles as synchronisers.
+- `make cdc-fifo` runs both FIFOs with a synchronizer model in which a bit that changes within 25 ps before or 15 ps after the edge resolves at random, on drifting clocks, and checks every flit: revision 3 passed 2.06 million TX and 2.44 million RX commits, 44,000 and 111,000 of them in the window (run cdc-1). `make cdc-fifo-gap` runs it on revision 2 from release 1.2's commit and must fail on a flit (run cdc-gap-1). `make cdc-flush` takes the link down (by CSR and by the far side) and resets each of core, link and rx alone at every reader cycle from 0 to 17 after a commit of each FIFO, and checks that nothing of the old session leaves or is popped in the new one (741 trials, all pass). Two faults plant the old jump: without assertions the window test catches it on a flit, and a word that changes while it crosses stops the bench on its assertion.
+- Each revision bit is now a high tie, a driver and a low tie, joined by M2 that the flow draws, so that a bit flips by an M2 edit alone. `make revision-trial` flips all four bits (3 to C) on a copy of the final database: the four bits then read 4'hC through the ties, an XOR of the two GDS files finds 8 polygons (0.0052 um2) on M2 and none on any other layer, and the router's checker and the kit's DRC deck find no new marker around the bits (run signoff-7's database).
 
-Release 1.1 (commit f35e73c, run release-1.1) is the tape-out base: 32 spare clusters of 16 kit cells, the metal revision field in the ID register, decap in the row gaps, a 15 ps SRAM hold margin, and timing models from the project's own timing queries. Release 1.0 is commit bdf1e13 (run release-1.0). Both stay buildable from their commits.
+Release 2.0 is commit da9a493. `make release` from a clean checkout of it (run release-2.0, `runs/release-2.0.rst`, 102 minutes with 14 threads) gave **SIGNOFF PASS** under signoff's release bars in the functional, shift and capture modes at SS and FF, 30 checks with record 20 of 20 against run signoff-7 (`runs/signoff-7.rst`) and faults 5 of 5, with `signoff/pending` empty. Every own check passed, `check-spares` in full and `revision-trial` among them, and `make release` exited 0. The hand-off LEF is release 1.2's file. One target of the job is missed: the `core_clk` functional leg moved by 8.7 ps at SS against release 1.2 (see Closed and open). Later commits change only documents and run records.
 
-![Final layout, release 1.2](doc/layout.png)
+Release 1.2 (commit e624b68, run release-1.2) is revision 2, a metal-only change of the release 1.1 layout that added STATUS bit 4. Release 1.1 (commit f35e73c, run release-1.1) is the tape-out base of revisions 1 and 2, and release 1.0 is commit bdf1e13 (run release-1.0). Each stays buildable from its commit.
 
-The picture is generated by `make layout-picture` from the ECO's final database of run signoff-5: the eight macros, the standard cells and the reserved M7 bands. The revision's wiring is too small to be seen at this scale.
+![Final layout, release 2.0](doc/layout.png)
 
-Hand-off views (in `build/handoff/`, written from the ECO's database by `make signoff`, which runs `make handoff FINAL_BUILD=build/sabie_c2c_metal_eco`; plain `make handoff` writes the base's; Sabie-C2C integration notes, Views):
+The picture is generated by `make layout-picture` from the final database of run signoff-7, whose layout run release-2.0 repeats: the eight macros, the standard cells and the reserved M7 bands.
+
+Hand-off views (in `build/handoff/`, written by `make handoff`; Sabie-C2C integration notes, Views):
 
 | view | checked by |
 |---|---|
-| `sabie_c2c.lef` | `make check-lef`: outline, pin edges and layers against the floorplan's reports, M7 bands open, M9 supply pins |
+| `sabie_c2c.lef` | `make check-lef`: outline, pin edges and layers against the floorplan's reports, M7 bands open, M9 supply pins; `make check-lef-frozen`: the same file as release 1.2's |
 | `6_final.gds` | `make check-views`: KLayout reads top cell, outline and layers, no shape in an M7 band |
 | `6_final.v`, `sabie_c2c_SS.spef`, `sabie_c2c_FF.spef` | `make check-views`: linked and annotated together in OpenSTA |
 | `sabie_c2c_func.sdc`, `_shift.sdc`, `_capture.sdc` | `make check-sdc`: self-contained, no unmatched object or unconstrained endpoint in OpenSTA, within 0.3 ps of the flow's timing |
@@ -33,56 +35,62 @@ Hand-off views (in `build/handoff/`, written from the ECO's database by `make si
 
 ## Targets and results
 
-Figures of the ECO'd design, revision 2, from run release-1.2 (equal to signoff-5's ECO configuration). The base configuration of the same runs gives the release 1.1 figures, which differ by less than 0.01 ps in slack.
+Figures of revision 3 from run release-2.0, equal to those of run signoff-7 (`runs/signoff-7.rst`, the same flow at commit 80798fe with 14 threads), which recorded them.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| setup, all modes | met at SS with extracted parasitics, 5% OCV | +7.2 ps (func and capture, into the return buffer: an estimate), +164.7 ps (shift) | release-1.2 |
-| hold, all modes | met at SS and FF | +1.1 ps at FF (capture; func +3.9, shift +3.3), +4.7 ps at SS (shift) | release-1.2 |
-| SRAM hold margin | at least 15 ps at FF into every macro input, every mode | +24.3 ps (an estimate: typical-only view) | release-1.2, macro-margins |
-| insertion delay | 350 ps per domain, OCC included, nominal (Sabie-C2C plan, Clock trees) | 326.5 ps at most (ring_clk test leg, SS) | release-1.2, check-clocks |
-| skew | 80 ps per domain | 53.9 ps at most (SS), 41.1 ps at FF | release-1.2, check-clocks |
-| SLVT share | at most 28% of cells | 8.50% | release-1.2, check-clocks |
-| static IR drop | 3% per rail at SS | 2.21% (13.9 mV) at the 75 feed points of the integration notes; decap not modelled | release-1.2 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 judged DRC markers, LVS pins and nets match, 0 router violations | release-1.2 |
-| outline (frozen) | die_area_um2 at most 14,736; 1.6:1, 54% starting utilization | 14,735.7 um2 (95.968 x 153.548 um), 54.33% with the spare cells | release-1.2 |
-| metal-only revision | base layers, pins, outline and V4 to M9 unchanged | 0 changes on each; 0 cells added, removed, moved or resized; 23 nets rerouted | release-1.2 frozen |
-| placed cells | about 50,000 (estimate) | 33,292 at `READ_TAGS` = 32, 512 of them spare, 9 of those used by revision 2 | release-1.2 |
-| spare cells | 1 to 2% of placed cells, within about 15 um of every point | 1.54%, 13.93 um | release-1.2, check-spares |
-| M7 reservation | a third of the tracks, symmetric | 512 of 1,500 (34.1%), no block shape in a band | release-1.2, check-floorplan-final |
-| write throughput | 5 link cycles per 64-byte write | 5.00 | release-1.2 bench |
-| read throughput | full link | 5.01 link cycles per 64 bytes | release-1.2 bench |
-| credit return | at most 10 link cycles from the RX FIFO pop | 3.9 from the pop (`make credit-probe`); 10.8 at the ports, which includes the receive path, as information | release-1.2 credit-probe, bench |
-| OCC | two full-width pulses per trigger, none in shift | 2 per trigger, 0 in shift | release-1.2 occ-sim |
-| scan | 16 chains within their domains | 16 chains, 8,244 flops; load, shift, capture and shift pass on the final netlist | release-1.2 scan-sim |
-| coverage | 90% of lines and branches | 99.8% and 99.6% (revision 2 RTL) | release-1.2 |
-| mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20 (revision 2 RTL) | release-1.2 |
-| power | reported | 66.8 mW at SS on the workload, 55.2 mW of it the macros (estimate); decap not modelled | release-1.2 |
+| setup, all modes | met at SS with extracted parasitics, 5% OCV | +1.5 ps (func and capture), +88.3 ps (shift) | signoff-7 |
+| hold, all modes | met at SS and FF | +0.7 ps at FF and SS (shift, `scan_in[5]`), +7.1 ps at FF (func and capture), +8.2 ps on the AXI inputs at FF | signoff-7 |
+| SRAM hold margin | at least 15 ps at FF into every macro input, every mode | +21.6 ps (an estimate: typical-only view); setup into the return buffer +38.0 ps | release-2.0, macro-margins |
+| insertion delay | 350 ps per domain, OCC included, nominal (Sabie-C2C plan, Clock trees) | 318.9 ps at most (ring_clk test leg, SS) | signoff-7, check-clocks |
+| skew | 80 ps per domain | 54.5 ps at most (SS), 40.2 ps at FF | signoff-7, check-clocks |
+| SLVT share | at most 28% of cells | 6.80% | signoff-7, check-clocks |
+| static IR drop | 3% per rail at SS | 2.21% (13.9 mV) at the 75 feed points of the integration notes; decap not modelled | signoff-7 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 judged DRC markers, LVS pins and nets match, 0 router violations | signoff-7 |
+| outline and pins (frozen) | release 1.2's; die_area_um2 at most 14,736 | 14,735.7 um2 (95.968 x 153.548 um); the LEF is release 1.2's file | signoff-7, check-lef-frozen |
+| M7 reservation | a third of the tracks, symmetric | 512 of 1,500 (34.1%), no block shape in a band | check-floorplan-final |
+| placed cells | about 50,000 (estimate) | 33,227 at `READ_TAGS` = 32, 512 of them spare | signoff-7 |
+| spare cells | 1 to 2% of placed cells, within about 15 um of every point; revision bits flip by M2 alone | 1.54%, 13.93 um; the four revision bits pass `revision_wires`, and the trial flip changed only M2 | check-spares, revision-trial |
+| core_clk legs against release 1.2 | within 5 ps at SS and FF | func 267.3 ps at SS (+8.7, a miss) and 173.9 ps at FF (+4.6); pulse 306.6 (+4.9) and 196.2 (+2.9); mean arrival at the port registers 241.9 ps at SS (+3.8) and 152.9 ps at FF (+2.4) | check-clocks, signoff-7 |
+| write throughput | 5 link cycles per 64-byte write | 5.00 | bench |
+| read throughput | full link | 5.01 link cycles per 64 bytes | bench |
+| credit return | at most 10 link cycles from the RX FIFO pop | 3.9 from the pop (`make credit-probe`); 10.8 at the ports, which includes the receive path, as information | credit-probe, bench |
+| commit crossing | no flit wrong under a synchronizer window; no commit crossing at the end of a flush | 15.2 million flits checked on revision 3, revision 2 fails; 741 flush and reset trials pass | cdc-1, cdc-gap-1 |
+| OCC | two full-width pulses per trigger, none in shift | 2 per trigger, 0 in shift | occ-sim |
+| scan | 16 chains within their domains | 16 chains, 8,228 flops; load, shift, capture and shift pass on the final netlist | scan-sim |
+| coverage | 90% of lines and branches | 99.8% and 99.6% | signoff-7 |
+| mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20 | signoff-7 |
+| power | reported | 66.7 mW at SS on the workload, 55.2 mW of it the macros (estimate); decap not modelled | signoff-7 |
 
-Worst path of each mode (release-1.2, ECO configuration; signoff's own extraction):
+Worst path of each mode (signoff-7; signoff's own extraction):
 
 | mode | setup at SS | hold at FF | hold at SS |
 |---|---|---|---|
-| func | +7.2 ps, `u_tag_tracker.tag_complete[0]_reg` to `u_return_buffer.u_retbuf_lo.u_ram/raddr_in[6]` | +3.9 ps, `s_axi_awsize[2]` to `u_axi_slave.u_aw_skid.skid_data[4]_reg` | +28.6 ps, `u_tag_tracker.tag_fields[15].last_reg` to `tag_fields[8].last_reg` |
-| capture | +7.2 ps, the same path as func | +1.1 ps, the same path as func | +28.6 ps, the same path as func |
-| shift | +164.7 ps, `core_rst_n` to `u_tag_tracker.release_valid_reg` | +3.3 ps, `scan_in[5]` to `u_tag_tracker.tag_fields[18].id[5]_reg` | +4.7 ps, the same path as at FF |
+| func | +1.5 ps, `u_tag_tracker.seq_active_reg` to `u_tag_tracker.tag_linked[31]_reg` | +7.1 ps, `aw_addr[35]_reg` to `u_burst_split.slots[0].value[43]_reg` | +27.6 ps, `u_tag_tracker.tag_fields[24].id[5]_reg` to `tag_fields[22].id[7]_reg` |
+| capture | +1.5 ps, the same path as func | +7.1 ps, the same path as func | +27.6 ps, the same path as func |
+| shift | +88.3 ps, `core_rst_n` to `table_index[0]_reg` | +0.7 ps, `scan_in[5]` to `u_tag_tracker.tag_fields[13].id[0]_reg` | +0.7 ps, the same path as at FF |
 
-Setup at FF is +307.9 ps in every mode. Every figure on a path through an SRAM macro rests on the kit's typical-only view with a 10% derate and is an estimate; the integration notes list each macro's margins (`make macro-margins`).
+Setup at FF is at least +336.8 ps in every mode. Every figure on a path through an SRAM macro rests on the kit's typical-only view with a 10% derate and is an estimate; the integration notes list each macro's margins (`make macro-margins`).
+
+Figures that moved against release-1.2: setup at SS +7.153 to +1.5 ps, shift setup +164.7 to +88.3 ps, hold at FF (capture) +1.121 to +7.1 ps, shift hold +3.297 to +0.7 ps, wire length 222,071 to 223,380 um, cells in the synthesized netlist 25,908 to 25,852, placed cells 33,292 to 33,227, insertion at most 326.5 to 318.9 ps, skew 53.9 to 54.5 ps at SS and 41.1 to 40.2 at FF, SLVT 8.50 to 6.80%, power 66.77 to 66.73 mW, scan flops 8,244 to 8,228. IR drop (2.21%), die and cell area are unchanged within 0.1%.
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the constraints of every mode, the flow from synthesis to GDS, the timing models, the tape-out base (release 1.1), and revision 2 as a metal-only ECO with its sign-off (signoff-5 and release-1.2). `signoff/pending` is empty. On a clean clone with an empty HOME, `make ci` passed at commit e1539f3 (the release record) in 769 s; it now also runs the function checks and the faults on the revision 2 RTL.
+Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the revision 3 RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the crossing tests, the constraints of every mode, the flow from synthesis to GDS, the timing models, and release 2.0 (signoff-7 and release-2.0). `signoff/pending` is empty. On a clean clone with an empty HOME, `make ci` passed at commit a93689a in about 14 minutes, beside other runs; it now runs the crossing tests and the faults on the revision 3 RTL.
 
 Open:
 
-- `make check-spares` fails on one item on the ECO's database, and `make check-spares-bad` with it: the router reached the driving tie of revision bit 2 by a V2 stacked on the V1 over the pin, so a flip of bit 2 would change V2 as well as M2. The ECO rerouted bits 0 and 1, which it flips, and both now carry a V1 and M2 on each tie; it leaves bit 2, which it does not change, as the base routed it. Rerouting bit 2 as well was not tried. `make signoff` and `make release` therefore exit non-zero while signoff itself passes. `check-spares` does not trace a bit's net to its load, so it relies on signoff's LVS and routing checks for opens there.
-- The ECO stage reroutes each tapped net as a whole. A tapped net must have its base wiring on M2 to M4 (the stage stops otherwise), so a register whose output runs on M5 or above cannot be tapped yet.
-- A `link_rst_n` or `rx_rst_n` during a flush may lose the count of the writes discarded in the last few nanoseconds before it, in both revisions (Sabie-C2C interface, Resets). In the bench's `rx_rst_n` sweep through a flush of back-to-back writes, one write went uncounted at 25 of 61 offsets.
+- The `core_clk` functional leg is 8.7 ps later than release 1.2's at SS (267.3 against 258.6 ps), more than the 5 ps that a chip balanced to release 1.2 allows, and 4.6 ps later at FF. The pulse and shift legs and the mean arrival at the port registers are within 5 ps (run signoff-7). It is a listed miss: no flow change to pull the functional leg in was tried, and the integration notes give the new figures for the chip's balance.
+- Setup at SS is +1.5 ps (func and capture) and shift hold +0.7 ps, thinner than release 1.2's +7.2 ps and +3.3 ps. The flow's SRAM setup margin moved the worst setup path from the return buffer's read address into the tag tracker.
+- The crossing tests have limits of their own. The window model replaces `c2c_sync` only, so the commit word's own path into `commit_seen` is a plain register there, held by the writer's `commit_word_stable` assertion and the 0.8 ns crossing bound; with the assertions off the test does not catch a word that changes while it crosses. In `make cdc-fifo` the RX FIFO never fills, `read_discard` is tied low and resets come only at the start. `make cdc-flush` uses ideal synchronizers, so it cannot show the margin that the settled reports give against real path delays: its bad input fails only with the settle wait removed as well, and then in 2 of 99 trials.
+- A WRITE whose last flit leaves just before the link goes down is discarded by the far side's hold-back rule (interface, Link down) but counted by this block as sent, so it is neither received nor counted in DROPPED_WRITES. The flush sweep saw 3 to 12 in each TX run and reports them without failing. This holds in every revision and is not acted on.
+- The ECO setup of the head connects no spare, so `make check-spares-bad` does not run its four cases of spare connections (input on a tie, output moved, unlisted spare, setup cut); they run only with an ECO setup that uses spares. The ECO stage reroutes each tapped net as a whole, so a net whose base wiring reaches M5 or above cannot be tapped yet.
+- A `link_rst_n` or `rx_rst_n` during a flush may lose the count of the writes discarded in the last few nanoseconds before it, in every revision (Sabie-C2C interface, Resets). In the bench's `rx_rst_n` sweep through a flush of back-to-back writes, one write went uncounted at 25 of 61 offsets (release 1.2).
 - The hand-off SDCs end with a short section that OpenSTA needs to time every endpoint: clocked delays on the held ports and, in shift, the clock gates' test enables held at 0, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. The project's own mode constraints do not have these lines, so OpenSTA leaves endpoints unconstrained with them, while signoff times them.
 - The kit's Liberty has no decap cell, so power and IR leave out the decap's leakage and charge.
-- Noted and not acted on: the ring test leg's derated late arrival (350.3 ps) is just over 350 ps, while the nominal figure that the target is measured by is 326.5 ps (Sabie-C2C plan, Clock trees); the DRC deck runs on sampled windows, as signoff samples them; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck; the flow's SS and FF SPEF files are equal, since its extraction has one rule set (signoff extracts its own); one mutant of the clock gate wrapper survives in both configurations (29 of 30 caught).
+- Noted and not acted on: the DRC deck runs on sampled windows, as signoff samples them; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck; the flow's SS and FF SPEF files are equal, since its extraction has one rule set (signoff extracts its own); one mutant of the clock gate wrapper survives (29 of 30 caught).
 
-RTL freeze is declared at commit 93ca6fd, with the outline frozen at a die of 95.968 um by 153.548 um (die_area_um2 14,735.7) and a core of 93.960 um by 151.470 um, derived in doc/plan.rst. The tape-out base's RTL changes (the spare clusters and the revision field) have the release 1.0 review as their reason (doc/design_review.rst, Tape-out base). The base layers are frozen at release 1.1: the base RTL and flow scripts stay as they are, and revision 2's RTL and bench changes are patches in eco/ that make applies to a copy, with run gap-1 as their reason (doc/design_review.rst, Revision 2). Later changes need a reason from a report, a review or a failing test.
+RTL freeze is declared again at commit b7320b7, the revision 3 RTL, with the commit pointer fault of the design review's revision 3 cases (C-1) and run cdc-gap-1 as its reason. The outline stays frozen at a die of 95.968 um by 153.548 um (die_area_um2 14,735.7) and a core of 93.960 um by 151.470 um, with release 1.2's pins, derived in doc/plan.rst. The revision 2 patches and the ECO configuration belonged to the release 1.1 base and are no longer at the head; the metal-only ECO stage stays for revisions of the 2.0 base. Later changes need a reason from a report, a review or a failing test.
 
 ## Use
 
@@ -90,8 +98,8 @@ The installed `signoff` command is the project's sign-off and is required; only 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow through placement, the early sign-off run on the placed database, the floorplan check, the OCC and four-state reset simulations with their bad cases, then signoff lock, design, bench, coverage and mutants on the base RTL, and the same with the faults on the revision 2 RTL |
-| `make signoff` | the base flow from synthesis to GDS, the metal-only ECO on its final database, the hand-off views from the ECO's database, `signoff run` with `--record` on the base's configuration and the ECO's side by side, and the project's own checks on the ECO's database; fails unless both give SIGNOFF PASS and every own check passes |
+| `make ci` | the test command: the flow through placement, the early sign-off run on the placed database, the floorplan check, the OCC, four-state reset and crossing simulations with their bad cases, then signoff lock, design, bench, coverage, mutants and faults |
+| `make signoff` | the flow from synthesis to GDS, the hand-off views, `signoff run` with `--record` and, beside it, the project's own checks on the final database; fails unless signoff gives SIGNOFF PASS and every own check passes |
 | `make bench` | signoff lock, design and bench only |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make finish` | the back-end stages, through the final database, DEF, netlist, SPEF and GDS |
@@ -102,8 +110,11 @@ The installed `signoff` command is the project's sign-off and is required; only 
 | `make check-clocks` | insertion delay and skew of every clock leg at SS and FF, and the SLVT share, on the final layout; `check-clocks-bad` must see it fail |
 | `make check-lef`, `make check-views`, `make check-sdc`, `make check-model` | the hand-off views checked by use: the LEF against the floorplan, the GDS in KLayout, netlist and SPEF in OpenSTA, each mode's SDC against the flow's timing, and each timing model alone against flat timing; each has a `-bad` target that must see it fail |
 | `make macro-margins` | worst setup and hold into and out of each SRAM macro, in every mode at SS and FF, held to the SRAM hold margin and a positive setup into the return buffer; `macro-margins-bad` must see it fail |
-| `make check-spares` | the spare clusters, their grid, ties and connections, the spares that the ECO uses, the revision pairs against the RTL copy's REVISION and their wires, and the decap count, on the final database; `check-spares-bad` must see each item fail |
-| `make metal-eco` | revision 2 as a metal-only ECO on the base's final database, in `build/sabie_c2c_metal_eco/`: the patched RTL copy, the edit, routing rounds on M2 to M4 with every other net held, the layers changed (DEF shapes and GDS XOR) and the changed nets' slack; `make metal-eco-gap` runs the revision 2 bench on the revision 1 RTL and must fail (run gap-1) |
+| `make check-spares` | the spare clusters, their grid, ties and connections, the spares that an ECO uses, the revision bits against the RTL's REVISION and their M2 wiring, and the decap count, on the final database; `check-spares-bad` must see each item fail |
+| `make metal-eco` | a metal-only ECO on the final database, as eco/metal_eco_setup.tcl gives it (now no change), in `build/sabie_c2c_metal_eco/`: the edit, revision bit flips by M2, routing rounds on M2 to M4 with every other net held, the layers changed (DEF shapes and GDS XOR) and the changed nets' slack |
+| `make revision-trial` | all four revision bits flipped (3 to C) on a copy of the final database; fails if a layer other than M2 changes, the ties do not read 4'hC, or the router's checker or the kit's deck finds a new marker |
+| `make cdc-fifo`, `make cdc-flush` | the crossing tests: both FIFOs under a synchronizer window model, and link downs and resets at every phase of a commit; each has a `-bad` target, and `make cdc-fifo-gap` runs the first on revision 2 and must fail |
+| `make check-lef-frozen` | the hand-off LEF against the digest of release 1.2's; `check-lef-frozen-bad` must see it fail |
 | `make release` | `make signoff` with signoff's release bars, under which nothing may be open |
 | `make credit-probe` | the workload run on the RTL with a probe on the RX FIFO pop, for the credit return time that the ports do not show; `credit-probe-bad` must see it fail |
 
