@@ -356,7 +356,7 @@ A clock leg is the path from a clock port through its OCC or test mux in one mod
 - The insertion delay of a sink is midway between its early and late arrival. With the symmetric 5% OCV derate of the constraints, that is the arrival without derate, the nominal delay of the built tree.
 - A leg's insertion delay is the largest over its sinks, and its skew is the spread of those midway arrivals.
 
-The chip balances the mesh routers' clocks against this nominal figure, because the OCV derate is a timing margin applied to each path's launch and capture sides in the block's and the chip's own analysis, and not a shift of the point that the chip's tree must meet. The AXI budgets count from the same midway arrival, so the chip and the block meet at one reference. The derated late arrival of each leg is listed beside the insertion delay in the results table: on the test legs at SS it reaches 350.3 ps (ring clock) and 324.3 ps (rx clock), against nominal figures of 326.5 ps and 303.5 ps (run signoff-4), so a chip that balances against the late arrival must use those figures.
+The chip balances the mesh routers' clocks against this nominal figure, because the OCV derate is a timing margin applied to each path's launch and capture sides in the block's and the chip's own analysis, and not a shift of the point that the chip's tree must meet. The AXI budgets count from the same midway arrival, so the chip and the block meet at one reference. The derated late arrival of each leg is listed beside the insertion delay in the results table: on the test legs at SS it reaches 342.4 ps (ring clock) and 329.9 ps (rx clock), against nominal figures of 318.9 ps and 308.8 ps (run release-2.0), so a chip that balances against the late arrival must use those figures.
 
 Floorplan
 ---------

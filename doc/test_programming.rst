@@ -150,7 +150,7 @@ Cells outside the chains
      - cells
      - reason
    * - ``clock_gate``
-     - 624 ``ICGx5``
+     - 643 ``ICGx5``
      - functional clock gates, held open in shift by ``scan_en`` on SE
    * - ``occ_control``
      - 15 flops and 2 ``ICGx1``
@@ -158,6 +158,9 @@ Cells outside the chains
    * - ``reset_synchronizer``
      - 22 ``DFFASRHQNx1``
      - two stages in each of the 11 reset synchronizers, which have an asynchronous reset and no scan twin, and are bypassed in test mode
+   * - ``other``
+     - 32 ``DFFHQNx1`` and 32 ``DFFASRHQNx1``
+     - the two spare flops of each spare cluster, whose clock is tied and reaches no clock port, and one of which has an asynchronous reset
 
 Synthesis merged the two OCCs' trigger flops, which are identical, so ``u_occ_a.trigger_reg`` triggers both controllers. The reasons for the flops are those that the flow recorded when it replaced the flops by scan flops.
 

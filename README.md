@@ -11,7 +11,7 @@ Release 2.0 is revision 3 of the block, taped out again from synthesis in the fr
 - The fix: each FIFO's commit pointer crosses as a word held stable under a request and acknowledge handshake, so the reader sees a packet's flits together (Sabie-C2C plan, Two-clock FIFO). It adds nothing while no other commit is crossing, and at most 7.97 ns to a packet's time through either FIFO when one is (at most 11.23 ns from commit to reader in the TX FIFO and 10.78 ns in the RX FIFO). The flush reports now wait for the handshake to settle, so no commit of a session is still crossing when the flush ends, and the FLUSH settle count stays at four link cycles for the credit counts (plan, Flush timing). Throughput holds: 5.00 link cycles per 64-byte write and 5.01 per 64-byte read in the bench's workload.
 - Every multi-bit crossing, twelve in all, is listed in the plan (Crossings) with its source register, width, kind and an assertion in the RTL that holds it. The assertions run in every bench run and in the crossing tests, and the sign-off configuration names the commit words as qualified crossings and their toggles as synchronisers.
 - `make cdc-fifo` runs both FIFOs with a synchronizer model in which a bit that changes within 25 ps before or 15 ps after the edge resolves at random, on drifting clocks, and checks every flit: revision 3 passed 2.06 million TX and 2.44 million RX commits, 44,000 and 111,000 of them in the window (run cdc-1). `make cdc-fifo-gap` runs it on revision 2 from release 1.2's commit and must fail on a flit (run cdc-gap-1). `make cdc-flush` takes the link down (by CSR and by the far side) and resets each of core, link and rx alone at every reader cycle from 0 to 17 after a commit of each FIFO, and checks that nothing of the old session leaves or is popped in the new one (741 trials, all pass). Two faults plant the old jump: without assertions the window test catches it on a flit, and a word that changes while it crosses stops the bench on its assertion.
-- Each revision bit is now a high tie, a driver and a low tie, joined by M2 that the flow draws, so that a bit flips by an M2 edit alone. `make revision-trial` flips all four bits (3 to C) on a copy of the final database: the four bits then read 4'hC through the ties, an XOR of the two GDS files finds 8 polygons (0.0052 um2) on M2 and none on any other layer, and the router's checker and the kit's DRC deck find no new marker around the bits (run signoff-7's database).
+- Each revision bit is now a high tie, a driver and a low tie, joined by M2 that the flow draws, so that a bit flips by an M2 edit alone. `make revision-trial` flips all four bits (3 to C) on a copy of the final database: the four bits then read 4'hC through the ties, an XOR of the two GDS files finds 8 polygons (0.0052 um2) on M2 and none on any other layer, and the router's checker and the kit's DRC deck find no new marker around the bits (runs signoff-7 and release-2.0).
 
 Release 2.0 is commit da9a493. `make release` from a clean checkout of it (run release-2.0, `runs/release-2.0.rst`, 102 minutes with 14 threads) gave **SIGNOFF PASS** under signoff's release bars in the functional, shift and capture modes at SS and FF, 30 checks with record 20 of 20 against run signoff-7 (`runs/signoff-7.rst`) and faults 5 of 5, with `signoff/pending` empty. Every own check passed, `check-spares` in full and `revision-trial` among them, and `make release` exited 0. The hand-off LEF is release 1.2's file. One target of the job is missed: the `core_clk` functional leg moved by 8.7 ps at SS against release 1.2 (see Closed and open). Later commits change only documents and run records.
 
@@ -76,7 +76,7 @@ Figures that moved against release-1.2: setup at SS +7.153 to +1.5 ps, shift set
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the revision 3 RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the crossing tests, the constraints of every mode, the flow from synthesis to GDS, the timing models, and release 2.0 (signoff-7 and release-2.0). `signoff/pending` is empty. On a clean clone with an empty HOME, `make ci` passed at commit a93689a in about 14 minutes, beside other runs; it now runs the crossing tests and the faults on the revision 3 RTL.
+Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the revision 3 RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the crossing tests, the constraints of every mode, the flow from synthesis to GDS, the timing models, and release 2.0 (signoff-7 and release-2.0). `signoff/pending` is empty. On a clean clone with an empty HOME, `make ci` passed at commit f63010b (the release record) in 835 s. It runs the crossing tests and the faults on the revision 3 RTL.
 
 Open:
 
