@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/grade.mk
 include eco/metal_eco.mk
 include tests/occ/occ.mk
 include tests/reset4/reset4.mk
@@ -19,6 +20,7 @@ include model/model.mk
 include $(sort $(wildcard tests/handoff/*.mk))
 include tests/margins/margins.mk
 include tests/spares/spares.mk
+include tests/grade/grade.mk
 
 .PHONY: help lock bench ci early signoff check-floorplan-final
 
@@ -49,6 +51,7 @@ ci: lock
 	$(MAKE) --no-print-directory check-floorplan-cases
 	$(MAKE) --no-print-directory occ-sim occ-sim-bad reset4-sim reset4-sim-bad
 	$(MAKE) --no-print-directory $(CDC_CHECKS)
+	$(MAKE) --no-print-directory check-grade-config check-grade-config-bad
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j 6 --out $(SIGNOFF_OUT)/function
 
 # the readme's picture is generated from the newest database of the flow

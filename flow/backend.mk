@@ -5,11 +5,11 @@ BACKEND_CPUS ?= $(shell n=$$(nproc); echo $$((n > $(BACKEND_THREADS) ? n - $(BAC
 backend_run = $(flow_env) FLOW_THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen \
 	taskset -c $(BACKEND_CPUS) $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 
-backend_libraries = $(flow_libraries) flow/backend.tcl flow/scan.tcl $(flow_setup) $(wildcard constraints/*.sdc)
-cts_inputs = $(FLOW_BUILD)/3_place.odb flow/$(FLOW_BLOCK)/clock.tcl flow/$(FLOW_BLOCK)/hold.tcl $(backend_libraries)
-route_inputs = $(FLOW_BUILD)/4_cts.odb flow/$(FLOW_BLOCK)/route.tcl $(backend_libraries)
-eco_inputs = $(FLOW_BUILD)/5_route.odb flow/$(FLOW_BLOCK)/eco.tcl $(backend_libraries)
-finish_inputs = $(FLOW_BUILD)/5_eco.odb flow/$(FLOW_BLOCK)/finish.tcl $(backend_libraries)
+backend_libraries = $(flow_libraries) flow/backend.tcl flow/scan.tcl $(flow_setup) $(sort $(wildcard constraints/*.sdc $(dir $(FLOW_SDC))*.sdc))
+cts_inputs = $(FLOW_BUILD)/3_place.odb $(call block_script,clock.tcl) $(call block_script,hold.tcl) $(backend_libraries)
+route_inputs = $(FLOW_BUILD)/4_cts.odb $(call block_script,route.tcl) $(backend_libraries)
+eco_inputs = $(FLOW_BUILD)/5_route.odb $(call block_script,eco.tcl) $(backend_libraries)
+finish_inputs = $(FLOW_BUILD)/5_eco.odb $(call block_script,finish.tcl) $(backend_libraries)
 
 .PHONY: cts route eco finish
 

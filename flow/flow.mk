@@ -15,17 +15,21 @@ RTL_DEFINES := $(if $(wildcard design.json),$(call design_key,defines))
 endif
 
 flow_libraries = $(sort $(wildcard flow/lib/*.tcl))
-flow_setup = flow/$(FLOW_BLOCK)/setup.tcl
+# a block whose scripts source another block's names that folder in FLOW_BASE_DIR, so that a change
+# there reruns its stages too
+FLOW_BASE_DIR ?=
+block_script = flow/$(FLOW_BLOCK)/$(1) $(if $(FLOW_BASE_DIR),$(FLOW_BASE_DIR)/$(1))
+flow_setup = $(call block_script,setup.tcl)
 flow_env = FLOW_DIR=flow BLOCK_DIR=flow/$(FLOW_BLOCK) BUILD_DIR=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) \
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" RTL_DEFINES="$(RTL_DEFINES)"
 openroad_run = $(flow_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads 6 -exit
 
 synth_inputs = $(RTL_FILES) flow/synth.tcl flow/lib/platform.tcl $(flow_setup)
-floorplan_inputs = $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth_units.txt flow/$(FLOW_BLOCK)/floorplan.tcl flow/$(FLOW_BLOCK)/spares.tcl \
-	flow/$(FLOW_BLOCK)/pdn.tcl flow/scan.tcl $(flow_setup) $(flow_libraries)
+floorplan_inputs = $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth_units.txt $(call block_script,floorplan.tcl) $(call block_script,spares.tcl) \
+	$(call block_script,pdn.tcl) flow/scan.tcl $(flow_setup) $(flow_libraries)
 flow_sdc_files = $(wildcard $(FLOW_SDC)) \
 	$(filter-out /%,$(shell sed -n 's/^ *source  *\([^ ;]*\).*/\1/p' $(wildcard $(FLOW_SDC)) /dev/null))
-place_inputs = $(FLOW_BUILD)/2_floorplan.odb flow/$(FLOW_BLOCK)/place.tcl flow/scan.tcl $(flow_setup) \
+place_inputs = $(FLOW_BUILD)/2_floorplan.odb $(call block_script,place.tcl) flow/scan.tcl $(flow_setup) \
 	$(flow_libraries) $(flow_sdc_files)
 
 # a stamp holds the hash of a stage's input files and settings and is rewritten only when that hash

@@ -1,0 +1,1 @@
+source constraints/sabie_c2c_ports.sdc

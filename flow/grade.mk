@@ -1,0 +1,38 @@
+# the 1.25 GHz core speed grade: the same rtl through its own constraints, flow settings, build
+# folder and sign-off configuration; make grade-TARGET runs TARGET for it
+GRADE := sabie_c2c_1p25g
+grade_settings := FLOW_BLOCK=$(GRADE) FLOW_BASE_DIR=flow/sabie_c2c FLOW_SDC=constraints/$(GRADE)/sabie_c2c_flow.sdc \
+	CONFIG=signoff/$(GRADE).toml SIGNOFF_OUT=build/signoff_1p25g HANDOFF_DIR=build/handoff_1p25g
+
+grade-%:
+	$(MAKE) --no-print-directory $(grade_settings) $*
+
+# the gap: the base's final database timed under the grade's constraints, with the parasitics of the
+# base's sign-off run, at SS and FF in each mode; then the flow's own constraints against the
+# functional mode's on the same parasitics
+GAP_BUILD ?= build/sabie_c2c
+GAP_PARASITICS ?= build/signoff/full/parasitics
+GAP_CLOCKS ?= build/clocks/clock_tree_slow.txt
+GAP_DIR := build/grade_gap
+gap_corner_spef = $(if $(filter slow,$(1)),SS,FF)
+gap_run = FLOW_DIR=flow BLOCK_DIR=flow/$(GRADE) BUILD_DIR=$(GAP_DIR) FLOW_CORNER=$(1) GAP_DB=$(GAP_BUILD)/6_final.odb \
+	GAP_SPEF=$(GAP_PARASITICS)/$(call gap_corner_spef,$(1)).spef GAP_SDC=$(2) GAP_OUT=$(GAP_DIR)/$(3) $(4) \
+	taskset -c $(BACKEND_CPUS) $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/timing_gap.tcl > $(GAP_DIR)/$(3).log 2>&1 \
+	|| { tail -20 $(GAP_DIR)/$(3).log; exit 1; }
+
+.PHONY: grade-gap
+grade-gap:
+	@mkdir -p $(GAP_DIR)
+	@for corner in slow fast; do for mode in func capture shift; do \
+		$(call gap_run,$$corner,constraints/$(GRADE)/sabie_c2c_$$mode.sdc,$${mode}_$$corner) & \
+	done; done; wait
+	@$(call gap_run,slow,constraints/$(GRADE)/sabie_c2c_func.sdc,compare_func_slow,GAP_SLACK_PS=100)
+	@$(call gap_run,slow,constraints/$(GRADE)/sabie_c2c_flow.sdc,compare_flow_slow,GAP_SLACK_PS=100)
+	python3 flow/timing_gap.py classes $(foreach mode,func capture shift,$(GAP_DIR)/$(mode)_slow.setup.json) \
+		$(foreach mode,func capture shift,$(GAP_DIR)/$(mode)_fast.setup.json) \
+		$(foreach mode,func capture shift,$(GAP_DIR)/$(mode)_fast.hold.json) \
+		$(foreach mode,func capture shift,$(GAP_DIR)/$(mode)_slow.hold.json) > $(GAP_DIR)/classes.txt
+	python3 flow/timing_gap.py crossings $(GAP_DIR)/func_slow.crossings.json $(GAP_CLOCKS) 800 > $(GAP_DIR)/crossings.txt
+	python3 flow/timing_gap.py compare $(GAP_DIR)/compare_func_slow.setup.json $(GAP_DIR)/compare_flow_slow.setup.json \
+		> $(GAP_DIR)/compare.txt
+	@cat $(GAP_DIR)/classes.txt $(GAP_DIR)/crossings.txt $(GAP_DIR)/compare.txt

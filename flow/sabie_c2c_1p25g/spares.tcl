@@ -1,0 +1,1 @@
+source $::env(FLOW_DIR)/sabie_c2c/spares.tcl

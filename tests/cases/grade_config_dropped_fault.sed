@@ -1,0 +1,1 @@
+/^patch = "tests\/cases\/revision_two.patch"$/,/^fails = "bench"$/d

@@ -1,0 +1,1 @@
+s/^patience = 4$/patience = 8/
