@@ -216,5 +216,9 @@ Function checks are recorded alike.
      - da9a493
      - make release, all checks, release bars
      - SIGNOFF PASS, figures equal to signoff-7's; every own check passes, check-spares in full; make release exit 0
+   * - grade-gap-1
+     - 9a59aa4
+     - release 2.0's layout timed under the 1.25 GHz grade's constraints (signoff --only timing, make grade-gap)
+     - func and capture -87.4 ps at SS, 395 and 403 endpoints, -12.4 ns; shift -11.7 ps on core_rst_n; hold passes; flow and signoff differ by 25.0 ps on SRAM inputs only, from the pin uncertainty
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`.
