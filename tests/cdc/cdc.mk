@@ -1,4 +1,7 @@
-CDC_BUILD := build/cdc
+CORE_PERIOD_PS ?= 888.9
+CDC_PERIOD_SUFFIX := $(if $(filter-out 888.9,$(CORE_PERIOD_PS)),_$(CORE_PERIOD_PS))
+CDC_PERIOD_ARG := $(if $(CDC_PERIOD_SUFFIX), +core_period_ps=$(CORE_PERIOD_PS))
+CDC_BUILD := build/cdc$(CDC_PERIOD_SUFFIX)
 CDC_GAP_BUILD := build/cdc_gap
 CDC_GAP_COMMIT := e624b68
 CDC_SEED ?= 1
@@ -21,9 +24,10 @@ cdc_build = mkdir -p $(1) && \
 	$(CDC_MODELS) $(addprefix $(2)/,$(filter-out rtl/c2c_sync.sv,$(3))) tests/cdc/cdc_fifo_tb.sv \
 	> $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; echo "cdc fifo: build failed"; exit 1; }
 
-# verilator's own line at the finish is left out of the record, so that the bench's verdict is its last line
+# $(1) build folder, $(2) further plusargs; verilator's own line at the finish is left out of the record,
+# so that the bench's verdict is its last line
 cdc_run = taskset -c $(CDC_CPUS) timeout 300 $(1)/bench +verilator+quiet +verilator+seed+$(CDC_SEED) +sync_seed=$(CDC_SEED) \
-	+run_us=$(CDC_RUN_US) +sync_setup_ps=$(CDC_SETUP_PS) +sync_hold_ps=$(CDC_HOLD_PS) > $(1)/bench.log 2>&1; \
+	+run_us=$(CDC_RUN_US) +sync_setup_ps=$(CDC_SETUP_PS) +sync_hold_ps=$(CDC_HOLD_PS)$(2) > $(1)/bench.log 2>&1; \
 	echo $$? > $(1)/run.status; \
 	grep -v '^- .*: Verilog \$$finish$$' $(1)/bench.log > $(1)/run.log
 
@@ -33,10 +37,11 @@ cdc_failed_on_flit = grep -q '^flit check failed' $(1)/run.log && test "$$(tail 
 
 cdc-fifo:
 	@$(call cdc_build,$(CDC_BUILD),.,$(CDC_FILES))
-	@$(call cdc_run,$(CDC_BUILD)); cat $(CDC_BUILD)/run.log; \
+	@$(call cdc_run,$(CDC_BUILD),$(CDC_PERIOD_ARG)); cat $(CDC_BUILD)/run.log; \
 	test "$$(cat $(CDC_BUILD)/run.status)" = 0 && test "$$(tail -n 1 $(CDC_BUILD)/run.log)" = "TEST PASS"
 
-# revision 2's fifo, which crossed the commit pointer as a Gray count, must fail on a flit
+# revision 2's fifo, which crossed the commit pointer as a Gray count, must fail on a flit; it runs at
+# the base core period whatever CORE_PERIOD_PS says
 cdc-fifo-gap:
 	@rm -rf $(CDC_GAP_BUILD) && mkdir -p $(CDC_GAP_BUILD)/src
 	@git archive $(CDC_GAP_COMMIT) rtl eco/revision2_rtl.patch | tar -x -C $(CDC_GAP_BUILD)/src
@@ -56,7 +61,7 @@ cdc-fifo-bad:
 		rm -rf $$folder && mkdir -p $$folder/src && cp -r rtl $$folder/src/ && \
 		(cd $$folder/src && patch -s -p1 < $(CURDIR)/tests/cases/$$case.patch) || { echo "$$case: the patch does not apply"; exit 1; }; \
 		$(call cdc_build,$$folder,$$folder/src,$(CDC_FILES)); \
-		$(call cdc_run,$$folder); \
+		$(call cdc_run,$$folder,$(CDC_PERIOD_ARG)); \
 		grep -E '^(flit|progress|drain) check failed|^  |%Error|^TEST' $$folder/run.log | head -20; \
 		case $$case in \
 		*_unchecked) \

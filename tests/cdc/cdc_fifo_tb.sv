@@ -1,16 +1,20 @@
 `timescale 1ns/1ps
 
 // The period drifts by a fixed offset and a slow triangular sweep, so that the edges of two
-// clocks pass through every relative phase on the 1 ps grid.
+// clocks pass through every relative phase on the 1 ps grid. PERIOD_PLUSARG names a plusarg that
+// replaces NOMINAL_NS at run time, in ps.
 module cdc_clock #(
-  parameter real NOMINAL_NS = 1.0,
-  parameter real OFFSET_PPM = 0.0,
-  parameter real SWEEP_PPM = 0.0,
-  parameter real SWEEP_US = 30.0
+  parameter real   NOMINAL_NS = 1.0,
+  parameter real   OFFSET_PPM = 0.0,
+  parameter real   SWEEP_PPM = 0.0,
+  parameter real   SWEEP_US = 30.0,
+  parameter string PERIOD_PLUSARG = ""
 ) (
   output logic clk
 );
 
+  real nominal;
+  real period_ps;
   real start;
   real edge_time;
   real ppm;
@@ -23,13 +27,16 @@ module cdc_clock #(
   endfunction
 
   initial begin
+    nominal = NOMINAL_NS;
+    if (PERIOD_PLUSARG != "" && $value$plusargs({PERIOD_PLUSARG, "=%f"}, period_ps))
+      nominal = period_ps / 1000.0;
     start = $urandom_range(999) / 1000.0;
-    edge_time = $urandom_range(999) / 1000.0 * NOMINAL_NS;
+    edge_time = $urandom_range(999) / 1000.0 * nominal;
     clk = 1'b0;
     forever begin
       position = edge_time / (SWEEP_US * 1000.0) + start;
       ppm = OFFSET_PPM + SWEEP_PPM * triangle(position);
-      edge_time = edge_time + NOMINAL_NS * (1.0 + ppm * 1.0e-6) / 2.0;
+      edge_time = edge_time + nominal * (1.0 + ppm * 1.0e-6) / 2.0;
       #(edge_time - $realtime);
       clk = ~clk;
     end
@@ -533,7 +540,8 @@ module cdc_fifo_tb;
   logic rx_clk;
 
   // nominal periods of the specification, each off by a fixed offset and swept slowly
-  cdc_clock #(.NOMINAL_NS(0.8889), .OFFSET_PPM(150.0), .SWEEP_PPM(600.0), .SWEEP_US(29.0)) u_core_clock (.clk(core_clk));
+  cdc_clock #(.NOMINAL_NS(0.8889), .OFFSET_PPM(150.0), .SWEEP_PPM(600.0), .SWEEP_US(29.0), .PERIOD_PLUSARG("core_period_ps"))
+    u_core_clock (.clk(core_clk));
   cdc_clock #(.NOMINAL_NS(1.0), .OFFSET_PPM(-120.0), .SWEEP_PPM(500.0), .SWEEP_US(37.0)) u_link_clock (.clk(link_clk));
   cdc_clock #(.NOMINAL_NS(1.0), .OFFSET_PPM(90.0), .SWEEP_PPM(700.0), .SWEEP_US(23.0)) u_rx_clock (.clk(rx_clk));
 

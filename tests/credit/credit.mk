@@ -1,4 +1,6 @@
-CREDIT_BUILD := build/credit
+CORE_PERIOD_PS ?= 888.9
+CREDIT_BUILD := build/credit$(if $(filter-out 888.9,$(CORE_PERIOD_PS)),_$(CORE_PERIOD_PS))
+CREDIT_PERIOD_NS = $(shell awk -v period=$(CORE_PERIOD_PS) 'BEGIN { print period / 1000 }')
 CREDIT_LIMIT := 10.0
 CREDIT_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CREDIT_MODELS := tests/credit/cells.v tests/reset4/fakeram_256x64.v macros/fakeregfile_128x64.v
@@ -12,7 +14,7 @@ CREDIT_BAD_CASES := credit_late_pop
 credit_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DCREDIT_PROBE --top-module sabie_c2c_tb -Itb -Irtl -Imodel \
 	--Mdir $(1) -o bench $(CREDIT_MODELS) $(2) $(CREDIT_BENCH) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
-credit_run = timeout 600 $(1)/bench +verilator+seed+1 +test=workload +period_ns=0.8889 > $(1)/run.log 2>&1; \
+credit_run = timeout 600 $(1)/bench +verilator+seed+1 +test=workload +period_ns=$(CREDIT_PERIOD_NS) > $(1)/run.log 2>&1; \
 	grep -E '^(PROBE|FIGURE credit)' $(1)/run.log; \
 	value=$$(sed -n 's/^PROBE credit_return_from_pop_link_cycles //p' $(1)/run.log); \
 	test -n "$$value" || { echo "credit probe: no figure"; tail -5 $(1)/run.log; exit 1; }

@@ -28,6 +28,7 @@ module occ_tb;
   int unsigned random_state;
   int seed;
   int rounds;
+  real core_period;
   int failures;
   int shift_edges;
   int extra_edges;
@@ -67,8 +68,7 @@ module occ_tb;
   endtask
 
   for (genvar index = 0; index < OCC_COUNT; index++) begin : occ
-    localparam real PERIOD = (index == 0) ? 888.9 : 1000.0;
-    localparam real HALF = PERIOD / 2.0;
+    real period;
 
     logic func_clk;
     wire clk;
@@ -114,10 +114,10 @@ module occ_tb;
       forever begin
         func_rise_time = $realtime;
         func_clk = 1'b1;
-        #(HALF);
+        #(period / 2.0);
         func_fall_time = $realtime;
         func_clk = 1'b0;
-        #(HALF);
+        #(period / 2.0);
       end
     end
 
@@ -136,7 +136,7 @@ module occ_tb;
       if (rise_valid) begin
         high_time = $realtime - rise_time;
         if (rise_func && func_clk === 1'b0 && func_fall_time == $realtime
-            && high_time > HALF - TOLERANCE && high_time < HALF + TOLERANCE) begin
+            && high_time > period / 2.0 - TOLERANCE && high_time < period / 2.0 + TOLERANCE) begin
           window_func[rise_window] = window_func[rise_window] + 1;
           if (window_func[rise_window] == 1)
             window_first_rise[rise_window] = rise_time;
@@ -299,7 +299,7 @@ module occ_tb;
               latency_max = latency;
             if (window_last_fall[w] - window_trigger_time[w] > burst_end_max)
               burst_end_max = window_last_fall[w] - window_trigger_time[w];
-            if (spacing < PERIOD - TOLERANCE || spacing > PERIOD + TOLERANCE || latency <= 0.0) begin
+            if (spacing < period - TOLERANCE || spacing > period + TOLERANCE || latency <= 0.0) begin
               failures = failures + 1;
               messages = messages + 1;
               if (messages <= 10)
@@ -315,7 +315,7 @@ module occ_tb;
         $display("FAIL %s: %0d pulses matching neither clock, %0d unknown output values", name, bad_pulses, unknown_values);
       end
 
-      $display("occ %s (%0.1f ps): functional %0d of %0d pulses passed", name, PERIOD, func_passed, func_expected);
+      $display("occ %s (%0.1f ps): functional %0d of %0d pulses passed", name, period, func_passed, func_expected);
       $display("occ %s: shift %0d of %0d scan edges passed, %0d lost, %0d functional pulses in shift",
                name, shift_passed, shift_given, shift_given - shift_passed, shift_func);
       $display("occ %s: %0d triggers, %0d scan edges passed in capture, functional pulses per trigger %0d to %0d",
@@ -334,6 +334,8 @@ module occ_tb;
       seed = 1;
     if (!$value$plusargs("rounds=%d", rounds))
       rounds = 200;
+    if (!$value$plusargs("core_period_ps=%f", core_period))
+      core_period = 888.9;
     random_state = 32'h9e3779b9 ^ seed;
 
     fork
@@ -353,8 +355,10 @@ module occ_tb;
     window_count = 0;
     failures = 0;
     monitoring = 1'b0;
-    occ[0].phase = random_between(0.0, 888.9);
-    occ[1].phase = random_between(0.0, 1000.0);
+    occ[0].period = core_period;
+    occ[1].period = 1000.0;
+    occ[0].phase = random_between(0.0, occ[0].period);
+    occ[1].phase = random_between(0.0, occ[1].period);
     clocks_started = 1'b1;
 
     // power-up from a random state
