@@ -46,13 +46,14 @@ early: ci-flow
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 ci: lock
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory -j 2 ci-flow grade-ci-flow
+	$(MAKE) --no-print-directory early grade-early
 	$(MAKE) --no-print-directory check-floorplan-cases
 	$(MAKE) --no-print-directory occ-sim occ-sim-bad reset4-sim reset4-sim-bad
 	$(MAKE) --no-print-directory $(CDC_CHECKS)
 	$(MAKE) --no-print-directory check-grade-config check-grade-config-bad
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j 6 --out $(SIGNOFF_OUT)/function
+	$(MAKE) --no-print-directory grade-bench
 
 # the readme's picture is generated from the newest database of the flow
 PICTURE_DB ?= $(lastword $(sort $(wildcard $(FLOW_BUILD)/[3-6]_*.odb)))

@@ -580,6 +580,79 @@ Budgets
      - 15 ps of hold slack at FF into every macro input, in every mode
      - The kit's macro views are typical only, with a 50 ps hold time at every corner. The flow repairs the macro inputs against 25 ps of hold uncertainty, 15 ps above the registers'.
 
+Speed grade
+-----------
+
+The 1.25 GHz grade (configuration ``sabie_c2c_1p25g``) is revision 3 with ``core_clk`` at 800 ps, in release 2.0's outline and pins, so that the die takes it in place of the 1.125 GHz part. The RTL, the other clocks, the port budgets, the insertion and skew targets and the SLVT cap are the base's. The grade has its own constraints (constraints/sabie_c2c_1p25g), flow settings (flow/sabie_c2c_1p25g), build folder and sign-off configuration, and ``make grade-TARGET`` runs any target for it.
+
+Timed at 800 ps, release 2.0's layout misses setup by 87.4 ps at SS on 395 endpoints (run grade-gap-1). The misses are logic depth on ``core_clk``, with 1 to 11% of each path's delay in wires. The rest has more than 100 ps of slack, except the AXI ports at +86.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 2.0 at 800 ps
+     - means in the grade
+   * - tag tracker loop (find-first over the free tags, ``tag_linked``)
+     - -87.4 ps, 263 endpoints, 17 cells deep, 42% SLVT
+     - Vt swaps and sizing in the placement and post-tree repairs at 800 ps
+   * - return buffer read address
+     - -50.9 ps, 14 endpoints
+     - the same cone, repaired against the SRAM clock pins' own 25 ps (Flow margins below)
+   * - tag tracker clock gate enables
+     - -47.1 ps, 39 endpoints
+     - the same cone
+   * - CSR counters, TX flit and beat registers, mailbox counts
+     - -41.8 ps to -6.4 ps, 79 endpoints, mostly RVT
+     - Vt swaps and sizing
+   * - reset and held ports in shift and capture
+     - 711.7 ps against 700 ps, 8 endpoints
+     - the flow bounds the reset ports at 700 ps and repairs the reset tree
+   * - remap read-and-compare, FIFO macros to the east edge, OCC and root muxes
+     - above +100 ps
+     - none needed
+   * - AXI ports
+     - +86.7 ps
+     - none needed; the port references follow the tree
+
+Wires carry little of the failing delay, so the macros, the pins and the placement of the tag tracker against the return buffer and remap macros stay as in release 2.0, and so does the clock tree script. The SLVT share is spent only where the repairs put it, on the failing cones. No useful skew is used: every register of a domain sits on the balanced tree within the 80 ps skew target.
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+The crossing bound must stay below the shortest period that it protects. At 800 ps the base's 800 ps bound equals one step of a Gray count launched on ``core_clk`` (freed credits ``pop_gray``, doorbell grants ``grant_gray``), and ``-ignore_clock_latency`` leaves out the skew at the launching and at the capturing flops, up to 80 ps each. Every crossing launched on ``core_clk`` is therefore bounded at 800 - 80 - 80 = 640 ps, rounded down to 600 ps. The other crossings, the reset ports and the held ports take 700 ps, below the core period. In release 2.0's layout the two core-launched Gray counts need at most 202.8 ps against 713.1 ps, the period less the measured core and link skews (54.5 and 32.4 ps at SS).
+
+Commit latency and flush at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handshake's path delay d is the crossing bound plus the 350 ps insertion cap, at most 0.7 + 0.35 = 1.05 ns (Two-clock FIFO, Commit latency).
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - writer, reader
+     - idle latency d + 3 Tr
+     - worst latency L = 6 Tr + 2 Tw + 3 d
+     - added at most 3 Tr + 3 Tw + 2 d
+   * - TX
+     - core_clk (0.8 ns), link_clk (1.0 ns)
+     - 4.05 ns
+     - 10.75 ns
+     - 7.50 ns
+   * - RX
+     - rx_clk (1.0 ns), core_clk (0.8 ns)
+     - 3.45 ns
+     - 9.95 ns
+     - 7.50 ns
+
+The flush reports wait for each FIFO's ``write_settled`` whatever the latency. The FLUSH settle count of four link cycles still covers the freed-credit and grant counts, which cross in at most d + 3 Tl = 4.05 ns, while FLUSH begins at least 2 Tc + 2 Tl = 3.6 ns after the last pop and lasts at least 4 ns more.
+
+Flow margins
+~~~~~~~~~~~~
+
+Release 2.0's flow read the return buffer's address paths 25 ps more optimistically than signoff and carried 40 ps of setup uncertainty on the SRAM clock pins to cover it. The cause is the hold margin on those pins: an uncertainty set on a pin replaces the clock's own there, for setup as well as for hold, so the pins had no setup uncertainty in the flow. The grade's flow constraints give each SRAM clock pin its clock's setup uncertainty (25 ps on core_clk, 30 ps on link_clk and rx_clk) beside the 25 ps of hold, and on release 2.0's layout the flow and signoff then agree to 0.0 ps on those paths (run grade-gap-1). No setup margin is left.
+
 Link side
 ---------
 

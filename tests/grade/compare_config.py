@@ -80,6 +80,11 @@ def main():
     else:
         core[0]["period_ns"] = CORE_PERIOD_NS
         core[0]["target_ns"] = CORE_PERIOD_NS
+    flow = design.get("flow", {})
+    if "config" in flow:
+        flow["config"] = flow["config"].replace("flow/sabie_c2c/", f"flow/{GRADE}/")
+    if "sdc" in flow:
+        flow["sdc"] = [path.replace("constraints/", f"constraints/{GRADE}/") for path in flow["sdc"]]
     with open(grade_design) as file:
         faults += [f"design file {fault}" for fault in differences(design, json.load(file))]
 
