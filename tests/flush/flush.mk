@@ -1,4 +1,7 @@
-FLUSH_BUILD := build/flush
+CORE_PERIOD_PS ?= 888.9
+FLUSH_PERIOD_SUFFIX := $(if $(filter-out 888.9,$(CORE_PERIOD_PS)),_$(CORE_PERIOD_PS))
+FLUSH_PERIOD_ARG := $(if $(FLUSH_PERIOD_SUFFIX), +core_period_ps=$(CORE_PERIOD_PS))
+FLUSH_BUILD := build/flush$(FLUSH_PERIOD_SUFFIX)
 FLUSH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLUSH_MODELS := tests/credit/cells.v tests/reset4/fakeram_256x64.v macros/fakeregfile_128x64.v
 FLUSH_BENCH := model/c2c_reference.sv tb/c2c_axi_master.sv tb/c2c_ring_master.sv tb/c2c_far_die.sv tests/flush/flush_tb.sv
@@ -18,7 +21,7 @@ flush_build = mkdir -p $(1) && verilator --binary --timing --timescale 1ns/1ps -
 # build folder; each run is one fifo and one event, and the summary fails unless every run ends in TEST PASS
 flush_sweep = for run in $(FLUSH_RUNS); do echo "$$run"; done | \
 	xargs -P $(FLUSH_JOBS) -I{} sh -c 'fifo=$${1%%.*}; event=$${1\#*.}; \
-	  timeout 900 $$2/bench +fifo=$$fifo +event=$$event +seed=$(FLUSH_SEED) > $$2/$$1.log 2>&1; \
+	  timeout 900 $$2/bench +fifo=$$fifo +event=$$event +seed=$(FLUSH_SEED)$(FLUSH_PERIOD_ARG) > $$2/$$1.log 2>&1; \
 	  echo "exit $$?" >> $$2/$$1.log' sh {} $(1); \
 	status=0; \
 	for run in $(FLUSH_RUNS); do \

@@ -1,21 +1,48 @@
 module flush_tb;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   import c2c_reference::*;
 
   // clocks
-  real core_period = 0.8889;
+  localparam real BASE_CORE_PERIOD = 0.8889;
+  real core_period = BASE_CORE_PERIOD;
   real link_period = 1.0;
   real rx_period = 1.0;
   real ring_period = 4.0;
   real scan_period = 10.0;
 
+  // Each clock runs off its nominal period by its own fixed offset, so that no two clocks are
+  // commensurate and every phase between them occurs over a run.
+  real core_ppm = 150.0;
+  real link_ppm = -120.0;
+  real rx_ppm = 230.0;
+  real ring_ppm = -70.0;
+
+  realtime core_start;
+  realtime link_start;
+  realtime rx_start;
+  realtime ring_start;
+
+  // last and next rising edges
   realtime core_edge = 0;
   realtime link_edge = 0;
   realtime rx_edge = 0;
   realtime ring_edge = 0;
+  realtime core_next = -1.0;
+  realtime link_next = -1.0;
+  realtime rx_next = -1.0;
+  realtime ring_next = -1.0;
+
+  function automatic longint femtoseconds(realtime at);
+    return longint'($floor(at * 1.0e6 + 0.5));
+  endfunction
+
+  // edge after a number of periods, on the femtosecond grid
+  function automatic realtime clock_edge(realtime start, real period, real ppm, real cycles);
+    return real'(femtoseconds(start + cycles * period * (1.0 + ppm * 1.0e-6))) / 1.0e6;
+  endfunction
 
   logic core_clk = 1'b0;
   logic link_clk = 1'b0;
@@ -75,6 +102,7 @@ module flush_tb;
   string event_name = "retrain";
   int seed = 1;
   int last_offset = 17;
+  real core_period_ps;
   random_source random;
 
   initial begin
@@ -84,51 +112,67 @@ module flush_tb;
     void'($value$plusargs("event=%s", event_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("last_offset=%d", last_offset));
+    if ($value$plusargs("core_period_ps=%f", core_period_ps))
+      core_period = core_period_ps / 1000.0;
     random = new(longint'(seed) * 1000 + longint'(fifo_name.len() * 31 + event_name.len()));
     tx_side = fifo_name == "tx";
+
+    core_start = 0.05 + 0.013 * real'(seed % 37);
+    link_start = 0.21 + 0.017 * real'(seed % 29);
+    rx_start = 0.37 + 0.011 * real'(seed % 31);
+    ring_start = 1.3 + 0.07 * real'(seed % 23);
+    core_next = clock_edge(core_start, core_period, core_ppm, 0.0);
+    link_next = clock_edge(link_start, link_period, link_ppm, 0.0);
+    rx_next = clock_edge(rx_start, rx_period, rx_ppm, 0.0);
+    ring_next = clock_edge(ring_start, ring_period, ring_ppm, 0.0);
   end
 
+  // each edge is placed from the start and the count of periods, so that no rounding adds up
   initial begin
-    #(0.05 + 0.013 * real'(seed % 37));
-    forever begin
+    #0.01;
+    for (longint cycle = 0; ; cycle++) begin
+      #(core_next - $realtime);
       core_clk = 1'b1;
       core_edge = $realtime;
-      #(core_period / 2.0);
+      core_next = clock_edge(core_start, core_period, core_ppm, real'(cycle + 1));
+      #(clock_edge(core_start, core_period, core_ppm, real'(cycle) + 0.5) - $realtime);
       core_clk = 1'b0;
-      #(core_period / 2.0);
     end
   end
 
   initial begin
-    #(0.21 + 0.017 * real'(seed % 29));
-    forever begin
+    #0.01;
+    for (longint cycle = 0; ; cycle++) begin
+      #(link_next - $realtime);
       link_clk = 1'b1;
       link_edge = $realtime;
-      #(link_period / 2.0);
+      link_next = clock_edge(link_start, link_period, link_ppm, real'(cycle + 1));
+      #(clock_edge(link_start, link_period, link_ppm, real'(cycle) + 0.5) - $realtime);
       link_clk = 1'b0;
-      #(link_period / 2.0);
     end
   end
 
   initial begin
-    #(0.37 + 0.011 * real'(seed % 31));
-    forever begin
+    #0.01;
+    for (longint cycle = 0; ; cycle++) begin
+      #(rx_next - $realtime);
       rx_clk = 1'b1;
       rx_edge = $realtime;
-      #(rx_period / 2.0);
+      rx_next = clock_edge(rx_start, rx_period, rx_ppm, real'(cycle + 1));
+      #(clock_edge(rx_start, rx_period, rx_ppm, real'(cycle) + 0.5) - $realtime);
       rx_clk = 1'b0;
-      #(rx_period / 2.0);
     end
   end
 
   initial begin
-    #(1.3 + 0.07 * real'(seed % 23));
-    forever begin
+    #0.01;
+    for (longint cycle = 0; ; cycle++) begin
+      #(ring_next - $realtime);
       ring_clk = 1'b1;
       ring_edge = $realtime;
-      #(ring_period / 2.0);
+      ring_next = clock_edge(ring_start, ring_period, ring_ppm, real'(cycle + 1));
+      #(clock_edge(ring_start, ring_period, ring_ppm, real'(cycle) + 0.5) - $realtime);
       ring_clk = 1'b0;
-      #(ring_period / 2.0);
     end
   end
 
@@ -634,9 +678,15 @@ module flush_tb;
     board.stable = 1'b1;
   endtask
 
-  // resets, never in the time step of a rising clock edge
+  // Resets never change in the time step of a rising clock edge. The next edge is checked as well
+  // as the last, because a clock process that has not yet run in this step still holds the step
+  // as its next edge.
+  function automatic bit on_edge(realtime last, realtime next);
+    return femtoseconds($realtime) == femtoseconds(last) || femtoseconds($realtime) == femtoseconds(next);
+  endfunction
+
   task automatic clear_of_edges();
-    while ($realtime == core_edge || $realtime == link_edge || $realtime == rx_edge || $realtime == ring_edge)
+    while (on_edge(core_edge, core_next) || on_edge(link_edge, link_next) || on_edge(rx_edge, rx_next) || on_edge(ring_edge, ring_next))
       #0.013;
   endtask
 
@@ -847,6 +897,7 @@ module flush_tb;
   real rx_lead = 8.0;
   real retrain_delay = 12.0;
   real aim_jitter = 0.0;
+  real aim_late[2][2];
 
   bit aim_expired = 1'b0;
   int aim_generation = 0;
@@ -940,7 +991,7 @@ module flush_tb;
     if (event_name == "retrain") begin
       @(posedge ring_clk);
       ring_at = $realtime + 48.0 * ring_period;
-      aim_at = ring_at + retrain_delay - (real'(offset) + 0.5 + aim_jitter) * reader_period();
+      aim_at = ring_at + retrain_delay - (real'(offset) + 0.5 + aim_jitter - aim_late[read_stream][last]) * reader_period();
       retrain_at = -1.0;
       fork
         launch_stream(last, aim_at, tx_lead, rx_lead);
@@ -964,6 +1015,11 @@ module flush_tb;
       // the next trial aims by what this one measured
       if (retrain_at > ring_at)
         retrain_delay = 0.5 * (retrain_delay + retrain_at - ring_at);
+
+      // The lead from submit to commit differs between stream shapes, and the common lead above
+      // leaves each shape off by a few reader cycles. The rest is learned per shape and commit.
+      if (aimed_commit_at >= 0 && event_at >= 0)
+        aim_late[read_stream][last] += 0.5 * ((event_at - aimed_commit_at) / reader_period() - real'(offset) - 0.5 - aim_jitter);
       if (aimed_commit_at > 0 && aimed_submit_at > 0) begin
         if (tx_side)
           tx_lead = 0.5 * (tx_lead + aimed_commit_at - aimed_submit_at);
@@ -1082,6 +1138,8 @@ module flush_tb;
     board.quiet = 1;
     u_far.enabled = 1'b1;
     u_far.rx_period = rx_period;
+    // the first guess of the tx lead, from AXI submit to commit, is in core cycles
+    tx_lead = tx_lead * (core_period / BASE_CORE_PERIOD);
     u_axi.random = new(longint'(seed) * 7 + 3);
     u_ring.random = new(longint'(seed) * 11 + 5);
     u_far.random = new(longint'(seed) * 13 + 7);
@@ -1164,9 +1222,10 @@ module flush_tb;
           run_trial(offset, last[0]);
     end
 
-    // the aimed csr retrain lands within a cycle or two; aim again at offsets it missed
+    // The aimed csr retrain lands within a few reader cycles of its aim, so offsets that it
+    // missed are aimed at again, for up to 64 rounds.
     if (event_name == "retrain") begin
-      for (int round = 0; round < 16; round++)
+      for (int round = 0; round < 64; round++)
         for (int offset = 0; offset <= last_offset; offset++)
           for (int last = 1; last >= 0; last--)
             if (trials_run[offset][last] == 0) begin
