@@ -51,7 +51,7 @@ ci: lock
 	$(MAKE) --no-print-directory check-floorplan-cases
 	$(MAKE) --no-print-directory occ-sim occ-sim-bad reset4-sim reset4-sim-bad
 	$(MAKE) --no-print-directory $(CDC_CHECKS)
-	$(MAKE) --no-print-directory check-grade-config check-grade-config-bad
+	$(MAKE) --no-print-directory check-grade-config check-grade-config-bad check-grade-test-note check-grade-test-note-bad
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j 6 --out $(SIGNOFF_OUT)/function
 	$(MAKE) --no-print-directory grade-bench
 

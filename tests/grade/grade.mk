@@ -25,3 +25,23 @@ check-grade-config-bad:
 			echo "$$case: the check failed as it must"; grep "^FAIL" $(GRADE_CHECK_DIR)/$$name.log; \
 		fi; \
 	done
+
+# the grade's test programming note is written from the base's by flow/grade_test_note.py
+.PHONY: grade-test-note check-grade-test-note check-grade-test-note-bad
+grade-test-note:
+	python3 flow/grade_test_note.py doc/test_programming.rst doc/test_programming_1p25g.rst
+
+check-grade-test-note:
+	python3 flow/grade_test_note.py doc/test_programming.rst doc/test_programming_1p25g.rst --check
+
+check-grade-test-note-bad:
+	@mkdir -p $(GRADE_CHECK_DIR)
+	@sed -f tests/cases/test_note_base_period.sed doc/test_programming_1p25g.rst > $(GRADE_CHECK_DIR)/test_programming_1p25g.rst
+	@if python3 flow/grade_test_note.py doc/test_programming.rst $(GRADE_CHECK_DIR)/test_programming_1p25g.rst --check \
+			> $(GRADE_CHECK_DIR)/test_note.log 2>&1; then \
+		echo "tests/cases/test_note_base_period.sed: the check passed a bad copy"; exit 1; \
+	elif ! grep -q "^FAIL" $(GRADE_CHECK_DIR)/test_note.log; then \
+		echo "tests/cases/test_note_base_period.sed: the check stopped without a verdict"; cat $(GRADE_CHECK_DIR)/test_note.log; exit 1; \
+	else \
+		echo "tests/cases/test_note_base_period.sed: the check failed as it must"; cat $(GRADE_CHECK_DIR)/test_note.log; \
+	fi
