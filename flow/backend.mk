@@ -25,7 +25,7 @@ $(FLOW_STAMPS)/route: $(FLOW_BUILD)/4_cts.odb FORCE
 	$(call flow_stamp,$(route_inputs),$(FLOW_SDC) $(BACKEND_THREADS))
 
 $(FLOW_STAMPS)/eco: $(FLOW_BUILD)/5_route.odb FORCE
-	$(call flow_stamp,$(eco_inputs),$(FLOW_SDC) $(BACKEND_THREADS))
+	$(call flow_stamp,$(eco_inputs),$(FLOW_SDC) $(BACKEND_THREADS) $(ECO_ROUNDS))
 
 $(FLOW_STAMPS)/finish: $(FLOW_BUILD)/5_eco.odb FORCE
 	$(call flow_stamp,$(finish_inputs),$(FLOW_SDC))
@@ -41,11 +41,23 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/route
 	FLOW_CORNER=slow $(backend_run) flow/$(FLOW_BLOCK)/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
 	@cat $(FLOW_BUILD)/reports/route_overflow.txt $(FLOW_BUILD)/reports/route_drc.txt
 
+# a block may name its eco rounds in ECO_ROUNDS, each run at its own corner (hold at the fast one)
+ECO_ROUNDS ?=
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_STAMPS)/eco
 	@mkdir -p $(FLOW_LOGS)
+ifeq ($(strip $(ECO_ROUNDS)),)
 	FLOW_CORNER=slow $(backend_run) flow/$(FLOW_BLOCK)/eco.tcl > $(FLOW_LOGS)/5_1_eco_slow.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_1_eco_slow.log; exit 1; }
 	FLOW_CORNER=fast $(backend_run) flow/$(FLOW_BLOCK)/eco.tcl > $(FLOW_LOGS)/5_2_eco_fast.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_eco_fast.log; exit 1; }
 	@cat $(FLOW_BUILD)/reports/eco_summary_slow.txt $(FLOW_BUILD)/reports/eco_summary_fast.txt
+else
+	@for round in $(ECO_ROUNDS); do \
+		corner=$$(test $$round = hold && echo fast || echo slow); \
+		echo "eco round $$round at the $$corner corner"; \
+		ECO_ROUND=$$round FLOW_CORNER=$$corner $(backend_run) flow/$(FLOW_BLOCK)/eco.tcl > $(FLOW_LOGS)/5_eco_$$round.log 2>&1 \
+			|| { tail -20 $(FLOW_LOGS)/5_eco_$$round.log; exit 1; }; \
+		cat $(FLOW_BUILD)/reports/eco_summary_$$round.txt; \
+	done
+endif
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds \
 		$(FLOW_BUILD)/6_final_slow.spef $(FLOW_BUILD)/6_final_fast.spef &: $(FLOW_STAMPS)/finish

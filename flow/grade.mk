@@ -2,7 +2,8 @@
 # folder and sign-off configuration; make grade-TARGET runs TARGET for it
 GRADE := sabie_c2c_1p25g
 grade_settings := FLOW_BLOCK=$(GRADE) FLOW_BASE_DIR=flow/sabie_c2c FLOW_SDC=constraints/$(GRADE)/sabie_c2c_flow.sdc \
-	CONFIG=signoff/$(GRADE).toml SIGNOFF_OUT=build/signoff_1p25g HANDOFF_DIR=build/handoff_1p25g
+	CONFIG=signoff/$(GRADE).toml SIGNOFF_OUT=build/signoff_1p25g HANDOFF_DIR=build/handoff_1p25g \
+	ECO_ROUNDS="setup hold final" CORE_PERIOD_PS=800
 
 grade-%:
 	$(MAKE) --no-print-directory $(grade_settings) $*
