@@ -70,14 +70,21 @@ $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FL
 # hand-off views: gds, lef, netlist, spef, a timing model and an sdc for each mode, and the scan chains
 # the database that the hand-off views and the final checks read: the flow's own, or an eco's
 FINAL_BUILD ?= $(FLOW_BUILD)
-final_env = $(flow_env) BUILD_DIR=$(FINAL_BUILD)
+
+# the mode constraints that the hand-off and the final checks time with, and every file they source
+MODE_SDC_DIR ?= constraints
+mode_sdc_files = $(sort $(wildcard constraints/*.sdc $(MODE_SDC_DIR)/*.sdc))
+final_env = $(flow_env) BUILD_DIR=$(FINAL_BUILD) MODE_SDC_DIR=$(MODE_SDC_DIR)
+
+# the views carry the top module's name in every configuration, since the die takes each as the same part
+HANDOFF_NAME ?= sabie_c2c
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES := func shift capture
-handoff_libs := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(foreach view,.lib _early.lib,$(HANDOFF_DIR)/$(FLOW_BLOCK)_$(mode)_$(corner)$(view))))
-handoff_sdcs := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(FLOW_BLOCK)_$(mode).sdc)
-handoff_copies := $(HANDOFF_DIR)/6_final.gds $(HANDOFF_DIR)/6_final.v $(HANDOFF_DIR)/$(FLOW_BLOCK)_SS.spef $(HANDOFF_DIR)/$(FLOW_BLOCK)_FF.spef
-handoff_views := $(handoff_libs) $(handoff_sdcs) $(HANDOFF_DIR)/$(FLOW_BLOCK).lef $(HANDOFF_DIR)/$(FLOW_BLOCK)_scan_chains.txt \
+handoff_libs := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(foreach view,.lib _early.lib,$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(mode)_$(corner)$(view))))
+handoff_sdcs := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(mode).sdc)
+handoff_copies := $(HANDOFF_DIR)/6_final.gds $(HANDOFF_DIR)/6_final.v $(HANDOFF_DIR)/$(HANDOFF_NAME)_SS.spef $(HANDOFF_DIR)/$(HANDOFF_NAME)_FF.spef
+handoff_views := $(handoff_libs) $(handoff_sdcs) $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_DIR)/$(HANDOFF_NAME)_scan_chains.txt \
 	$(handoff_copies)
 handoff_run = $(final_env) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_THREADS=4 taskset -c $(BACKEND_CPUS) $(OPENROAD) -no_init -no_splash -threads 4 -exit
 
@@ -89,33 +96,33 @@ $(HANDOFF_DIR)/6_final.%: $(FINAL_BUILD)/6_final.%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(FLOW_BLOCK)_SS.spef: $(FINAL_BUILD)/6_final_slow.spef
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_SS.spef: $(FINAL_BUILD)/6_final_slow.spef
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(FLOW_BLOCK)_FF.spef: $(FINAL_BUILD)/6_final_fast.spef
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_FF.spef: $(FINAL_BUILD)/6_final_fast.spef
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # one corner and one mode a session, which writes the late and the early view
-handoff_model_inputs = $(FINAL_BUILD)/6_final.gds flow/handoff.tcl flow/backend.tcl $(flow_setup) $(wildcard constraints/*.sdc)
+handoff_model_inputs = $(FINAL_BUILD)/6_final.gds flow/handoff.tcl flow/backend.tcl $(flow_setup) $(mode_sdc_files)
 
-$(HANDOFF_DIR)/$(FLOW_BLOCK)_%_SS.lib $(HANDOFF_DIR)/$(FLOW_BLOCK)_%_SS_early.lib: $(handoff_model_inputs)
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%_SS.lib $(HANDOFF_DIR)/$(HANDOFF_NAME)_%_SS_early.lib: $(handoff_model_inputs)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	FLOW_CORNER=slow HANDOFF_MODE=$* $(handoff_run) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*_SS.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*_SS.log; exit 1; }
 
-$(HANDOFF_DIR)/$(FLOW_BLOCK)_%_FF.lib $(HANDOFF_DIR)/$(FLOW_BLOCK)_%_FF_early.lib: $(handoff_model_inputs)
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%_FF.lib $(HANDOFF_DIR)/$(HANDOFF_NAME)_%_FF_early.lib: $(handoff_model_inputs)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	FLOW_CORNER=fast HANDOFF_MODE=$* $(handoff_run) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*_FF.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*_FF.log; exit 1; }
 
-$(HANDOFF_DIR)/$(FLOW_BLOCK)_%.sdc: $(FINAL_BUILD)/6_final.gds flow/handoff_sdc.tcl $(flow_setup) $(wildcard constraints/*.sdc)
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: $(FINAL_BUILD)/6_final.gds flow/handoff_sdc.tcl $(flow_setup) $(mode_sdc_files)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	FLOW_CORNER=slow HANDOFF_MODE=$* $(handoff_run) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$*_sdc.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*_sdc.log; exit 1; }
 
-$(HANDOFF_DIR)/$(FLOW_BLOCK).lef: $(FINAL_BUILD)/6_final.gds flow/handoff_lef.tcl $(flow_setup)
+$(HANDOFF_DIR)/$(HANDOFF_NAME).lef: $(FINAL_BUILD)/6_final.gds flow/handoff_lef.tcl $(flow_setup)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	FLOW_CORNER=slow $(handoff_run) flow/handoff_lef.tcl > $(HANDOFF_DIR)/logs/lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/lef.log; exit 1; }
 
-$(HANDOFF_DIR)/$(FLOW_BLOCK)_scan_chains.txt: $(FINAL_BUILD)/6_final.gds flow/handoff_scan.tcl $(flow_setup)
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_scan_chains.txt: $(FINAL_BUILD)/6_final.gds flow/handoff_scan.tcl $(flow_setup)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	FLOW_CORNER=slow $(handoff_run) flow/handoff_scan.tcl > $(HANDOFF_DIR)/logs/scan.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/scan.log; exit 1; }

@@ -5,6 +5,8 @@ source $::env(BLOCK_DIR)/setup.tcl
 set build_dir $::env(BUILD_DIR)
 set corner $::env(FLOW_CORNER)
 set mode $::env(HANDOFF_MODE)
+set sdc_dir [expr {[info exists ::env(MODE_SDC_DIR)] ? $::env(MODE_SDC_DIR) : "constraints"}]
+set mode_sdc [file join $sdc_dir ${design_name}_$mode.sdc]
 set out_dir $::env(HANDOFF_DIR)
 file mkdir $out_dir
 set started [clock milliseconds]
@@ -16,7 +18,7 @@ read_db $build_dir/6_final.odb
 read_corners
 read_spef -corner $corner $build_dir/6_final_$corner.spef
 set ::clock_tree_built 1
-read_sdc constraints/${design_name}_$mode.sdc
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 

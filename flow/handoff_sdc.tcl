@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/backend.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 set build_dir $::env(BUILD_DIR)
 set mode $::env(HANDOFF_MODE)
+set sdc_dir [expr {[info exists ::env(MODE_SDC_DIR)] ? $::env(MODE_SDC_DIR) : "constraints"}]
+set mode_sdc [file join $sdc_dir ${design_name}_$mode.sdc]
 set out_dir $::env(HANDOFF_DIR)
 file mkdir $out_dir
 
@@ -26,7 +28,7 @@ set gated_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_na
 if {$mode eq "shift"} {
     set_case_analysis 0 $gated_enables
 }
-read_sdc constraints/${design_name}_$mode.sdc
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
 # flattened copy
@@ -37,7 +39,7 @@ set references {}
 set propagated_written 0
 
 proc flatten_sdc {path} {
-    global helper references propagated_written
+    global helper references propagated_written sdc_dir
     set file [open $path]
     set lines [split [string trimright [read $file] \n] \n]
     close $file
@@ -47,7 +49,7 @@ proc flatten_sdc {path} {
             if {$sourced eq $helper} {
                 continue
             }
-            if {[file pathtype $sourced] ne "relative" || ![string match constraints/* $sourced]} {
+            if {[file pathtype $sourced] ne "relative" || !([string match constraints/* $sourced] || [string match $sdc_dir/* $sourced])} {
                 error "$path sources $sourced, which is neither a constraints file nor the arrival helper"
             }
             set included [flatten_sdc $sourced]
@@ -84,9 +86,9 @@ proc flatten_sdc {path} {
     return $text
 }
 
-set text [flatten_sdc constraints/${design_name}_$mode.sdc]
+set text [flatten_sdc $mode_sdc]
 if {!$propagated_written} {
-    error "constraints/${design_name}_$mode.sdc creates no clock in a sourced file"
+    error "$mode_sdc creates no clock in a sourced file"
 }
 # opensta endpoints
 # each mode's copy ends with lines for opensta, which counts a path as unconstrained when it starts

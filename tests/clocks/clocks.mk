@@ -1,4 +1,4 @@
-CLOCKS_BUILD := build/clocks
+CLOCKS_BUILD ?= build/clocks
 CLOCKS_DB ?= $(FINAL_BUILD)/6_final.odb
 CLOCKS_BAD_CASES := clocks_late_flop clocks_slvt_swap
 clocks_run = $(final_env) CHECK_DB=$(CLOCKS_DB) CHECK_SPEF=$(FINAL_BUILD)/6_final_$(1).spef FLOW_CORNER=$(1) \

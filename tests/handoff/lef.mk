@@ -5,16 +5,16 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STA ?= sta
 HANDOFF_CHECK_TIMEOUT ?= 900
 
-lef_view := $(HANDOFF_DIR)/$(FLOW_BLOCK).lef
+lef_view := $(HANDOFF_DIR)/$(HANDOFF_NAME).lef
 views_gds := $(HANDOFF_DIR)/6_final.gds
 views_netlist := $(HANDOFF_DIR)/6_final.v
-views_spef = $(HANDOFF_DIR)/$(FLOW_BLOCK)_$(1).spef
+views_spef = $(HANDOFF_DIR)/$(HANDOFF_NAME)_$(1).spef
 lef_floorplan_report := $(FINAL_BUILD)/reports/floorplan.txt
 lef_bands_report := $(FINAL_BUILD)/reports/m7_bands.txt
 
 lef_check = $(final_env) CHECK_LEF=$(1) CHECK_DB=$(FINAL_BUILD)/6_final.odb CHECK_REPORTS=$(FINAL_BUILD)/reports \
 	timeout $(HANDOFF_CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads 2 -exit tests/handoff/check_lef.tcl
-views_gds_check = timeout $(HANDOFF_CHECK_TIMEOUT) $(KLAYOUT_PYTHON) tests/handoff/check_gds.py $(1) $(lef_floorplan_report) $(lef_bands_report) $(FLOW_BLOCK)
+views_gds_check = timeout $(HANDOFF_CHECK_TIMEOUT) $(KLAYOUT_PYTHON) tests/handoff/check_gds.py $(1) $(lef_floorplan_report) $(lef_bands_report) $(HANDOFF_NAME)
 views_netlist_check = $(final_env) CHECK_CORNER=$(1) CHECK_NETLIST=$(2) CHECK_SPEF=$(3) \
 	timeout $(HANDOFF_CHECK_TIMEOUT) $(STA) -no_init -no_splash -threads 2 -exit tests/handoff/check_netlist.tcl
 

@@ -1,4 +1,4 @@
-MODEL_CHECK_DIR ?= build/handoff_checks/model
+MODEL_CHECK_DIR ?= $(HANDOFF_CHECKS)/model
 MODEL_MODES := func shift capture
 MODEL_DB ?= $(FINAL_BUILD)/6_final.odb
 MODEL_BAD_RUN := func_SS
@@ -20,7 +20,7 @@ check-model:
 	@mkdir -p $(MODEL_CHECK_DIR)
 	@runs=""; for mode in $(MODEL_MODES); do for corner in SS FF; do \
 		session=$$( [ $$corner = SS ] && echo slow || echo fast ); \
-		out=$(MODEL_CHECK_DIR)/$${mode}_$$corner; lib=$(HANDOFF_DIR)/$(FLOW_BLOCK)_$${mode}_$$corner.lib; \
+		out=$(MODEL_CHECK_DIR)/$${mode}_$$corner; lib=$(HANDOFF_DIR)/$(HANDOFF_NAME)_$${mode}_$$corner.lib; \
 		mkdir -p $$out; start=$$(date +%s); \
 		for view in $$lib $${lib%.lib}_early.lib; do \
 			test -f $$view || { echo "MODEL CHECK FAIL: $$view is missing"; exit 1; }; \
@@ -35,7 +35,7 @@ check-model:
 # each bad model must fail with its own message, which the good model of the same run does not give;
 # a case edits the late and the early view alike
 check-model-bad:
-	@out=$(MODEL_CHECK_DIR)/bad; flat=$$out/flat; lib=$(HANDOFF_DIR)/$(FLOW_BLOCK)_$(MODEL_BAD_RUN).lib; \
+	@out=$(MODEL_CHECK_DIR)/bad; flat=$$out/flat; lib=$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(MODEL_BAD_RUN).lib; \
 	mode=$$(echo $(MODEL_BAD_RUN) | cut -d_ -f1); corner=$$(echo $(MODEL_BAD_RUN) | cut -d_ -f2); \
 	session=$$( [ $$corner = SS ] && echo slow || echo fast ); \
 	mkdir -p $$flat $$out/good; \

@@ -4,11 +4,13 @@ source $::env(FLOW_DIR)/backend.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 set corner $::env(FLOW_CORNER)
 set mode $::env(MODEL_MODE)
+set sdc_dir [expr {[info exists ::env(MODE_SDC_DIR)] ? $::env(MODE_SDC_DIR) : "constraints"}]
+set mode_sdc [file join $sdc_dir ${design_name}_$mode.sdc]
 set out_dir $::env(MODEL_OUT)
 file mkdir $out_dir
 set started [clock milliseconds]
 
-foreach path [list $::env(MODEL_DB) $::env(MODEL_SPEF) constraints/${design_name}_$mode.sdc] {
+foreach path [list $::env(MODEL_DB) $::env(MODEL_SPEF) $mode_sdc] {
     if {![file exists $path]} {
         error "flat: $path is missing"
     }
@@ -20,7 +22,7 @@ read_db $::env(MODEL_DB)
 read_corners
 read_spef -corner $corner $::env(MODEL_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/${design_name}_$mode.sdc
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $out_dir/flat.sdc
 

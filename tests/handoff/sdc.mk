@@ -1,12 +1,12 @@
-SDC_CHECK_DIR ?= build/handoff_checks/sdc
+SDC_CHECK_DIR ?= $(HANDOFF_CHECKS)/sdc
 SDC_CHECK_CORNERS := SS FF
 SDC_CHECK_TOLERANCE := 2
 SDC_BAD_CASES := sdc_unmatched_port sdc_dropped_budget sdc_sources_file sdc_no_reference_pin
 STA ?= sta
 
-sdc_check_inputs = $(handoff_sdcs) $(HANDOFF_DIR)/6_final.v $(HANDOFF_DIR)/$(FLOW_BLOCK)_SS.spef $(HANDOFF_DIR)/$(FLOW_BLOCK)_FF.spef
+sdc_check_inputs = $(handoff_sdcs) $(HANDOFF_DIR)/6_final.v $(HANDOFF_DIR)/$(HANDOFF_NAME)_SS.spef $(HANDOFF_DIR)/$(HANDOFF_NAME)_FF.spef
 sdc_check_runs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SDC_CHECK_CORNERS),$(mode)_$(corner)))
-sdc_session = env $(final_env) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_BLOCK=$(FLOW_BLOCK) OPENROAD=$(OPENROAD) STA=$(STA) \
+sdc_session = env $(final_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(HANDOFF_NAME) OPENROAD=$(OPENROAD) STA=$(STA) \
 	sh tests/handoff/sdc_session.sh
 
 # the message that each bad case must fail with
@@ -34,7 +34,7 @@ sdc-bad-sessions: $(sdc_check_inputs)
 	@mkdir -p $(SDC_CHECK_DIR)/bad/flow
 	@for case in $(SDC_BAD_CASES); do \
 		mkdir -p $(SDC_CHECK_DIR)/bad/$$case; \
-		tclsh tests/cases/$$case.tcl $(HANDOFF_DIR)/$(FLOW_BLOCK)_func.sdc $(SDC_CHECK_DIR)/bad/$$case/$(FLOW_BLOCK)_func.sdc || exit 1; \
+		tclsh tests/cases/$$case.tcl $(HANDOFF_DIR)/$(HANDOFF_NAME)_func.sdc $(SDC_CHECK_DIR)/bad/$$case/$(HANDOFF_NAME)_func.sdc || exit 1; \
 	done
 	@{ echo "flow func SS $(SDC_CHECK_DIR)/bad/flow"; \
 		for case in $(SDC_BAD_CASES); do echo "handoff func SS $(SDC_CHECK_DIR)/bad/$$case $(SDC_CHECK_DIR)/bad/$$case"; done; } | \

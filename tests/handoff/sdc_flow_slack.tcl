@@ -6,6 +6,8 @@ source $::env(BLOCK_DIR)/setup.tcl
 set build_dir $::env(BUILD_DIR)
 set corner $::env(FLOW_CORNER)
 set mode $::env(SDC_CHECK_MODE)
+set sdc_dir [expr {[info exists ::env(MODE_SDC_DIR)] ? $::env(MODE_SDC_DIR) : "constraints"}]
+set mode_sdc [file join $sdc_dir ${design_name}_$mode.sdc]
 set result [open $::env(SDC_CHECK_RESULT) w]
 set_thread_count $::env(FLOW_THREADS)
 
@@ -21,7 +23,7 @@ set ::clock_tree_built 1
 if {$mode eq "shift"} {
     set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG* && name !~ u_occ_*"] -filter "name == SE"]
 }
-read_sdc constraints/${design_name}_$mode.sdc
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
 sta::redirect_string_begin

@@ -18,8 +18,8 @@ esac
 
 case $kind in
     handoff)
-        SDC_CHECK_SDC=$sdc_dir/${FLOW_BLOCK}_$mode.sdc SDC_CHECK_CORNER=$corner SDC_CHECK_RESULT=$result \
-            SDC_CHECK_NETLIST=$HANDOFF_DIR/6_final.v SDC_CHECK_SPEF=$HANDOFF_DIR/${FLOW_BLOCK}_$corner.spef \
+        SDC_CHECK_SDC=$sdc_dir/${HANDOFF_NAME}_$mode.sdc SDC_CHECK_CORNER=$corner SDC_CHECK_RESULT=$result \
+            SDC_CHECK_NETLIST=$HANDOFF_DIR/6_final.v SDC_CHECK_SPEF=$HANDOFF_DIR/${HANDOFF_NAME}_$corner.spef \
             timeout 600 $STA -no_splash -threads 1 -exit tests/handoff/check_sdc.tcl > "$log" 2>&1 ;;
     flow)
         FLOW_CORNER=$flow_corner FLOW_THREADS=1 SDC_CHECK_MODE=$mode SDC_CHECK_RESULT=$result \

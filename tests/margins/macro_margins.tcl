@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/backend.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 set corner $::env(FLOW_CORNER)
 set mode $::env(MARGIN_MODE)
+set sdc_dir [expr {[info exists ::env(MODE_SDC_DIR)] ? $::env(MODE_SDC_DIR) : "constraints"}]
+set mode_sdc [file join $sdc_dir ${design_name}_$mode.sdc]
 set out_file $::env(MARGIN_OUT)
 
 foreach path [list $::env(MARGIN_DB) $::env(MARGIN_SPEF)] {
@@ -16,7 +18,7 @@ source $platform_dir/liberty_suppressions.tcl
 read_db $::env(MARGIN_DB)
 read_corners
 read_spef -corner $corner $::env(MARGIN_SPEF)
-read_sdc constraints/${design_name}_$mode.sdc
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(MARGIN_CASE)] && $::env(MARGIN_CASE) ne ""} {
     source $::env(MARGIN_CASE)

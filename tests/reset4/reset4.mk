@@ -1,4 +1,4 @@
-RESET4_BUILD := build/reset4
+RESET4_BUILD ?= build/reset4
 RESET4_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RESET4_CELL_FILES := $(RESET4_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                      $(RESET4_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \

@@ -2,7 +2,7 @@ SCAN_BUILD ?= build/scansim
 OPENROAD ?= openroad
 SCAN_DB ?= $(FINAL_BUILD)/6_final.odb
 HANDOFF_DIR ?= build/handoff
-SCAN_DESCRIPTION ?= $(HANDOFF_DIR)/$(FLOW_BLOCK)_scan_chains.txt
+SCAN_DESCRIPTION ?= $(HANDOFF_DIR)/$(HANDOFF_NAME)_scan_chains.txt
 SCAN_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_KIT_FILES := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(SCAN_KIT_CELLS)/asap7sc7p5t_$(group)_RVT_*.v))
 SCAN_CELL_MODELS := $(foreach flavour,R L SL,$(SCAN_BUILD)/cells_$(flavour).v)
@@ -97,12 +97,12 @@ scan-description-bad: $(addprefix scan-description-bad-,$(SCAN_DESCRIPTION_CASES
 
 $(addprefix scan-description-bad-,$(SCAN_DESCRIPTION_CASES)): scan-description-bad-%:
 	@mkdir -p $(SCAN_BUILD)/description_$*
-	@rm -f $(SCAN_BUILD)/description_$*/$(FLOW_BLOCK)_scan_chains.txt
+	@rm -f $(SCAN_BUILD)/description_$*/$(HANDOFF_NAME)_scan_chains.txt
 	@$(final_env) HANDOFF_DIR=$(SCAN_BUILD)/description_$* SCAN_DESCRIPTION_CASE=tests/cases/$*.tcl \
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/handoff_scan.tcl > $(SCAN_BUILD)/description_$*/description.log 2>&1; \
 	  status=$$?; \
 	  if test $$status -ne 0 && grep -q '$(scan_description_message_$*)' $(SCAN_BUILD)/description_$*/description.log \
-	      && ! test -f $(SCAN_BUILD)/description_$*/$(FLOW_BLOCK)_scan_chains.txt; then \
+	      && ! test -f $(SCAN_BUILD)/description_$*/$(HANDOFF_NAME)_scan_chains.txt; then \
 	    echo "$*: the description writer failed as it must"; grep '^scan description' $(SCAN_BUILD)/description_$*/description.log | head -4; \
 	  else \
 	    echo "$*: the description writer did not catch it"; tail -5 $(SCAN_BUILD)/description_$*/description.log; exit 1; \
