@@ -262,3 +262,78 @@ Revision 3 fixes the commit pointer crossing of both two-clock FIFOs and is tape
      - serious
      - The ``core_clk`` legs and the mean ``core_clk`` arrival at the AXI port registers must stay within 5 ps of release 1.2's at SS and FF, or the integration notes give the new figures and the README lists the miss.
      - ``make check-clocks`` and signoff's clock arrival figures, run release-2.0
+
+1.25 GHz grade
+--------------
+
+The 1.25 GHz grade is revision 3 closed at a core_clk period of 800 ps by implementation alone, in release 2.0's outline and pins (plan, Speed grade). Before the work started, the job was worked through against the released project, its constraints, make files and records, and the sign-off command's notes. Each finding is a case below (G-1 to G-5 and K-1 to K-4, where K-1 takes the place of G-4 with release 2.0's thread count), and so is each fault that the work itself found (S-1 to S-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - A new clock tree that lands a few picoseconds later than release 2.0's passes every block target, because ports are timed against the block's own mean arrival, while the chip balances its mesh routers against release 2.0's ``core_clk`` legs and AXI hold at FF has zero hold budgets.
+     - serious
+     - The grade's ``core_clk`` legs (func, pulse, shift) and the mean ``core_clk`` arrival at the port registers stay within 5 ps of release 2.0's at SS and FF, and no AXI port register lies more than 40 ps from the mean. The grade keeps release 2.0's clock tree script and macro places.
+     - ``make grade-check-clocks`` and signoff's clock arrival figures
+   * - G-2
+     - The crossing bound of 0.8 ns was derived below 888.9 ps. At 800 ps it equals one step of a Gray count launched on ``core_clk``, leaving nothing for the skew that ``-ignore_clock_latency`` leaves out.
+     - serious
+     - The grade's constraints bound every crossing, reset port and held port at 700 ps, below the core period, and the grade's locked limits hold that ceiling.
+     - signoff's sdc, constrained and exceptions checks on the grade; run grade-gap-1
+   * - G-3
+     - A limits file that the team writes for a configuration with no locked file of its name is only noted by the lock check, and ``core_clk`` in shift, ``mbox_irq`` and the scan port budgets stood in the configuration only.
+     - serious
+     - The grade's limits are locked and hold those budgets. Their entries leave the grade's configuration, and ``make check-grade-config`` holds the configuration and design file to the base's with only the grade's differences.
+     - ``signoff lock``, ``make check-grade-config`` and ``check-grade-config-bad`` (in CI)
+   * - G-5
+     - The test programming note gives ``core_clk`` as 888.9 ps in capture, with trigger windows at that period, so a tester set up from it screens 1.25 GHz parts at 1.125 GHz.
+     - serious
+     - The grade hands over its own note at 800 ps (doc/test_programming_1p25g.rst), written from the base's by a script that replaces every figure that follows the core period, with the OCC simulation at 800 ps.
+     - ``make check-grade-test-note`` and ``-bad`` (in CI); ``make occ-sim CORE_PERIOD_PS=800``
+   * - K-1
+     - The back-end stamps carry the thread count, and release 2.0 was built and recorded at 14 threads, so a rebuild at another count is not signoff-7's layout. Two clones side by side also share the crossing tests' CPU pinning.
+     - serious
+     - Each configuration is built at the thread count of the run that recorded it (release 2.0 at 14 on CPUs 0 to 13), and the two release builds run one after the other, each from its own clean clone.
+     - the release runs
+   * - K-2
+     - The 0.7 ns ceiling also binds the reset and held ports. Shift's worst path in signoff-7 is ``core_rst_n`` to ``table_index[0]`` at 711.7 ps, which a gap run of func and capture alone would not show.
+     - serious
+     - The gap run timed all three modes at SS and FF with the reset and held ports as a class of their own. The flow constraints bound the reset ports at 700 ps, so the placement and later repairs shorten the reset tree, and the test programming note takes 700 ps as the reset settle time before a trigger.
+     - run grade-gap-1 (-11.7 ps on 8 endpoints in release 2.0's layout); signoff's slack check on the grade
+   * - K-3
+     - The drop-in bar held the functional legs and the functional mean arrival. The pulse leg shares the tree below the mux, so the capture-mode mean can move by up to 15 ps within those bars, while AXI input hold at FF in capture is +8.2 ps with zero hold budgets.
+     - serious
+     - The mean ``core_clk`` arrival in capture also stays within 5 ps of release 2.0's (280.8 ps at SS, 174.9 ps at FF).
+     - signoff's clock arrival figures in capture
+   * - K-4
+     - A Gray count launched on ``core_clk`` steps every 800 ps. A 700 ps bound plus up to 80 ps of skew at each end gives 860 ps, more than one step.
+     - serious
+     - Every crossing launched on ``core_clk`` is bounded at 600 ps in the grade's constraints, the core period less both skew targets, rounded down (plan, Speed grade). The locked ceiling stays 700 ps for the others.
+     - run grade-gap-1: ``pop_gray`` 202.8 ps and ``grant_gray`` 199.0 ps against 713.1 ps in release 2.0's layout
+   * - S-1
+     - Release 2.0's flow constraints put a hold-only uncertainty on the SRAM clock pins. A pin's uncertainty replaces its clock's, for setup too, so the flow timed every SRAM input with no setup uncertainty and read the return buffer's address paths 25 ps more optimistically than signoff. The 40 ps setup figure added in release 2.0 covered that with 15 ps to spare.
+     - serious
+     - The grade's flow constraints give each SRAM clock pin its clock's own setup uncertainty beside the hold figure, so no setup margin is left there. Release 2.0 keeps its constraints.
+     - run grade-gap-1: 25.0 ps on every return buffer endpoint before, 0.0 ps after, register endpoints 0.0 ps
+   * - S-2
+     - The eco times one corner a session. Its hold round at FF put hold buffers on paths that the SS round had left a few picoseconds from failing: 132.2 ps at SS on the return buffer address for 46.1 ps of hold at FF, and the grade's first layout ended at -86.5 ps.
+     - serious
+     - The grade's eco runs three rounds. The SS round lists the nets of every path within 30 ps of failing at SS, the FF round holds them as dont_touch while it repairs hold, and a last SS round repairs setup by sizing after the FF round's reroute.
+     - runs grade-1 and grade-2
+   * - S-3
+     - The locked bench's ``clear_of_edges`` reads each clock's last edge time, which the clock process may not yet have updated in the same time step. At 800 ps the csr test's ring reset falls on a ring edge, the bench counts that edge as one in reset, and the run fails on ``ring_out_valid`` although the ring node clears it at the first edge after the reset.
+     - serious
+     - None in the project: the bench is locked. The item stands in tb/pending with the trace, and the grade cannot reach SIGNOFF PASS until the bench is mended.
+     - run grade-bench-1
+   * - S-4
+     - The project's flush test ran its clocks at commensurate periods on a 1 ps grid. At 800 ps every core, link, rx and ring edge repeats each 4 ns, so some reader phases never occurred, and a core reset fell on a core edge through the same race as S-3.
+     - serious
+     - The flush test runs with 1 fs precision and a fixed ppm offset on each clock, and its reset guard compares the next edge's time as well as the last. At 800 ps its planted fault is not caught, since no flush ended with a commit still crossing in its traffic; that is a listed miss.
+     - ``make cdc-flush`` and ``cdc-flush-bad`` at both periods
