@@ -51,7 +51,9 @@ puts $report [format "before setup_wns_ps %.1f hold_wns_ps %.1f slew_cap_violati
 # an eco round wherever a slack is below the margin that sign-off's own extraction may take away:
 # only new and resized cells move; setup is mended by sizing alone, since rebuffering needs global
 # routes that a routed database does not carry (RSZ-0074), and so does buffer removal
-set margin 10.0
+# the last round's own reroute moved the worst slack at SS by up to 11 ps (run grade-2), so its repair
+# aims 20 ps above zero
+set margin [expr {$round eq "final" ? 20.0 : 10.0}]
 set protect_margin 30.0
 if {$setup_slack < $margin || $hold_slack < $margin || $electrical > 0} {
     remove_fillers
@@ -118,8 +120,13 @@ if {$setup_slack < $margin || $hold_slack < $margin || $electrical > 0} {
     # every signal wire is routed again from a fresh global route: an incremental detailed route
     # on this block stopped three times on pins of untouched nets that had lost their access points
     # (DRT-1231), each time after several minutes
+    # the last round keeps the wiring of every clock net that it did not touch, since rerouting the
+    # trees moved hold at FF, which no later round sees, by up to 9 ps (run grade-2)
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            if {$round eq "final" && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+                continue
+            }
             odb::dbWire_destroy [$net getWire]
         }
     }
