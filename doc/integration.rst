@@ -226,6 +226,38 @@ The OCCs' own seven flops on each functional clock are not in the table (55.4 ps
 
 Release 1.2's ``core_clk`` legs were 258.6 ps (func), 301.7 ps (pulse) and 315.0 ps (shift) at SS, and 169.3, 193.3 and 203.8 ps at FF. Release 2.0's functional leg is 8.7 ps later at SS and 4.6 ps later at FF, the pulse leg 4.9 and 2.9 ps, and the shift leg 1.3 and 0.4 ps. The mean ``core_clk`` arrival at the port registers, which the AXI budgets count from, is 241.9 ps at SS and 152.9 ps at FF in functional operation (release 1.2: 238.1 and 150.5), and 280.8 and 174.9 ps in capture (280.7 and 174.2). A chip balanced to release 1.2 must take the new functional figures, since the functional leg at SS moved by more than 5 ps. With the zero hold budgets, the AXI inputs keep +8.2 ps of hold at FF in capture (release 1.2: +1.1 ps).
 
+1.25 GHz grade
+~~~~~~~~~~~~~~
+
+The 1.25 GHz grade (``sabie_c2c_1p25g``, not yet signed off) is built in release 2.0's outline with release 2.0's pins and LEF, and ``make grade-handoff`` writes its views under the same names into ``build/handoff_1p25g/``. Its ``core_clk`` legs and mean arrivals stay within 5 ps of release 2.0's, so a chip balanced to release 2.0 takes either part:
+
+.. list-table:: ``core_clk`` of the grade's layout, ps (run grade-signoff-1, ``make grade-check-clocks``), with release 2.0's in parentheses
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - ``core_clk_func`` insertion
+     - 263.8 (267.3)
+     - 172.3 (173.9)
+   * - ``core_clk_pulse`` insertion
+     - 302.8 (306.6)
+     - 194.5 (196.2)
+   * - ``core_clk_shift`` insertion
+     - 313.8 (316.3)
+     - 203.8 (204.2)
+   * - mean arrival at the port registers, functional
+     - 241.2 (241.9)
+     - 151.9 (152.9)
+   * - mean arrival at the port registers, capture
+     - 279.9 (280.8)
+     - 173.9 (174.9)
+   * - skew
+     - 53.2 (54.5)
+     - 41.0 (40.2)
+
+No AXI port register of the grade lies more than 27.3 ps from the mean. The grade's constraints bound crossings launched on ``core_clk`` at 600 ps and the other crossings, the reset ports and the held ports at 700 ps, and its timing models carry those bounds. Its test programming note is doc/test_programming_1p25g.rst.
+
 Timing models
 -------------
 

@@ -1,9 +1,11 @@
 # the 1.25 GHz core speed grade: the same rtl through its own constraints, flow settings, build
 # folder and sign-off configuration; make grade-TARGET runs TARGET for it
 GRADE := sabie_c2c_1p25g
+# the back-end stamps carry the thread count, so the grade is always built at the count of its runs
+GRADE_THREADS ?= 12
 grade_settings := FLOW_BLOCK=$(GRADE) FLOW_BASE_DIR=flow/sabie_c2c FLOW_SDC=constraints/$(GRADE)/sabie_c2c_flow.sdc \
 	CONFIG=signoff/$(GRADE).toml SIGNOFF_OUT=build/signoff_1p25g HANDOFF_DIR=build/handoff_1p25g \
-	ECO_ROUNDS="setup hold final" CORE_PERIOD_PS=800 \
+	ECO_ROUNDS="setup hold final" CORE_PERIOD_PS=800 BACKEND_THREADS=$(GRADE_THREADS) \
 	MODE_SDC_DIR=constraints/$(GRADE) HANDOFF_NAME=sabie_c2c HANDOFF_CHECKS=build/handoff_checks_1p25g \
 	CLOCKS_BUILD=build/clocks_1p25g SCAN_BUILD=build/scansim_1p25g RESET4_BUILD=build/reset4_1p25g \
 	MARGIN_BUILD=build/margins_1p25g SPARES_BUILD=build/spares_1p25g REVISION_TRIAL_BUILD=build/revision_trial_1p25g

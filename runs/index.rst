@@ -220,5 +220,25 @@ Function checks are recorded alike.
      - 9a59aa4
      - release 2.0's layout timed under the 1.25 GHz grade's constraints (signoff --only timing, make grade-gap)
      - func and capture -87.4 ps at SS, 395 and 403 endpoints, -12.4 ns; shift -11.7 ps on core_rst_n; hold passes; flow and signoff differ by 25.0 ps on SRAM inputs only, from the pin uncertainty
+   * - grade-bench-1
+     - e2b854f
+     - make grade-bench: the locked bench at the grade's 800 ps core clock
+     - 18 of 19: the csr test fails by the bench's own same-time-step race on a ring reset; write 5.00, read 5.00 link cycles per 64 B
+   * - grade-1
+     - 9a59aa4
+     - the grade's flow to GDS at 800 ps, 12 threads
+     - placement +1.2 ps; after the eco's hold round -86.5 ps at SS, 68 endpoints (hold buffers on the return buffer address and the tag loop)
+   * - grade-2
+     - 39904ee
+     - eco in three rounds (setup at SS, hold at FF with setup nets held, setup at SS)
+     - setup -1.0 ps at SS; hold -8.6 ps at FF on the PHY receive inputs
+   * - grade-3
+     - dea901c
+     - last eco round with a 20 ps margin and the clock wiring kept
+     - setup +3.5 ps at SS; hold at FF still -8.1 ps on the PHY receive inputs (a hold buffer swapped by the SS round)
+   * - grade-signoff-1
+     - dea901c
+     - make grade-signoff without --record on grade-3's layout
+     - SIGNOFF FAIL, 24 checks pass; hold at FF -8.1 ps and the bench's csr race (bench, coverage, mutants, gatesim) open; legs within 5 ps of release 2.0's
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`, :doc:`grade-bench-1`, :doc:`grade-1`, :doc:`grade-2`, :doc:`grade-3`, :doc:`grade-signoff-1`.

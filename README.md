@@ -2,6 +2,40 @@
 
 Sabie-C2C is the chip-to-chip link bridge of a many-core server die, implemented in ASAP7. An AXI4 slave at 1.125 GHz (128-bit data, 48-bit address, 8-bit ID) takes requests from the on-die mesh, cuts them into 64-byte packets, translates them through a 256-entry window table and sends them over a 16-lane link at 1.0 GHz. Read data returns on a forwarded receive clock and leaves the R channel in AXI order per ID, through 32 read tags and a return buffer. A doorbell mailbox runs in each direction, and a 250 MHz register ring carries control, status and window table writes. The block holds eight SRAM macros and is closed in functional, scan-shift and at-speed capture modes.
 
+## 1.25 GHz grade (not signed off)
+
+The 1.25 GHz grade (configuration `sabie_c2c_1p25g`) is revision 3 with `core_clk` at 800 ps, in release 2.0's outline and pins, closed by implementation alone: the RTL, the other clocks and every budget are the base's. It has locked limits of its own (`signoff/sabie_c2c_1p25g.limits.toml`), its own configuration, design file, constraints (`constraints/sabie_c2c_1p25g/`), flow settings (`flow/sabie_c2c_1p25g/`) and test programming note (doc/test_programming_1p25g.rst), and `make grade-TARGET` runs any target for it, in build folders of its own. It is not signed off and not released. Release 2.0 stays the block's release, and its configuration, constraints and records are unchanged.
+
+The grade's figures come from run grade-signoff-1 (`make grade-signoff` without `--record`, 12 threads), on the layout of run grade-3, which the grade's flow at commit dea901c builds. Signoff passed 24 checks. What fails:
+
+- The locked bench fails its csr test at 800 ps by a race of its own: its reset guard misses a ring edge of the same time step, so a ring reset lands on the edge and the check reads `ring_out_valid` one edge early (run grade-bench-1). The RTL clears the output at the first ring edge after the reset, and the same test passes at 888.9 ps. Because every other run of the bench needs that test, bench, coverage, mutants and gatesim fail with it. The bench is locked and unchanged, and the items stand in `tb/pending`.
+- Hold at FF in functional mode is -8.1 ps on 120 PHY receive inputs. The eco's last round at SS swapped a hold buffer on each of those paths for a fast one (run grade-3). The next attempt keeps every cell on a path within the hold margin at FF out of that round.
+- The grade has no row in `runs/signoff.csv` yet, since it is recorded only once it closes.
+- Own checks: `cdc-flush-bad` at 800 ps does not catch its planted fault (no flush ended with a commit still crossing in that test's traffic at 800 ps), and `check-floorplan-final` failed in that run only because a flow script edited during the run restarted the eco stage under it, which was stopped; it passed when run again on the same database.
+
+| figure | release 2.0 at 888.9 ps (signoff-7) | grade at 800 ps (grade-signoff-1) |
+|---|---|---|
+| setup at SS, func and capture | +1.5 ps | +3.5 ps |
+| setup at SS, shift | +88.3 ps | +125.6 ps |
+| hold at FF, func | +7.1 ps | -8.1 ps (120 PHY receive inputs) |
+| hold at FF, capture and shift | +7.1 and +0.7 ps | +8.4 ps |
+| `core_clk` legs at SS, func / pulse / shift | 267.3 / 306.6 / 316.3 ps | 263.8 / 302.8 / 313.8 ps |
+| `core_clk` legs at FF, func / pulse / shift | 173.9 / 196.2 / 204.2 ps | 172.3 / 194.5 / 203.8 ps |
+| mean `core_clk` arrival at the port registers, func SS / FF | 241.9 / 152.9 ps | 241.2 / 151.9 ps |
+| the same in capture, SS / FF | 280.8 / 174.9 ps | 279.9 / 173.9 ps |
+| largest distance of a port register from the mean | | 27.3 ps (limit 40) |
+| insertion, skew at SS / FF | 318.9 ps, 54.5 / 40.2 ps | 316.4 ps, 53.2 / 41.0 ps |
+| SLVT share (check-clocks) | 6.80% | 9.38% |
+| static IR drop | 2.21% (13.9 mV) | 2.44% (15.4 mV), with the macro power scaled by 1.25/1.125 |
+| power on the workload | 66.7 mW | 72.5 mW (60.0 mW the macros, estimate) |
+| write / read throughput, link cycles per 64 B | 5.00 / 5.01 | 5.00 / 5.00 |
+| placed cells, wire length | 33,227, 223,380 um | 33,898, 225,566 um |
+| DRC, LVS, routing | clean | clean |
+
+Each `core_clk` leg and mean arrival is within 5 ps of release 2.0's, so the die takes the grade's clock tree as it is. The work that led here is in runs grade-gap-1 (release 2.0's layout timed at 800 ps: -87.4 ps on 395 endpoints of the tag tracker's cones, and the cause of the flow's SRAM setup optimism), grade-bench-1, grade-1 (the base's eco: -86.5 ps after the hold round's buffers), grade-2 (an eco in three rounds: -1.0 ps) and grade-3 (the last round with more margin and the clock wiring kept: +3.5 ps). The plan derives the grade's budgets and bounds (Sabie-C2C plan, Speed grade), and the design review holds its cases (1.25 GHz grade).
+
+The lock has grown: it now holds revision 3's bench and reference model, a pending list for the bench, and the grade's limits, so `signoff lock` at a commit before this work reports those files as missing or changed. The project's list of open items moved from `signoff/pending` to `tb/pending`, as the lock now places it.
+
 ## Release 2.0
 
 Release 2.0 is revision 3 of the block, taped out again from synthesis in the frozen outline with release 1.2's pins. It corrects the commit pointer crossing of both two-clock FIFOs, and it keeps revision 2's STATUS bit 4 in the RTL. The ID register reads 0x0C2C0003.
