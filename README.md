@@ -47,7 +47,7 @@ Release 2.0 is revision 3 of the block, taped out again from synthesis in the fr
 - `make cdc-fifo` runs both FIFOs with a synchronizer model in which a bit that changes within 25 ps before or 15 ps after the edge resolves at random, on drifting clocks, and checks every flit: revision 3 passed 2.06 million TX and 2.44 million RX commits, 44,000 and 111,000 of them in the window (run cdc-1). `make cdc-fifo-gap` runs it on revision 2 from release 1.2's commit and must fail on a flit (run cdc-gap-1). `make cdc-flush` takes the link down (by CSR and by the far side) and resets each of core, link and rx alone at every reader cycle from 0 to 17 after a commit of each FIFO, and checks that nothing of the old session leaves or is popped in the new one (741 trials, all pass). Two faults plant the old jump: without assertions the window test catches it on a flit, and a word that changes while it crosses stops the bench on its assertion.
 - Each revision bit is now a high tie, a driver and a low tie, joined by M2 that the flow draws, so that a bit flips by an M2 edit alone. `make revision-trial` flips all four bits (3 to C) on a copy of the final database: the four bits then read 4'hC through the ties, an XOR of the two GDS files finds 8 polygons (0.0052 um2) on M2 and none on any other layer, and the router's checker and the kit's DRC deck find no new marker around the bits (runs signoff-7 and release-2.0).
 
-Release 2.0 is commit da9a493. `make release` from a clean checkout of it (run release-2.0, `runs/release-2.0.rst`, 102 minutes with 14 threads) gave **SIGNOFF PASS** under signoff's release bars in the functional, shift and capture modes at SS and FF, 30 checks with record 20 of 20 against run signoff-7 (`runs/signoff-7.rst`) and faults 5 of 5, with `signoff/pending` empty. Every own check passed, `check-spares` in full and `revision-trial` among them, and `make release` exited 0. The hand-off LEF is release 1.2's file. One target of the job is missed: the `core_clk` functional leg moved by 8.7 ps at SS against release 1.2 (see Closed and open). Later commits change only documents and run records.
+Release 2.0 is commit da9a493. `make release` from a clean checkout of it (run release-2.0, `runs/release-2.0.rst`, 102 minutes with 14 threads) gave **SIGNOFF PASS** under signoff's release bars in the functional, shift and capture modes at SS and FF, 30 checks with record 20 of 20 against run signoff-7 (`runs/signoff-7.rst`) and faults 5 of 5, with `signoff/pending` empty. Every own check passed, `check-spares` in full and `revision-trial` among them, and `make release` exited 0. The hand-off LEF is release 1.2's file. One target of the job is missed: the `core_clk` functional leg moved by 8.7 ps at SS against release 1.2 (see Closed and open). Later commits add the 1.25 GHz grade. They change the shared make files (the grade's variables, with the base's values as defaults), give the OCC, credit and crossing simulations a core period setting and the flush test clocks that do not line up, and leave release 2.0's configuration, constraints and stage scripts as they were. Release 2.0's `make release` has not been run again at the head. In a scratch copy of its build, the base's hand-off views came out byte-identical and its own checks gave release 2.0's results.
 
 Release 1.2 (commit e624b68, run release-1.2) is revision 2, a metal-only change of the release 1.1 layout that added STATUS bit 4. Release 1.1 (commit f35e73c, run release-1.1) is the tape-out base of revisions 1 and 2, and release 1.0 is commit bdf1e13 (run release-1.0). Each stays buildable from its commit.
 
@@ -110,10 +110,11 @@ Figures that moved against release-1.2: setup at SS +7.153 to +1.5 ps, shift set
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the revision 3 RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the crossing tests, the constraints of every mode, the flow from synthesis to GDS, the timing models, and release 2.0 (signoff-7 and release-2.0). `signoff/pending` is empty. On a clean clone with an empty HOME, `make ci` passed at commit f63010b (the release record) in 835 s. It runs the crossing tests and the faults on the revision 3 RTL.
+Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the revision 3 RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the crossing tests, the constraints of every mode, the flow from synthesis to GDS, the timing models, and release 2.0 (signoff-7 and release-2.0). `tb/pending` holds only the 1.25 GHz grade's open items. On a clean clone with an empty HOME and pinned to three cores, `make ci` passed at commit 5d22798 in 36 minutes; it now also runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note. It runs the crossing tests and the faults on the revision 3 RTL.
 
 Open:
 
+- The 1.25 GHz grade is not signed off: hold at FF misses by 8.1 ps on the PHY receive inputs, and the locked bench fails its csr test at 800 ps by a race of its own (see 1.25 GHz grade). At 800 ps `cdc-flush-bad` does not catch its planted fault, since no flush in that test's traffic ends with a commit still crossing; the test reaches that case only at 888.9 ps.
 - The `core_clk` functional leg is 8.7 ps later than release 1.2's at SS (267.3 against 258.6 ps), more than the 5 ps that a chip balanced to release 1.2 allows, and 4.6 ps later at FF. The pulse and shift legs and the mean arrival at the port registers are within 5 ps (run signoff-7). It is a listed miss: no flow change to pull the functional leg in was tried, and the integration notes give the new figures for the chip's balance.
 - Setup at SS is +1.5 ps (func and capture) and shift hold +0.7 ps, thinner than release 1.2's +7.2 ps and +3.3 ps. The flow's SRAM setup margin moved the worst setup path from the return buffer's read address into the tag tracker.
 - The crossing tests have limits of their own. The window model replaces `c2c_sync` only, so the commit word's own path into `commit_seen` is a plain register there, held by the writer's `commit_word_stable` assertion and the 0.8 ns crossing bound; with the assertions off the test does not catch a word that changes while it crosses. In `make cdc-fifo` the RX FIFO never fills, `read_discard` is tied low and resets come only at the start. `make cdc-flush` uses ideal synchronizers, so it cannot show the margin that the settled reports give against real path delays: its bad input fails only with the settle wait removed as well, and then in 2 of 99 trials.
@@ -150,6 +151,8 @@ The installed `signoff` command is the project's sign-off and is required; only 
 | `make cdc-fifo`, `make cdc-flush` | the crossing tests: both FIFOs under a synchronizer window model, and link downs and resets at every phase of a commit; each has a `-bad` target, and `make cdc-fifo-gap` runs the first on revision 2 and must fail |
 | `make check-lef-frozen` | the hand-off LEF against the digest of release 1.2's; `check-lef-frozen-bad` must see it fail |
 | `make release` | `make signoff` with signoff's release bars, under which nothing may be open |
+| `make grade-TARGET` | any target for the 1.25 GHz grade, in its own build folders (`make grade-signoff`, `make grade-handoff`, `make grade-check-clocks`, ...); `make grade-gap` times the base's final database under the grade's constraints |
+| `make check-grade-config`, `make check-grade-test-note` | the grade's configuration and design file against the base's, and its test programming note against what flow/grade_test_note.py writes; each has a `-bad` target |
 | `make credit-probe` | the workload run on the RTL with a probe on the RX FIFO pop, for the credit return time that the ports do not show; `credit-probe-bad` must see it fail |
 
 The SDC sets no transition limit on clock paths, so no clock-slew check of the project's own is run; signoff's clocks check holds clock pins to 60 ps at TT.
@@ -161,10 +164,10 @@ The SDC sets no transition limit on clock paths, so no clock-slew check of the p
 | `rtl/` | SystemVerilog, one module per file; `sabie_c2c.sv` is the top |
 | `macros/` | the simulation model of fakeregfile_128x64, whose kit model has the wrong ports |
 | `model/` | Murphi models and the transaction-level reference model |
-| `tb/` | the self-checking top-level testbench and the far-die model |
+| `tb/` | the self-checking top-level testbench and the far-die model (locked), and the pending list |
 | `constraints/` | one SDC per sign-off mode and the flow's merged SDC |
 | `flow/` | the Tcl flow library and the block's setup, floorplan, power grid, placement and later stages |
 | `tests/` | the project's own simulations and checks; `tests/cases/` holds the bad inputs |
-| `signoff/` | the locked limits, the configuration and the pending list |
+| `signoff/` | the locked limits and the configuration of the base and of the 1.25 GHz grade |
 | `doc/` | plan, interface, design review, models, integration notes, test programming note |
 | `runs/` | the table of runs and a record of each run that decided something |
