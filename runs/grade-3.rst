@@ -22,6 +22,17 @@ Hold at FF did not recover. The finish stage reads ``rx_clk_func`` hold at FF at
       hold5076  HB4xp67_ASAP7_75t_R    34.9
       capture clock at the flop 96.5 ps
 
-The last round at SS swapped the hold round's ``hold9193`` from a hold buffer to ``BUFx4_ASAP7_75t_SL``. The PHY receive inputs have 350 ps of input delay against ``rx_clk`` at the pin, so their setup at SS lies within the round's margin, while their hold at FF counts from an input delay of 0 against a clock that reaches the flops 96.5 ps after the pin. The slow corner cannot see that cost. Grade-2 lost hold the same way, so the reroute of the clock nets was not its cause.
+The last round at SS swapped the hold round's ``hold9193`` from a hold buffer to ``BUFx4_ASAP7_75t_SL`` because the flow's constraints made these paths setup-critical, not the mode constraints. The merged flow SDC gives the PHY receive inputs their functional input delay of 350 ps against ``rx_clk`` and also bounds the path from ``rx_clk`` to the rx test leg (``rx_clk_test``, capture on ``scan_clk``) with ``set_max_delay``, which the grade lowered from 800 to 700 ps. The bound then counts the 350 ps input delay as well:
 
-This layout is the best of the three attempts and is the one that the grade's sign-off run reads (run grade-signoff-1). The paths call for a rule that the last round sizes no cell on a path that the hold round left within its hold margin at FF, which is not yet in the grade's committed flow.
+.. code-block:: text
+
+   max_delay/setup group path delay     (flow constraints, SS, this layout)
+   u_rx_align.history[0][29]_reg/D   required 679.13  actual 614.55  slack 64.59
+   max_delay/setup group rx_clk_func
+   u_rx_align.history[0][29]_reg/D   required 1077.69 actual 614.55  slack 463.15
+
+With ``hold9193`` still a hold buffer the path lies about 20 ps past the flow's bound, so the round swapped it, and the slow corner cannot see the hold that this costs at FF. In signoff's capture mode the PHY receive inputs are held ports, bounded at 700 ps from the pin with no input delay, and the functional setup has 463 ps to spare, so neither sign-off check asks for that swap. Grade-2 lost hold the same way, so the reroute of the clock nets was not its cause.
+
+A trial of the next rule on a scratch copy, at 3 threads, kept every cell on a path within 20 ps of hold at FF out of the last round (8,743 cells). Its repair then stopped at -31.4 ps on ``u_rx_align.history[0][12]``, the same flow bound, and the trial was stopped there.
+
+This layout is the best of the three attempts and is the one that the grade's sign-off run reads (run grade-signoff-1). What the paths call for is a flow constraint, not an RTL change: the flow's bound on the PHY receive inputs in test mode must count from the pin, as the mode constraints do (700 ps there is 1,050 ps in the merged SDC, which adds the 350 ps input delay), with the hold round's cells kept out of the last round.

@@ -9,7 +9,7 @@ The 1.25 GHz grade (configuration `sabie_c2c_1p25g`) is revision 3 with `core_cl
 The grade's figures come from run grade-signoff-1 (`make grade-signoff` without `--record`, 12 threads), on the layout of run grade-3, which the grade's flow at commit dea901c builds. Signoff passed 24 checks. What fails:
 
 - The locked bench fails its csr test at 800 ps by a race of its own: its reset guard misses a ring edge of the same time step, so a ring reset lands on the edge and the check reads `ring_out_valid` one edge early (run grade-bench-1). The RTL clears the output at the first ring edge after the reset, and the same test passes at 888.9 ps. Because every other run of the bench needs that test, bench, coverage, mutants and gatesim fail with it. The bench is locked and unchanged, and the items stand in `tb/pending`.
-- Hold at FF in functional mode is -8.1 ps on 120 PHY receive inputs. The eco's last round at SS swapped a hold buffer on each of those paths for a fast one (run grade-3). The next attempt keeps every cell on a path within the hold margin at FF out of that round.
+- Hold at FF in functional mode is -8.1 ps on 120 PHY receive inputs. The eco's last round at SS swapped a hold buffer on each of those paths for a fast one, to meet the flow constraints' 700 ps bound from `rx_clk` to the rx test leg, which also counts the 350 ps functional input delay (run grade-3). The mode constraints bound those held inputs from the pin, and signoff's setup on them has 463 ps to spare. The next attempt makes the flow bound count from the pin as well.
 - The grade has no row in `runs/signoff.csv` yet, since it is recorded only once it closes.
 - Own checks: `cdc-flush-bad` at 800 ps does not catch its planted fault (no flush ended with a commit still crossing in that test's traffic at 800 ps), and `check-floorplan-final` failed in that run only because a flow script edited during the run restarted the eco stage under it, which was stopped; it passed when run again on the same database.
 
