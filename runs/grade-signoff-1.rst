@@ -48,4 +48,4 @@ Main figures:
 
 Insertion is at most 316.4 ps (ring_clk test leg, SS), no port register lies more than 27.3 ps from the mean, and SLVT is 9.38% of the logic cells. IR drop is 2.44% (15.4 mV) with the scaled macro power, power 72.5 mW on the workload (60.0 mW the macros, an estimate), placed cells 33,898, wire length 225,566 um. DRC, LVS, routing, equivalence, the RTL comparison, crossings, the SDC and exception checks, goals and faults pass.
 
-Own checks: check-clocks, scan-sim, occ-sim, reset4-sim, credit-probe, cdc-fifo, cdc-flush, cdc-fifo-gap, check-model, check-sdc and their bad cases passed at 800 ps. cdc-flush-bad failed, as in its own runs at 800 ps (the planted fault is not reached). check-floorplan-final and check-lef failed in this run for a reason outside the design: a flow script edited during the run, and then a make call at the default thread count, restarted back-end stages under the checks, which were stopped; the stages' databases were restored from the same run's copies and the two checks run again on their own (see the README for their results).
+Own checks: check-clocks, scan-sim, occ-sim, reset4-sim, credit-probe, cdc-fifo, cdc-flush, cdc-fifo-gap, check-model, check-sdc and their bad cases passed at 800 ps. cdc-flush-bad failed, as in its own runs at 800 ps (the planted fault is not reached). check-floorplan-final and check-lef failed in this run for a reason outside the design: a flow script edited during the run, and then a make call at the default thread count, restarted back-end stages under the checks, which were stopped; the stages' databases were restored from the same run's copies, and those two checks and the ones after them ran again one at a time on the same final database: check-floorplan-final, check-lef and -bad, check-views and -bad, macro-margins and -bad (SRAM hold at FF +18.3 ps, return buffer setup +27.9 ps), check-spares and -bad, revision-trial, check-lef-frozen and -bad all passed. The grade's LEF is release 2.0's file.

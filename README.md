@@ -11,7 +11,7 @@ The grade's figures come from run grade-signoff-1 (`make grade-signoff` without 
 - The locked bench fails its csr test at 800 ps by a race of its own: its reset guard misses a ring edge of the same time step, so a ring reset lands on the edge and the check reads `ring_out_valid` one edge early (run grade-bench-1). The RTL clears the output at the first ring edge after the reset, and the same test passes at 888.9 ps. Because every other run of the bench needs that test, bench, coverage, mutants and gatesim fail with it. The bench is locked and unchanged, and the items stand in `tb/pending`.
 - Hold at FF in functional mode is -8.1 ps on 120 PHY receive inputs. The eco's last round at SS swapped a hold buffer on each of those paths for a fast one, to meet the flow constraints' 700 ps bound from `rx_clk` to the rx test leg, which also counts the 350 ps functional input delay (run grade-3). The mode constraints bound those held inputs from the pin, and signoff's setup on them has 463 ps to spare. The next attempt makes the flow bound count from the pin as well.
 - The grade has no row in `runs/signoff.csv` yet, since it is recorded only once it closes.
-- Own checks: `cdc-flush-bad` at 800 ps does not catch its planted fault (no flush ended with a commit still crossing in that test's traffic at 800 ps), and `check-floorplan-final` failed in that run only because a flow script edited during the run restarted the eco stage under it, which was stopped; it passed when run again on the same database.
+- Own checks: `cdc-flush-bad` at 800 ps does not catch its planted fault (no flush ended with a commit still crossing in that test's traffic at 800 ps), and `check-floorplan-final` and `check-lef` failed in that run only because back-end stages were restarted under them (a flow script edited during the run, and a make call at another thread count), which were stopped; run again one at a time on the same database, they and every later own check passed, `check-lef-frozen` (the LEF is release 2.0's file), `revision-trial` and `macro-margins` (SRAM hold at FF +18.3 ps) among them.
 
 | figure | release 2.0 at 888.9 ps (signoff-7) | grade at 800 ps (grade-signoff-1) |
 |---|---|---|
@@ -110,7 +110,7 @@ Figures that moved against release-1.2: setup at SS +7.153 to +1.5 ps, shift set
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the revision 3 RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the crossing tests, the constraints of every mode, the flow from synthesis to GDS, the timing models, and release 2.0 (signoff-7 and release-2.0). `tb/pending` holds only the 1.25 GHz grade's open items. On a clean clone with an empty HOME and pinned to three cores, `make ci` passed at commit 5d22798 in 36 minutes; it now also runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note. It runs the crossing tests and the faults on the revision 3 RTL.
+Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the revision 3 RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the crossing tests, the constraints of every mode, the flow from synthesis to GDS, the timing models, and release 2.0 (signoff-7 and release-2.0). `tb/pending` holds only the 1.25 GHz grade's open items. On a clean clone with an empty HOME and pinned to six cores, `make ci` passed at commit 39be04b in 26 minutes; it now also runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note. It runs the crossing tests and the faults on the revision 3 RTL.
 
 Open:
 
