@@ -42,3 +42,25 @@ grade-gap:
 	python3 flow/timing_gap.py compare $(GAP_DIR)/compare_func_slow.setup.json $(GAP_DIR)/compare_flow_slow.setup.json \
 		> $(GAP_DIR)/compare.txt
 	@cat $(GAP_DIR)/classes.txt $(GAP_DIR)/crossings.txt $(GAP_DIR)/compare.txt
+
+# the bounds at the ports: a final database timed under the flow constraints and under each mode's,
+# with the parasitics of the grade's sign-off run, at SS (setup) and FF (hold), one line for each port
+# class and pair of clocks
+BOUNDS_BUILD ?= build/$(GRADE)
+BOUNDS_PARASITICS ?= build/signoff_1p25g/full/parasitics
+BOUNDS_DIR := build/grade_bounds
+bounds_run = FLOW_DIR=flow BLOCK_DIR=flow/$(GRADE) BUILD_DIR=$(BOUNDS_DIR) FLOW_CORNER=$(1) BOUNDS_DB=$(BOUNDS_BUILD)/6_final.odb \
+	BOUNDS_SPEF=$(BOUNDS_PARASITICS)/$(call gap_corner_spef,$(1)).spef BOUNDS_SDC=$(2) BOUNDS_OUT=$(BOUNDS_DIR)/$(3).txt \
+	taskset -c $(BACKEND_CPUS) $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/sdc_bounds.tcl > $(BOUNDS_DIR)/$(3).log 2>&1 \
+	|| { tail -20 $(BOUNDS_DIR)/$(3).log; exit 1; }
+
+.PHONY: grade-bounds
+grade-bounds:
+	@mkdir -p $(BOUNDS_DIR)
+	@for corner in slow fast; do for mode in flow func capture shift; do \
+		$(call bounds_run,$$corner,constraints/$(GRADE)/sabie_c2c_$$mode.sdc,$${mode}_$$corner) & \
+	done; done; wait
+	@for corner in slow fast; do for mode in flow func capture shift; do \
+		test -s $(BOUNDS_DIR)/$${mode}_$$corner.txt || { echo "$${mode}_$$corner: no report"; exit 1; }; \
+		sed "s/^/$$mode $$corner /" $(BOUNDS_DIR)/$${mode}_$$corner.txt; \
+	done; done | tee $(BOUNDS_DIR)/bounds.txt

@@ -111,12 +111,43 @@ foreach {launch capture} {core link link core rx core core rx link rx rx link co
 set_max_delay 700 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {core_clk link_clk}]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {core_clk link_clk}]
 
-# the phy ports are timed against the clocks at the pins, so in the test modes their paths cross
-# from or to the shift legs and take the same bound
-set_max_delay 700 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks rx_clk_test]
-set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks rx_clk_test]
-set_max_delay 700 -ignore_clock_latency -from [get_clocks link_clk_shift] -to [get_clocks link_clk]
-set_false_path -hold -from [get_clocks link_clk_shift] -to [get_clocks link_clk]
+# held ports
+# in the test modes the tester holds every port that the mode's legs do not clock, and the mode
+# constraints bound each path from or to such a pin at 700 ps; here the legs that time those ports
+# are exclusive with the test legs, and the phy ports' functional delays would count against the
+# bound, so a virtual clock at the pins, with no delay, carries the modes' bound instead
+# held_ports: the axi, interrupt, phy and ring ports, held in shift, and the phy receive and ring
+# ports in capture, whose rx and ring domains run on the test legs
+create_clock -name held_ports -period 10000
+set held_port_inputs [get_ports -filter "direction == input" {s_axi_* phy_rx_data* ring_in_*}]
+set held_port_outputs [get_ports -filter "direction == output" {s_axi_* mbox_irq phy_tx_data* ring_out_*}]
+set_input_delay -clock held_ports 0 -add_delay $held_port_inputs
+set_output_delay -clock held_ports 0 -add_delay $held_port_outputs
+set test_legs [get_clocks {core_clk_shift link_clk_shift rx_clk_test ring_clk_test}]
+set_max_delay 700 -ignore_clock_latency -from [get_clocks held_ports] -to $test_legs
+set_max_delay 700 -ignore_clock_latency -from $test_legs -to [get_clocks held_ports]
+set_false_path -hold -from [get_clocks held_ports] -to $test_legs
+set_false_path -hold -from $test_legs -to [get_clocks held_ports]
+
+# held_scan: the scan ports, held in func and capture
+create_clock -name held_scan -period 10000
+set_input_delay -clock held_scan 0 -add_delay [get_ports scan_in*]
+set_output_delay -clock held_scan 0 -add_delay [get_ports scan_out*]
+set scan_held_legs [get_clocks {*_func *_pulse rx_clk_test ring_clk_test}]
+set_max_delay 700 -ignore_clock_latency -from [get_clocks held_scan] -to $scan_held_legs
+set_max_delay 700 -ignore_clock_latency -from $scan_held_legs -to [get_clocks held_scan]
+set_false_path -hold -from [get_clocks held_scan] -to $scan_held_legs
+set_false_path -hold -from $scan_held_legs -to [get_clocks held_scan]
+
+# the virtual clocks time nothing else, and the phy ports' functional delays time nothing in the
+# test legs, where the virtual clock bounds them from the pin
+set port_clocks [get_clocks {core_clk link_clk rx_clk ring_clk scan_clk}]
+set_false_path -from [get_clocks held_ports] -to [concat $port_clocks [get_clocks {*_func *_pulse}]]
+set_false_path -from [concat $port_clocks [get_clocks {*_func *_pulse}]] -to [get_clocks held_ports]
+set_false_path -from [get_clocks held_scan] -to [concat $port_clocks [get_clocks {core_clk_shift link_clk_shift}]]
+set_false_path -from [concat $port_clocks [get_clocks {core_clk_shift link_clk_shift}]] -to [get_clocks held_scan]
+set_false_path -from [get_clocks rx_clk] -to [get_clocks rx_clk_test]
+set_false_path -from [get_clocks link_clk_shift] -to [get_clocks link_clk]
 
 # sram clock pins
 # an uncertainty set on a pin replaces the clock's own there, for setup as well as for hold, so each

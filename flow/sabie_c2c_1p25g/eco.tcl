@@ -55,6 +55,7 @@ puts $report [format "before setup_wns_ps %.1f hold_wns_ps %.1f slew_cap_violati
 # aims 20 ps above zero
 set margin [expr {$round eq "final" ? 20.0 : 10.0}]
 set protect_margin 30.0
+set hold_protect_margin 20.0
 if {$setup_slack < $margin || $hold_slack < $margin || $electrical > 0} {
     remove_fillers
     set before {}
@@ -80,13 +81,33 @@ if {$setup_slack < $margin || $hold_slack < $margin || $electrical > 0} {
         close $file
         set_dont_touch [lmap net $protected { get_nets [$net getName] }]
     }
+    # the slow corner cannot see what a faster cell costs at FF, so the last round keeps every cell
+    # that the hold round added or resized, and sizes no cell on a path that the hold round left
+    # within the hold margin at FF (a hold buffer on a phy input swapped to BUFx4 lost 8 ps of hold
+    # there, run grade-3)
+    set hold_cells {}
+    if {$round eq "final"} {
+        set file [open [report_file eco_hold_cells.txt]]
+        foreach name [split [string trim [read $file]] "\n"] {
+            if {[$block findInst $name] ne "NULL"} {
+                lappend hold_cells $name
+            }
+        }
+        close $file
+        if {[llength $hold_cells] > 0} {
+            set_dont_touch [get_cells $hold_cells]
+        }
+    }
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     repair_timing -hold -hold_margin $margin
     if {[llength $protected] > 0} {
         unset_dont_touch [lmap net $protected { get_nets [$net getName] }]
     }
-    puts $report "protected_nets [llength $protected]"
+    if {[llength $hold_cells] > 0} {
+        unset_dont_touch [get_cells $hold_cells]
+    }
+    puts $report "protected_nets [llength $protected] protected_cells [llength $hold_cells]"
 
     # unchanged cells are locked while the new and resized ones are legalized
     set locked {}
@@ -160,6 +181,34 @@ puts $report [format "after setup_wns_ps %.1f hold_wns_ps %.1f slew_cap_violatio
     [worst_slack max] [worst_slack min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] $violations]
 close $report
 report_corner_slack [report_file eco_slack_$round.txt]
+
+# the hold round's own cells, and the cells on the paths within the hold margin at FF, for the last round
+if {$round eq "hold"} {
+    set cells {}
+    if {[info exists before]} {
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[string match {*FILLER*} $master] || [string match {DECAP*} $master] || [string match {TAPCELL*} $master]} {
+                continue
+            }
+            if {![dict exists $before $name] || [dict get $before $name] ne [list $master [$inst getLocation]]} {
+                dict set cells $name 1
+            }
+        }
+    }
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_protect_margin -group_path_count 100000 -endpoint_path_count 5] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst ne "NULL" && $inst ne "" && ![$pin is_top_level_port]} {
+                dict set cells [get_full_name $inst] 1
+            }
+        }
+    }
+    set file [open [report_file eco_hold_cells.txt] w]
+    puts $file [join [dict keys $cells] "\n"]
+    close $file
+}
 
 # nets on the paths within the margin at SS, for the hold round
 if {$round eq "setup"} {
