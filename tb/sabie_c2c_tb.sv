@@ -16,6 +16,14 @@ module sabie_c2c_tb;
   realtime link_edge = 0;
   realtime rx_edge = 0;
   realtime ring_edge = 0;
+  realtime scan_edge = 0;
+
+  // next rising edges, published at each falling edge
+  realtime core_next = 0;
+  realtime link_next = 0;
+  realtime rx_next = 0;
+  realtime ring_next = 0;
+  realtime scan_next = 0;
 
   logic core_clk = 1'b0;
   logic link_clk = 1'b0;
@@ -95,55 +103,66 @@ module sabie_c2c_tb;
 
   // clock generators
   initial begin
-    #(0.05 + 0.013 * real'(seed % 37));
+    core_next = 0.05 + 0.013 * real'(seed % 37);
+    #(core_next);
     forever begin
       core_clk = 1'b1;
       core_edge = $realtime;
       #(core_period / 2.0);
       core_clk = 1'b0;
+      core_next = $realtime + ($realtime - core_edge);
       #(core_period / 2.0);
     end
   end
 
   initial begin
-    #(0.21 + 0.017 * real'(seed % 29));
+    link_next = 0.21 + 0.017 * real'(seed % 29);
+    #(link_next);
     forever begin
       link_clk = 1'b1;
       link_edge = $realtime;
       #(link_period / 2.0);
       link_clk = 1'b0;
+      link_next = $realtime + ($realtime - link_edge);
       #(link_period / 2.0);
     end
   end
 
   initial begin
-    #(0.37 + 0.011 * real'(seed % 31));
+    rx_next = 0.37 + 0.011 * real'(seed % 31);
+    #(rx_next);
     forever begin
       rx_clk = 1'b1;
       rx_edge = $realtime;
       #(rx_period / 2.0);
       rx_clk = 1'b0;
+      rx_next = $realtime + ($realtime - rx_edge);
       #(rx_period / 2.0);
     end
   end
 
   initial begin
-    #(1.3 + 0.07 * real'(seed % 23));
+    ring_next = 1.3 + 0.07 * real'(seed % 23);
+    #(ring_next);
     forever begin
       ring_clk = 1'b1;
       ring_edge = $realtime;
       #(ring_period / 2.0);
       ring_clk = 1'b0;
+      ring_next = $realtime + ($realtime - ring_edge);
       #(ring_period / 2.0);
     end
   end
 
   initial begin
-    #2.9;
+    scan_next = 2.9;
+    #(scan_next);
     forever begin
       scan_clk = 1'b1;
+      scan_edge = $realtime;
       #(scan_period / 2.0);
       scan_clk = 1'b0;
+      scan_next = $realtime + ($realtime - scan_edge);
       #(scan_period / 2.0);
     end
   end
@@ -327,6 +346,49 @@ module sabie_c2c_tb;
     if (mbox_irq && board.powered_up && irq_settled && !irq_enable && core_rst_n)
       board.fail("mbox_irq high with CONTROL.irq_enable clear");
   end
+
+  // guarded inputs against rising edges
+  // each move and each edge is compared with the latest of the other kind, so that whichever of the
+  // two processes runs second in a time step sees the coincidence
+  string clock_names[5] = '{"core_clk", "link_clk", "rx_clk", "ring_clk", "scan_clk"};
+  realtime rose[5] = '{-1.0, -1.0, -1.0, -1.0, -1.0};
+  realtime port_moved = -1.0;
+  realtime far_moved = -1.0;
+
+  function automatic void clock_rose(int clock);
+    rose[clock] = $realtime;
+    if (port_moved == $realtime)
+      board.fail($sformatf("a reset or test input moved in the time step of a rising %s edge", clock_names[clock]));
+    if ((clock == 1 || clock == 2) && far_moved == $realtime)
+      board.fail($sformatf("a far die link-down input moved in the time step of a rising %s edge", clock_names[clock]));
+  endfunction
+
+  always @(posedge core_clk)
+    clock_rose(0);
+  always @(posedge link_clk)
+    clock_rose(1);
+  always @(posedge rx_clk)
+    clock_rose(2);
+  always @(posedge ring_clk)
+    clock_rose(3);
+  always @(posedge scan_clk)
+    clock_rose(4);
+
+  always @(core_rst_n, link_rst_n, rx_rst_n, ring_rst_n, test_mode, scan_en) begin
+    port_moved = $realtime;
+    for (int i = 0; i < 5; i++)
+      if (rose[i] == $realtime)
+        board.fail($sformatf("core_rst_n=%b link_rst_n=%b rx_rst_n=%b ring_rst_n=%b test_mode=%b scan_en=%b set in the time step of a rising %s edge",
+                             core_rst_n, link_rst_n, rx_rst_n, ring_rst_n, test_mode, scan_en, clock_names[i]));
+  end
+
+  // the far die samples these on link_clk and rx_clk
+  function automatic void far_input_moved();
+    far_moved = $realtime;
+    for (int i = 1; i < 3; i++)
+      if (rose[i] == $realtime)
+        board.fail($sformatf("a far die link-down input moved in the time step of a rising %s edge", clock_names[i]));
+  endfunction
 
   // watchdog and error limit
   real watchdog_ns = 150000.0;
@@ -779,11 +841,24 @@ module sabie_c2c_tb;
     core_rst_n = 1'b1;
   endtask
 
-  // a reset port never moves in the time step of a rising clock edge, where the order against the
-  // flops is a race of the simulator and not a property of the block
+  // a reset or test input never moves in the time step of a rising clock edge, where the order against
+  // the flops is a race of the simulator and not a property of the block; a generator that has not yet
+  // run in the time step still shows its previous edge, so its published next edge is checked too
   task automatic clear_of_edges();
-    while ($realtime == core_edge || $realtime == link_edge || $realtime == rx_edge || $realtime == ring_edge)
+    while (at_edge(core_edge, core_next) || at_edge(link_edge, link_next) || at_edge(rx_edge, rx_next)
+           || at_edge(ring_edge, ring_next) || at_edge(scan_edge, scan_next))
       #0.013;
+  endtask
+
+  // within half the 1 ps precision
+  function automatic bit at_edge(realtime latest, realtime next);
+    return ($realtime > latest - 0.0005 && $realtime < latest + 0.0005)
+           || ($realtime > next - 0.0005 && $realtime < next + 0.0005);
+  endfunction
+
+  task automatic far_clear_of_edges();
+    clear_of_edges();
+    far_input_moved();
   endtask
 
   // reset pulse
@@ -1026,6 +1101,7 @@ module sabie_c2c_tb;
       DOWN_RETRAIN: retrain_by_csr();
       DOWN_PROTOCOL_ERROR: begin
         disturb();
+        far_clear_of_edges();
         u_far.inject_kind = int'(KIND_WRITE);
       end
       DOWN_LINK_RESET: pulse_resets(1'b0, 1'b1, 1'b0, 1'b0, 16.0);
@@ -1117,6 +1193,7 @@ module sabie_c2c_tb;
       read_counters();
       drop_reads_begin();
       disturb();
+      far_clear_of_edges();
       u_far.retrain();
       link_cycles(offset);
       #(real'(random.range(5, 95)) / 100.0);
@@ -1674,6 +1751,7 @@ module sabie_c2c_tb;
       end
       else begin
         disturb();
+        far_clear_of_edges();
         u_far.retrain();
       end
       wait_link_up($sformatf("lock offset %0d", offsets[i]));
@@ -1696,6 +1774,7 @@ module sabie_c2c_tb;
       end
       else begin
         disturb();
+        far_clear_of_edges();
         u_far.retrain();
       end
       wait_link_up("retrain under reads");
@@ -1720,6 +1799,7 @@ module sabie_c2c_tb;
     u_far.latency_ns = 60;
     for (int k = 0; k <= 4; k++) begin
       disturb();
+      far_clear_of_edges();
       u_far.cut_response = k;
       read_burst(8'(k), window_address(WINDOW_MAIN, 32'h0007_0000 + 32'(k) * 64), 8'd3, 3'd4, BURST_INCR);
       wait_link_up($sformatf("READ_RESP cut after %0d data flits", k));
@@ -1752,6 +1832,7 @@ module sabie_c2c_tb;
     kinds = '{0, 2, 3, 6, 15};
     for (int i = 0; i < 5; i++) begin
       disturb();
+      far_clear_of_edges();
       u_far.inject_kind = kinds[i];
       wait_link_up($sformatf("far die sent kind %0d", kinds[i]));
     end
@@ -1859,6 +1940,7 @@ module sabie_c2c_tb;
     join_none
     #200;
     disturb();
+    far_clear_of_edges();
     u_far.inject_value = 64'hF0F0_0BAD_0BAD_F0F0;
     u_far.inject_doorbell = 1'b1;
     wait_link_up("doorbell without credit");
@@ -1903,6 +1985,7 @@ module sabie_c2c_tb;
       end
       else begin
         disturb();
+        far_clear_of_edges();
         u_far.retrain();
       end
       wait_link_up("retrain with doorbells in flight");
@@ -2122,11 +2205,14 @@ module sabie_c2c_tb;
     // entering test mode
     @(negedge scan_clk);
     #0.5;
+    clear_of_edges();
     test_mode = 1'b1;
     #0.5;
+    clear_of_edges();
     scan_en = 1'b1;
     @(negedge scan_clk);
     #2.0;
+    clear_of_edges();
     core_rst_n = 1'b1;
     link_rst_n = 1'b1;
 
@@ -2154,6 +2240,7 @@ module sabie_c2c_tb;
 
     // capture passes two link_clk pulses, filler then marker
     #1.5;
+    clear_of_edges();
     scan_en = 1'b0;
     shift_watch = 1'b0;
     tx_changes = 0;
@@ -2164,6 +2251,7 @@ module sabie_c2c_tb;
       board.fail($sformatf("capture: phy_tx_data changed %0d times, more than the two pulses allow", tx_changes));
     if (!scanned && (tx_changes != 1 || phy_tx_data != train_flit(1'b1, 1'b0)))
       board.fail($sformatf("capture: phy_tx_data=%h after %0d changes, expected one change to the marker", phy_tx_data, tx_changes));
+    clear_of_edges();
     scan_en = 1'b1;
     shift_watch = 1'b1;
     if (!scanned)
@@ -2175,8 +2263,10 @@ module sabie_c2c_tb;
     // leaving test mode, then a reset
     @(negedge scan_clk);
     #1.0;
+    clear_of_edges();
     scan_en = 1'b0;
     #0.5;
+    clear_of_edges();
     test_mode = 1'b0;
     #10.0;
     clear_of_edges();
@@ -2370,6 +2460,7 @@ module sabie_c2c_tb;
     case (cause)
       0: begin
         disturb();
+        far_clear_of_edges();
         u_far.retrain();
         wait_link_up(what);
       end
@@ -2466,6 +2557,7 @@ module sabie_c2c_tb;
     wait_until_far_mailbox_empty();
     u_far.mailbox_pop_enable = 1'b0;
     u_far.next_tx_hold = 40;
+    far_clear_of_edges();
     u_far.retrain_after_up = 2;
     mark = u_far.downs;
     disturb();
@@ -2508,6 +2600,7 @@ module sabie_c2c_tb;
     u_far.mailbox_pop_enable = 1'b0;
     u_far.next_tx_hold = 40;
     disturb();
+    far_clear_of_edges();
     u_far.retrain();
     wait_link_up("far die leaving training first");
     u_far.next_tx_hold = 0;
