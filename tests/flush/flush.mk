@@ -19,16 +19,25 @@ flush_build = mkdir -p $(1) && verilator --binary --timing --timescale 1ns/1ps -
 	--Mdir $(1)/obj -o ../bench $(FLUSH_MODELS) $(2) $(FLUSH_BENCH) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 
 # build folder; each run is one fifo and one event, and the summary fails unless every run ends in TEST PASS
+# and each fifo has flushes that only the settle wait held
 flush_sweep = for run in $(FLUSH_RUNS); do echo "$$run"; done | \
 	xargs -P $(FLUSH_JOBS) -I{} sh -c 'fifo=$${1%%.*}; event=$${1\#*.}; \
 	  timeout 900 $$2/bench +fifo=$$fifo +event=$$event +seed=$(FLUSH_SEED)$(FLUSH_PERIOD_ARG) > $$2/$$1.log 2>&1; \
 	  echo "exit $$?" >> $$2/$$1.log' sh {} $(1); \
-	status=0; \
+	status=0; tx_held=0; rx_held=0; \
 	for run in $(FLUSH_RUNS); do \
-	  grep '^SUMMARY [0-9]* trials' $(1)/$$run.log | sed "s/^SUMMARY/$$run:/" || echo "$$run: no summary"; \
+	  fifo=$${run%%.*}; \
+	  grep -q '^SUMMARY [0-9]* trials' $(1)/$$run.log || echo "$$run: no summary"; \
+	  grep '^SUMMARY [0-9]* trials' $(1)/$$run.log | sed "s/^SUMMARY/$$run:/"; \
+	  grep "^SUMMARY $$fifo fifo:" $(1)/$$run.log | sed "s/^SUMMARY/ /"; \
+	  held=$$(sed -n "s/^SUMMARY $$fifo fifo: \([0-9]*\) of .*/\1/p" $(1)/$$run.log); \
+	  if test $$fifo = tx; then tx_held=$$((tx_held + $${held:-0})); else rx_held=$$((rx_held + $${held:-0})); fi; \
 	  grep -m 5 '^BENCH FAIL\|^TRIAL FAIL\|^%Error\|Assertion' $(1)/$$run.log | sed "s/^/  /"; \
 	  { grep -q '^TEST PASS' $(1)/$$run.log && grep -q '^exit 0' $(1)/$$run.log && ! grep -q '^TEST FAIL' $(1)/$$run.log; } || status=1; \
 	done; \
+	echo "tx fifo: $$tx_held flushes held by the settle wait alone"; \
+	echo "rx fifo: $$rx_held flushes held by the settle wait alone"; \
+	{ test $$tx_held -gt 0 && test $$rx_held -gt 0; } || status=1; \
 	if test $$status -eq 0; then echo "TEST PASS"; else echo "TEST FAIL"; fi; \
 	test $$status -eq 0
 

@@ -102,6 +102,9 @@ module flush_tb;
   string event_name = "retrain";
   int seed = 1;
   int last_offset = 17;
+  int pair_rounds = 18;
+  int pair_first = -1;
+  int pair_last = 0;
   real core_period_ps;
   random_source random;
 
@@ -112,6 +115,9 @@ module flush_tb;
     void'($value$plusargs("event=%s", event_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("last_offset=%d", last_offset));
+    void'($value$plusargs("pair_rounds=%d", pair_rounds));
+    void'($value$plusargs("pair_first=%d", pair_first));
+    void'($value$plusargs("pair_last=%d", pair_last));
     if ($value$plusargs("core_period_ps=%f", core_period_ps))
       core_period = core_period_ps / 1000.0;
     random = new(longint'(seed) * 1000 + longint'(fifo_name.len() * 31 + event_name.len()));
@@ -292,9 +298,10 @@ module flush_tb;
     .phy_rx_data(phy_rx_data)
   );
 
-  // bursts of this test, one line each at its own address
+  // bursts of this test, each over lines of its own
   class line_burst;
     axi_burst item;
+    int lines;
     int trial;
     bit before_event;
     bit outstanding_at_event;
@@ -371,6 +378,85 @@ module flush_tb;
 
   always @(posedge dut.u_rx_fifo.read_clk)
     core_edges++;
+
+  // flushes held by the settle wait alone
+  // The report terms other than the settle terms are followed through two link flops, as link
+  // control follows its reports, to find the link edge where the flush would end without the
+  // settle wait: one edge after the report, plus one for each flit that the tx fifo's reader would
+  // discard. A commit that has not reached its reader by that edge is counted for its fifo.
+  localparam logic [1:0] LINK_DOWN = 2'd0;
+  logic core_terms = 1'b0;
+  logic rx_terms = 1'b0;
+  logic [1:0] core_terms_sync = 2'b00;
+  logic [1:0] rx_terms_sync = 2'b00;
+  bit terms_reported = 1'b0;
+  bit flush_judged = 1'b0;
+  int discarded = 0;
+  int flushes_judged = 0;
+  int tx_held = 0;
+  int rx_held = 0;
+
+  always @(posedge dut.u_link_ctrl.core_clk)
+    core_terms <= dut.u_link_ctrl.core_rst_n && dut.request_flushed && dut.dispatch_flushed && dut.tracker_flushed;
+
+  always @(posedge dut.u_link_ctrl.rx_clk)
+    rx_terms <= dut.u_link_ctrl.rx_rst_n && !dut.rx_enable && dut.u_link_ctrl.flit_follow == dut.received_flit_credits
+                && dut.u_link_ctrl.doorbell_follow == dut.received_doorbell_credits;
+
+  function automatic int tx_reader_flits();
+    return int'(8'(dut.u_tx_fifo.commit_seen - dut.u_tx_fifo.read_pointer)) + int'(dut.u_tx_fifo.memory_valid)
+           + int'(dut.u_tx_fifo.output_valid);
+  endfunction
+
+  always @(posedge dut.u_link_ctrl.link_clk) begin
+    core_terms_sync <= {core_terms_sync[0], core_terms};
+    rx_terms_sync <= {rx_terms_sync[0], rx_terms};
+    if (!dut.u_link_ctrl.link_rst_n || !dut.u_link_ctrl.flush_level) begin
+      terms_reported = 1'b0;
+      flush_judged = 1'b0;
+      discarded = 0;
+    end
+    else if (!terms_reported)
+      terms_reported = dut.u_link_ctrl.state == LINK_DOWN && dut.u_link_ctrl.armed && core_terms_sync[1] && rx_terms_sync[1];
+    else if (!flush_judged && tx_reader_flits() > discarded)
+      discarded++;
+    else if (!flush_judged) begin
+      flush_judged = 1'b1;
+      flushes_judged++;
+      if (dut.u_tx_fifo.commit_seen != dut.u_tx_fifo.commit_pointer)
+        tx_held++;
+      if (dut.u_rx_fifo.commit_seen != dut.u_rx_fifo.commit_pointer)
+        rx_held++;
+      if ($test$plusargs("aim"))
+        $display("held: flush end without the settle wait at %t, tx commit %0d seen %0d, rx commit %0d seen %0d", $realtime,
+                 dut.u_tx_fifo.commit_pointer, dut.u_tx_fifo.commit_seen, dut.u_rx_fifo.commit_pointer, dut.u_rx_fifo.commit_seen);
+    end
+  end
+
+  // Every reset pulse outlasts a commit handshake, and after a far retrain the parser stops long
+  // before the rx report, so only these runs can hold a flush on a commit of their fifo.
+  function automatic bit settle_reachable();
+    return event_name == "retrain" || (tx_side && event_name == "far_train");
+  endfunction
+
+  // last writer edge that can take a commit ahead of the flush: the first core edge that samples
+  // flush_request high for the tx fifo, the rx edge where rx_enable falls for the rx fifo
+  realtime writer_flush_at = -1.0;
+  logic request_seen = 1'b1;
+
+  always @(posedge dut.u_tx_fifo.write_clk) begin
+    if (tx_side && dut.flush_request && !request_seen)
+      writer_flush_at = $realtime;
+    request_seen = dut.flush_request;
+  end
+
+  always @(negedge dut.rx_enable)
+    if (!tx_side)
+      writer_flush_at = rx_edge;
+
+  function automatic real writer_period();
+    return tx_side ? core_period : rx_period;
+  endfunction
 
   function automatic int reader_edges();
     return fifo_name == "tx" ? link_edges : core_edges;
@@ -501,7 +587,7 @@ module flush_tb;
   // far die's transmitter: READ_RESP packets that arrived whole
   int rx_left = 0;
   line_burst rx_burst = null;
-  bit responses_arrived[int];
+  int responses_arrived[int];
   always @(posedge rx_clk) begin
     bit train;
     bit marker;
@@ -515,7 +601,7 @@ module flush_tb;
         rx_burst = by_pattern[longint'(phy_rx_data[63:0])];
       rx_left--;
       if (rx_left == 0 && rx_burst != null)
-        responses_arrived[rx_burst.item.serial] = 1'b1;
+        responses_arrived[rx_burst.item.serial]++;
     end
     else if (phy_rx_data[3:0] == KIND_READ_RESP) begin
       rx_left = 4;
@@ -721,11 +807,15 @@ module flush_tb;
   endtask
 
   // traffic
-  function automatic line_burst new_line(bit is_write);
+  function automatic line_burst new_line(bit is_write, int lines = 1);
     line_burst entry;
     axi_burst item;
     logic [47:0] addr;
     line_serial++;
+
+    // a burst never crosses a 4 KB page
+    while (line_serial % 64 + lines > 64)
+      line_serial++;
     addr = line_address(line_serial);
     item = new();
     board.serial++;
@@ -733,24 +823,28 @@ module flush_tb;
     item.is_write = is_write;
     item.id = 8'((is_write ? 0 : 128) + line_serial % 100);
     item.addr = addr;
-    item.len = 8'd3;
+    item.len = 8'(4 * lines - 1);
     item.size = 3'd4;
     item.burst = BURST_INCR;
     item.prot = 3'd0;
     if (is_write) begin
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 4 * lines; k++) begin
         item.data.push_back({32'(item.serial), 8'(k), 24'(trial), random.wide()});
         item.strobe.push_back(16'hFFFF);
       end
     end
     entry = new();
     entry.item = item;
+    entry.lines = lines;
     entry.trial = trial;
     entry.accept_at = -1.0;
     entry.b_resp = 2'd1;
-    by_key[address_key(addr)] = entry;
-    if (!is_write)
-      by_pattern[longint'(pattern_line(address_key(addr))[63:0])] = entry;
+    for (int k = 0; k < lines; k++) begin
+      by_key[address_key(line_address(line_serial + k))] = entry;
+      if (!is_write)
+        by_pattern[longint'(pattern_line(address_key(line_address(line_serial + k)))[63:0])] = entry;
+    end
+    line_serial += lines - 1;
     trial_bursts.push_back(entry);
     return entry;
   endfunction
@@ -817,6 +911,8 @@ module flush_tb;
 
   bit stream_running = 1'b0;
   bit read_stream = 1'b0;
+  bit pair_stream = 1'b0;
+  real pair_lead = -1.0;
 
   task automatic launch_stream(bit last, realtime aim_at, real tx_lead, real rx_lead);
     line_burst entry;
@@ -825,7 +921,23 @@ module flush_tb;
     int reads;
     int doorbells;
     stream_running = 1'b1;
-    if (tx_side && read_stream) begin
+    if (pair_stream) begin
+      stream_packets = 2;
+      aimed_packet = 2;
+      start = aim_at - pair_lead;
+      if (start > $realtime)
+        #(start - $realtime);
+      aimed_submit_at = $realtime;
+      if (tx_side) begin
+        entry = new_line(1'b0, 2);
+        submit(entry);
+      end
+      else begin
+        far_doorbell();
+        far_doorbell();
+      end
+    end
+    else if (tx_side && read_stream) begin
       stream_packets = 10;
       aimed_packet = last ? stream_packets : 5;
       start = aim_at - tx_lead - real'(aimed_packet - 1) * 4.0 * core_period;
@@ -892,12 +1004,17 @@ module flush_tb;
   // trial records
   int trials_run[100][2];
   int trials_failed[100][2];
+  int failed_trials = 0;
   int latest_seen[int];
   real tx_lead = 15.0;
   real rx_lead = 8.0;
   real retrain_delay = 12.0;
   real aim_jitter = 0.0;
   real aim_late[2][2];
+  real flush_delay = 8.0;
+  int pair_offset = 0;
+  int pair_trials[int];
+  int pair_held[int];
 
   bit aim_expired = 1'b0;
   int aim_generation = 0;
@@ -934,6 +1051,14 @@ module flush_tb;
     return fifo_name == "tx" ? link_edge : core_edge;
   endfunction
 
+  // csr retrain 47 ring cycles on
+  task automatic ring_retrain();
+    repeat (47) @(posedge ring_clk);
+    #1.0;
+    disturb();
+    csr_write(CSR_CONTROL, 32'd1);
+  endtask
+
   task automatic fire_event();
     disturb();
     case (event_name)
@@ -960,10 +1085,11 @@ module flush_tb;
     int expected_low;
     int expected_high;
     int slverr_needed;
+    int held_before;
     realtime ring_at;
     realtime aim_at;
     string mode;
-    mode = {last ? "last" : "mid", read_stream ? (tx_side ? "/reads" : "/dense") : ""};
+    mode = pair_stream ? "pair" : {last ? "last" : "mid", read_stream ? (tx_side ? "/reads" : "/dense") : ""};
     trial++;
     trial_name = $sformatf("trial %0d (%s fifo, %s, %s commit, offset %0d)", trial, fifo_name, event_name, mode, offset);
     errors_at_trial = board.errors;
@@ -988,19 +1114,59 @@ module flush_tb;
     aimed_commit_at = -1.0;
     aimed_edges = 0;
     measured = -1;
-    if (event_name == "retrain") begin
+    writer_flush_at = -1.0;
+    pair_offset = 99;
+    held_before = tx_side ? tx_held : rx_held;
+    if (pair_stream) begin
+      if (pair_lead < 0)
+        pair_lead = tx_side ? tx_lead : rx_lead;
+      if (event_name == "retrain") begin
+        @(posedge ring_clk);
+        ring_at = $realtime + 48.0 * ring_period;
+        aim_at = ring_at + retrain_delay + flush_delay + (real'(offset) + aim_jitter) * writer_period();
+        retrain_at = -1.0;
+        fork
+          launch_stream(last, aim_at, tx_lead, rx_lead);
+          ring_retrain();
+          wait_aimed(aim_at + 400.0);
+        join
+        event_at = retrain_at;
+        if (retrain_at > ring_at)
+          retrain_delay = 0.5 * (retrain_delay + retrain_at - ring_at);
+      end
+      else begin
+        aim_at = $realtime + pair_lead + flush_delay + 100.0;
+        fork
+          launch_stream(last, aim_at, tx_lead, rx_lead);
+        join_none
+        #(aim_at - flush_delay - (real'(offset) + aim_jitter) * writer_period() - $realtime);
+        fire_event();
+        wait_aimed(aim_at + 400.0);
+      end
+
+      // the flush reaches the writer after the aimed commit
+      for (int i = 0; i < 400 && writer_flush_at < 0; i++)
+        @(posedge link_clk);
+
+      // a pair that commits after the flush has reached the writer waits for the next session
+      if (event_at >= 0 && writer_flush_at > event_at)
+        flush_delay = 0.5 * (flush_delay + writer_flush_at - event_at);
+      if (aimed_commit_at > 0 && aimed_submit_at > 0 && (writer_flush_at < 0 || aimed_commit_at <= writer_flush_at))
+        pair_lead = 0.5 * (pair_lead + aimed_commit_at - aimed_submit_at);
+      if (aimed_commit_at >= 0 && writer_flush_at >= 0)
+        pair_offset = int'($floor((aimed_commit_at - writer_flush_at) / writer_period() + 0.5));
+      if ($test$plusargs("aim"))
+        $display("aim: pair aim %t submit %t commit %t flush at writer %t event %t delay %0.3f lead %0.3f", aim_at, aimed_submit_at,
+                 aimed_commit_at, writer_flush_at, event_at, flush_delay, pair_lead);
+    end
+    else if (event_name == "retrain") begin
       @(posedge ring_clk);
       ring_at = $realtime + 48.0 * ring_period;
       aim_at = ring_at + retrain_delay - (real'(offset) + 0.5 + aim_jitter - aim_late[read_stream][last]) * reader_period();
       retrain_at = -1.0;
       fork
         launch_stream(last, aim_at, tx_lead, rx_lead);
-        begin
-          repeat (47) @(posedge ring_clk);
-          #1.0;
-          disturb();
-          csr_write(CSR_CONTROL, 32'd1);
-        end
+        ring_retrain();
         wait_aimed(aim_at + 400.0);
       join
       event_at = retrain_at;
@@ -1051,8 +1217,12 @@ module flush_tb;
         trial_bursts[i].before_event = 1'b1;
         trial_bursts[i].outstanding_at_event = !trial_bursts[i].done;
       end
-    $display("TRIAL %0d %s %s %s offset %0d: event at %t, %0d reader edges after the aimed commit at %t, %0d after the latest",
-             trial, fifo_name, event_name, mode, offset, event_at, measured, aimed_commit_at, event_latest);
+    if (pair_stream)
+      $display("TRIAL %0d %s %s pair offset %0d: event at %t, second commit at %t, %0d writer cycles from the flush at the writer at %t",
+               trial, fifo_name, event_name, offset, event_at, aimed_commit_at, pair_offset, writer_flush_at);
+    else
+      $display("TRIAL %0d %s %s %s offset %0d: event at %t, %0d reader edges after the aimed commit at %t, %0d after the latest",
+               trial, fifo_name, event_name, mode, offset, event_at, measured, aimed_commit_at, event_latest);
     if (measured >= 0 && measured < 99) begin
       trials_run[measured][last]++;
       latest_seen[event_latest]++;
@@ -1070,6 +1240,10 @@ module flush_tb;
     wait_axi_idle();
     #200;
     drain_inbound();
+    if (pair_stream) begin
+      pair_trials[pair_offset]++;
+      pair_held[pair_offset] += (tx_side ? tx_held : rx_held) - held_before;
+    end
 
     // counts after the link is up
     board.checks++;
@@ -1094,10 +1268,10 @@ module flush_tb;
       end
       if (entry.item.is_write && entry.b_resp == RESP_OKAY && !entry.before_event && entry.accept_at > session_start_at && !entry.sent_whole)
         board.fail($sformatf("%s: write %0d of the new session answered OKAY never left phy_tx", trial_name, entry.item.serial));
-      if (!entry.item.is_write && entry.outstanding_at_event && !responses_arrived.exists(entry.item.serial) && entry.okay_beats > 0)
-        board.fail($sformatf("%s: read %0d outstanding at the event returned %0d OKAY beats, its READ_RESP never arrived whole",
-                             trial_name, entry.item.serial, entry.okay_beats));
-      if (!entry.item.is_write && entry.okay_beats + entry.slverr_beats != 4)
+      if (!entry.item.is_write && entry.outstanding_at_event && entry.okay_beats > 4 * responses_arrived[entry.item.serial])
+        board.fail($sformatf("%s: read %0d outstanding at the event returned %0d OKAY beats, and only %0d of its READ_RESP packets arrived whole",
+                             trial_name, entry.item.serial, entry.okay_beats, responses_arrived[entry.item.serial]));
+      if (!entry.item.is_write && entry.okay_beats + entry.slverr_beats != 4 * entry.lines)
         board.fail($sformatf("%s: read %0d returned %0d beats", trial_name, entry.item.serial, entry.okay_beats + entry.slverr_beats));
     end
 
@@ -1129,6 +1303,7 @@ module flush_tb;
       $display("note: %s: %0d OKAY writes left whole just ahead of an unlocked TRAIN, which the far receiver discards", trial_name, held_back);
     if (board.errors > errors_at_trial) begin
       trials_failed[(measured < 0 || measured > 99) ? 99 : measured][last]++;
+      failed_trials++;
       $display("TRIAL FAIL %0d at %t: %0d failed checks in %s", trial, $realtime, board.errors - errors_at_trial, trial_name);
     end
   endtask
@@ -1164,17 +1339,15 @@ module flush_tb;
   task automatic finish();
     int missing;
     int total;
-    int failed;
     string row;
+    string unjudged;
     missing = 0;
     total = 0;
-    failed = 0;
     $display("SUMMARY %s fifo, %s: trials per offset (reader cycles after the aimed commit), last commit of the stream / mid-stream commit",
              fifo_name, event_name);
     for (int offset = 0; offset <= last_offset; offset++) begin
       for (int last = 0; last < 2; last++) begin
         total += trials_run[offset][last];
-        failed += trials_failed[offset][last];
         if (trials_run[offset][last] == 0)
           missing++;
       end
@@ -1186,7 +1359,20 @@ module flush_tb;
       row = {row, $sformatf(" %0d:%0d", offset, latest_seen[offset])};
     $display("SUMMARY reader cycles from the latest commit to the event (offset:trials):%s", row);
     $display("SUMMARY %0d trials, %0d failed, %0d failed checks of %0d, %0d cut WRITE packets, %0d whole WRITE packets just ahead of an unlocked TRAIN",
-             trial, failed, board.errors, board.checks, cut_writes, whole_then_train);
+             trial, failed_trials, board.errors, board.checks, cut_writes, whole_then_train);
+    if (pair_trials.size() > 0) begin
+      row = "";
+      foreach (pair_trials[offset])
+        if (offset != 99)
+          row = {row, $sformatf(" %0d:%0d/%0d", offset, pair_held[offset], pair_trials[offset])};
+      $display("SUMMARY pair trials by writer cycles from the flush at the writer to the second commit (cycles:held/trials):%s, %0d not measured",
+               row, pair_trials.exists(99) ? pair_trials[99] : 0);
+    end
+    unjudged = settle_reachable() ? "" : ", not judged after this event";
+    $display("SUMMARY tx fifo: %0d of %0d flushes held by the settle wait alone%s", tx_held, flushes_judged, tx_side ? unjudged : "");
+    $display("SUMMARY rx fifo: %0d of %0d flushes held by the settle wait alone%s", rx_held, flushes_judged, tx_side ? "" : unjudged);
+    if (settle_reachable() && (tx_side ? tx_held : rx_held) == 0)
+      board.fail($sformatf("no flush was held by the settle wait alone with a commit of the %s fifo crossing", fifo_name));
     if (missing > 0)
       board.fail($sformatf("%0d offsets from 0 to %0d were never reached", missing, last_offset));
     if (board.errors == 0 && board.checks > 0)
@@ -1233,6 +1419,19 @@ module flush_tb;
               aim_jitter = real'(random.range(-40, 40)) / 100.0;
               run_trial(offset, last[0]);
             end
+    end
+    // Two packets commit a few writer cycles apart, the second one aimed at the flush's arrival at
+    // the writer, so that it waits behind the first one's handshake and is still crossing when every
+    // other term of the flush is in. The tx pair is one burst over two lines, since single-line
+    // reads leave the burst splitter four cycles apart.
+    if (settle_reachable()) begin
+      pair_stream = 1'b1;
+      for (int round = 0; round < pair_rounds; round++)
+        for (int offset = pair_first; offset <= pair_last; offset++) begin
+          aim_jitter = real'(random.range(-50, 50)) / 100.0;
+          run_trial(offset, 1'b1);
+        end
+      pair_stream = 1'b0;
     end
     finish();
   end
