@@ -330,10 +330,50 @@ The 1.25 GHz grade is revision 3 closed at a core_clk period of 800 ps by implem
    * - S-3
      - The locked bench's ``clear_of_edges`` reads each clock's last edge time, which the clock process may not yet have updated in the same time step. At 800 ps the csr test's ring reset falls on a ring edge, the bench counts that edge as one in reset, and the run fails on ``ring_out_valid`` although the ring node clears it at the first edge after the reset.
      - serious
-     - None in the project: the bench is locked. The item stands in tb/pending with the trace, and the grade cannot reach SIGNOFF PASS until the bench is mended.
-     - run grade-bench-1
+     - The guard now checks the latest and the next rising edge of every clock, each published by its own generator (P-2), and the bench fails on its own when a reset or test input moves in the time step of a rising edge (P-5).
+     - runs grade-bench-1 and grade-bench-2
    * - S-4
      - The project's flush test ran its clocks at commensurate periods on a 1 ps grid. At 800 ps every core, link, rx and ring edge repeats each 4 ns, so some reader phases never occurred, and a core reset fell on a core edge through the same race as S-3.
      - serious
-     - The flush test runs with 1 fs precision and a fixed ppm offset on each clock, and its reset guard compares the next edge's time as well as the last. At 800 ps its planted fault is not caught, since no flush ended with a commit still crossing in its traffic; that is a listed miss.
-     - ``make cdc-flush`` and ``cdc-flush-bad`` at both periods
+     - The flush test runs with 1 fs precision and a fixed ppm offset on each clock, and its reset guard compares the next edge's time as well as the last. Pairs of commits aimed at the last writer edge before a flush now reach the planted case at both periods (P-1).
+     - ``make cdc-flush`` and ``cdc-flush-bad`` at both periods, run flush-1
+
+Grade's second pass
+-------------------
+
+The first pass at the grade ended with two faults that its records traced, neither a limit of the design: the bench's reset guard raced a clock edge of the same time step at 800 ps (run grade-bench-1), and the merged flow constraints bounded the PHY receive inputs into the rx test leg with their 350 ps functional input delay counted, so the eco's last round at SS swapped hold buffers that FF needs (run grade-3). The second pass was worked through against the bench, the constraints, the make files and the grade's records before it started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - Revision 3's flush waits for each commit handshake to settle, so on the good RTL no flush ends with a commit still crossing. A flush test that counts such flushes and fails at zero fails on the good design at every period.
+     - serious
+     - The flush test counts, for each FIFO, the flushes in which a commit is still crossing at the link edge where every other flush condition is met, so that only the settle wait holds the flush, and the sweep fails if either count is zero. The planted fault then ends those flushes with the commit crossing.
+     - run flush-1: ``make cdc-flush`` and ``cdc-flush-bad`` at 800 ps and 888.9 ps, and the sweep without its aimed pairs, which fails on both counts
+   * - P-2
+     - The clock generators' half periods round to the bench's 1 ps precision: 444.45 ps runs as 444 ps, and reset_mix's 1.001 ns rx clock as 1.000 ns. A guard that predicts edges from the nominal period drifts by about 3.8 ns by the csr test's ring reset at 888.9 ps and guards times where no edge falls, while every 800 ps run, where the half periods are exact, passes.
+     - serious
+     - Each generator publishes its next rising edge at its falling edge, from its own first half period, so the prediction carries the rounding. The generators' start times and delays are unchanged, since they set signoff-7's bench figures.
+     - run grade-bench-2: every bench test at both periods, csr and reset_mix with ``+seed`` 1 to 8
+   * - P-3
+     - "No tighter and no looser than the mode constraints" read literally drops the flow's own constraints that no mode constraint holds: scan_en's timing at the OCC scan muxes, test_mode's bound and the SRAM clock pins' hold figure. The flow then stops on an unconstrained endpoint and the 15 ps SRAM hold margin at FF is lost.
+     - serious
+     - The rule applies to paths that a mode constraint times. The flow-only constraints stay, each listed with its reason.
+     - run grade-bounds-1
+   * - P-4
+     - The back-end stamps hash every constraint file, so any constraint edit reruns placement, clock trees, routing and every eco round, and grade-4 is a new closure, with grade-3's func and pulse legs already 3.5 and 3.8 ps from release 2.0's against a 5 ps bar. An edit that lands after grade-4 makes the grade's sign-off rebuild and sign a layout that no attempt recorded.
+     - serious
+     - The list of bounds is built on grade-3's database without a flow run, every constraint edit lands before grade-4, grade-4 is judged at placement and after the clock trees with the legs, and the sign-off log shows no back-end stage rebuilt.
+     - runs grade-bounds-1, grade-4 and grade-signoff-2
+   * - P-5
+     - Each reset also feeds the other domains' synchronizers, so a check held to its own domain's clock passes a guard that protects only that clock. The simulator's seed moves neither the clock phases nor the order of a time step, so eight csr runs with simulator seeds 1 to 8 may repeat one case.
+     - serious
+     - The bench's check compares every reset and test input with every clock, scan_clk included, each move with the latest edge and each edge with the latest move. The seeds of the runs are the bench's ``+seed``, which moves every clock's start time.
+     - run grade-bench-2: the check fails on the old guard (csr at 800 ps, ``+seed=1``) and passes on the mended one

@@ -12,26 +12,23 @@ read_spef -corner [dict keys $corners] $::env(BOUNDS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(BOUNDS_SDC)
 
-# port classes
-set inputs [dict create \
-    axi_in [get_ports -filter "direction == input" s_axi_*] \
-    phy_rx [get_ports phy_rx_data*] \
-    ring_in [get_ports ring_in_*] \
-    scan_in [get_ports scan_in*] \
-    resets [get_ports *_rst_n] \
-    test_mode [get_ports test_mode] \
-    scan_en [get_ports scan_en]]
-set outputs [dict create \
-    axi_out [get_ports -filter "direction == output" s_axi_*] \
-    mbox_irq [get_ports mbox_irq] \
-    phy_tx [get_ports phy_tx_data*] \
-    ring_out [get_ports ring_out_*] \
-    scan_out [get_ports scan_out*]]
+# port classes, by glob on the port name
+set input_classes {
+    axi_in s_axi_* phy_rx phy_rx_data* ring_in ring_in_* scan_in scan_in* resets *_rst_n test_mode test_mode scan_en scan_en
+}
+set output_classes {
+    axi_out s_axi_* mbox_irq mbox_irq phy_tx phy_tx_data* ring_out ring_out_* scan_out scan_out*
+}
 
-# the worst path of each class for each pair of launch and capture clocks, and whether a
-# set_max_delay or the clocks time it
-# inputs are found through their port nets, since a search from the ports under the flow constraints,
-# where scan_en selects the clocks ahead of the reference pins, did not end within 20 minutes
+proc port_class {classes name} {
+    foreach {class pattern} $classes {
+        if {[string match $pattern $name]} {
+            return $class
+        }
+    }
+    return ""
+}
+
 proc clock_name {clock} {
     if {$clock eq "NULL" || $clock eq ""} {
         return none
@@ -39,40 +36,52 @@ proc clock_name {clock} {
     return [get_name $clock]
 }
 
-proc class_paths {file class direction ports delay} {
-    set found 0
-    set nets [get_nets [lmap port $ports { get_full_name $port }]]
-    foreach clock [all_clocks] {
-        if {$direction eq "from"} {
-            set path_ends [find_timing_paths -through $nets -to $clock -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-        } else {
-            set path_ends [find_timing_paths -from $clock -to $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-        }
-        foreach path_end $path_ends {
-            set found 1
-            set launch [clock_name [get_property $path_end startpoint_clock]]
-            set capture [clock_name [get_property $path_end endpoint_clock]]
-            set kind [expr {[$path_end is_path_delay] ? "max_delay" : "clocked"}]
-            set point [expr {$direction eq "from" ? [get_full_name [get_property $path_end endpoint]] : \
-                [get_full_name [get_property $path_end startpoint]]}]
-            puts $file [format "%-9s %-4s %-16s %-16s %-9s slack %8.1f arrival %8.1f required %8.1f  %s" \
-                $class $delay $launch $capture $kind [sta::time_sta_ui [$path_end slack]] \
-                [sta::time_sta_ui [$path_end data_arrival_time]] [sta::time_sta_ui [$path_end data_required_time]] $point]
-        }
-    }
-    if {!$found} {
-        puts $file [format "%-9s %-4s %-16s %-16s %-9s" $class $delay none none untimed]
-    }
-    flush $file
-}
-
+# the worst path into every endpoint in each path group, kept where it starts or ends at a port, by
+# class, launch and capture clock and by whether a set_max_delay or the clocks time it
+# one search over every endpoint, since a search from a class's ports under the flow constraints
+# did not end within 20 minutes; a port's path shows where it is the worst at its endpoint, which it
+# is at the port registers and at the output ports
 set file [open $out.partial w]
 foreach delay {max min} {
-    dict for {class ports} $inputs {
-        class_paths $file $class from $ports $delay
+    set worst {}
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+        set start [get_full_name [get_property $path_end startpoint]]
+        set end [get_full_name [get_property $path_end endpoint]]
+        set class ""
+        if {[string first / $start] < 0} {
+            set class [port_class $input_classes $start]
+            set point $end
+        }
+        if {$class eq "" && [string first / $end] < 0} {
+            set class [port_class $output_classes $end]
+            set point $start
+        }
+        if {$class eq ""} {
+            continue
+        }
+        set key [list $class [clock_name [get_property $path_end startpoint_clock]] [clock_name [get_property $path_end endpoint_clock]] \
+            [expr {[$path_end is_path_delay] ? "max_delay" : "clocked"}]]
+        set slack [sta::time_sta_ui [$path_end slack]]
+        if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list $slack [sta::time_sta_ui [$path_end data_arrival_time]] \
+                [sta::time_sta_ui [$path_end data_required_time]] $point]
+        }
     }
-    dict for {class ports} $outputs {
-        class_paths $file $class to $ports $delay
+    foreach {class pattern} [concat $input_classes $output_classes] {
+        set found 0
+        dict for {key figures} $worst {
+            lassign $key key_class launch capture kind
+            if {$key_class ne $class} {
+                continue
+            }
+            set found 1
+            lassign $figures slack arrival required point
+            puts $file [format "%-9s %-4s %-16s %-16s %-9s slack %8.1f arrival %8.1f required %8.1f  %s" \
+                $class $delay $launch $capture $kind $slack $arrival $required $point]
+        }
+        if {!$found} {
+            puts $file [format "%-9s %-4s %-16s %-16s %-9s" $class $delay none none untimed]
+        }
     }
 }
 close $file
