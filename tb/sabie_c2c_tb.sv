@@ -783,7 +783,8 @@ module sabie_c2c_tb;
     int waited;
     wait_axi_idle(what);
     waited = 0;
-    while ((u_far.committed.size() > 0 || u_far.pending_reads.size() > 0 || u_far.tx_packet.size() > 0 || u_far.credits_to_dut != FIFO_FLITS)
+    while ((u_far.committed.size() > 0 || u_far.frame_left > 0 || u_far.held || u_far.pending_reads.size() > 0 || u_far.tx_packet.size() > 0
+            || u_far.credits_to_dut != FIFO_FLITS)
            && waited < 4000) begin
       @(posedge link_clk);
       waited++;
@@ -827,9 +828,9 @@ module sabie_c2c_tb;
 
   // resets
   task automatic core_reset_begin();
+    clear_of_edges();
     disturb();
     u_axi.abort();
-    clear_of_edges();
     core_rst_n = 1'b0;
     irq_enable = 1'b0;
     board.table_clear();
