@@ -656,7 +656,9 @@ Release 2.0's flow read the return buffer's address paths 25 ps more optimistica
 Hold, power and IR at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Capture and shift share each domain's tree below its mux, and the SLVT cells that the setup repairs add make the short paths shorter at FF. The grade's clock tree stage put in 4,344 hold buffers against release 2.0's 4,096, and the eco's FF round 376 against 234. The eco times one corner a session, so each round must leave the other corner's paths alone: the FF round's buffers on the return buffer address cost 132 ps at SS for 46 ps of hold (run grade-1), and the last SS round's swap of a hold buffer on the PHY receive inputs cost 8 ps of hold at FF (run grade-3). The grade's eco therefore runs a setup round at SS, a hold round at FF and a last setup round at SS that keeps the clock wiring (runs grade-2 and grade-3), and the last round swapped hold buffers on the PHY receive inputs because the flow's 700 ps bound on them in test mode also counts their 350 ps functional input delay, which the mode constraints, with those inputs held, do not. That bound is the next to be set from the pin.
+Capture and shift share each domain's tree below its mux, and the SLVT cells that the setup repairs add make the short paths shorter at FF. The grade's clock tree stage put in 4,344 hold buffers against release 2.0's 4,096, and the eco's FF round 376 against 234. The eco times one corner a session, so each round must leave the other corner's paths alone: the FF round's buffers on the return buffer address cost 132 ps at SS for 46 ps of hold (run grade-1), and the last SS round's swap of a hold buffer on the PHY receive inputs cost 8 ps of hold at FF (run grade-3). The grade's eco therefore runs a setup round at SS, a hold round at FF and a last setup round at SS that keeps the clock wiring (runs grade-2 and grade-3). The last round leaves alone every cell that the hold round added or resized and every cell on a path within 20 ps of hold at FF.
+
+In grade-3 the last round swapped hold buffers on the PHY receive inputs, because the flow's 700 ps bound on them in test mode also counted their 350 ps functional input delay, which the mode constraints, with those inputs held, do not. The flow constraints now bound every held port from the pin as the mode constraints do. A virtual clock at the held ports, with no delay, carries the 700 ps bound into the legs of the modes that hold them: the AXI, interrupt, PHY and ring ports into the shift and test legs, and the scan ports into the functional and pulse legs. It is false against every other clock. On grade-3's layout each such bound then gives the flow the slack that signoff reads (run grade-bounds-1). The clocked port paths differ by up to 9 ps between the two, with the flow the looser, because the flow's clock muxes have free selects and its port delays follow each leg's mean arrival.
 
 The macro power scales with the core clock to 2.23 mW for each 256x64 macro and 1.67 mW for each 128x64 macro, 14.4 mW for the eight. On grade-3's layout the workload draws 72.5 mW (60.0 mW of it the macros, an estimate) against 66.7 mW at 888.9 ps, and the static drop is 2.44% (15.4 mV) against 2.21%, inside the 3% limit (run grade-signoff-1).
 

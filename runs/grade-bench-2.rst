@@ -16,14 +16,27 @@ The bench was built with signoff's Verilator options and run directly, at ``+per
    * - bench
      - 888.9 ps
      - 800 ps
-   * - mended
+   * - mended guard (3cac2cd)
      - 28 of 28 pass
      - 25 of 28; reset_mix ``+seed`` 5, 6 and 8 fail
+   * - with the quiesce and reset order mends (7c2a513)
+     - 28 of 28 pass
+     - 28 of 28 pass
    * - release 2.0's
      - 24 of 28; csr ``+seed`` 4, 5, 8 and reset_mix ``+seed`` 6 fail
      - 21 of 28; csr default, ``+seed`` 1, 2, 6, 7 and reset_mix ``+seed`` 5, 6, 8 fail
 
-The race was present at 888.9 ps too, where ``+seed`` 4, 5 and 8 put the csr test's ring reset on a ring edge. The three reset_mix failures at 800 ps are byte-identical on both benches and the new check finds no coincidence in them (see below). A scratch build that delays every edge publication by ``#0``, so that the guard runs before the generator, gave output identical to the mended bench in all 56 runs. The FIGURE lines are identical between the two benches at both periods.
+The race was present at 888.9 ps too, where ``+seed`` 4, 5 and 8 put the csr test's ring reset on a ring edge. A scratch build that delays every edge publication by ``#0``, so that the guard runs before the generator, gave output identical to the mended bench in all 56 runs. The FIGURE lines are identical between the two benches at both periods.
+
+The three reset_mix failures at 800 ps were byte-identical on both benches, and the new check found no coincidence in them. A traced copy of the bench (seed 5, "resets together 0") showed that no write was lost. At 800 ps the packetizer commits a five-flit WRITE every five core cycles while the link drains one every five link cycles, so a run of writes leaves a backlog in the TX FIFO: about 70 flits after the last B, which the interface allows, since B answers once the burst's last packet is queued for the link. ``quiesce`` left its drain loop while the far die was holding back a packet, and the fixed tail of 64 link cycles then ended in the same link edge as the last write's arrival, so the check ran first:
+
+.. code-block:: text
+
+   seed 5   drain loop left 2478.30 (far die held=1)   line ...9c queued 2462.51, sent 2532.30, applied 2542.30   check at 2542.30
+   seed 6   drain loop left 6129.31 (held=1)           line ...f6 queued 6120.93, sent 6183.31, applied 6193.31   check at 6193.31
+   seed 8   drain loop left 3270.35 (held=1)           line ...fc queued 3260.15, sent 3324.35, applied 3334.35   check at 3334.35
+
+The drain loop now also waits while the far die is receiving a packet or holding one back (commit 7c2a513). The same seeds from 9 to 24 found a second case, at 888.9 ps with ``+seed=18``: ``core_reset_begin`` aborted the AXI master before it stepped past a core edge, so an R beat of that edge arrived after the board had cleared its reads ("R id=0 resp=2 with no read outstanding on that id"). The guard now runs first. Release 2.0's bench fails that seed on the new check instead. With both mends the matrix passes 56 of 56, and reset_mix with ``+seed`` 9 to 24 passes 32 of 32 at the two periods. A scratch far die that drops one WRITE fails the check as it must ("2 write packets answered OKAY never reached the far die").
 
 The check was seen to fail once on the old guard, in a scratch copy with only the check added, csr at 800 ps, ``+seed=1``:
 
@@ -38,7 +51,7 @@ The same run on the mended bench passes.
 Sign-off of the function
 ------------------------
 
-``signoff run signoff/sabie_c2c.toml --only lock,design,bench,coverage,mutants,gatesim -j 2`` (release 2.0's configuration, on release 2.0's netlists, nothing rebuilt) and ``signoff run signoff/sabie_c2c_1p25g.toml --only lock,design,bench,coverage,mutants -j 2``, each in its own output folder:
+``signoff run signoff/sabie_c2c.toml --only lock,design,bench,coverage,mutants,gatesim`` (release 2.0's configuration, on release 2.0's netlists, nothing rebuilt) and ``signoff run signoff/sabie_c2c_1p25g.toml --only lock,design,bench,coverage,mutants``, each in its own output folder, ran on the mended guard (commit 3cac2cd) and again with the two later mends (commit 7c2a513). Both gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +75,7 @@ Sign-off of the function
    * - gatesim
      - every run on both netlists
      - 24 of 24
-     - not run here (grade-signoff-2)
+     - not run here (run grade-signoff-2)
    * - write / read / single ID / multi ID, link cycles per 64 B
      - 5 / 5.01 / 4.99 / 5.01
      - 5 / 5.01 / 4.99 / 5.01
@@ -77,6 +90,7 @@ The surviving mutant is the same in both, the inverted clock of ``c2c_clock_gate
 Not covered
 -----------
 
-- reset_mix at 800 ps fails with the bench's ``+seed`` 5, 6 and 8 ("resets together 0/4/1: N write packets answered OKAY never reached the far die"), on the mended bench and on release 2.0's alike. signoff runs the default seed only, which passes. These three runs are listed misses (see the README).
+- ``quiesce`` cannot see the block's TX FIFO. Its drain relies on the stream being continuous while a backlog exists, and the 64-cycle tail is the only allowance for a packet still crossing the TX FIFO (up to 11.23 ns) behind a gap.
+- The runs at 888.9 ps run the core clock at 888 ps, since its half period rounds to 444 ps.
 - The far die's link-down inputs are recorded at the calls that move them, not by watching the far die, so that part of the check was seen only to pass. Two calls that follow a link_clk edge directly, the retrain after ``link_cycles(4)`` and ``false_marker``, are taken as clocked and not guarded.
 - Verilator ran the edge monitor after the port monitor in every failing case, so the port-side message of the check was never seen to fire.

@@ -240,5 +240,17 @@ Function checks are recorded alike.
      - dea901c
      - make grade-signoff without --record on grade-3's layout
      - SIGNOFF FAIL, 24 checks pass; hold at FF -8.1 ps and the bench's csr race (bench, coverage, mutants, gatesim) open; legs within 5 ps of release 2.0's
+   * - grade-bench-2
+     - 3cac2cd, 7c2a513
+     - the bench's reset guard mended, every test at 800 and 888.9 ps, csr and reset_mix with ``+seed`` 1 to 8
+     - 56 of 56 pass; mutants 29 of 30 and 20 of 20, coverage 99.8% and 99.6% in both configurations
+   * - flush-1
+     - 9ffdf0e
+     - the flush test aimed at commits still crossing, at 800 and 888.9 ps
+     - cdc-flush passes and cdc-flush-bad is caught at both periods (through the TX FIFO)
+   * - grade-bounds-1
+     - 11f2443
+     - grade-3's database timed under the flow and mode constraints, no flow run
+     - every held-port bound of the flow equals the modes'; before, the PHY bounds were 350 ps tighter and the other held ports untimed
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`, :doc:`grade-bench-1`, :doc:`grade-1`, :doc:`grade-2`, :doc:`grade-3`, :doc:`grade-signoff-1`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`, :doc:`grade-bench-1`, :doc:`grade-1`, :doc:`grade-2`, :doc:`grade-3`, :doc:`grade-signoff-1`, :doc:`grade-bench-2`, :doc:`flush-1`, :doc:`grade-bounds-1`.

@@ -34,7 +34,7 @@ The grade's figures come from run grade-signoff-1 (`make grade-signoff` without 
 
 Each `core_clk` leg and mean arrival is within 5 ps of release 2.0's, so the die takes the grade's clock tree as it is. The work that led here is in runs grade-gap-1 (release 2.0's layout timed at 800 ps: -87.4 ps on 395 endpoints of the tag tracker's cones, and the cause of the flow's SRAM setup optimism), grade-bench-1, grade-1 (the base's eco: -86.5 ps after the hold round's buffers), grade-2 (an eco in three rounds: -1.0 ps) and grade-3 (the last round with more margin and the clock wiring kept: +3.5 ps). The plan derives the grade's budgets and bounds (Sabie-C2C plan, Speed grade), and the design review holds its cases (1.25 GHz grade).
 
-The lock has grown: it now holds revision 3's bench and reference model, a pending list for the bench, and the grade's limits, so `signoff lock` at a commit before this work reports those files as missing or changed. The project's list of open items moved from `signoff/pending` to `tb/pending`, as the lock now places it.
+While the bench was mended for the grade, the lock held only the reference model and the two limits files, and `tb/pending` was the project's own list of open items. The lock takes `tb/` back for the grade's release.
 
 ## Release 2.0
 
@@ -117,7 +117,7 @@ Open:
 - The 1.25 GHz grade is not signed off: hold at FF misses by 8.1 ps on the PHY receive inputs, and the locked bench fails its csr test at 800 ps by a race of its own (see 1.25 GHz grade). At 800 ps `cdc-flush-bad` does not catch its planted fault, since no flush in that test's traffic ends with a commit still crossing; the test reaches that case only at 888.9 ps.
 - The `core_clk` functional leg is 8.7 ps later than release 1.2's at SS (267.3 against 258.6 ps), more than the 5 ps that a chip balanced to release 1.2 allows, and 4.6 ps later at FF. The pulse and shift legs and the mean arrival at the port registers are within 5 ps (run signoff-7). It is a listed miss: no flow change to pull the functional leg in was tried, and the integration notes give the new figures for the chip's balance.
 - Setup at SS is +1.5 ps (func and capture) and shift hold +0.7 ps, thinner than release 1.2's +7.2 ps and +3.3 ps. The flow's SRAM setup margin moved the worst setup path from the return buffer's read address into the tag tracker.
-- The crossing tests have limits of their own. The window model replaces `c2c_sync` only, so the commit word's own path into `commit_seen` is a plain register there, held by the writer's `commit_word_stable` assertion and the 0.8 ns crossing bound; with the assertions off the test does not catch a word that changes while it crosses. In `make cdc-fifo` the RX FIFO never fills, `read_discard` is tied low and resets come only at the start. `make cdc-flush` uses ideal synchronizers, so it cannot show the margin that the settled reports give against real path delays: its bad input fails only with the settle wait removed as well, and then in 2 of 99 trials.
+- The crossing tests have limits of their own. The window model replaces `c2c_sync` only, so the commit word's own path into `commit_seen` is a plain register there, held by the writer's `commit_word_stable` assertion and the 0.8 ns crossing bound; with the assertions off the test does not catch a word that changes while it crosses. In `make cdc-fifo` the RX FIFO never fills, `read_discard` is tied low and resets come only at the start. `make cdc-flush` uses ideal synchronizers, so it cannot show the margin that the settled reports give against real path delays. Its bad input (the settle wait removed) is caught at 800 ps and 888.9 ps through flushes aimed at a commit still crossing, and only through the TX FIFO: in the RX FIFO the readers still discard for about three core cycles after the flush ends, and the late commit lands inside that window (run flush-1).
 - A WRITE whose last flit leaves just before the link goes down is discarded by the far side's hold-back rule (interface, Link down) but counted by this block as sent, so it is neither received nor counted in DROPPED_WRITES. The flush sweep saw 3 to 12 in each TX run and reports them without failing. This holds in every revision and is not acted on.
 - The ECO setup of the head connects no spare, so `make check-spares-bad` does not run its four cases of spare connections (input on a tie, output moved, unlisted spare, setup cut); they run only with an ECO setup that uses spares. The ECO stage reroutes each tapped net as a whole, so a net whose base wiring reaches M5 or above cannot be tapped yet.
 - A `link_rst_n` or `rx_rst_n` during a flush may lose the count of the writes discarded in the last few nanoseconds before it, in every revision (Sabie-C2C interface, Resets). In the bench's `rx_rst_n` sweep through a flush of back-to-back writes, one write went uncounted at 25 of 61 offsets (release 1.2).
@@ -152,6 +152,7 @@ The installed `signoff` command is the project's sign-off and is required; only 
 | `make check-lef-frozen` | the hand-off LEF against the digest of release 1.2's; `check-lef-frozen-bad` must see it fail |
 | `make release` | `make signoff` with signoff's release bars, under which nothing may be open |
 | `make grade-TARGET` | any target for the 1.25 GHz grade, in its own build folders (`make grade-signoff`, `make grade-handoff`, `make grade-check-clocks`, ...); `make grade-gap` times the base's final database under the grade's constraints |
+| `make grade-bounds` | the grade's final database timed under its flow constraints and under each mode's, at SS and FF, with the worst path of each port class and pair of clocks (run grade-bounds-1) |
 | `make check-grade-config`, `make check-grade-test-note` | the grade's configuration and design file against the base's, and its test programming note against what flow/grade_test_note.py writes; each has a `-bad` target |
 | `make credit-probe` | the workload run on the RTL with a probe on the RX FIFO pop, for the credit return time that the ports do not show; `credit-probe-bad` must see it fail |
 
@@ -164,7 +165,7 @@ The SDC sets no transition limit on clock paths, so no clock-slew check of the p
 | `rtl/` | SystemVerilog, one module per file; `sabie_c2c.sv` is the top |
 | `macros/` | the simulation model of fakeregfile_128x64, whose kit model has the wrong ports |
 | `model/` | Murphi models and the transaction-level reference model |
-| `tb/` | the self-checking top-level testbench and the far-die model (locked), and the pending list |
+| `tb/` | the self-checking top-level testbench, the far-die model and the AXI and ring masters, and the pending list |
 | `constraints/` | one SDC per sign-off mode and the flow's merged SDC |
 | `flow/` | the Tcl flow library and the block's setup, floorplan, power grid, placement and later stages |
 | `tests/` | the project's own simulations and checks; `tests/cases/` holds the bad inputs |
