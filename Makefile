@@ -57,10 +57,11 @@ ci: lock
 
 # the readme's picture is generated from the newest database of the flow
 PICTURE_DB ?= $(lastword $(sort $(wildcard $(FLOW_BUILD)/[3-6]_*.odb)))
+PICTURE_PNG ?= doc/layout.png
 .PHONY: layout-picture
 layout-picture:
 	test -n "$(PICTURE_DB)"
-	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
 # the whole sign-off from a clean build: the flow to gds, the hand-off views, the signoff command
 # and, beside it, the project's own checks on the final database; the target fails if any one failed

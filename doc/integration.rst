@@ -229,34 +229,34 @@ Release 1.2's ``core_clk`` legs were 258.6 ps (func), 301.7 ps (pulse) and 315.0
 1.25 GHz grade
 ~~~~~~~~~~~~~~
 
-The 1.25 GHz grade (``sabie_c2c_1p25g``, not yet signed off) is built in release 2.0's outline with release 2.0's pins and LEF, and ``make grade-handoff`` writes its views under the same names into ``build/handoff_1p25g/``. Its ``core_clk`` legs and mean arrivals stay within 5 ps of release 2.0's, so a chip balanced to release 2.0 takes either part:
+The 1.25 GHz grade (``sabie_c2c_1p25g``, not signed off) is built in release 2.0's outline with release 2.0's pins and LEF, and ``make grade-handoff`` writes its views under the same names into ``build/handoff_1p25g/``. Its ``core_clk`` legs and mean arrivals are those below. Each is within 5 ps of release 2.0's except the shift leg at SS, which is 5.8 ps earlier, so a chip balanced to release 2.0 sees the grade's core registers 5.8 ps earlier in shift at SS:
 
-.. list-table:: ``core_clk`` of the grade's layout, ps (run grade-signoff-1, ``make grade-check-clocks``), with release 2.0's in parentheses
+.. list-table:: ``core_clk`` of the grade's layout, ps (run grade-signoff-2, ``make grade-check-clocks``), with release 2.0's in parentheses
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - ``core_clk_func`` insertion
-     - 263.8 (267.3)
-     - 172.3 (173.9)
+     - 264.3 (267.3)
+     - 170.4 (173.9)
    * - ``core_clk_pulse`` insertion
-     - 302.8 (306.6)
-     - 194.5 (196.2)
+     - 304.0 (306.6)
+     - 193.0 (196.2)
    * - ``core_clk_shift`` insertion
-     - 313.8 (316.3)
-     - 203.8 (204.2)
+     - 310.5 (316.3)
+     - 200.0 (204.2)
    * - mean arrival at the port registers, functional
-     - 241.2 (241.9)
-     - 151.9 (152.9)
+     - 243.9 (241.9)
+     - 153.2 (152.9)
    * - mean arrival at the port registers, capture
-     - 279.9 (280.8)
-     - 173.9 (174.9)
+     - 283.2 (280.8)
+     - 175.4 (174.9)
    * - skew
-     - 53.2 (54.5)
-     - 41.0 (40.2)
+     - 51.6 (54.5)
+     - 38.0 (40.2)
 
-No AXI port register of the grade lies more than 27.3 ps from the mean. The grade's constraints bound crossings launched on ``core_clk`` at 600 ps and the other crossings, the reset ports and the held ports at 700 ps, and its timing models carry those bounds. Its test programming note is doc/test_programming_1p25g.rst.
+No AXI port register of the grade lies more than 22.9 ps from the mean. The grade's constraints bound crossings launched on ``core_clk`` at 600 ps and the other crossings, the reset ports and the held ports at 700 ps, and its timing models carry those bounds. Its test programming note is doc/test_programming_1p25g.rst.
 
 Timing models
 -------------

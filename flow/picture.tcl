@@ -1,4 +1,4 @@
-# readme picture, written to doc/layout.png by make layout-picture
+# readme picture, written to doc/layout.png by make layout-picture and to doc/layout_1p25g.png by make grade-layout-picture
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 set height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]

@@ -252,5 +252,13 @@ Function checks are recorded alike.
      - 11f2443
      - grade-3's database timed under the flow and mode constraints, no flow run
      - every held-port bound of the flow equals the modes'; before, the PHY bounds were 350 ps tighter and the other held ports untimed
+   * - grade-4
+     - 11f2443
+     - the grade from placement with the held ports bounded from the pin and the hold round's cells kept
+     - placement +0.9 ps, tree +7.4 ps, eco -3.6 ps at SS on 2 endpoints (tag tracker head pick); hold at FF +4.7 ps
+   * - grade-signoff-2
+     - cd4b98e
+     - make grade-signoff with --record on grade-4's layout, no stage rebuilt
+     - SIGNOFF FAIL, 28 checks pass; setup -3.6 ps at SS open, shift leg 5.8 ps from release 2.0's; all 31 own checks pass
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`, :doc:`grade-bench-1`, :doc:`grade-1`, :doc:`grade-2`, :doc:`grade-3`, :doc:`grade-signoff-1`, :doc:`grade-bench-2`, :doc:`flush-1`, :doc:`grade-bounds-1`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`, :doc:`grade-bench-1`, :doc:`grade-1`, :doc:`grade-2`, :doc:`grade-3`, :doc:`grade-signoff-1`, :doc:`grade-bench-2`, :doc:`flush-1`, :doc:`grade-bounds-1`, :doc:`grade-4`, :doc:`grade-signoff-2`.

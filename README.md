@@ -6,33 +6,38 @@ Sabie-C2C is the chip-to-chip link bridge of a many-core server die, implemented
 
 The 1.25 GHz grade (configuration `sabie_c2c_1p25g`) is revision 3 with `core_clk` at 800 ps, in release 2.0's outline and pins, closed by implementation alone: the RTL, the other clocks and every budget are the base's. It has locked limits of its own (`signoff/sabie_c2c_1p25g.limits.toml`), its own configuration, design file, constraints (`constraints/sabie_c2c_1p25g/`), flow settings (`flow/sabie_c2c_1p25g/`) and test programming note (doc/test_programming_1p25g.rst), and `make grade-TARGET` runs any target for it, in build folders of its own. It is not signed off and not released. Release 2.0 stays the block's release, and its configuration, constraints and records are unchanged.
 
-The grade's figures come from run grade-signoff-1 (`make grade-signoff` without `--record`, 12 threads), on the layout of run grade-3, which the grade's flow at commit dea901c builds. Signoff passed 24 checks. What fails:
+The grade's figures come from run grade-signoff-2 (`make grade-signoff` with `--record`, which wrote the grade's rows in `runs/signoff.csv`), on the layout of run grade-4, which the grade's flow at commit 11f2443 builds from placement at 12 threads. Its log shows no back-end stage rebuilt. Signoff passed 28 checks, and bench, coverage, mutants and gatesim pass at 800 ps with the mended bench. What is open, each in `tb/pending`:
 
-- The locked bench fails its csr test at 800 ps by a race of its own: its reset guard misses a ring edge of the same time step, so a ring reset lands on the edge and the check reads `ring_out_valid` one edge early (run grade-bench-1). The RTL clears the output at the first ring edge after the reset, and the same test passes at 888.9 ps. Because every other run of the bench needs that test, bench, coverage, mutants and gatesim fail with it. The bench is locked and unchanged, and the items stand in `tb/pending`.
-- Hold at FF in functional mode is -8.1 ps on 120 PHY receive inputs. The eco's last round at SS swapped a hold buffer on each of those paths for a fast one, to meet the flow constraints' 700 ps bound from `rx_clk` to the rx test leg, which also counts the 350 ps functional input delay (run grade-3). The mode constraints bound those held inputs from the pin, and signoff's setup on them has 463 ps to spare. The next attempt makes the flow bound count from the pin as well.
-- The grade has no row in `runs/signoff.csv` yet, since it is recorded only once it closes.
-- Own checks: `cdc-flush-bad` at 800 ps does not catch its planted fault (no flush ended with a commit still crossing in that test's traffic at 800 ps), and `check-floorplan-final` and `check-lef` failed in that run only because back-end stages were restarted under them (a flow script edited during the run, and a make call at another thread count), which were stopped; run again one at a time on the same database, they and every later own check passed, `check-lef-frozen` (the LEF is release 2.0's file), `revision-trial` and `macro-margins` (SRAM hold at FF +18.3 ps) among them.
+- Setup at SS misses by 3.6 ps on two endpoints in func and capture, `u_tag_tracker.head_wide[1]` to `head_wide[17]`. The path is the R sequencer's round-robin pick of a complete head, the exit of a one-beat tag and the predecessor mux that makes its successor head, in one core cycle, and every gate on it is already SLVT. It calls for an RTL change (a pick registered a cycle ahead, or a one-beat tag that leaves its chain a cycle after its pick), which the grade's terms rule out (run grade-4).
+- The `core_clk` shift leg at SS is 310.5 ps, 5.8 ps earlier than release 2.0's 316.3 ps, against a 5 ps bar. The func and pulse legs and the mean arrivals are within 3.5 ps of release 2.0's at SS and FF, and the shift leg is 4.2 ps earlier at FF.
 
-| figure | release 2.0 at 888.9 ps (signoff-7) | grade at 800 ps (grade-signoff-1) |
-|---|---|---|
-| setup at SS, func and capture | +1.5 ps | +3.5 ps |
-| setup at SS, shift | +88.3 ps | +125.6 ps |
-| hold at FF, func | +7.1 ps | -8.1 ps (120 PHY receive inputs) |
-| hold at FF, capture and shift | +7.1 and +0.7 ps | +8.4 ps |
-| `core_clk` legs at SS, func / pulse / shift | 267.3 / 306.6 / 316.3 ps | 263.8 / 302.8 / 313.8 ps |
-| `core_clk` legs at FF, func / pulse / shift | 173.9 / 196.2 / 204.2 ps | 172.3 / 194.5 / 203.8 ps |
-| mean `core_clk` arrival at the port registers, func SS / FF | 241.9 / 152.9 ps | 241.2 / 151.9 ps |
-| the same in capture, SS / FF | 280.8 / 174.9 ps | 279.9 / 173.9 ps |
-| largest distance of a port register from the mean | | 27.3 ps (limit 40) |
-| insertion, skew at SS / FF | 318.9 ps, 54.5 / 40.2 ps | 316.4 ps, 53.2 / 41.0 ps |
-| SLVT share (check-clocks) | 6.80% | 9.38% |
-| static IR drop | 2.21% (13.9 mV) | 2.44% (15.4 mV), with the macro power scaled by 1.25/1.125 |
-| power on the workload | 66.7 mW | 72.5 mW (60.0 mW the macros, estimate) |
-| write / read throughput, link cycles per 64 B | 5.00 / 5.01 | 5.00 / 5.00 |
-| placed cells, wire length | 33,227, 223,380 um | 33,898, 225,566 um |
-| DRC, LVS, routing | clean | clean |
+The second pass mended the two faults that ended the first, neither a limit of the design. The bench's reset guard read a clock's last edge before that clock's generator had run in the same time step, so at 800 ps a ring reset landed on a ring edge (run grade-bench-1). Each generator now publishes its next edge, and the bench fails by its own check when a reset or test input moves in the time step of a rising edge (run grade-bench-2). The flow constraints bounded the PHY receive inputs in the rx test leg with their 350 ps functional delay counted, so the eco's last round at SS swapped hold buffers that FF needed (run grade-3). They now bound every held port from the pin through a virtual clock at the ports, which gives each such bound the slack that signoff reads (run grade-bounds-1), and the last round keeps the hold round's cells. Hold at FF on the PHY receive inputs moved from -8.1 ps to a pass, and the worst hold at FF is +4.7 ps.
 
-Each `core_clk` leg and mean arrival is within 5 ps of release 2.0's, so the die takes the grade's clock tree as it is. The work that led here is in runs grade-gap-1 (release 2.0's layout timed at 800 ps: -87.4 ps on 395 endpoints of the tag tracker's cones, and the cause of the flow's SRAM setup optimism), grade-bench-1, grade-1 (the base's eco: -86.5 ps after the hold round's buffers), grade-2 (an eco in three rounds: -1.0 ps) and grade-3 (the last round with more margin and the clock wiring kept: +3.5 ps). The plan derives the grade's budgets and bounds (Sabie-C2C plan, Speed grade), and the design review holds its cases (1.25 GHz grade).
+| figure | release 2.0 at 888.9 ps (signoff-7) | grade-3 (grade-signoff-1) | grade-4 (grade-signoff-2) |
+|---|---|---|---|
+| setup at SS, func and capture | +1.5 ps | +3.5 ps | -3.6 ps (2 endpoints) |
+| setup at SS, shift | +88.3 ps | +125.6 ps | +116.8 ps |
+| hold at FF, func / capture / shift | +7.1 / +7.1 / +0.7 ps | -8.1 / +8.4 / +8.4 ps | +4.7 / +4.7 / +4.7 ps |
+| hold at SS, shift | +0.7 ps | +20.0 ps | +1.4 ps (`scan_in[14]`) |
+| `core_clk` legs at SS, func / pulse / shift | 267.3 / 306.6 / 316.3 ps | 263.8 / 302.8 / 313.8 ps | 264.3 / 304.0 / 310.5 ps |
+| `core_clk` legs at FF, func / pulse / shift | 173.9 / 196.2 / 204.2 ps | 172.3 / 194.5 / 203.8 ps | 170.4 / 193.0 / 200.0 ps |
+| mean `core_clk` arrival at the port registers, func SS / FF | 241.9 / 152.9 ps | 241.2 / 151.9 ps | 243.9 / 153.2 ps |
+| the same in capture, SS / FF | 280.8 / 174.9 ps | 279.9 / 173.9 ps | 283.2 / 175.4 ps |
+| largest distance of an AXI port register from the mean | | 27.3 ps | 22.9 ps (limit 40) |
+| insertion, skew at SS / FF | 318.9 ps, 54.5 / 40.2 ps | 316.4 ps, 53.2 / 41.0 ps | 319.2 ps, 51.6 / 38.0 ps |
+| SLVT share (check-clocks) | 6.80% | 9.38% | 8.86% |
+| static IR drop | 2.21% (13.9 mV) | 2.44% (15.4 mV) | 2.45% (15.4 mV), with the macro power scaled by 1.25/1.125 |
+| power on the workload | 66.7 mW | 72.5 mW | 72.4 mW (60.0 mW the macros, estimate) |
+| write / read throughput, link cycles per 64 B | 5.00 / 5.01 | 5.00 / 5.00 | 5.00 / 5.00 |
+| credit return, at the ports / from the pop | 10.8 / 3.9 | 9.8 / 3.8 | 9.8 / 3.8 link cycles |
+| placed cells, wire length | 33,227, 223,380 um | 33,898, 225,566 um | 33,843, 225,404 um |
+| DRC, LVS, routing | clean | clean | clean |
+
+Own checks on grade-4's database, in the same run: all 31 pass: `check-floorplan-final`, `check-clocks`, `scan-sim` (16 chains, 8,228 flops), `occ-sim` at 800 ps, `reset4-sim`, `credit-probe` (3.8 link cycles from the pop), `cdc-fifo` at 800 ps (15.5 million flits checked), `cdc-flush` and `cdc-flush-bad` at 800 ps (the planted fault caught, run flush-1), `cdc-fifo-gap`, `check-model`, `check-sdc`, `check-lef`, `check-views`, `macro-margins` (SRAM hold at FF +19.9 ps, return buffer setup +32.2 ps), `check-spares`, `revision-trial` and `check-lef-frozen` (the LEF is release 2.0's file), each with its `-bad` form where it has one.
+
+The grade's layout picture, doc/layout_1p25g.png, is written by `make grade-layout-picture` from grade-4's final database. It shows the same macro placement, rows and M7 bands as release 2.0's.
+
+Release 2.0's flow constraints have the same form as the grade's first ones: an 800 ps bound from `rx_clk` to the rx test leg that counts the 350 ps PHY input delay, and the same from the link shift leg to the PHY outputs, while the other held ports go untimed in the test legs. They do not only make the flow tighter than sign-off: the PHY bounds are 350 ps tighter, and the other held ports are looser, since the flow does not time them in shift and capture. Signoff-7 timed all of them in the mode constraints and passed, and release 2.0 keeps its constraints, since it must rebuild to signoff-7's layout.
 
 While the bench was mended for the grade, the lock held only the reference model and the two limits files, and `tb/pending` was the project's own list of open items. The lock takes `tb/` back for the grade's release.
 
@@ -110,11 +115,12 @@ Figures that moved against release-1.2: setup at SS +7.153 to +1.5 ps, shift set
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the revision 3 RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the crossing tests, the constraints of every mode, the flow from synthesis to GDS, the timing models, and release 2.0 (signoff-7 and release-2.0). `tb/pending` holds only the 1.25 GHz grade's open items. On a clean clone with an empty HOME and pinned to six cores, `make ci` passed at commit 39be04b in 26 minutes; it now also runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note. It runs the crossing tests and the faults on the revision 3 RTL.
+Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the revision 3 RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the crossing tests, the constraints of every mode, the flow from synthesis to GDS, the timing models, release 2.0 (signoff-7 and release-2.0), and for the grade the bench's reset guard (run grade-bench-2), the flush test at both core periods (run flush-1) and the flow constraints at the held ports (run grade-bounds-1). `tb/pending` holds only the 1.25 GHz grade's open items. On a clean clone with an empty HOME, `make ci` passed at commit cd4b98e in 46 minutes on three cores beside a flow run; besides the base's checks it runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note. It runs the crossing tests and the faults on the revision 3 RTL.
 
 Open:
 
-- The 1.25 GHz grade is not signed off: hold at FF misses by 8.1 ps on the PHY receive inputs, and the locked bench fails its csr test at 800 ps by a race of its own (see 1.25 GHz grade). At 800 ps `cdc-flush-bad` does not catch its planted fault, since no flush in that test's traffic ends with a commit still crossing; the test reaches that case only at 888.9 ps.
+- The 1.25 GHz grade is not signed off: setup at SS misses by 3.6 ps on the tag tracker's head pick, which calls for an RTL change, and the `core_clk` shift leg at SS is 5.8 ps from release 2.0's against a 5 ps bar (see 1.25 GHz grade). The flow constraints' clocked port paths differ from the mode constraints' by up to 9 ps, with the flow the looser, since its clock muxes have free selects and its port delays follow each leg's mean arrival (run grade-bounds-1); the scan inputs in shift read 14 ps more hold slack in the flow than in signoff.
+- The bench's far-die link-down inputs are recorded at the calls that move them, not by watching the far die, and that part of the edge check was seen only to pass. `quiesce` cannot see the block's TX FIFO, so its drain relies on the stream being continuous while a backlog exists (run grade-bench-2).
 - The `core_clk` functional leg is 8.7 ps later than release 1.2's at SS (267.3 against 258.6 ps), more than the 5 ps that a chip balanced to release 1.2 allows, and 4.6 ps later at FF. The pulse and shift legs and the mean arrival at the port registers are within 5 ps (run signoff-7). It is a listed miss: no flow change to pull the functional leg in was tried, and the integration notes give the new figures for the chip's balance.
 - Setup at SS is +1.5 ps (func and capture) and shift hold +0.7 ps, thinner than release 1.2's +7.2 ps and +3.3 ps. The flow's SRAM setup margin moved the worst setup path from the return buffer's read address into the tag tracker.
 - The crossing tests have limits of their own. The window model replaces `c2c_sync` only, so the commit word's own path into `commit_seen` is a plain register there, held by the writer's `commit_word_stable` assertion and the 0.8 ns crossing bound; with the assertions off the test does not catch a word that changes while it crosses. In `make cdc-fifo` the RX FIFO never fills, `read_discard` is tied low and resets come only at the start. `make cdc-flush` uses ideal synchronizers, so it cannot show the margin that the settled reports give against real path delays. Its bad input (the settle wait removed) is caught at 800 ps and 888.9 ps through flushes aimed at a commit still crossing, and only through the TX FIFO: in the RX FIFO the readers still discard for about three core cycles after the flush ends, and the late commit lands inside that window (run flush-1).
