@@ -18,7 +18,7 @@ grade-signoff-2: the grade's sign-off on grade-4's layout
            note: 18 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL sabie_c2c_1p25g (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels
 
-Lock, placement, grid, size, structure, design, equivalence, parasitics, electrical, corners, LVS, crossings, routing, power, clocks, exceptions, constrained, sdc, IR, macros, DRC, the RTL comparison, goals and faults (5 of 5) pass. The hold row and the record row of ``tb/pending`` were removed after the run, since nothing fails under them, and the two setup misses and the shift leg took their place. With that list the same results read SIGNOFF OPEN.
+Lock, placement, grid, size, structure, design, equivalence, parasitics, electrical, corners, LVS, crossings, routing, power, clocks, exceptions, constrained, sdc, IR, macros, DRC, the RTL comparison, goals and faults (5 of 5) pass. The hold row and the record row of ``tb/pending`` were removed after the run, since nothing fails under them, and the two setup misses and the shift leg took their place. With that list, ``signoff run signoff/sabie_c2c_1p25g.toml --only slack,record`` on the same layout read slack OPEN (the two setup rows) and record PASS (4 of 4 against the grade's new rows). A whole run with it was not made.
 
 Figures
 -------
