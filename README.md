@@ -115,7 +115,7 @@ Figures that moved against release-1.2: setup at SS +7.153 to +1.5 ps, shift set
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the revision 3 RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the crossing tests, the constraints of every mode, the flow from synthesis to GDS, the timing models, release 2.0 (signoff-7 and release-2.0), and for the grade the bench's reset guard (run grade-bench-2), the flush test at both core periods (run flush-1) and the flow constraints at the held ports (run grade-bounds-1). `tb/pending` holds only the 1.25 GHz grade's open items. On a clean clone with an empty HOME, `make ci` passed at commit cd4b98e in 46 minutes on three cores beside a flow run; besides the base's checks it runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note. It runs the crossing tests and the faults on the revision 3 RTL.
+Closed: the specification (doc/), both Murphi models (`make model`), the reference model, the revision 3 RTL at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench, the crossing tests, the constraints of every mode, the flow from synthesis to GDS, the timing models, release 2.0 (signoff-7 and release-2.0), and for the grade the bench's reset guard (run grade-bench-2), the flush test at both core periods (run flush-1) and the flow constraints at the held ports (run grade-bounds-1). `tb/pending` holds only the 1.25 GHz grade's open items. On a clean clone with an empty HOME, `make ci` passed at commit 677ab87 in 22 minutes on twelve cores (and at cd4b98e in 46 minutes on three cores beside a flow run); besides the base's checks it runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note. It runs the crossing tests and the faults on the revision 3 RTL.
 
 Open:
 
