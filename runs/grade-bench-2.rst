@@ -36,7 +36,7 @@ The three reset_mix failures at 800 ps were byte-identical on both benches, and 
    seed 6   drain loop left 6129.31 (held=1)           line ...f6 queued 6120.93, sent 6183.31, applied 6193.31   check at 6193.31
    seed 8   drain loop left 3270.35 (held=1)           line ...fc queued 3260.15, sent 3324.35, applied 3334.35   check at 3334.35
 
-The drain loop now also waits while the far die is receiving a packet or holding one back (commit 7c2a513). The same seeds from 9 to 24 found a second case, at 888.9 ps with ``+seed=18``: ``core_reset_begin`` aborted the AXI master before it stepped past a core edge, so an R beat of that edge arrived after the board had cleared its reads ("R id=0 resp=2 with no read outstanding on that id"). The guard now runs first. Release 2.0's bench fails that seed on the new check instead. With both mends the matrix passes 56 of 56, and reset_mix with ``+seed`` 9 to 24 passes 32 of 32 at the two periods. A scratch far die that drops one WRITE fails the check as it must ("2 write packets answered OKAY never reached the far die").
+The drain loop now also waits while the far die is receiving a packet or holding one back (commit 7c2a513). The same seeds from 9 to 24 found a second case, at 888.9 ps with ``+seed=18``: ``core_reset_begin`` aborted the AXI master before it stepped past a core edge, so an R beat of that edge arrived after the board had cleared its reads ("R id=0 resp=2 with no read outstanding on that id"). The guard now runs first. Release 2.0's bench fails that seed on the new check instead. With both mends, on a scratch copy whose tb/ is byte-identical to commit 7c2a513's, the matrix passes 56 of 56, and reset_mix with ``+seed`` 9 to 24 passes 32 of 32 at the two periods. A scratch far die that drops one WRITE fails the check as it must ("2 write packets answered OKAY never reached the far die").
 
 The check was seen to fail once on the old guard, in a scratch copy with only the check added, csr at 800 ps, ``+seed=1``:
 
