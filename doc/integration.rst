@@ -344,14 +344,14 @@ The clock tree paths count from the arrival at the pin, so they read lower than 
 Port budgets
 ------------
 
-The block meets these budgets at SS and FF in each mode. The chip must deliver inputs and take outputs within the rest of the cycle.
+The table gives the share of each cycle that lies outside the block, in the mesh router, the PHY or the tester, as the external input and output delay. The block meets the rest of the cycle at SS and FF in each mode: 533.9 ps on the AXI ports, 650 ps on the PHY ports, 1.8 ns on the ring and 7 ns on scan, counted from the same reference.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - modes
-     - budget inside the block
+     - share outside the block
      - counted from
    * - ``s_axi_*`` inputs and outputs, ``mbox_irq``
      - functional, capture
@@ -384,7 +384,7 @@ The resets are active low, asynchronous in assertion and released on their own c
 PHY path
 --------
 
-The PHY abuts the block's east edge in R0. Its 128 TX and 128 RX data pins and its two clocks meet the block's pins on that edge, TX and ``link_clk`` in the north half and RX and ``rx_clk`` in the south half, so no chip wiring or buffering lies on the path, and the 350 ps budgets above are the block's whole share. A link end locks after 64 TRAIN flits. The link protocol stays correct only while that is longer than the round trip plus the longest packet (five flits), so the round trip from this block's ``phy_tx_data`` through the far die's receiver, its link-down handling and its transmitter back to ``phy_rx_data`` must stay at or below 59 link cycles. Lane skew at ``phy_rx_data`` must stay within three link cycles. A simulation model of the far end must not shorten the lock below this bound.
+The PHY abuts the block's east edge in R0. Its 128 TX and 128 RX data pins and its two clocks meet the block's pins on that edge, TX and ``link_clk`` in the north half and RX and ``rx_clk`` in the south half, so no chip wiring or buffering lies on the path, and the 350 ps above is the PHY's share. A link end locks after 64 TRAIN flits. The link protocol stays correct only while that is longer than the round trip plus the longest packet (five flits), so the round trip from this block's ``phy_tx_data`` through the far die's receiver, its link-down handling and its transmitter back to ``phy_rx_data`` must stay at or below 59 link cycles. Lane skew at ``phy_rx_data`` must stay within three link cycles. A simulation model of the far end must not shorten the lock below this bound.
 
 Power
 -----

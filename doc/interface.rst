@@ -105,7 +105,7 @@ AXI slave
 Bursts
 ~~~~~~
 
-The block supports INCR and WRAP bursts of full-width beats (``size`` = 4) and single beats of any size (``len`` = 0, INCR or WRAP). Every other request answers SLVERR without a link transfer: FIXED bursts, narrow bursts of more than one beat, the reserved burst type, and WRAP bursts whose length is not 2, 4, 8 or 16 beats. A burst must not cross a 4 KB boundary, as AXI requires. The block does not check this, and the data of such a burst is undefined.
+The block supports INCR and WRAP bursts of full-width beats (``size`` = 4) and single beats of any size (``len`` = 0, INCR or WRAP). Every other request answers SLVERR without a link transfer: FIXED bursts, narrow bursts of more than one beat, the reserved burst type, and WRAP bursts of more than one beat whose length is not 2, 4, 8 or 16 beats. A burst must not cross a 4 KB boundary, as AXI requires. The block does not check this, and the data of such a burst is undefined.
 
 A burst is cut at 64-byte line boundaries. Each cut is one packet: a write packet carries the whole line with a 64-bit byte mask, and a read packet asks for the whole line and returns the beats of its run. A WRAP burst is cut into its contiguous runs within each line, so an 8-beat WRAP that starts in the middle of a line makes three packets.
 
@@ -188,7 +188,7 @@ Packets leave in the order in which they are queued, and the far completer acts 
 Ready and reset
 ~~~~~~~~~~~~~~~
 
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while ``core_rst_n`` is asserted and for 259 core cycles after it is released: two for the reset synchronizer, 256 while every window table entry is cleared, and one for the ready register. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low in reset. From the first cycle after the clear, a request is accepted and answered as above (DECERR, since no entry is valid yet).
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while ``core_rst_n`` is asserted and rise with the 259th rising ``core_clk`` edge after it is released: two edges for the reset synchronizer, 256 while every window table entry is cleared, and one for the ready register. A request that waits for ready is taken at the 260th edge. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low in reset. From then on, a request is accepted and answered as above (DECERR, since no entry is valid yet).
 
 Link
 ----
@@ -310,7 +310,7 @@ A request whose hop count is zero is taken by this node, and its slot leaves emp
 Registers
 ~~~~~~~~~
 
-All registers are 32 bits wide. Counters are 16 bits, saturate at 0xFFFF and are cleared only by ``core_rst_n``. An address not listed answers status 1.
+All registers are 32 bits wide. Counters are 16 bits, saturate at 0xFFFF and are cleared only by ``core_rst_n``. An address not listed answers status 1. A write to a read-only register and a read of a write-only register answer status 0, change nothing, and the read returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +388,7 @@ All registers are 32 bits wide. Counters are 16 bits, saturate at 0xFFFF and are
      - RO
      - bits 4:0 doorbells held
 
-Bit 4 of STATUS tells software when DROPPED_WRITES is complete while the link stays down. LINK_DOWNS steps two core cycles after the link down is seen in the core domain, but the writes discarded from the TX FIFO are counted later, once the link domain has flushed them and the count has crossed to the core domain. The packets of a write burst that was accepted while the link was up are also dropped and counted while the link is down, one as each line's W beats arrive, after the flush is over. Bit 4 is defined by register reads: once a STATUS read returns bit 4 = 0, every later DROPPED_WRITES read includes every write dropped at earlier link downs. Bit 4 reads 1 from the link down while the flush is in progress, and while a write burst accepted before the link down, with an OKAY response, still has W beats to take while the link is down. It may read 1 after ``core_rst_n`` until the first flush ends. Once STATUS bit 0 reads 1 again, the counts of earlier link downs are final in every revision.
+Bit 4 of STATUS tells software when DROPPED_WRITES is complete while the link stays down. LINK_DOWNS steps two core cycles after the link down is seen in the core domain, but the writes discarded from the TX FIFO are counted later, once the link domain has flushed them and the count has crossed to the core domain. The packets of a write burst that was looked up while the link was up are also dropped and counted while the link is down, one as each line's W beats arrive, after the flush is over. Bit 4 is defined by register reads: once a STATUS read returns bit 4 = 0, every later DROPPED_WRITES read includes every write dropped at earlier link downs. Bit 4 reads 1 from the link down while the flush is in progress, and while a write burst looked up before the link down, with an OKAY response, still has W beats to take while the link is down. It may read 1 after ``core_rst_n`` until the first flush ends. Once STATUS bit 0 reads 1 again, the counts of earlier link downs are final in every revision.
 
 Register reads of other registers have no side effects. A CSR access and an AXI request never meet on one resource except the window table, whose order is given above.
 
@@ -403,7 +403,7 @@ Each domain has its own active-low reset, asserted asynchronously and released o
    * - reset alone
      - effect
    * - ``core_rst_n``
-     - clears the AXI slave, burst splitter, tag tracker, return buffer state, mailboxes, CSRs and counters; both FIFOs are emptied and the link goes down. AXI ready is low until 256 core cycles after release. Outstanding AXI transfers are lost, so the AXI master must be reset with the block. Ring requests answer status 2 meanwhile.
+     - clears the AXI slave, burst splitter, tag tracker, return buffer state, mailboxes, CSRs and counters; both FIFOs are emptied and the link goes down. AXI ready stays low after release until the edge given under Ready and reset. Outstanding AXI transfers are lost, so the AXI master must be reset with the block. Ring requests answer status 2 meanwhile.
    * - ``link_rst_n``
      - clears the transmitter and both halves of the TX FIFO; ``phy_tx_data`` holds an unlocked TRAIN marker. The link goes down, with the effects listed under Link down, except that the write packets in the TX FIFO are lost without being counted in DROPPED_WRITES. During a flush it also clears the count of flushed writes, as ``rx_rst_n`` does.
    * - ``rx_rst_n``

@@ -322,7 +322,7 @@ Freed flit credits step a Gray counter in the core, one per ``credit_pop``, whic
 Tag tracker
 -----------
 
-The tag tracker's cycle-by-cycle rules are those checked by the tag tracker model (Sabie-C2C models, Tag tracker). A tag whose last R beat is accepted in cycle n is allocatable in cycle n+1. When its last return buffer read is issued, a tag leaves its ID's chain: its head and tail flags clear and its successor, if any, becomes head, so a new request on that ID in that cycle or later becomes head. Only its free bit waits for R acceptance.
+The tag tracker's cycle-by-cycle rules are those checked by the tag tracker model (Sabie-C2C models, Tag tracker). A tag whose last R beat is accepted by the AXI slave's R skid buffer in cycle n is allocatable in cycle n+1. When its last return buffer read is issued, a tag leaves its ID's chain: its head and tail flags clear and its successor, if any, becomes head, so a new request on that ID in that cycle or later becomes head. Only its free bit waits for that acceptance.
 
 Test and modes
 --------------
