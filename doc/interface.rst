@@ -263,12 +263,13 @@ Link down
 
 The link goes down on any of ``core_rst_n``, ``link_rst_n`` or ``rx_rst_n``, on a retrain request through the CONTROL register, on a protocol error, on loss of lock in training, and on an unlocked TRAIN flit at a header position once the far locked bit has been seen. The last rule holds in training too: a far side that goes down after sending its locked bit, but before leaving training, must be answered with TRAIN, or it would wait for ever. Going down has these effects:
 
-- the transmitter sends unlocked TRAIN at once, cutting off any packet in progress;
+- the transmitter sends unlocked TRAIN at once, cutting off any packet in progress. A packet whose last flit is followed directly by this TRAIN is discarded by the far side, so the block counts it as cut off too;
 - a received packet is held back until the flit after its last flit has arrived, and it is discarded if that flit is an unlocked TRAIN, so a packet cut off by the far side is never used;
-- both FIFOs are flushed, and the write packets discarded from the TX FIFO, including one cut off while it was being sent, are counted once each in DROPPED_WRITES;
+- both FIFOs are flushed. The write packets discarded from the TX FIFO or cut off are counted once each in DROPPED_WRITES. Every DOORBELL that was received whole is passed to the inbound mailbox, and the other packets in the RX FIFO are discarded;
 - every read packet whose READ_RESP has not fully arrived completes with SLVERR on all its beats, while one whose data is already in the return buffer still returns it with the completer's response; queued write packets that were not yet in the TX FIFO are dropped and counted;
-- outbound doorbells queued in the mailbox stay queued and leave once the link is up again and credits allow;
-- the link epoch (2 bits, STATUS) advances, and new READ packets carry it;
+- an outbound doorbell stays queued until it has left in a DOORBELL that was not cut off. Doorbells discarded from the TX FIFO or cut off leave again in their order once the link is up and credits allow, and MBOX_OUT_STATUS counts them as queued until then;
+- a packet that reaches the far side after the far side went down is lost, since the far side stores nothing until it relocks and the link has no acknowledgement. Neither die counts such a WRITE or DOORBELL;
+- the link epoch (2 bits, STATUS) advances, and new READ packets carry it. ``core_rst_n`` sets the epoch to 0, and the link down of the reset itself advances it to 1;
 - new AXI requests answer SLVERR until the link is up again;
 - training restarts, with the receiver unlocked until it relocks.
 
@@ -413,7 +414,9 @@ Each domain has its own active-low reset, asserted asynchronously and released o
 
 A ``link_rst_n`` or ``rx_rst_n`` asserted during a flush clears the link domain's count of flushed writes before it has crossed to the core domain. The writes whose discard from the TX FIFO ends between one link cycle and four core cycles before the reset and the first ``link_clk`` edge after it (under 6 ns in all) may then be missing from DROPPED_WRITES for good. STATUS bit 4 falls with the flush in that case. This is a known limit of every revision.
 
-After any reset the link trains again. Each reset is released through a two-flop synchronizer, so a domain's logic leaves reset on the second edge of its clock after the port rises. The first transfer after a reset is handled as described above when it comes at the earliest edge that the logic can take it: an AXI request in the first cycle in which ready is high, a ring word sampled on the third ``ring_clk`` edge after ``ring_rst_n`` rises, and flits sampled from the third ``rx_clk`` edge after ``rx_rst_n`` rises. Registered outputs take their reset values at the first edge of their clock after the reset port falls.
+In the same way, a ``link_rst_n`` or ``rx_rst_n`` asserted less than 6 ns after the flit that follows a DOORBELL has left may clear the report that the DOORBELL was delivered before it reaches the mailbox. That doorbell then leaves once more after the link is up, and the far side receives it twice.
+
+After any reset the link trains again. Each reset is released through a two-flop synchronizer, so a domain's logic leaves reset on the second edge of its clock after the port rises. The first transfer after a reset is handled as described above when it comes at the earliest edge that the logic can take it: an AXI request in the first cycle in which ready is high, a ring word sampled on the third ``ring_clk`` edge after ``ring_rst_n`` rises, and flits sampled from the third ``rx_clk`` edge after ``rx_rst_n`` rises. Registered outputs take their reset values at the first edge of their clock after the reset port falls. At power-up, the core and link domains' outputs take their reset values within three edges of their clocks.
 
 Test
 ----

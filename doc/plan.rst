@@ -39,7 +39,7 @@ All five clocks are asynchronous to each other. Every crossing is a Gray count t
 Crossings
 ~~~~~~~~~
 
-A count may cross in Gray code only if it steps by at most one per edge of its source clock. A count that jumps, such as a FIFO's commit pointer, which moves by a whole packet, crosses as a word under a handshake instead, because a synchronizer can capture a multi-bit change half old and half new. Each multi-bit crossing carries an assertion on its source register in the RTL, and the assertions run in every bench run and in the crossing tests. The single-bit levels (link state, flush and lock reports, handshake toggles, the core reset level, the OCC trigger) each pass one ``c2c_sync`` and are listed with the rest in the sign-off configuration.
+A count may cross in Gray code only if it steps by at most one per edge of its source clock. A count that jumps, such as a FIFO's commit pointer, which moves by a whole packet, crosses as a word under a handshake instead, because a synchronizer can capture a multi-bit change half old and half new. Each multi-bit crossing carries an assertion on its source register in the RTL, and the assertions run in every bench run and in the crossing tests. An assertion compares only two edges at which its domain was out of reset, because in test mode a reset port reaches the domain directly and a single edge may see it. The single-bit levels (link state, flush and lock reports, handshake toggles, the core reset level, the OCC trigger) each pass one ``c2c_sync`` and are listed with the rest in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +110,12 @@ A count may cross in Gray code only if it steps by at most one per edge of its s
      - link to core
      - Gray count stepping by one
      - ``flushed_gray_step``
+   * - delivered DOORBELL packets
+     - ``u_link_ctrl.delivered_gray``
+     - 8
+     - link to core
+     - Gray count stepping by one
+     - ``delivered_gray_step``
    * - CSR request
      - ``csr_request_write``, ``csr_request_address``, ``csr_request_data``
      - 49
@@ -151,7 +157,7 @@ Units
      - arbitrates write packets, read requests and doorbells, builds headers, writes whole packets to the TX FIFO
    * - ``c2c_async_fifo``
      - two
-     - 128-flit two-clock FIFO over two 128x64 macros, Gray pointers, commit and discard
+     - 128-flit two-clock FIFO over two 128x64 macros, commit handshake and Gray read pointer, commit and rewind
    * - ``c2c_link_ctrl``
      - link, rx, core
      - link state, flush handshake, credit and status crossings
@@ -265,7 +271,7 @@ Response path
      - a received doorbell; when the mailbox is full it is dropped
    * - ``credit_pop``
      - rx_dispatch to link_ctrl
-     - one RX FIFO entry freed by a real pop (discards during a flush do not count)
+     - one RX FIFO entry freed by a real pop (pops during a flush do not count)
    * - ``doorbell_grant``
      - mailbox to link_ctrl
      - one doorbell credit granted to the far side
@@ -290,7 +296,7 @@ Link control
      - the link is up; requests may be queued
    * - ``flush_request``
      - core
-     - the link went down: stop writing the TX FIFO, discard the RX FIFO, complete all tags with SLVERR, drop queued packets, advance the epoch
+     - the link went down: stop writing the TX FIFO, drain the RX FIFO, complete all tags with SLVERR, drop queued packets, advance the epoch, send the undelivered doorbells again
    * - ``core_flushed``
      - core to link
      - the core has done all of the above and stays quiet until ``flush_request`` falls
@@ -307,8 +313,8 @@ Link sessions
 ``c2c_link_ctrl`` holds the link state in the link domain: DOWN, FLUSH, TRAIN and UP.
 
 1. Any link-down cause moves the state to DOWN. The transmitter sends unlocked TRAIN at once. ``link_active`` falls, ``flush_request`` rises in the core, and ``rx_enable`` falls in the rx domain.
-2. With ``rx_enable`` low, the aligner is held unlocked, the parser discards its uncommitted packet and writes nothing, and the rx domain reports ``rx_stopped``. The core answers ``flush_request`` by stopping TX FIFO writes, discarding the RX FIFO, completing every outstanding tag with SLVERR, dropping queued packets and advancing the epoch, and then reports ``core_flushed``.
-3. In FLUSH, once both reports are seen, the TX FIFO reader discards every committed flit, counting WRITE headers, and the credit return counters are taken as already sent. Both reports wait until the commit handshake of their FIFO has settled, so every commit of the session is visible to its reader by then. After at least four more link cycles, so that the last credit counts have crossed, and once the TX FIFO is drained, ``flush_request`` falls and ``rx_enable`` rises, and the state is TRAIN. Flit credits restart at 128 and doorbell credits at zero.
+2. With ``rx_enable`` low, the aligner is held unlocked, the parser discards its uncommitted packet and writes nothing, and the rx domain reports ``rx_stopped``. The core answers ``flush_request`` by stopping TX FIFO writes, draining the RX FIFO (DOORBELLs go to the inbound mailbox, the rest is discarded), completing every outstanding tag with SLVERR, dropping queued packets, advancing the epoch and moving the outbound doorbell queue's send pointer back to the oldest doorbell not delivered, and then reports ``core_flushed`` once the RX FIFO is empty.
+3. In FLUSH, once both reports are seen, the TX FIFO reader discards every committed flit, counting WRITE packets, and the credit return counters are taken as already sent. Both reports wait until the commit handshake of their FIFO has settled, so every commit of the session is visible to its reader by then. After at least four more link cycles, so that the last credit counts have crossed, once the TX FIFO is drained and while ``core_flushed`` is still seen high, ``flush_request`` falls and ``rx_enable`` rises, and the state is TRAIN. Flit credits restart at 128 and doorbell credits at zero.
 4. In TRAIN the transmitter sends TRAIN. The locked bit is set once the synchronized aligner lock is high, the core is out of reset and the flush is complete. The parser stores packets from the far side from then on.
 5. The state moves to UP when the receiver is locked, the far locked bit has been seen and at least 16 locked TRAIN flits have been sent. ``link_active`` rises, and the core grants the doorbell credits of its free inbound entries.
 
@@ -709,10 +715,6 @@ Two-clock FIFO
      - out, out, in
      - read
      - committed flits shown ahead; ``read_data`` comes from a register
-   * - ``read_discard``
-     - in
-     - read
-     - drop every committed flit that is visible; ``read_valid`` is low while it is high
    * - ``read_empty``
      - out
      - read
@@ -736,7 +738,7 @@ Two-clock FIFO
 
 The write pointer advances with every accepted write, but the commit pointer moves only with a write that carries ``write_commit``, by a whole packet at once. It therefore crosses to the reader as a word held stable under a synchronized handshake, never as a Gray count, since a jump of several bits can be captured half old and half new. When the handshake is idle and the commit pointer differs from the last word sent, the writer loads the word (``commit_word``) and toggles ``commit_request``. The reader synchronizes the toggle, takes the word into ``commit_seen`` in the cycle that the synchronized toggle differs from its ``commit_acknowledge``, and copies the toggle into ``commit_acknowledge``, which is synchronized back to the writer. The word never changes between a toggle and the return of its acknowledge. Commits made meanwhile go into the next word. Every flit that the reader can see therefore belongs to a packet that is wholly in the FIFO, a packet's flits become visible together, and a reader that starts a packet never finds the FIFO empty inside it, whatever the relative clock rates. ``write_settled`` is high when the handshake is idle and the last word equals the commit pointer. The flush reports wait for it (see Link control as built).
 
-A rewind returns the write pointer to the commit pointer. The read side shows flits ahead through the macro and a 128-bit output register behind a clock gate, one flit per cycle. A discard moves the read pointer to ``commit_seen`` at once. The read pointer seen by the writer steps toward it by one count per cycle, so that crossing stays a Gray counter, and the free count is only late, never high.
+A rewind returns the write pointer to the commit pointer. The read side shows flits ahead through the macro and a 128-bit output register behind a clock gate, one flit per cycle. Each reader drains its FIFO flit by flit, also in a flush. The read pointer seen by the writer follows it one cycle later from a register of its own, as a Gray counter, so the free count is only late, never high.
 
 Commit latency
 ^^^^^^^^^^^^^^
@@ -766,9 +768,9 @@ where Tr and Tw are the reader's and the writer's periods. The fix adds at most 
      - 10.78 ns
      - 7.97 ns
 
-The reader takes the first flit of a newly visible packet one cycle after ``commit_seen`` moves, and a discard moves ``read_pointer`` to it on the next edge while ``read_discard`` is high.
+The reader takes the first flit of a newly visible packet one cycle after ``commit_seen`` moves.
 
-At the top level, ``write_rewind`` of ``u_tx_fifo`` is driven by ``txf_rewind`` of the packetizer, and ``read_discard`` of ``u_rx_fifo`` by ``rxf_discard`` of rx_dispatch. ``read_discard`` of ``u_tx_fifo`` is tied low, because the transmitter drains the TX FIFO itself to count the WRITE packets in it. ``write_free`` of ``u_rx_fifo`` is left open, since the far side's flit credits bound the RX FIFO.
+At the top level, ``write_rewind`` of ``u_tx_fifo`` is driven by ``txf_rewind`` of the packetizer. The transmitter drains the TX FIFO itself in a flush to count the WRITE packets in it, and the dispatcher drains the RX FIFO to pass its DOORBELLs on. ``write_free`` of ``u_rx_fifo`` is left open, since the far side's flit credits bound the RX FIFO.
 
 Signals between the link units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -792,10 +794,10 @@ Signals between the link units
      - link
      - link_ctrl to tx_link
      - link state UP, TRAIN or FLUSH (DOWN when none is set), and the synchronized aligner lock
-   * - ``train_sent``, ``tx_drained``, ``flushed_write``
+   * - ``train_sent``, ``tx_drained``, ``flushed_write``, ``delivered_doorbell``
      - link
      - tx_link to link_ctrl
-     - 16 locked TRAIN flits sent in this TRAIN state, TX FIFO empty outside a packet, and a pulse per discarded WRITE packet
+     - 16 locked TRAIN flits sent in this TRAIN state, TX FIFO empty outside a packet, a pulse per WRITE packet discarded or cut off, and a pulse per DOORBELL that left whole and was followed by a flit other than TRAIN
    * - ``pop_total[7:0]``, ``grant_total[7:0]``, ``far_credit_total[7:0]``
      - link
      - link_ctrl to tx_link
@@ -843,7 +845,7 @@ Resets
    * - ``u_rx_fifo`` ``write_rst_n``
      - ``core_rst_n`` and ``rx_rst_n``
      - rx_clk
-   * - ``u_rx_fifo`` ``read_rst_n``
+   * - ``u_rx_fifo`` ``read_rst_n``, ``u_rx_dispatch``
      - ``core_rst_n`` and ``rx_rst_n``
      - core_clk
    * - ``u_rx_align``, ``u_rx_parser``, ``u_link_ctrl`` ``rx_rst_n``
@@ -864,7 +866,7 @@ The transmitter shares the reset of the TX FIFO rather than that of link control
 Link control as built
 ~~~~~~~~~~~~~~~~~~~~~
 
-``c2c_link_ctrl`` is one module with a part in each of the three domains. Every level crosses through ``c2c_sync`` and every count as a Gray counter whose two ends share a reset. The link part leaves DOWN when ``core_flushed`` and ``rx_stopped`` are both seen high, but only after each was seen low since the previous FLUSH ended, so a report from the last session is never taken. ``core_flushed`` must therefore fall once ``flush_request`` has fallen. For the same reason a down cause in TRAIN waits until both reports have been seen low, and the causes are levels that stay until the link goes down. FLUSH lasts at least four link cycles and until ``tx_drained``. The rx part reports ``rx_stopped`` once ``rx_enable`` is low, the RX FIFO's ``write_settled`` is high and both received credit counters have caught up with their totals, so that no commit or credit of the last session is still crossing when the next starts. In the core, ``core_flushed`` includes the TX FIFO's ``write_settled`` for the same reason.
+``c2c_link_ctrl`` is one module with a part in each of the three domains. Every level crosses through ``c2c_sync`` and every count as a Gray counter whose two ends share a reset. The link part leaves DOWN when ``core_flushed`` and ``rx_stopped`` are both seen high, but only after each was seen low since the previous FLUSH ended, so a report from the last session is never taken. ``core_flushed`` must therefore fall once ``flush_request`` has fallen. For the same reason a down cause in TRAIN waits until both reports have been seen low, and the causes are levels that stay until the link goes down. FLUSH lasts at least four link cycles and until ``tx_drained``, and it ends only while ``core_flushed`` is seen high. The rx part reports ``rx_stopped`` once ``rx_enable`` is low, the RX FIFO's ``write_settled`` is high and both received credit counters have caught up with their totals, so that no commit or credit of the last session is still crossing when the next starts. In the core, ``core_flushed`` includes the TX FIFO's ``write_settled`` for the same reason.
 
 Flush timing
 ^^^^^^^^^^^^
@@ -874,7 +876,7 @@ A commit of the old session must reach its reader's pointer before ``flush_reque
 * ``write_settled`` rises one writer cycle after the acknowledge of the last word comes out of its synchronizer, and the reader took that word into ``commit_seen`` at the edge that sent the acknowledge. When either report is seen in the link domain, every commit of the session is therefore in the reader's ``commit_seen``.
 * The parser commits only while ``rx_enable`` is high, and ``rx_stopped`` requires it low. The packetizer writes nothing while ``flush_request`` is high, and ``request_flushed`` requires a cycle without a write. No commit follows either report.
 * TX: FLUSH begins after the reports, and ``tx_drained`` requires ``read_pointer`` to equal ``commit_seen``, so the reader discards every committed flit before TRAIN.
-* RX: the reader discards while ``flush_request`` is high, and ``flush_request`` falls at least five link cycles and three core cycles after FLUSH begins, so ``read_pointer`` takes the final ``commit_seen`` while the discard is on.
+* RX: the dispatcher drains the RX FIFO while ``flush_request`` is high, and ``dispatch_flushed`` is high only while the FIFO is empty and no popped flit is in its register, so it falls again when a late commit shows more flits. ``rx_stopped`` is seen in the link domain at least four cycles after the final commit reaches ``commit_seen``, while ``dispatch_flushed`` falls two core cycles after it. FLUSH ends only when ``core_flushed`` is seen high at least four link cycles after the reports, so every flit of the session has been popped before ``flush_request`` falls.
 
 A report waits at most L plus three writer cycles after the last commit, so FLUSH begins at most about 14 ns later than with the Gray pointer. The settle count stays at four link cycles. What it still covers are the freed-credit and grant counts, which stop before ``core_flushed`` rises and cross in at most d + 3 Tl = 4.15 ns, while FLUSH begins at least 2 Tc + 2 Tl = 3.78 ns after the last pop and lasts at least four link cycles more.
 
@@ -886,7 +888,7 @@ Receiver and transmitter rules as built
 
 A TRAIN flit is recognized when all 16 lanes hold the marker or all hold the filler, with all locked bits set or all clear. The aligner checks the group position of TRAIN flits only until ``far_running`` is set, because a data flit may have the same form. The parser frames and stores flits while ``rx_enable`` and ``locked`` are high, and takes credits only from IDLE and packet headers. An unlocked TRAIN flit at a header position is a down event once the far locked bit has been seen, whether or not the far side has left training yet. This is the rule of the link model, and a far side that goes down before leaving training would otherwise be sent IDLE forever while it waits for TRAIN.
 
-When the link goes down inside a packet, the transmitter keeps its position in that packet, and in FLUSH it discards the rest of the packet before any other flit. A WRITE packet that was cut off this way is counted once in DROPPED_WRITES, as are the WRITE packets discarded whole.
+When the link goes down inside a packet, the transmitter keeps its position in that packet, and in FLUSH it discards the rest of the packet before any other flit. A WRITE packet that was cut off this way is counted once in DROPPED_WRITES, as are the WRITE packets discarded whole. The far side discards a packet whose last flit is followed directly by the unlocked TRAIN, so the transmitter counts a WRITE whose last flit left in the last cycle of UP as cut off too. It reports a DOORBELL as delivered (``delivered_doorbell``) only when the state is still UP in the cycle after its flit left, so the next flit is not TRAIN. The report crosses to the core as the Gray count ``delivered_gray``, and ``doorbells_delivered`` gives the mailbox the doorbells delivered in each core cycle.
 
 Request path
 ------------
@@ -1034,7 +1036,7 @@ Each reset port, or combination of ports, passes through one ``c2c_reset_sync`` 
 Response path
 -------------
 
-``c2c_rx_dispatch`` pops every committed flit as soon as it is shown, so ``rxf_ready`` is high from the first cycle after reset and the dispatcher never waits. A popped flit is registered and framed from that register. A READ_RESP header is looked up in the tag tracker there, and its four data flits are written to the return buffer at ``tag*4+beat``, with ``resp_done`` beside the write of the fourth. A header whose tag is not awaiting data, or whose epoch is not the current one, marks its packet as dropped, and the data flits are popped and discarded. A DOORBELL is offered to the mailbox in the same way. ``credit_pop`` is combinational on the pop, so the freed-credit Gray counter steps at the pop's own clock edge. ``dropped_response`` and ``mailbox_error`` are registered and follow their flit by one cycle. While ``flush_request`` is high the dispatcher drives ``rxf_discard``, abandons a packet in progress and writes nothing. ``dispatch_flushed`` rises once the RX FIFO reports empty during the flush and falls in the cycle after ``flush_request`` falls.
+``c2c_rx_dispatch`` pops every committed flit as soon as it is shown, so ``rxf_ready`` is high from the first cycle after reset and the dispatcher never waits. A popped flit is registered and framed from that register. A READ_RESP header is looked up in the tag tracker there, and its four data flits are written to the return buffer at ``tag*4+beat``, with ``resp_done`` beside the write of the fourth. A header whose tag is not awaiting data, or whose epoch is not the current one, marks its packet as dropped, and the data flits are popped and discarded. A DOORBELL is offered to the mailbox in the same way. ``credit_pop`` is combinational on the pop, so the freed-credit Gray counter steps at the pop's own clock edge. ``dropped_response`` and ``mailbox_error`` are registered and follow their flit by one cycle. While ``flush_request`` is high the dispatcher still pops and frames every flit, since the FIFO holds whole packets only. It passes DOORBELLs to the mailbox, writes no read data, counts no dropped response and returns no credit. ``dispatch_flushed`` is high while ``flush_request`` is high, the RX FIFO is empty and no popped flit waits in the dispatcher's register. The dispatcher is reset with the RX FIFO's reader, so a reset of ``rx_rst_n`` alone also clears its framing.
 
 ``c2c_return_buffer`` holds the two macros only. Its output ``retbuf_data`` keeps the last read until the next one, and the tag tracker uses it as a pipeline stage.
 
@@ -1046,7 +1048,7 @@ Response path
 
 The tag fields written at allocation sit behind one clock gate per tag. The longest paths run from the head and data-complete flags through the arbiter to the head flags, where a one-beat tag leaves its chain in the cycle it is picked (its successor becomes head, and an allocation on its ID bypasses it). A trial mapping with ideal clocks put them at about 900 ps in RVT cells and under 620 ps in SLVT cells (estimates), so the flow must give this cone SLVT cells.
 
-``c2c_mailbox`` holds the outbound queue and the inbound mailbox, 16 entries of 64 bits each, every entry behind its own clock gate. One-hot read and write pointers keep both read ports to and-or trees. The doorbell credits in hand are the difference between ``doorbell_credit_total`` and a count of credits consumed, which takes the total while ``flush_request`` is high and steps with every doorbell sent. ``doorbell_valid`` is high while ``link_active`` is high, ``flush_request`` is low, a doorbell is queued and a credit is in hand. Queued outbound doorbells stay across a link down. When ``link_active`` rises the mailbox counts one grant per free inbound entry and then one per pop, and issues them as ``doorbell_grant`` pulses, one per cycle. Grants not yet issued are dropped when ``link_active`` falls. ``mbox_irq`` is registered.
+``c2c_mailbox`` holds the outbound queue and the inbound mailbox, 16 entries of 64 bits each, every entry behind its own clock gate. One-hot read and write pointers keep both read ports to and-or trees. The doorbell credits in hand are the difference between ``doorbell_credit_total`` and a count of credits consumed, which takes the total while ``flush_request`` is high and steps with every doorbell sent. ``doorbell_valid`` is high while ``link_active`` is high, ``flush_request`` is low, a queued doorbell has not been sent and a credit is in hand. An outbound entry stays queued, and counts in ``mbox_out_count``, until ``doorbells_delivered`` reports it. While ``flush_request`` is high the send pointer returns to the oldest entry not delivered, so doorbells that the flush discarded or the link down cut off leave again in order. When ``link_active`` rises the mailbox counts one grant per free inbound entry and then one per pop, and issues them as ``doorbell_grant`` pulses, one per cycle. Grants not yet issued are dropped when ``link_active`` falls. ``mbox_irq`` is registered.
 
 .. list-table:: Response path signals beyond the internal interfaces
    :header-rows: 1
@@ -1054,9 +1056,6 @@ The tag fields written at allocation sit behind one clock gate per tag. The long
    * - signal
      - from, to
      - meaning
-   * - ``rxf_discard``
-     - rx_dispatch to ``read_discard`` of ``u_rx_fifo``
-     - high while ``flush_request`` is high
    * - ``rxf_empty``
      - ``read_empty`` of ``u_rx_fifo`` to rx_dispatch
      - the RX FIFO holds no committed flit

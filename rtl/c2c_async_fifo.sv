@@ -13,7 +13,6 @@ module c2c_async_fifo (
   output logic         read_valid,
   output logic [127:0] read_data,
   input  logic         read_ready,
-  input  logic         read_discard,
   output logic         read_empty,
 
   input  logic         scan_en,
@@ -118,8 +117,10 @@ module c2c_async_fifo (
     .q(commit_acknowledge_synced)
   );
 
+  // both checks compare two edges at which their side was out of reset, since in test mode a reset
+  // port reaches the side directly and one edge alone may see it
   commit_word_stable: assert property (@(posedge write_clk) disable iff (!write_rst_n)
-    $past(commit_idle) || (commit_word == $past(commit_word)))
+    !$past(write_rst_n) || $past(commit_idle) || (commit_word == $past(commit_word)))
     else $error("commit word changed while its request was crossing");
 
   c2c_sync #(.WIDTH(8)) u_read_gray_sync (
@@ -143,9 +144,9 @@ module c2c_async_fifo (
 
   assign take = output_valid & read_ready;
   assign move = memory_valid & (~output_valid | take);
-  assign fetch = (read_pointer != commit_seen) & (~memory_valid | move) & ~read_discard;
+  assign fetch = (read_pointer != commit_seen) & (~memory_valid | move);
 
-  // the pointer seen by the writer steps by one, because a discard jumps read_pointer
+  // the writer's copy of the read pointer follows it from a register of its own, off the fetch path
   assign published_next = published + {7'd0, published != read_pointer};
 
   always_ff @(posedge read_clk) begin
@@ -164,20 +165,14 @@ module c2c_async_fifo (
       end
       published <= published_next;
       read_gray <= to_gray(published_next);
-      if (read_discard) begin
-        read_pointer <= commit_seen;
-        memory_valid <= 1'b0;
-        output_valid <= 1'b0;
-      end else begin
-        read_pointer <= read_pointer + {7'd0, fetch};
-        memory_valid <= fetch | (memory_valid & ~move);
-        output_valid <= move | (output_valid & ~take);
-      end
+      read_pointer <= read_pointer + {7'd0, fetch};
+      memory_valid <= fetch | (memory_valid & ~move);
+      output_valid <= move | (output_valid & ~take);
     end
   end
 
   read_gray_step: assert property (@(posedge read_clk) disable iff (!read_rst_n)
-    $countones(read_gray ^ $past(read_gray)) <= 1)
+    !$past(read_rst_n) || ($countones(read_gray ^ $past(read_gray)) <= 1))
     else $error("read pointer Gray count changed more than one bit");
 
   assign mem_read_enable = fetch;
@@ -195,7 +190,7 @@ module c2c_async_fifo (
     read_data <= mem_read_data;
   end
 
-  assign read_valid = output_valid & ~read_discard;
+  assign read_valid = output_valid;
   assign read_empty = ~output_valid & ~memory_valid & (read_pointer == commit_seen);
 
 endmodule

@@ -228,7 +228,8 @@ module c2c_csr (
   end
 
   response_word_stable: assert property (@(posedge clk) disable iff (!handshake_rst_n)
-    ({csr_response_error, csr_response_data} == $past({csr_response_error, csr_response_data}))
+    !$past(handshake_rst_n)
+      || ({csr_response_error, csr_response_data} == $past({csr_response_error, csr_response_data}))
       || (csr_response_toggle != $past(csr_response_toggle)))
     else $error("CSR response word changed while its toggle was crossing");
 

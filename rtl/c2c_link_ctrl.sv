@@ -12,12 +12,14 @@ module c2c_link_ctrl (
   output logic [7:0] doorbell_credit_total,
   output logic [7:0] rx_proto_error_total,
   output logic [7:0] tx_flushed_write_total,
+  output logic [4:0] doorbells_delivered,
 
   input  logic       link_clk,
   input  logic       link_rst_n,
   input  logic       train_sent,
   input  logic       tx_drained,
   input  logic       flushed_write,
+  input  logic       delivered_doorbell,
   output logic       session_up,
   output logic       session_train,
   output logic       session_flush,
@@ -71,6 +73,8 @@ module c2c_link_ctrl (
   logic [7:0] grant_gray;
   logic [7:0] flushed_count;
   logic [7:0] flushed_gray;
+  logic [7:0] delivered_count;
+  logic [7:0] delivered_gray;
   logic [7:0] flit_follow;
   logic [7:0] flit_gray;
   logic [7:0] doorbell_follow;
@@ -84,10 +88,13 @@ module c2c_link_ctrl (
   logic [7:0] doorbell_gray_synced;
   logic [7:0] error_gray_synced;
   logic [7:0] flushed_gray_synced;
+  logic [7:0] delivered_gray_synced;
   logic [7:0] error_binary;
   logic [7:0] error_seen;
   logic [7:0] flushed_binary;
   logic [7:0] flushed_seen;
+  logic [7:0] delivered_binary;
+  logic [7:0] delivered_seen;
   logic [7:0] pop_count_next;
   logic [7:0] grant_count_next;
 
@@ -97,10 +104,10 @@ module c2c_link_ctrl (
     .q({flush_synced, up_synced})
   );
 
-  c2c_sync #(.WIDTH(24)) u_core_count_sync (
+  c2c_sync #(.WIDTH(32)) u_core_count_sync (
     .clk(core_clk),
-    .d({doorbell_gray, error_gray, flushed_gray}),
-    .q({doorbell_gray_synced, error_gray_synced, flushed_gray_synced})
+    .d({doorbell_gray, error_gray, flushed_gray, delivered_gray}),
+    .q({doorbell_gray_synced, error_gray_synced, flushed_gray_synced, delivered_gray_synced})
   );
 
   assign pop_count_next = pop_count + {7'd0, credit_pop};
@@ -120,6 +127,8 @@ module c2c_link_ctrl (
       error_seen <= 8'd0;
       flushed_binary <= 8'd0;
       flushed_seen <= 8'd0;
+      delivered_binary <= 8'd0;
+      delivered_seen <= 8'd0;
     end else begin
       flush_request <= flush_synced;
       link_active <= up_synced & ~flush_synced;
@@ -133,15 +142,21 @@ module c2c_link_ctrl (
       error_seen <= error_binary;
       flushed_binary <= from_gray(flushed_gray_synced);
       flushed_seen <= flushed_binary;
+      delivered_binary <= from_gray(delivered_gray_synced);
+      delivered_seen <= delivered_binary;
     end
   end
 
+  assign doorbells_delivered = 5'(delivered_binary - delivered_seen);
+
+  // each step check compares two edges at which the domain was out of reset, since in test mode a
+  // reset port reaches the domain directly and one edge alone may see it
   pop_gray_step: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    $countones(pop_gray ^ $past(pop_gray)) <= 1)
+    !$past(core_rst_n) || ($countones(pop_gray ^ $past(pop_gray)) <= 1))
     else $error("pop Gray count changed more than one bit");
 
   grant_gray_step: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    $countones(grant_gray ^ $past(grant_gray)) <= 1)
+    !$past(core_rst_n) || ($countones(grant_gray ^ $past(grant_gray)) <= 1))
     else $error("grant Gray count changed more than one bit");
 
   // the totals are cleared by the core reset alone and do not step back when a link-side reset clears their counters
@@ -174,6 +189,7 @@ module c2c_link_ctrl (
   logic        going_down;
   logic [2:0]  settle;
   logic [7:0]  flushed_count_next;
+  logic [7:0]  delivered_count_next;
 
   c2c_sync #(.WIDTH(6)) u_link_level_sync (
     .clk(link_clk),
@@ -199,7 +215,7 @@ module c2c_link_ctrl (
         if (reported)
           state_next = FLUSH;
       FLUSH:
-        if (settle == 3'd4 && tx_drained)
+        if (settle == 3'd4 && tx_drained && core_flushed_synced)
           state_next = TRAIN;
       TRAIN:
         if (going_down)
@@ -213,6 +229,7 @@ module c2c_link_ctrl (
   end
 
   assign flushed_count_next = flushed_count + {7'd0, flushed_write};
+  assign delivered_count_next = delivered_count + {7'd0, delivered_doorbell};
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
@@ -228,6 +245,8 @@ module c2c_link_ctrl (
       far_credit_total <= 8'd0;
       flushed_count <= 8'd0;
       flushed_gray <= 8'd0;
+      delivered_count <= 8'd0;
+      delivered_gray <= 8'd0;
     end else begin
       state <= state_next;
       flush_level <= (state_next == DOWN) || (state_next == FLUSH);
@@ -249,12 +268,18 @@ module c2c_link_ctrl (
       far_credit_total <= from_gray(flit_gray_synced);
       flushed_count <= flushed_count_next;
       flushed_gray <= to_gray(flushed_count_next);
+      delivered_count <= delivered_count_next;
+      delivered_gray <= to_gray(delivered_count_next);
     end
   end
 
   flushed_gray_step: assert property (@(posedge link_clk) disable iff (!link_rst_n)
-    $countones(flushed_gray ^ $past(flushed_gray)) <= 1)
+    !$past(link_rst_n) || ($countones(flushed_gray ^ $past(flushed_gray)) <= 1))
     else $error("flushed write Gray count changed more than one bit");
+
+  delivered_gray_step: assert property (@(posedge link_clk) disable iff (!link_rst_n)
+    !$past(link_rst_n) || ($countones(delivered_gray ^ $past(delivered_gray)) <= 1))
+    else $error("delivered doorbell Gray count changed more than one bit");
 
   assign session_up = state == UP;
   assign session_train = state == TRAIN;
@@ -300,15 +325,15 @@ module c2c_link_ctrl (
   end
 
   flit_gray_step: assert property (@(posedge rx_clk) disable iff (!rx_rst_n)
-    $countones(flit_gray ^ $past(flit_gray)) <= 1)
+    !$past(rx_rst_n) || ($countones(flit_gray ^ $past(flit_gray)) <= 1))
     else $error("flit credit Gray count changed more than one bit");
 
   doorbell_gray_step: assert property (@(posedge rx_clk) disable iff (!rx_rst_n)
-    $countones(doorbell_gray ^ $past(doorbell_gray)) <= 1)
+    !$past(rx_rst_n) || ($countones(doorbell_gray ^ $past(doorbell_gray)) <= 1))
     else $error("doorbell credit Gray count changed more than one bit");
 
   error_gray_step: assert property (@(posedge rx_clk) disable iff (!rx_rst_n)
-    $countones(error_gray ^ $past(error_gray)) <= 1)
+    !$past(rx_rst_n) || ($countones(error_gray ^ $past(error_gray)) <= 1))
     else $error("protocol error Gray count changed more than one bit");
 
 endmodule

@@ -16,6 +16,7 @@ module c2c_mailbox (
   input  logic        doorbell_ready,
   output logic [63:0] doorbell_data,
   input  logic [7:0]  doorbell_credit_total,
+  input  logic [4:0]  doorbells_delivered,
 
   input  logic        inbound_valid,
   input  logic [63:0] inbound_data,
@@ -35,7 +36,10 @@ module c2c_mailbox (
 
   logic              outbound_full;
   logic              outbound_push;
-  logic              outbound_pop;
+  logic              outbound_send;
+  logic [4:0]        outbound_count_next;
+  logic [4:0]        outbound_unsent;
+  logic [3:0]        outbound_delivered_index;
   logic [DEPTH-1:0]  outbound_write_select;
   logic [DEPTH-1:0]  outbound_read_select;
   logic [DEPTH-1:0]  outbound_enable;
@@ -58,24 +62,34 @@ module c2c_mailbox (
   logic [4:0]        inbound_free;
 
   // outbound queue
+  // An entry stays queued until link control reports its DOORBELL delivered. The far side drops a
+  // DOORBELL that the flush discards or that the link down cuts off, so during a flush the send
+  // pointer goes back to the oldest entry not delivered, and those entries leave again in order.
   assign outbound_full = (mbox_out_count == 5'(DEPTH));
   assign outbound_push = mbox_out_write & ~outbound_full;
-  assign outbound_pop = doorbell_valid & doorbell_ready;
+  assign outbound_send = doorbell_valid & doorbell_ready;
+  assign outbound_count_next = mbox_out_count + 5'(outbound_push) - doorbells_delivered;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outbound_write_select <= DEPTH'(1);
       outbound_read_select <= DEPTH'(1);
+      outbound_delivered_index <= 4'd0;
       mbox_out_count <= 5'd0;
+      outbound_unsent <= 5'd0;
     end else begin
       if (outbound_push)
         outbound_write_select <= {outbound_write_select[DEPTH-2:0], outbound_write_select[DEPTH-1]};
-      if (outbound_pop)
+      if (flush_request)
+        outbound_read_select <= DEPTH'(1) << outbound_delivered_index;
+      else if (outbound_send)
         outbound_read_select <= {outbound_read_select[DEPTH-2:0], outbound_read_select[DEPTH-1]};
-      if (outbound_push && !outbound_pop)
-        mbox_out_count <= mbox_out_count + 5'd1;
-      else if (outbound_pop && !outbound_push)
-        mbox_out_count <= mbox_out_count - 5'd1;
+      outbound_delivered_index <= outbound_delivered_index + doorbells_delivered[3:0];
+      mbox_out_count <= outbound_count_next;
+      if (flush_request)
+        outbound_unsent <= outbound_count_next;
+      else
+        outbound_unsent <= outbound_unsent + 5'(outbound_push) - 5'(outbound_send);
     end
   end
 
@@ -120,11 +134,11 @@ module c2c_mailbox (
       credits_consumed <= 8'd0;
     else if (flush_request)
       credits_consumed <= doorbell_credit_total;
-    else if (outbound_pop)
+    else if (outbound_send)
       credits_consumed <= credits_consumed + 8'd1;
   end
 
-  assign doorbell_valid = link_active & ~flush_request & (mbox_out_count != 5'd0) & (doorbell_credit_total != credits_consumed);
+  assign doorbell_valid = link_active & ~flush_request & (outbound_unsent != 5'd0) & (doorbell_credit_total != credits_consumed);
 
   // inbound mailbox
   assign inbound_full = (mbox_in_count == 5'(DEPTH));

@@ -137,7 +137,8 @@ module c2c_ring_node (
   assign response_arrived = (state == WAIT) & handshake_active & (response_synced == expected_toggle);
 
   request_word_stable: assert property (@(posedge clk) disable iff (!handshake_rst_n)
-    $past(csr_request_toggle == response_synced)
+    !$past(handshake_rst_n)
+      || $past(csr_request_toggle == response_synced)
       || ({csr_request_write, csr_request_address, csr_request_data} == $past({csr_request_write, csr_request_address, csr_request_data})))
     else $error("CSR request word changed while its toggle was crossing");
 

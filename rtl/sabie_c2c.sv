@@ -295,7 +295,6 @@ module sabie_c2c #(
   logic         rxf_valid;
   logic [127:0] rxf_data;
   logic         rxf_ready;
-  logic         rxf_discard;
   logic         rxf_empty;
   logic         rxf_settled;
 
@@ -346,6 +345,8 @@ module sabie_c2c #(
   logic         train_sent;
   logic         tx_drained;
   logic         flushed_write;
+  logic         delivered_doorbell;
+  logic [4:0]   doorbells_delivered;
   logic [7:0]   pop_total;
   logic [7:0]   grant_total;
   logic [7:0]   far_credit_total;
@@ -617,7 +618,6 @@ module sabie_c2c #(
     .read_valid(txf_read_valid),
     .read_data(txf_read_data),
     .read_ready(txf_read_ready),
-    .read_discard(1'b0),
     .read_empty(txf_read_empty),
     .scan_en(scan_en),
     .mem_write_enable(txf_mem_write_enable),
@@ -665,11 +665,13 @@ module sabie_c2c #(
     .doorbell_credit_total(doorbell_credit_total),
     .rx_proto_error_total(rx_proto_error_total),
     .tx_flushed_write_total(tx_flushed_write_total),
+    .doorbells_delivered(doorbells_delivered),
     .link_clk(link_clock),
     .link_rst_n(reset_link_link_n),
     .train_sent(train_sent),
     .tx_drained(tx_drained),
     .flushed_write(flushed_write),
+    .delivered_doorbell(delivered_doorbell),
     .session_up(session_up),
     .session_train(session_train),
     .session_flush(session_flush),
@@ -710,6 +712,7 @@ module sabie_c2c #(
     .train_sent(train_sent),
     .tx_drained(tx_drained),
     .flushed_write(flushed_write),
+    .delivered_doorbell(delivered_doorbell),
     .pop_total(pop_total),
     .grant_total(grant_total),
     .far_credit_total(far_credit_total),
@@ -773,7 +776,6 @@ module sabie_c2c #(
     .read_valid(rxf_valid),
     .read_data(rxf_data),
     .read_ready(rxf_ready),
-    .read_discard(rxf_discard),
     .read_empty(rxf_empty),
     .scan_en(scan_en),
     .mem_write_enable(rxf_mem_write_enable),
@@ -809,13 +811,12 @@ module sabie_c2c #(
   // dispatcher
   c2c_rx_dispatch u_rx_dispatch (
     .clk(core_clock),
-    .rst_n(reset_core_core_n),
+    .rst_n(reset_receive_core_n),
     .flush_request(flush_request),
     .dispatch_flushed(dispatch_flushed),
     .rxf_valid(rxf_valid),
     .rxf_data(rxf_data),
     .rxf_ready(rxf_ready),
-    .rxf_discard(rxf_discard),
     .rxf_empty(rxf_empty),
     .credit_pop(credit_pop),
     .resp_lookup_tag(resp_lookup_tag),
@@ -902,6 +903,7 @@ module sabie_c2c #(
     .doorbell_ready(doorbell_ready),
     .doorbell_data(doorbell_data),
     .doorbell_credit_total(doorbell_credit_total),
+    .doorbells_delivered(doorbells_delivered),
     .inbound_valid(inbound_valid),
     .inbound_data(inbound_data),
     .inbound_full(inbound_full),

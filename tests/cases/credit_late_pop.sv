@@ -8,7 +8,6 @@ module c2c_rx_dispatch (
   input  logic         rxf_valid,
   input  logic [127:0] rxf_data,
   output logic         rxf_ready,
-  output logic         rxf_discard,
   input  logic         rxf_empty,
   output logic         credit_pop,
 
@@ -37,6 +36,7 @@ module c2c_rx_dispatch (
   localparam logic [3:0] KIND_READ_RESP = 4'd4;
   localparam logic [3:0] KIND_DOORBELL = 4'd5;
 
+  logic         popped;
   logic         flit_valid;
   logic [127:0] flit_data;
   logic         in_packet;
@@ -48,7 +48,7 @@ module c2c_rx_dispatch (
   logic         response_header;
   logic         data_flit;
 
-  // pop every flit shown
+  // pop every flit shown, during a flush too, so that no doorbell of the old session is lost
   always_ff @(posedge clk) begin
     if (!rst_n)
       rxf_ready <= 1'b0;
@@ -56,37 +56,38 @@ module c2c_rx_dispatch (
       rxf_ready <= 1'b1;
   end
 
+  assign popped = rxf_valid & rxf_ready;
+
   // bad case for make credit-probe-bad: each pop reaches the credit counter eight cycles late
   logic       credit_pop_now;
   logic [7:0] credit_pop_late;
-  assign credit_pop_now = rxf_valid & rxf_ready & ~flush_request;
+  assign credit_pop_now = popped & ~flush_request;
   always_ff @(posedge clk) begin
     credit_pop_late <= {credit_pop_late[6:0], credit_pop_now};
   end
   assign credit_pop = credit_pop_late[7];
-  assign rxf_discard = flush_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       flit_valid <= 1'b0;
     else
-      flit_valid <= credit_pop_now;
+      flit_valid <= popped;
   end
 
   always_ff @(posedge clk) begin
     flit_data <= rxf_data;
   end
 
-  // framing
-  assign header = flit_valid & ~in_packet & ~flush_request;
+  // framing runs on through a flush, because the fifo holds whole packets only
+  assign header = flit_valid & ~in_packet;
   assign response_header = header & (flit_data[3:0] == KIND_READ_RESP);
-  assign data_flit = flit_valid & in_packet & ~flush_request;
+  assign data_flit = flit_valid & in_packet;
 
   assign resp_lookup_tag = flit_data[68:64];
   assign resp_lookup_epoch = flit_data[70:69];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush_request) begin
+    if (!rst_n) begin
       in_packet <= 1'b0;
       beat <= 2'd0;
     end else if (response_header) begin
@@ -106,8 +107,8 @@ module c2c_rx_dispatch (
     end
   end
 
-  // read data beats
-  assign resp_write = data_flit & packet_match;
+  // read data beats, discarded during a flush
+  assign resp_write = data_flit & packet_match & ~flush_request;
   assign resp_tag = packet_tag;
   assign resp_beat = beat;
   assign resp_data = flit_data;
@@ -126,7 +127,7 @@ module c2c_rx_dispatch (
       dropped_response <= 1'b0;
       mailbox_error <= 1'b0;
     end else begin
-      dropped_response <= response_header & ~resp_lookup_match;
+      dropped_response <= response_header & ~resp_lookup_match & ~flush_request;
       mailbox_error <= inbound_valid & inbound_full;
     end
   end
@@ -139,12 +140,12 @@ module c2c_rx_dispatch (
       mailbox_overflow <= 1'b1;
   end
 
-  // flush report
+  // flush report, dropped again when a late commit shows more flits
   always_ff @(posedge clk) begin
     if (!rst_n)
       dispatch_flushed <= 1'b0;
     else
-      dispatch_flushed <= flush_request & (dispatch_flushed | rxf_empty);
+      dispatch_flushed <= flush_request & rxf_empty & ~flit_valid;
   end
 
 endmodule

@@ -94,7 +94,6 @@ module cdc_fifo_path #(
     .read_valid(read_valid),
     .read_data(read_data),
     .read_ready(read_ready),
-    .read_discard(1'b0),
     .read_empty(read_empty),
     .scan_en(1'b0),
     .mem_write_enable(mem_write_enable),
