@@ -888,7 +888,7 @@ Receiver and transmitter rules as built
 
 A TRAIN flit is recognized when all 16 lanes hold the marker or all hold the filler, with all locked bits set or all clear. The aligner checks the group position of TRAIN flits only until ``far_running`` is set, because a data flit may have the same form. The parser frames and stores flits while ``rx_enable`` and ``locked`` are high, and takes credits only from IDLE and packet headers. An unlocked TRAIN flit at a header position is a down event once the far locked bit has been seen, whether or not the far side has left training yet. This is the rule of the link model, and a far side that goes down before leaving training would otherwise be sent IDLE forever while it waits for TRAIN.
 
-When the link goes down inside a packet, the transmitter keeps its position in that packet, and in FLUSH it discards the rest of the packet before any other flit. A WRITE packet that was cut off this way is counted once in DROPPED_WRITES, as are the WRITE packets discarded whole. The far side discards a packet whose last flit is followed directly by the unlocked TRAIN, so the transmitter counts a WRITE whose last flit left in the last cycle of UP as cut off too. It reports a DOORBELL as delivered (``delivered_doorbell``) only when the state is still UP in the cycle after its flit left, so the next flit is not TRAIN. The report crosses to the core as the Gray count ``delivered_gray``, and ``doorbells_delivered`` gives the mailbox the doorbells delivered in each core cycle.
+When the link goes down inside a packet, the transmitter keeps its position in that packet, and in FLUSH it discards the rest of the packet before any other flit. A WRITE packet that was cut off this way is counted once in DROPPED_WRITES, as are the WRITE packets discarded whole. The far side discards a packet whose last flit is followed directly by the unlocked TRAIN, so the transmitter counts a WRITE whose last flit left in the last cycle of UP as cut off too. It pulses ``flushed_write`` for it in FLUSH, where link control is out of reset also after an ``rx_rst_n`` alone, in a cycle without a discarded WRITE. It reports a DOORBELL as delivered (``delivered_doorbell``) only when the state is still UP in the cycle after its flit left, so the next flit is not TRAIN. The report crosses to the core as the Gray count ``delivered_gray``, and ``doorbells_delivered`` gives the mailbox the doorbells delivered in each core cycle.
 
 Request path
 ------------

@@ -40,6 +40,8 @@ module c2c_tx_link (
   logic       last;
   logic       tail_write;
   logic       tail_doorbell;
+  logic       discarded_write;
+  logic       cut_pending;
   logic [7:0] credits;
   logic [7:0] credit_seen;
   logic [7:0] returned;
@@ -65,21 +67,29 @@ module c2c_tx_link (
   assign discard = session_flush & txf_read_valid;
   assign txf_read_ready = start | resume | discard;
   assign last = in_packet ? (remaining == 3'd1) : ~head_write;
+  assign discarded_write = discard & last & (in_packet ? packet_write : head_write);
 
   // The far side keeps a packet only if the flit after its last one is not an unlocked TRAIN, so a
-  // packet whose last flit leaves in the cycle before the link goes down counts as cut off.
+  // packet whose last flit leaves in the cycle before the link goes down counts as cut off. Such a
+  // WRITE is counted in FLUSH, where link control is out of reset also after an rx_rst_n alone, and
+  // in a cycle without a discarded WRITE.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= 3'd0;
       packet_write <= 1'b0;
       tail_write <= 1'b0;
       tail_doorbell <= 1'b0;
+      cut_pending <= 1'b0;
       flushed_write <= 1'b0;
       delivered_doorbell <= 1'b0;
     end else begin
       tail_write <= resume & packet_write & (remaining == 3'd1);
       tail_doorbell <= start & (txf_read_data[3:0] == KIND_DOORBELL);
-      flushed_write <= (discard & last & (in_packet ? packet_write : head_write)) | (tail_write & ~session_up);
+      if (tail_write && !session_up)
+        cut_pending <= 1'b1;
+      else if (session_flush && !discarded_write)
+        cut_pending <= 1'b0;
+      flushed_write <= discarded_write | (cut_pending & session_flush);
       delivered_doorbell <= tail_doorbell & session_up;
       if (txf_read_ready && txf_read_valid) begin
         if (in_packet) begin

@@ -9,6 +9,7 @@ module c2c_tx_link (
   output logic         train_sent,
   output logic         tx_drained,
   output logic         flushed_write,
+  output logic         delivered_doorbell,
 
   input  logic [7:0]   pop_total,
   input  logic [7:0]   grant_total,
@@ -24,6 +25,7 @@ module c2c_tx_link (
 
   localparam logic [3:0] KIND_IDLE = 4'd1;
   localparam logic [3:0] KIND_WRITE = 4'd2;
+  localparam logic [3:0] KIND_DOORBELL = 4'd5;
   localparam logic [6:0] MARKER = 7'h3C;
   localparam logic [6:0] FILLER = 7'h4A;
 
@@ -36,6 +38,10 @@ module c2c_tx_link (
   logic       resume;
   logic       discard;
   logic       last;
+  logic       tail_write;
+  logic       tail_doorbell;
+  logic       discarded_write;
+  logic       cut_pending;
   logic [7:0] credits;
   logic [7:0] credit_seen;
   logic [7:0] returned;
@@ -61,14 +67,30 @@ module c2c_tx_link (
   assign discard = session_flush & txf_read_valid;
   assign txf_read_ready = start | resume | discard;
   assign last = in_packet ? (remaining == 3'd1) : ~head_write;
+  assign discarded_write = discard & last & (in_packet ? packet_write : head_write);
 
+  // The far side keeps a packet only if the flit after its last one is not an unlocked TRAIN, so a
+  // packet whose last flit leaves in the cycle before the link goes down counts as cut off. Such a
+  // WRITE is counted in FLUSH, where link control is out of reset also after an rx_rst_n alone, and
+  // in a cycle without a discarded WRITE.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= 3'd0;
       packet_write <= 1'b0;
+      tail_write <= 1'b0;
+      tail_doorbell <= 1'b0;
+      cut_pending <= 1'b0;
       flushed_write <= 1'b0;
+      delivered_doorbell <= 1'b0;
     end else begin
-      flushed_write <= discard & last & (in_packet ? packet_write : head_write);
+      tail_write <= resume & packet_write & (remaining == 3'd1);
+      tail_doorbell <= start & (txf_read_data[3:0] == KIND_DOORBELL);
+      if (tail_write && !session_up)
+        cut_pending <= 1'b1;
+      else if (session_flush && !discarded_write)
+        cut_pending <= 1'b0;
+      flushed_write <= discarded_write | (cut_pending & session_flush);
+      delivered_doorbell <= tail_doorbell & session_up;
       if (txf_read_ready && txf_read_valid) begin
         if (in_packet) begin
           remaining <= remaining - 3'd1;

@@ -1277,14 +1277,14 @@ module flush_tb;
 
     csr_read(CSR_DROPPED_WRITES, value);
     if (event_name != "core_reset") begin
-      expected_low = write_drops - drops_internal_before + okay_lost;
+      expected_low = write_drops - drops_internal_before + okay_lost + held_back;
       expected_high = expected_low;
       if (event_name == "link_reset")
         expected_low = write_drops - drops_internal_before;
       if (int'(value) - drops_before < expected_low || int'(value) - drops_before > expected_high)
-        board.fail($sformatf("%s: DROPPED_WRITES rose by %0d, expected %0d (%0d packets dropped by the packetizer, %0d OKAY writes of %0d never left whole)%s",
+        board.fail($sformatf("%s: DROPPED_WRITES rose by %0d, expected %0d (%0d packets dropped by the packetizer, %0d OKAY writes of %0d never left whole, %0d left whole just ahead of an unlocked TRAIN)%s",
                              trial_name, int'(value) - drops_before, expected_high, write_drops - drops_internal_before, okay_lost,
-                             okay_bursts, event_name == "link_reset" ? ", or as few as the packetizer drops after a link reset" : ""));
+                             okay_bursts, held_back, event_name == "link_reset" ? ", or as few as the packetizer drops after a link reset" : ""));
     end
     csr_read(CSR_DROPPED_RESPONSES, value);
     if (int'(value) != (event_name == "core_reset" ? 0 : responses_before))
@@ -1299,8 +1299,6 @@ module flush_tb;
       board.fail($sformatf("%s: far die holds %0d flit credits", trial_name, u_far.credits_to_dut));
     if (u_far.fifo_peak > FIFO_FLITS)
       board.fail($sformatf("%s: far RX FIFO peaked at %0d flits", trial_name, u_far.fifo_peak));
-    if (held_back > 0)
-      $display("note: %s: %0d OKAY writes left whole just ahead of an unlocked TRAIN, which the far receiver discards", trial_name, held_back);
     if (board.errors > errors_at_trial) begin
       trials_failed[(measured < 0 || measured > 99) ? 99 : measured][last]++;
       failed_trials++;
