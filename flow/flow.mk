@@ -78,6 +78,14 @@ ci-flow: $(FLOW_SDC) check-floorplan
 $(FLOW_SDC):
 	@echo "$@ is missing, so every endpoint would be unconstrained"; exit 1
 
+# the synthesized netlist linked into a database with no layout, for faults of the crossing check.
+# SYNTH_DB has no default, so that no database of the flow is overwritten by mistake
+.PHONY: synth-db
+synth-db: $(FLOW_BUILD)/1_synth.v
+	@test -n "$(SYNTH_DB)" || { echo "SYNTH_DB names no database"; exit 1; }
+	@mkdir -p $(FLOW_LOGS)
+	SYNTH_DB=$(SYNTH_DB) $(openroad_run) flow/synth_db.tcl > $(FLOW_LOGS)/synth_db.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth_db.log; exit 1; }
+
 CHECK_PLACED ?= $(FLOW_BUILD)/3_place.odb
 check_floorplan_run = $(flow_env) CHECK_FLOORPLAN_DB=$(FLOW_BUILD)/2_floorplan.odb \
 	CHECK_SCAN_REPORT=$(FLOW_BUILD)/reports/scan_chains.txt $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl

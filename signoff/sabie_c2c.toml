@@ -149,8 +149,8 @@ driver = "BUFx4_ASAP7_75t_R"
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tx_fifo.read_gray*", "u_tx_fifo.published*"]
-reason = "the TX FIFO's read pointer as the writer sees it, a Gray count that steps by one per link cycle, each bit through a c2c_sync; the top bit of a Gray count equals its binary count, which synthesis may keep in its place. The RX FIFO's free count is unused, so its read pointer does not cross"
+from = ["u_tx_fifo.read_gray*", "u_tx_fifo.published[7]_reg"]
+reason = "the TX FIFO's read pointer as the writer sees it, a Gray count that steps by one per link cycle, each bit through a c2c_sync. Synthesis may drop read_gray[7] for published[7], which holds the same value, so that bit alone of the binary count is listed. The RX FIFO's free count is unused, so its read pointer does not cross"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -164,8 +164,8 @@ reason = "each FIFO's commit pointer, a word held from its request toggle until 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_ctrl.pop_gray*", "u_link_ctrl.pop_count*", "u_link_ctrl.grant_gray*", "u_link_ctrl.grant_count*", "u_link_ctrl.flit_gray*", "u_link_ctrl.flit_follow*", "u_link_ctrl.doorbell_gray*", "u_link_ctrl.doorbell_follow*", "u_link_ctrl.error_gray*", "u_link_ctrl.error_count*", "u_link_ctrl.flushed_gray*", "u_link_ctrl.flushed_count*"]
-reason = "credit, grant, error and drop counts in Gray code that step by one per cycle of their own clock, crossing through c2c_sync; the top bit may be kept in the binary count"
+from = ["u_link_ctrl.pop_gray*", "u_link_ctrl.pop_count[7]_reg", "u_link_ctrl.grant_gray*", "u_link_ctrl.grant_count[7]_reg", "u_link_ctrl.flit_gray*", "u_link_ctrl.flit_follow[7]_reg", "u_link_ctrl.doorbell_gray*", "u_link_ctrl.doorbell_follow[7]_reg", "u_link_ctrl.error_gray*", "u_link_ctrl.error_count[7]_reg", "u_link_ctrl.flushed_gray*", "u_link_ctrl.flushed_count[7]_reg", "u_link_ctrl.delivered_gray*", "u_link_ctrl.delivered_count[7]_reg"]
+reason = "credit, grant, error, dropped write and delivered doorbell counts in Gray code that step by one per cycle of their own clock, crossing through c2c_sync. The top bit of a Gray count equals that of its binary count, so synthesis may drop the Gray register's top bit for the binary one, and that bit alone of each binary count is listed"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -234,3 +234,13 @@ says = "flit check failed"
 [[fault]]
 patch = "tests/cases/cdc_commit_jump_checked.patch"
 fails = "bench"
+
+# the dropped write count crossing in binary, of which only the top bit is listed. The build links
+# the synthesized netlist with no layout, whose shift mode lacks the scan flops and fails without the
+# fault too, so the fault names the functional item. The check without the fault reads the final
+# layout, so the fault runs in a release only
+[[fault]]
+patch = "tests/cases/cdc_flushed_binary.patch"
+build = "make synth-db SYNTH_DB=build/sabie_c2c/6_final.odb"
+fails = "crossings:unlisted/func"
+release = true

@@ -33,6 +33,11 @@ def expected_config(base, limits):
     grade["files"] = {key: path.replace("build/sabie_c2c/", f"build/{GRADE}/") for key, path in base["files"].items()}
     for mode in grade["mode"]:
         mode["sdc"] = [path.replace("constraints/", f"constraints/{GRADE}/") for path in mode["sdc"]]
+    # a fault's build runs the grade's make target and writes into the grade's build folder
+    for fault in grade.get("fault", []):
+        if fault.get("build", "").startswith("make "):
+            build = fault["build"].replace("make ", "make grade-", 1)
+            fault["build"] = build.replace("build/sabie_c2c/", f"build/{GRADE}/")
     timing = grade.get("timing", {})
     locked_timing = limits.get("timing", {})
     for kind in ("clock", "port"):
