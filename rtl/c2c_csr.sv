@@ -227,8 +227,11 @@ module c2c_csr (
     csr_response_data <= access_write ? 32'd0 : read_value;
   end
 
+  // in shift scan_en opens every clock gate, so the word takes its inputs at each edge while
+  // nothing crosses, and the check skips those edges as it skips a reset seen at one edge
   response_word_stable: assert property (@(posedge clk) disable iff (!handshake_rst_n)
     !$past(handshake_rst_n)
+      || $past(scan_en)
       || ({csr_response_error, csr_response_data} == $past({csr_response_error, csr_response_data}))
       || (csr_response_toggle != $past(csr_response_toggle)))
     else $error("CSR response word changed while its toggle was crossing");

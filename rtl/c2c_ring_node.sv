@@ -136,8 +136,11 @@ module c2c_ring_node (
 
   assign response_arrived = (state == WAIT) & handshake_active & (response_synced == expected_toggle);
 
+  // in shift scan_en opens every clock gate, so the word takes its inputs at each edge while
+  // nothing crosses, and the check skips those edges as it skips a reset seen at one edge
   request_word_stable: assert property (@(posedge clk) disable iff (!handshake_rst_n)
     !$past(handshake_rst_n)
+      || $past(scan_en)
       || $past(csr_request_toggle == response_synced)
       || ({csr_request_write, csr_request_address, csr_request_data} == $past({csr_request_write, csr_request_address, csr_request_data})))
     else $error("CSR request word changed while its toggle was crossing");

@@ -71,6 +71,7 @@ module c2c_axi_master (
   time r_times[$];
   bit record_r = 1'b0;
   int r_beats_seen = 0;
+  int b_okay = 0;
 
   logic awvalid_q;
   logic wvalid_q;
@@ -176,8 +177,11 @@ module c2c_axi_master (
         first_accept_cycle = cycles_since_reset;
 
       // B and R ahead of W, so that a B in the edge of its last W beat is caught
-      if (board.powered_up && bvalid && bready_q)
+      if (board.powered_up && bvalid && bready_q) begin
         board.check_b(bid, bresp);
+        if (bresp == RESP_OKAY)
+          b_okay++;
+      end
       if (board.powered_up && rvalid && rready_q) begin
         board.check_r(rid, rdata, rresp, rlast);
         r_beats_seen++;

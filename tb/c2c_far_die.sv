@@ -37,6 +37,8 @@ module c2c_far_die (
   int next_rx_hold = 0;
   int cut_response = -1;
   int inject_kind = -1;
+  int inject_behind = -1;
+  int behind_count = 1;
   bit inject_doorbell = 1'b0;
   logic [63:0] inject_value = '0;
   bit expect_dut_unlocked = 1'b0;
@@ -78,6 +80,8 @@ module c2c_far_die (
   int freed_unreturned = 0;
   int idle_cycles = 0;
   int discarded_writes = 0;
+  int cut_doorbells = 0;
+  int whole_writes_cut = 0;
 
   // credits
   int credits_to_dut = FIFO_FLITS;
@@ -87,6 +91,7 @@ module c2c_far_die (
   int credit_peak = 0;
   int largest_credit_field = 0;
   int largest_doorbell_field = 0;
+  int doorbell_credit_flits = 0;
   int flit_credits_received = 0;
   int dut_granted = FIFO_FLITS;
   int dut_flits = 0;
@@ -103,6 +108,7 @@ module c2c_far_die (
   int reads_answered = 0;
   int writes_applied = 0;
   int doorbells_received = 0;
+  logic [63:0] doorbells_kept[$];
 
   // transmitter
   bit up = 1'b0;
@@ -270,6 +276,16 @@ module c2c_far_die (
     end
   endfunction
 
+  // a TRAIN among the data flits, so the packet was cut while it was being sent
+  function automatic bit train_inside(far_packet packet);
+    bit marker;
+    bit locked;
+    for (int i = 1; i < packet.flits.size(); i++)
+      if (is_train(packet.flits[i], marker, locked))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void header_position(flit_t flit, bit train, bit locked);
     logic [3:0] kind;
     int credits;
@@ -280,6 +296,10 @@ module c2c_far_die (
       if (train && !locked) begin
         fifo_entries -= receiving.flits.size();
         board.note($sformatf("far die discards a cut %0d-flit packet of kind %0d", receiving.flits.size(), receiving.kind));
+        if (receiving.kind == KIND_DOORBELL)
+          cut_doorbells++;
+        if (receiving.kind == KIND_WRITE && !train_inside(receiving))
+          whole_writes_cut++;
       end
       else begin
         committed.push_back(receiving);
@@ -497,6 +517,7 @@ module c2c_far_die (
       end
       KIND_DOORBELL: begin
         doorbells_received++;
+        doorbells_kept.push_back(header[127:64]);
         board.outbound_arrived(header[127:64]);
         mailbox.push_back(header[127:64]);
         if (mailbox.size() > MAILBOX_DEPTH)
@@ -507,6 +528,23 @@ module c2c_far_die (
   endfunction
 
   // far software
+  function automatic void pop_mailbox_entry();
+    if (mailbox.size() == 0)
+      return;
+    void'(mailbox.pop_front());
+    if (up)
+      doorbell_credit_return++;
+  endfunction
+
+  function automatic int kept_count(logic [63:0] value);
+    int count;
+    count = 0;
+    foreach (doorbells_kept[i])
+      if (doorbells_kept[i] == value)
+        count++;
+    return count;
+  endfunction
+
   function automatic void pop_mailbox();
     if (!mailbox_pop_enable || mailbox.size() == 0)
       return;
@@ -540,6 +578,8 @@ module c2c_far_die (
     doorbell_credit_return -= give;
     dut_doorbell_credits += give;
     doorbell_credits = 5'(give);
+    if (give > 0)
+      doorbell_credit_flits++;
     if (give > largest_doorbell_field)
       largest_doorbell_field = give;
   endfunction
@@ -605,8 +645,8 @@ module c2c_far_die (
       return training_flit();
     end
 
-    // injected faults
-    if (inject_kind >= 0) begin
+    // injected faults, held back while inject_behind names a kind still to be sent
+    if (inject_kind >= 0 && inject_behind < 0) begin
       flit = header_flit(4'(inject_kind), 8'd0, 5'd0);
       inject_kind = -1;
       return flit;
@@ -641,6 +681,13 @@ module c2c_far_die (
       doorbell_credits_to_dut--;
       credits_to_dut--;
       board.inbound_sent(flit[127:64]);
+      if (inject_behind == int'(KIND_DOORBELL)) begin
+        behind_count--;
+        if (behind_count <= 0) begin
+          inject_behind = -1;
+          behind_count = 1;
+        end
+      end
       if (probe_state == 1)
         probe_state = 4;
       return flit;

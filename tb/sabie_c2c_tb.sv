@@ -1707,7 +1707,7 @@ module sabie_c2c_tb;
     board.checks++;
     board.note($sformatf("DROPPED_WRITES rose by %0d; %0d queued packets were lost, %0d of them in the far FIFO",
                          int'(value) - dropped_before, u_far.acknowledged_at_down, u_far.discarded_writes - discarded_before));
-    if (int'(value) - dropped_before < u_far.acknowledged_at_down - (u_far.discarded_writes - discarded_before) - 1)
+    if (int'(value) - dropped_before < u_far.acknowledged_at_down - (u_far.discarded_writes - discarded_before))
       board.fail($sformatf("DROPPED_WRITES rose by %0d; %0d queued packets were lost, %0d of them in the far FIFO",
                            int'(value) - dropped_before, u_far.acknowledged_at_down, u_far.discarded_writes - discarded_before));
     expect_counters("retrain with the FIFOs full", 0, 0, 1'b1);
@@ -1990,6 +1990,10 @@ module sabie_c2c_tb;
         u_far.retrain();
       end
       wait_link_up("retrain with doorbells in flight");
+
+      // the far die's link down clears them in the board, but every queued doorbell must still arrive
+      foreach (board.outbound[i])
+        board.outbound[i].required = 1'b1;
       for (int i = 0; i < 8; i++) begin
         csr_read(CSR_MBOX_IN_STATUS, value);
         if (value[4:0] == 5'd0)
@@ -2005,6 +2009,11 @@ module sabie_c2c_tb;
     end
     drain_inbound("doorbells across retrains");
     expect_counters("doorbells across retrains", 0, 0, 1'b1);
+    wait_until_far_mailbox_empty();
+    link_cycles(100);
+    board.checks++;
+    if (board.required_outbound() > 0)
+      board.fail($sformatf("doorbells across retrains: %0d queued doorbells never reached the far die", board.required_outbound()));
 
     // both sides then send until their credits run out
     wait_until_far_mailbox_empty();
@@ -2020,7 +2029,193 @@ module sabie_c2c_tb;
     drain_inbound("doorbells after the retrains");
     expect_counters("doorbells up to the credits", 0, 0, 1'b1);
     quiesce("mailbox");
+
+    // doorbells at link downs
+    doorbell_behind_writes();
+    doorbell_before_error();
+    doorbell_credit_before_error();
     set_irq(1'b0);
+  endtask
+
+  task automatic wait_kept(logic [63:0] value, int limit);
+    for (int i = 0; i < limit && u_far.kept_count(value) == 0; i++)
+      @(posedge link_clk);
+  endtask
+
+  task automatic expect_kept_once(logic [63:0] value, string what);
+    int count;
+    count = u_far.kept_count(value);
+    board.checks++;
+    if (count != 1)
+      board.fail($sformatf("%s: DOORBELL %h reached the far die %0d times, expected once", what, value, count));
+  endtask
+
+  // STATUS until the link is down and its write drops are counted
+  task automatic wait_flushed(string what);
+    logic [31:0] status;
+    for (int i = 0; i < 100; i++) begin
+      csr_read(CSR_STATUS, status);
+      if (!status[0] && !status[STATUS_WRITE_DROPS_PENDING])
+        return;
+    end
+    board.fail($sformatf("%s: STATUS %h, the flush never ended with the far die unlocked", what, status));
+  endtask
+
+  // a doorbell in the TX FIFO behind writes that have no credits, at a retrain
+  task automatic doorbell_behind_writes();
+    string what;
+    logic [31:0] value;
+    logic [63:0] doorbell;
+    int credits;
+    int headers;
+    int received;
+    what = "doorbell behind writes at a retrain";
+    wait_until_far_mailbox_empty();
+    headers = u_far.write_headers;
+    fill_tx_fifo(30);
+    board.checks++;
+    if (u_far.write_headers - headers != 25)
+      board.fail($sformatf("%s: %0d of 30 writes left on 128 credits, expected 25", what, u_far.write_headers - headers));
+    csr_read(CSR_MBOX_OUT_STATUS, value);
+    credits = int'(value[12:8]);
+    received = u_far.doorbells_received;
+    doorbell = next_doorbell();
+    doorbell_out(doorbell);
+    link_cycles(40);
+    board.checks++;
+    if (u_far.doorbells_received != received)
+      board.fail($sformatf("%s: the DOORBELL passed the writes waiting for credits", what));
+    csr_expect(CSR_MBOX_OUT_STATUS, 32'h1F1F, {19'd0, 5'(credits - 1), 3'd0, 5'd1},
+               {what, ": taken by the packetizer, queued until it leaves"});
+
+    // the far die stays unlocked until the flush is over
+    u_far.next_rx_hold = 1000000;
+    retrain_by_csr();
+    u_far.pop_enable = 1'b1;
+    wait_flushed(what);
+    csr_expect(CSR_MBOX_OUT_STATUS, 32'h1F, 32'd1, {what, ": flushed from the TX FIFO, still queued"});
+    u_far.next_rx_hold = 0;
+    u_far.rx_hold = 0;
+    wait_link_up(what);
+    wait_kept(doorbell, 400);
+    expect_kept_once(doorbell, what);
+    quiesce(what);
+  endtask
+
+  // a credit returned just before a link down lets the last doorbell go, at offsets a third of a
+  // nanosecond apart; each doorbell must be kept exactly once, before the link down or after it
+  localparam real CREDIT_LEAD_NS = 1.0;
+  localparam int CREDIT_OFFSETS = 24;
+
+  // the far mailbox full and no doorbell credit in hand
+  task automatic spend_doorbell_credits(string what);
+    logic [63:0] filler;
+    for (int i = 0; i < 4 && (u_far.dut_doorbell_credits > 0 || u_far.mailbox.size() < MAILBOX_DEPTH); i++) begin
+      filler = next_doorbell();
+      doorbell_out(filler);
+      wait_kept(filler, 400);
+    end
+    board.checks++;
+    if (u_far.dut_doorbell_credits > 0 || u_far.mailbox.size() < MAILBOX_DEPTH)
+      board.fail($sformatf("%s: far mailbox holds %0d doorbells and the block %0d credits, the case needs 16 and none",
+                           what, u_far.mailbox.size(), u_far.dut_doorbell_credits));
+  endtask
+
+  task automatic doorbell_credit_before_error();
+    string what;
+    logic [63:0] sent[$];
+    logic [63:0] doorbell;
+    int credit_flits;
+    int cuts;
+    realtime credit_edge;
+    wait_until_far_mailbox_empty();
+    u_far.mailbox_pop_enable = 1'b0;
+    for (int i = 0; i < MAILBOX_DEPTH; i++)
+      doorbell_out(next_doorbell());
+    for (int i = 0; i < 2000 && u_far.mailbox.size() < MAILBOX_DEPTH; i++)
+      @(posedge link_clk);
+    read_counters();
+    cuts = u_far.cut_doorbells;
+    for (int offset = 0; offset < CREDIT_OFFSETS; offset++) begin
+      what = $sformatf("READ header %0.2f ns after a doorbell credit", CREDIT_LEAD_NS + real'(offset) / 3.0);
+      spend_doorbell_credits(what);
+      doorbell = next_doorbell();
+      doorbell_out(doorbell);
+      sent.push_back(doorbell);
+
+      credit_flits = u_far.doorbell_credit_flits;
+      far_clear_of_edges();
+      u_far.pop_mailbox_entry();
+      for (int i = 0; i < 100 && u_far.doorbell_credit_flits == credit_flits; i++) begin
+        @(posedge rx_clk);
+        #0.1;
+      end
+      board.checks++;
+      if (u_far.doorbell_credit_flits == credit_flits) begin
+        board.fail($sformatf("%s: the far die returned no doorbell credit after a pop", what));
+        break;
+      end
+      credit_edge = rx_edge;
+      #(credit_edge + CREDIT_LEAD_NS + real'(offset) / 3.0 - $realtime);
+      disturb();
+      far_clear_of_edges();
+      u_far.inject_kind = int'(KIND_READ);
+      wait_link_up(what);
+      wait_kept(doorbell, 400);
+      expect_kept_once(doorbell, what);
+    end
+    expect_counters("doorbell credits before a READ header", CREDIT_OFFSETS, 0, 1'b1);
+    board.checks++;
+    if (u_far.cut_doorbells == cuts)
+      board.fail("doorbell credits before a READ header: no offset put the unlocked TRAIN directly behind a DOORBELL");
+    board.note($sformatf("%0d of %0d DOORBELL packets were cut by the TRAIN after them", u_far.cut_doorbells - cuts, CREDIT_OFFSETS));
+    wait_until_far_mailbox_empty();
+    quiesce("doorbell credits before a READ header");
+    board.checks++;
+    foreach (sent[i])
+      if (u_far.kept_count(sent[i]) > 1)
+        board.fail($sformatf("doorbell credits before a READ header: DOORBELL %h reached the far die %0d times", sent[i], u_far.kept_count(sent[i])));
+  endtask
+
+  // DOORBELL packets of the far die directly ahead of a READ header, which takes the link down; up to
+  // two go just before the last, so that its commit waits for theirs to cross
+  localparam int ERROR_TRIES = 9;
+
+  task automatic doorbell_before_error();
+    string what;
+    logic [31:0] value;
+    logic [63:0] doorbells[$];
+    logic [63:0] popped;
+    int count;
+    drain_inbound("before DOORBELL packets ahead of a READ header");
+    read_counters();
+    for (int attempt = 0; attempt < ERROR_TRIES; attempt++) begin
+      count = 1 + attempt % 3;
+      what = $sformatf("%0d DOORBELL packets ahead of a READ header, try %0d", count, attempt);
+      doorbells.delete();
+      #(real'(attempt) * 0.37);
+      disturb();
+      far_clear_of_edges();
+      u_far.inject_kind = int'(KIND_READ);
+      u_far.behind_count = count;
+      u_far.inject_behind = int'(KIND_DOORBELL);
+      for (int i = 0; i < count; i++) begin
+        doorbells.push_back(next_doorbell());
+        u_far.doorbell_queue.push_back(doorbells[i]);
+      end
+      wait_link_up(what);
+      csr_read(CSR_MBOX_IN_STATUS, value);
+      board.checks++;
+      if (int'(value[4:0]) != count)
+        board.fail($sformatf("%s: %0d of the %0d doorbells reached the inbound mailbox", what, value[4:0], count));
+      for (int i = 0; i < int'(value[4:0]); i++) begin
+        doorbell_in_pop(popped);
+        if (i < count && popped != doorbells[i])
+          board.fail($sformatf("%s: inbound mailbox held %h, expected %h", what, popped, doorbells[i]));
+      end
+    end
+    expect_counters("DOORBELL packets ahead of a READ header", ERROR_TRIES, 0, 1'b1);
+    quiesce("DOORBELL packets ahead of a READ header");
   endtask
 
   // epochs
@@ -2086,6 +2281,67 @@ module sabie_c2c_tb;
     u_far.latency_ns = 40;
     random_traffic(80, 40, 16, 1'b1);
     quiesce("epoch");
+    writes_at_error();
+  endtask
+
+  // a READ header from the far die while 40 writes stream out, at five link cycles after a WRITE
+  // header, so that the TRAIN follows each of the five flits of a WRITE once
+  task automatic writes_at_error();
+    string what;
+    logic [31:0] value;
+    int okay;
+    int applied;
+    int discarded;
+    int dropped;
+    int whole_cuts;
+    int headers;
+    whole_cuts = u_far.whole_writes_cut;
+    read_counters();
+    dropped = counter_writes;
+    for (int offset = 0; offset < 5; offset++) begin
+      what = $sformatf("READ header %0d link cycles after a WRITE header", offset);
+      okay = u_axi.b_okay;
+      applied = u_far.writes_applied;
+      discarded = u_far.discarded_writes;
+      headers = u_far.write_headers;
+      for (int i = 0; i < 40; i++)
+        write_burst(8'(i % 8), window_address(WINDOW_MAIN, 32'h0012_0000 + 32'(offset) * 32'h1000 + 32'(i) * 64), 8'd3, 3'd4, BURST_INCR);
+      wait_axi_idle(what);
+      board.checks++;
+      if (u_axi.b_okay - okay != 40)
+        board.fail($sformatf("%s: %0d of 40 writes answered OKAY with the link up", what, u_axi.b_okay - okay));
+      if (u_far.write_headers - headers > 36) begin
+        board.fail($sformatf("%s: %0d of 40 writes had left at the last B, so none stream at the link down", what, u_far.write_headers - headers));
+        break;
+      end
+
+      headers = u_far.write_headers;
+      while (u_far.write_headers == headers)
+        @(posedge link_clk);
+      repeat (offset)
+        @(posedge rx_clk);
+      #0.3;
+      disturb();
+      far_clear_of_edges();
+      u_far.inject_kind = int'(KIND_READ);
+      wait_link_up(what);
+      csr_read(CSR_DROPPED_WRITES, value);
+      for (int i = 0; i < 200 && (u_far.committed.size() > 0 || u_far.frame_left > 0 || u_far.held); i++)
+        @(posedge link_clk);
+      board.checks++;
+      if (u_far.discarded_writes != discarded)
+        board.fail($sformatf("%s: the far die discarded %0d whole WRITE packets at its own flush, so the count check cannot be made",
+                             what, u_far.discarded_writes - discarded));
+      else if (u_axi.b_okay - okay != u_far.writes_applied - applied + int'(value) - dropped)
+        board.fail($sformatf("%s: %0d WRITE packets answered OKAY, %0d applied at the far die, DROPPED_WRITES rose by %0d",
+                             what, u_axi.b_okay - okay, u_far.writes_applied - applied, int'(value) - dropped));
+      dropped = int'(value);
+    end
+    expect_counters("READ headers while writes stream", 5, 0, 1'b1);
+    board.checks++;
+    if (u_far.whole_writes_cut == whole_cuts)
+      board.fail("READ header after a WRITE header: no offset put the unlocked TRAIN directly behind the fifth flit of a WRITE");
+    quiesce("writes at a protocol error");
   endtask
 
   // background traffic
@@ -2319,6 +2575,77 @@ module sabie_c2c_tb;
     drop_episode(DOWN_LINK_RESET, 64, "link reset with a slow write burst");
     drop_episode(DOWN_RX_RESET, 64, "rx reset with a slow write burst");
     drop_sweep(DOWN_LINK_RESET, 0, 60, 1, "link reset after a far retrain");
+    test_mode_reset();
+  endtask
+
+  // a core reset that the rx domain sees at one scan_clk edge, the capture trigger, while the link
+  // is down and training; the receiver's credit counts are those of the last session, so not zero
+  task automatic test_mode_reset();
+    board.checks++;
+    if (!u_far.up || u_far.dut_doorbell_credits == 0)
+      board.fail("test-mode reset: the block holds no doorbell credits, so its receiver's credit count is zero");
+
+    // the far die stays unlocked, so the block trains until the session ends
+    u_far.next_rx_hold = 1000000;
+    retrain_by_csr();
+    wait_far_down();
+    link_cycles(200);
+    order_watch = 1'b0;
+    board.powered_up = 1'b0;
+
+    // entering test mode, then shift
+    @(negedge scan_clk);
+    #0.5;
+    clear_of_edges();
+    test_mode = 1'b1;
+    #0.5;
+    clear_of_edges();
+    scan_en = 1'b1;
+    repeat (3)
+      @(posedge scan_clk);
+
+    // core_rst_n falls with scan_en and rises before the next shift edge
+    @(negedge scan_clk);
+    #1.5;
+    clear_of_edges();
+    core_rst_n = 1'b0;
+    scan_en = 1'b0;
+    @(negedge scan_clk);
+    #2.0;
+    clear_of_edges();
+    scan_en = 1'b1;
+    #1.0;
+    clear_of_edges();
+    core_rst_n = 1'b1;
+    repeat (8)
+      @(posedge scan_clk);
+
+    // leaving test mode, then every reset
+    @(negedge scan_clk);
+    #1.0;
+    clear_of_edges();
+    scan_en = 1'b0;
+    #0.5;
+    clear_of_edges();
+    test_mode = 1'b0;
+    #10.0;
+    clear_of_edges();
+    core_reset_begin();
+    link_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    board.powered_up = 1'b1;
+    far_input_moved();
+    u_far.next_rx_hold = 0;
+    u_far.retrain();
+    #16.0;
+    clear_of_edges();
+    core_reset_end();
+    link_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    order_watch = 1'b1;
+    recover("after a one-edge reset in test mode", 1'b0);
   endtask
 
   // mixed resets
