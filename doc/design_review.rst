@@ -377,3 +377,70 @@ The first pass at the grade ended with two faults that its records traced, neith
      - serious
      - The bench's check compares every reset and test input with every clock, scan_clk included, each move with the latest edge and each edge with the latest move. The seeds of the runs are the bench's ``+seed``, which moves every clock's start time.
      - run grade-bench-2: the check fails on the old guard (csr at 800 ps, ``+seed=1``) and passes on the mended one
+
+Link-down mend
+--------------
+
+Release 2.0 lost doorbells and one kind of WRITE at a link down without trace, and two checks were weaker than the project claimed. The faults were worked through against the RTL and the interface before the mend, and the mend keeps revision 3's outline, pins and ID. Each fault is a case below (L-1 to L-7), and so is each fault that the mend itself met (L-8 to L-10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - The mailbox popped an outbound doorbell when the packetizer took it. A retrain while the DOORBELL waits in the TX FIFO behind writes that have no credit flushes it, and MBOX_OUT_STATUS then shows nothing queued, with no counter moved.
+     - serious
+     - An outbound entry stays queued until link control reports its DOORBELL delivered, and during a flush the send pointer returns to the oldest entry not delivered (plan, Response path).
+     - bench, mailbox run: doorbell behind writes at a retrain
+   * - L-2
+     - A DOORBELL whose flit is followed directly by the block's own unlocked TRAIN is discarded by the far side's hold-back rule, while the block counted it as sent. A doorbell credit returned a few nanoseconds before a protocol error loses the doorbell at some offsets.
+     - serious
+     - The transmitter reports a DOORBELL delivered only when the state is still UP in the cycle after its flit, so the next flit is not TRAIN, and the report crosses to the core as the Gray count ``delivered_gray``.
+     - bench, mailbox run: 24 offsets of a READ header after a doorbell credit
+   * - L-3
+     - The dispatcher discarded the whole RX FIFO during a flush, so a DOORBELL committed just before the link down, or behind another commit still crossing, never reached the inbound mailbox.
+     - serious
+     - The dispatcher drains the RX FIFO through the flush, passes every DOORBELL and discards the rest. ``read_discard`` is gone from the FIFO.
+     - bench, mailbox run: 1 to 3 DOORBELLs directly ahead of a READ header
+   * - L-4
+     - A WRITE whose last flit leaves in the last cycle of UP is discarded by the far side but was neither applied nor counted in DROPPED_WRITES.
+     - serious
+     - The transmitter counts such a WRITE as cut off.
+     - bench, epoch run: 40 writes and a READ header at 5 offsets; ``make cdc-flush`` counts it in every trial
+   * - L-5
+     - In test mode the reset synchronizers are bypassed, so the rx domain can see a reset at a single ``scan_clk`` edge, and ``$past`` in the Gray step assertions reached across it: ``doorbell_gray_step`` stopped a capture pattern that works.
+     - minor
+     - Every step and word-stable assertion compares only two edges at which its domain was out of reset.
+     - bench, reset_link run: the one-edge reset pattern with the link down and training
+   * - L-6
+     - The crossing configuration listed the binary counts beside seven Gray counts with a wildcard, while the written reason covers only the top bit, so a binary multi-bit crossing from a lower bit would pass.
+     - serious
+     - Each binary count is listed by its top bit alone, as the netlist names it.
+     - fault ``cdc_flushed_binary`` (release runs), run linkdown-1
+   * - L-7
+     - Every mode constraint holds ``scan_en`` by case analysis, so no sign-off mode times it to the SE pins, the clock gates or the OCC scan muxes, while the test programming note gives its window as checked.
+     - serious
+     - ``make check-scan-enable`` times every ``scan_en`` path on the final layout at SS and FF with the flow's window and scan mux checks, and ``make signoff`` runs it.
+     - ``make check-scan-enable`` and ``check-scan-enable-bad``
+   * - L-8
+     - The first mend pulsed the cut-off WRITE's count in the cycle after UP ended. After an ``rx_rst_n`` alone, link control is still in reset then, and the count was lost (7 of 72 ``rx_rst_n`` trials of ``make cdc-flush``).
+     - serious
+     - The transmitter holds the count until FLUSH, in a cycle without a discarded WRITE.
+     - run flush-2
+   * - L-9
+     - Once the dispatcher drains instead of discarding, a commit that reaches the reader after ``core_flushed`` was reported could be popped after ``flush_request`` falls, in the new session and with its credits.
+     - serious
+     - ``dispatch_flushed`` falls again when the FIFO shows flits, and FLUSH ends only while ``core_flushed`` is seen high at least four link cycles after the reports (plan, Flush timing).
+     - ``make cdc-flush``, every reader cycle after a commit of the RX FIFO
+   * - L-10
+     - The one-edge reset clears the ring node's request toggle while its synchronized response toggle still reads the old value, and in shift ``scan_en`` opens the word's clock gate, so ``request_word_stable`` fired at bench seeds 1, 2 and 5. ``response_word_stable`` fires the same way when test mode is entered with the link up.
+     - minor
+     - Both word-stable checks skip the edge after a shift edge, where no word crosses.
+     - bench, reset_link run at seeds 1 to 6
+
+A ``link_rst_n`` or ``rx_rst_n`` asserted less than 6 ns after the flit that follows a DOORBELL clears the delivered report before it reaches the mailbox, so that doorbell leaves once more. It is not mended: the report crosses from a domain that the reset clears, as the flushed-write count does, and the interface gives it as a limit of these resets.

@@ -462,16 +462,27 @@ Releases 1.0, 1.1 and 1.2 (ID 0x0C2C0001 and 0x0C2C0002) carry a fault in the co
 * What it does: a value below the reader's own pointer empties the FIFO inside a packet, and the transmitter, which sends a packet's flits without waiting, sends a flit twice in place of the next. In cdc-gap-1 a commit from 82 to 87 was taken as 81, and flit 4 of a WRITE left as a copy of flit 3, so the far side writes wrong data with no error. A value above the commit would let a reader fetch entries that hold no committed flit. That case was not seen in cdc-gap-1, nor did the RX FIFO fail there.
 * Why no metal-only fix: the fix needs new flops on both sides of each FIFO's crossing, close to its logic. The spare clusters hold two flops each, spread over the block, and clocking one would mean editing a clock net routed on M4 to M7. Release 2.0 is therefore a new set of base layers in the same outline and pins.
 
+Erratum of release 2.0
+----------------------
+
+Release 2.0 loses three kinds of packet at a link down without a trace in any counter or status bit. The link-down mend (run signoff-8) keeps or counts each, as the interface gives it (Sabie-C2C interface, Link down).
+
+* An outbound doorbell leaves the queue when the packetizer takes it. One that the flush then discards from the TX FIFO, or whose DOORBELL is followed directly by the block's own unlocked TRAIN, which the far side discards, never reaches the far mailbox, and MBOX_OUT_STATUS no longer shows it.
+* A DOORBELL from the far side that was received whole just before a link down can be discarded with the rest of the RX FIFO and never reach the inbound mailbox. It takes a DOORBELL whose commit crosses behind another commit (run linkdown-1).
+* A WRITE whose last flit leaves in the last link cycle before the block's own unlocked TRAIN is discarded by the far side and not counted in DROPPED_WRITES.
+
+Software on release 2.0 cannot tell which doorbells were lost, so after a link down it can only send again those whose effect it cannot confirm by other means. The mended layout reads the same ID as release 2.0 (0x0C2C0003), so software cannot tell the two apart by the ID register.
+
 Spare cells, metal revision and decap
 -------------------------------------
 
 The block carries 32 spare clusters of 16 kit cells, 512 cells or 1.5% of the placed cells, fixed on a grid that puts every point of the standard-cell area within 14 um of a cluster (``make check-spares``, runs signoff-4 and signoff-7). The plan gives their contents and positions. A metal-only revision of the block connects spare cells and changes only wiring and vias, so its GDS replaces the block's without a change to the chip's floorplan, pins or grid, and the chip's checks of the block's abstract stand.
 
-Bits 3:0 of the ID register (CSR 0x000) give the metal revision, set by tie connections. The base layer set of release 1.1 reads 0x0C2C0001, revision 1, and release 1.2 is revision 2 (0x0C2C0002), a metal-only change of that base that adds STATUS bit 4 from nine spare gates. Release 2.0 is a new base layer set, revision 3 (0x0C2C0003), with STATUS bit 4 in its RTL and the commit pointer crossing corrected (see the erratum above). Software that needs bit 4 reads the ID first, since revision 1 reads bit 4 as 0.
+Bits 3:0 of the ID register (CSR 0x000) give the metal revision, set by tie connections. The base layer set of release 1.1 reads 0x0C2C0001, revision 1, and release 1.2 is revision 2 (0x0C2C0002), a metal-only change of that base that adds STATUS bit 4 from nine spare gates. Release 2.0 is a new base layer set, revision 3 (0x0C2C0003), with STATUS bit 4 in its RTL and the commit pointer crossing corrected (see the erratum of releases 1.0 to 1.2). The link-down mend is a further base layer set in the same outline and pins, and it keeps the ID 0x0C2C0003. Software that needs bit 4 reads the ID first, since revision 1 reads bit 4 as 0.
 
 In release 2.0 each revision bit can flip by an edit of M2 alone: its driver's input is joined to one of two ties by an M2 bridge on one track, and a revision moves the bridge to the other tie (Sabie-C2C plan, Metal revision). A trial that flipped all four bits on a copy of the final database changed only M2 (``make revision-trial``).
 
-The views of release 2.0 replace those of release 1.2. The LEF is the same file as release 1.2's (``make check-lef-frozen``), so the chip's floorplan, pins and grid stand. The netlist, GDS, SPEF, timing models, SDCs and the scan chain description are new, since the layout is new.
+The views of the link-down mend replace those of release 2.0, as release 2.0's replaced release 1.2's. The LEF is the same file as release 1.2's (``make check-lef-frozen``), so the chip's floorplan, pins and grid stand. The netlist, GDS, SPEF, timing models, SDCs and the scan chain description are new, since the layout is new.
 
 The row gaps hold 13,220 decap cells (2,529 um2, run signoff-7) and filler in the gaps too narrow for decap. The kit's Liberty has no decap cell, so the power and IR figures of this note include neither their leakage nor the charge that they hold.
 
