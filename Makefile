@@ -13,6 +13,7 @@ include tests/occ/occ.mk
 include tests/reset4/reset4.mk
 include tests/scan/scan.mk
 include tests/clocks/clocks.mk
+include tests/scan_enable/scan_enable.mk
 include tests/credit/credit.mk
 include tests/cdc/cdc.mk
 include tests/flush/flush.mk
@@ -69,8 +70,8 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_RECORD ?= --record
 SIGNOFF_RELEASE ?=
 CDC_CHECKS := cdc-fifo cdc-fifo-bad cdc-flush cdc-flush-bad
-OWN_CHECKS := check-floorplan-final check-clocks check-clocks-bad scan-sim scan-sim-bad occ-sim occ-sim-bad \
-	reset4-sim reset4-sim-bad credit-probe credit-probe-bad $(CDC_CHECKS) cdc-fifo-gap \
+OWN_CHECKS := check-floorplan-final check-clocks check-clocks-bad check-scan-enable check-scan-enable-bad \
+	scan-sim scan-sim-bad occ-sim occ-sim-bad reset4-sim reset4-sim-bad credit-probe credit-probe-bad $(CDC_CHECKS) cdc-fifo-gap \
 	check-model check-model-bad check-sdc check-sdc-bad check-lef check-lef-bad check-views check-views-bad macro-margins macro-margins-bad \
 	check-spares check-spares-bad revision-trial check-lef-frozen check-lef-frozen-bad
 signoff: lock

@@ -9,7 +9,7 @@ grade_settings := FLOW_BLOCK=$(GRADE) FLOW_BASE_DIR=flow/sabie_c2c FLOW_SDC=cons
 	MODE_SDC_DIR=constraints/$(GRADE) HANDOFF_NAME=sabie_c2c HANDOFF_CHECKS=build/handoff_checks_1p25g \
 	CLOCKS_BUILD=build/clocks_1p25g SCAN_BUILD=build/scansim_1p25g RESET4_BUILD=build/reset4_1p25g \
 	MARGIN_BUILD=build/margins_1p25g SPARES_BUILD=build/spares_1p25g REVISION_TRIAL_BUILD=build/revision_trial_1p25g \
-	PICTURE_PNG=doc/layout_1p25g.png
+	SCAN_ENABLE_BUILD=build/scan_enable_1p25g PICTURE_PNG=doc/layout_1p25g.png
 
 grade-%:
 	$(MAKE) --no-print-directory $(grade_settings) $*

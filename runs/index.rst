@@ -260,5 +260,13 @@ Function checks are recorded alike.
      - cd4b98e
      - make grade-signoff with --record on grade-4's layout, no stage rebuilt
      - SIGNOFF FAIL, 28 checks pass; setup -3.6 ps at SS open, shift leg 5.8 ps from release 2.0's; all 31 own checks pass
+   * - linkdown-1
+     - be0980f, 4dcffc0
+     - the bench's link-down cases on release 2.0's RTL and on the mended RTL; the crossing waivers narrowed and their fault
+     - release 2.0 fails mailbox, epoch and reset_link; the mended RTL passes 19 of 19 at 888.9 and 800 ps; the binary crossing fault is caught as unlisted crossings
+   * - flush-2
+     - 8dc0c14, 4dcffc0
+     - the flush test counting WRITEs that left whole just ahead of the TRAIN, at 888.9 and 800 ps
+     - the first mend lost that count after an rx_rst_n alone (7 of 72 trials); the head passes 847 and 884 trials, and cdc-flush-bad is caught at both periods
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`, :doc:`grade-bench-1`, :doc:`grade-1`, :doc:`grade-2`, :doc:`grade-3`, :doc:`grade-signoff-1`, :doc:`grade-bench-2`, :doc:`flush-1`, :doc:`grade-bounds-1`, :doc:`grade-4`, :doc:`grade-signoff-2`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`, :doc:`grade-bench-1`, :doc:`grade-1`, :doc:`grade-2`, :doc:`grade-3`, :doc:`grade-signoff-1`, :doc:`grade-bench-2`, :doc:`flush-1`, :doc:`grade-bounds-1`, :doc:`grade-4`, :doc:`grade-signoff-2`, :doc:`linkdown-1`, :doc:`flush-2`.
