@@ -3,18 +3,24 @@ Sabie-C2C models
 
 Two Murphi models check the link protocol and the tag tracker pipeline ahead of their RTL. ``model/link.m`` holds the messages between the two link ends, and ``model/tag_tracker.m`` holds the tag tracker one core cycle at a time. Both are written for Rumur (Debian package ``rumur``). Its generated C is compiled with ``cc -O2 -mcx16`` and runs on three threads.
 
-``make model`` runs the link model at flight latencies of 1 and 2 link cycles and then the tag tracker model. It fails when a run reports an error, leaves a cover point unhit or takes more than 300 s. ``make model-faults`` builds a copy of a model with one fix turned off, for each fix in turn, and fails unless every copy gives its counterexample. The generated verifiers and their logs, with full traces, are written to ``build/model``.
+``make model`` runs the link model at a flight latency of 1 link cycle, again at 2 link cycles with a one-entry outbound doorbell queue and without its liveness property, and then the tag tracker model. It fails when a run reports an error, leaves a cover point unhit or takes more than 300 s. ``make model-faults`` builds a copy of a model with one fix turned off, for each fix in turn, and one copy of the link model in which the loss that the design accepts is an error. It fails unless every copy gives its counterexample. The generated verifiers and their logs, with full traces, are written to ``build/model``.
 
 Link
 ----
 
-Side A issues WRITE, READ and DOORBELL packets and owns the read tags. Side B stands for the far die. It holds the completer, which answers each READ with a READ_RESP, and it sends DOORBELL packets of its own. Both sides run the same link logic: training, flit credits, doorbell credits, hold-back, link down and flush. Each side has a TX FIFO of whole packets, a transmitter, a wire, a receiver with an aligner and a parser, an RX FIFO, a dispatcher and an inbound mailbox.
+Side A issues WRITE, READ and DOORBELL packets and owns the read tags. Side B stands for the far die. It holds the completer, which answers each READ with a READ_RESP, and it sends DOORBELL packets of its own. Both sides run the same link logic: training, flit credits, doorbell credits, hold-back, link down and flush. Each side has an outbound doorbell queue, a TX FIFO of whole packets, a transmitter, a wire, a receiver with an aligner and a parser, an RX FIFO, a dispatcher and an inbound mailbox.
 
-One firing of the rule ``link cycle`` moves one flit on each wire. Both transmitters choose a flit, both wires shift, and both receivers take the flit that leaves the other side's wire. A wire is a shift register of ``FLIGHT`` flits, so a flit sent in cycle n is taken in cycle n+``FLIGHT``, and both wires start full of unlocked TRAIN flits. Both link clocks thus run at one rate, and each rx clock is the far side's link clock. Every other event is a rule of its own, which may fire between any two link cycles: aligner lock once ``LOCK_TRAINS`` TRAIN flits have arrived in a row, leaving training, each step of a credit crossing, the core's flush, dispatch of a committed packet, a software pop of the mailbox, new requests, completer answers, retrains and resets.
+The outbound queue holds ``OUTBOUND_DEPTH`` doorbells, and software queues a new doorbell in each entry as soon as it is freed, so the queue is always full. With a doorbell credit in hand, the packetizer takes the oldest doorbell not yet sent, and the entry stays queued. The transmitter reports a DOORBELL delivered in the next cycle if that cycle's flit is not TRAIN. The report crosses to the core as a step of its own, which frees the entry.
 
-A link down acts at once in the link and rx domains. The transmitter sends unlocked TRAIN from the next cycle and cuts off any packet in progress, the aligner restarts, the parser drops its uncommitted packet, the flit credits return to the FIFO depth and the received credit total clears. The core's part is the later rule ``flush``. It empties both FIFOs and clears the freed-credit count and all doorbell credit counts. At A it completes every outstanding tag with SLVERR and advances the epoch, and at B the completer discards every READ that it holds. Until the flush fires, the dispatcher keeps popping committed packets. A reset does both parts at once, clears the mailbox and, at A, sets the epoch to 0. Retrain stands for a CSR retrain, a protocol error and loss of lock alike.
+One firing of the rule ``link cycle`` moves one flit on each wire. Both transmitters choose a flit, both wires shift, and both receivers take the flit that leaves the other side's wire. A wire is a shift register of ``FLIGHT`` flits, so a flit sent in cycle n is taken in cycle n+``FLIGHT``, and both wires start full of unlocked TRAIN flits. Both link clocks thus run at one rate, and each rx clock is the far side's link clock. Every other event is a rule of its own, which may fire between any two link cycles: aligner lock once ``LOCK_TRAINS`` TRAIN flits have arrived in a row, leaving training, each step of a credit crossing or of a delivered report, the core's flush, dispatch of a committed packet, a software pop of the mailbox, new requests, completer answers, retrains and resets.
 
-Each packet carries two checker fields that the hardware does not have. ``stale`` is set on every READ and READ_RESP in the model, wherever it is, when A completes its tags at a flush or reset. ``good`` is cleared when the parser takes anything other than a data flit into a data slot.
+A link down acts at once in the link and rx domains. The transmitter sends unlocked TRAIN from the next cycle and cuts off any packet in progress, the aligner restarts, the parser drops its uncommitted packet, the flit credits return to the FIFO depth and the received credit total clears. A WRITE that was cut off, or whose last flit left in the cycle before, is counted as dropped. A DOORBELL whose flit left in the cycle before is cut off and stays queued. The core's part is the later rule ``flush``, which fires once every delivered report has crossed. It discards the TX FIFO, counting its WRITEs as dropped, and drains the RX FIFO packet by packet without freeing credits. DOORBELLs go to the inbound mailbox, WRITEs at B go to the completer, and READ and READ_RESP packets are discarded. The flush moves the outbound queue's send pointer back to the oldest doorbell not delivered, and clears the freed-credit count and all doorbell credit counts. At A it completes every outstanding tag with SLVERR and advances the epoch, and at B the completer discards every READ that it holds. Until the flush fires, the dispatcher keeps popping committed packets. A reset does both parts at once, but it clears the RX FIFO, the mailbox and the outbound queue instead of draining them, and at A it sets the epoch to 0. Retrain stands for a CSR retrain, a protocol error and loss of lock alike.
+
+Each packet carries checker fields that the hardware does not have. ``stale`` is set on every READ and READ_RESP in the model, wherever it is, when A completes its tags at a flush or reset. It is also set on a WRITE that A counts as dropped and on a DOORBELL that is cut off. ``good`` is cleared when the parser takes anything other than a data flit into a data slot. A DOORBELL's ``place`` is its position in its direction's queue order, counted from the next doorbell that the far mailbox expects, and each side keeps the place of its oldest queued doorbell. ``writes_open`` counts the WRITEs that A has issued and that are not yet applied, counted as dropped or lost.
+
+A side that has gone down for a cause of its own stores nothing until it relocks, so a packet that reaches it then, or that its parser holds when it goes down, is lost without trace (Sabie-C2C interface, Link down). The checks accept this loss for a DOORBELL reported delivered and for a WRITE that A counts as sent, and a cover point records each. A WRITE header can reach B before A has sent the flit after the WRITE, so its loss is judged once A has sent that flit. ``FAR_DOWN_LOSS`` 0 makes the loss an error (case 13).
+
+A reset ends the checks for what it clears. The reset side's queued doorbells that were not delivered are dropped, and so are the doorbells and WRITEs in its RX FIFO. A reset of A counts the WRITEs in its TX FIFO or in progress as dropped, although ``core_rst_n`` also clears DROPPED_WRITES. New doorbells follow those still on their way, so the order check goes on across the reset.
 
 .. list-table:: Link model sizes
    :header-rows: 1
@@ -34,6 +40,9 @@ Each packet carries two checker fields that the hardware does not have. ``stale`
    * - inbound mailbox, doorbell credits
      - 16
      - 1
+   * - outbound doorbell queue
+     - 16
+     - 2 (1 at flight latency 2), always full
    * - read tags
      - 32
      - 1
@@ -48,7 +57,7 @@ Each packet carries two checker fields that the hardware does not have. ``stale`
      - 1 and 2 link cycles
    * - link epoch
      - 2 bits
-     - 2 bits
+     - 1 bit
 
 The model leaves out:
 
@@ -56,10 +65,15 @@ The model leaves out:
 - the bits of each Gray counter, since a crossing is a step that lands some time later
 - a rate difference between the two link clocks
 - B's requests toward A and a completer at A
-- routing between tags, with one tag (two tags were run once by hand, see Runs)
+- routing between tags, with one tag (two tags were run once by hand before the outbound queue was added, see Runs)
 - write and read data beyond the ``good`` field
 - a packet that enters the TX FIFO in parts, since the TX FIFO publishes only whole packets (Sabie-C2C design review, R2-3)
 - a retrain or reset during a flush
+- an outbound queue that is not full, since software refills each entry at once
+- more than one doorbell on its way in each direction, since the mailbox has one entry. The places of the order check rely on this, and an assertion guards it.
+- a reset of the link or rx domain alone, since a reset acts on a whole side. The second delivery of a DOORBELL that Sabie-C2C interface, Resets allows after such a reset is therefore not modeled.
+- the upper epoch bit, which only makes a stale READ_RESP with the current epoch more likely
+- at flight latency 2, the liveness property and the second queue entry, to keep the run within 300 s
 
 .. list-table:: Link model properties
    :header-rows: 1
@@ -85,6 +99,18 @@ The model leaves out:
    * - ``write with data that is not its own``, ``response completed with data that is not its own``
      - assertion
      - a packet cut short is never used
+   * - ``write applied and counted as dropped``
+     - assertion
+     - the completer never applies a WRITE that A counted as dropped
+   * - ``cut-off doorbell passed to the mailbox``
+     - assertion
+     - a DOORBELL that will be sent again never reaches the mailbox
+   * - ``doorbell lost behind an earlier one``
+     - assertion
+     - at most one doorbell is on its way when one is lost, which the places rely on
+   * - ``write lost at a far side already down``, ``doorbell lost at a far side already down``
+     - error, only with ``FAR_DOWN_LOSS`` 0
+     - shows the loss that the interface accepts
    * - ``response of an earlier session accepted``, ``response of the current session dropped``
      - assertion
      - the dispatcher accepts exactly the responses of the current session
@@ -94,15 +120,21 @@ The model leaves out:
    * - ``doorbell credits are conserved``
      - invariant
      - with both sides up, for each direction: credits + credits crossing + doorbells in flight + mailbox entries + grants not yet sent + grant fields in flight = mailbox depth
+   * - ``every write is applied or counted as dropped exactly once``
+     - invariant
+     - ``writes_open`` equals the WRITEs not counted as dropped in A's TX FIFO, on the wire, in B's parser and in B's RX FIFO, plus one that B dropped before A sent the flit after it
+   * - ``every doorbell reaches the far mailbox once and in order``
+     - invariant
+     - for each direction, every doorbell that has left the queue and is not yet in the far mailbox is on its way and not cut off, and the next doorbell to leave comes after every doorbell on its way or in the far mailbox
    * - ``each outstanding read has one request or response``
      - invariant
      - with both sides up, an outstanding tag has exactly one READ or READ_RESP of the current session in the model, a free tag none
    * - ``link comes up and traffic completes``
      - liveness
      - from every state, a state is reachable with both sides up, no read outstanding and nothing queued or in flight
-   * - six cover points
+   * - twelve cover points
      - cover
-     - a cut packet is discarded, a packet is stored during training, a doorbell grant is taken during training, a field carries several credits, the completer discards a read at a link down, a read completes with its data
+     - a cut packet is discarded, a packet is stored during training, a doorbell grant is taken during training, a field carries several credits, the completer discards a read at a link down, a read completes with its data, a WRITE is cut off after its last flit, a DOORBELL is cut off, a flush passes a DOORBELL to the mailbox, a doorbell is sent again after a link down, a WRITE and a DOORBELL are lost at a far side already down
 
 Link decisions
 ~~~~~~~~~~~~~~
@@ -117,24 +149,33 @@ The RTL follows these rules, all of which hold in the model.
 6. The parser frames packets whenever the aligner is locked, using the header's length. It stores a packet only when the side's locked bit was set at its header, in training as well as running. A stored packet is committed to the RX FIFO when the flit after its last flit arrives, unless that flit is an unlocked TRAIN, in which case it is discarded. Nothing of an uncommitted packet is visible to the dispatcher.
 7. Credit fields of IDLE and header flits are taken whenever the side's locked bit is set, in training as well as running, and never otherwise.
 8. The flit credit count is set to the far FIFO depth at a link down. A packet starts only when its whole length is in the TX FIFO and the credits cover its whole length, and the header spends them all. Each received credit field adds to a binary total in the rx domain, a Gray counter steps toward the total by one per rx cycle, and each step seen in link_clk adds one credit.
-9. Every flit popped from the RX FIFO frees one credit, including the flits of a dropped READ_RESP. The transmitter puts all freed credits not yet sent into the next header or IDLE. Credits freed and not yet sent when the flush ends are dropped.
+9. Every flit popped from the RX FIFO frees one credit, including the flits of a dropped READ_RESP. The transmitter puts all freed credits not yet sent into the next header or IDLE. Credits freed and not yet sent when the flush ends are dropped, and the packets that the flush drains free none.
 10. A side's doorbell credits and its received doorbell credit total are cleared at the flush. When a side leaves training it grants one doorbell credit per free inbound mailbox entry, sent in its next header or IDLE, and after that one per software pop. Pops made between a link down and leaving training are covered by the grant and send nothing of their own.
 11. The epoch advances in the cycle in which the flush completes every outstanding tag with SLVERR, and a reset of the core sets it to 0. A READ carries the epoch at the time it is packed. The dispatcher accepts a READ_RESP only when its tag is outstanding (allocated, data not complete) and its epoch equals the current epoch. Otherwise it drops and counts it, and its flits still free their credits. With the other rules in place, the model never delivered a READ_RESP of an earlier session to the dispatcher (the drop path was replaced by an error, and runs at flight latencies 1 and 2 found none), so the epoch check is a second defence against a far side that breaks rule 12.
-12. The completer acts only on committed packets. At each of its link downs it discards every READ that arrived before it, queued or answered but not yet sent, and never answers it later.
+12. The completer acts only on committed packets. At each of its link downs it discards every READ that arrived before it, queued or answered but not yet sent, and never answers it later. It applies every WRITE committed before the link down, in the flush too, or a WRITE that A counts as sent is lost.
+13. A side takes a WRITE or DOORBELL as sent only when the flit after its last flit is not its own unlocked TRAIN, since the far side discards the packet otherwise (rule 6). A WRITE whose last flit is followed by TRAIN is counted once in DROPPED_WRITES, like a WRITE cut off in progress or discarded from the TX FIFO (case 10).
+14. An outbound doorbell stays queued until its DOORBELL is sent by rule 13. The report of that crosses to the core and frees the entry. At a link down the send pointer returns to the oldest doorbell not delivered, so doorbells that the flush discarded or the link down cut off leave again in order once the link is up and a doorbell credit is in hand (case 9). The pointer must take the last report of the session into account, or a delivered doorbell leaves twice (case 12). In the model the flush waits for every report.
+15. The flush drains the RX FIFO packet by packet. Every DOORBELL received whole goes to the inbound mailbox, READ_RESPs are discarded, and no credit is freed. The flush ends only when the RX FIFO is empty (case 11). Rule 10 makes room for each drained DOORBELL, since its credit was granted before the link down.
+16. A packet that reaches a side after that side went down for a cause of its own is lost, and neither side counts it. With rules 13 to 15 this is the only way that a doorbell queued by software or a WRITE issued by A is neither delivered nor counted, apart from a reset (case 13).
 
 Link counterexamples
 ~~~~~~~~~~~~~~~~~~~~
 
-Each case is the shortest trace that the verifier printed with one fix turned off (``make model-faults``, flight latency 2 unless noted), followed by the bench test that it calls for. Cases 1, 2, 3 and 5 are the failing cases R2-1, R2-5, R2-2 and R2-6 of the Sabie-C2C design review, found again by the model, and cases 4, 6, 7 and 8 are new.
+Each case is the shortest trace that the verifier printed with one fix turned off (``make model-faults``, flight latency 2 and a two-entry queue unless noted), followed by the bench test that it calls for. Cases 1, 2, 3 and 5 are the failing cases R2-1, R2-5, R2-2 and R2-6 of the Sabie-C2C design review, found again by the model. Cases 4, 6, 7 and 8 came from the first model, and cases 9 to 13 from the outbound queue and the cut-off rule.
 
-1. Commit without hold-back (``HOLD_BACK`` 0). A sends a WRITE header and one data flit and then retrains. B takes the first unlocked TRAIN flit into the last data slot and commits the WRITE when the next unlocked TRAIN arrives, which also takes B down. B's dispatcher pops the WRITE before B's flush and the completer writes a TRAIN word as data. The bench cuts a WRITE and a READ_RESP at every flit position by a retrain and by each reset of either side, and no partial write or OKAY read may result.
-2. Packets stored only when running (``STORE_IN_TRAINING`` 0). After a reset of B both sides lock and exchange locked TRAIN flits. A leaves training first and sends a READ. B has seen A's locked bit but has not left training when the READ arrives, so it would drop the READ, and both A's credit and the read are lost for good. In the bench the far side leaves training several cycles after this side, with a READ and doorbells queued here before the link comes up, and the flit credits must return to 128 when the link is idle.
+1. Commit without hold-back (``HOLD_BACK`` 0). A sends a WRITE and retrains just after its last data flit, so it counts the WRITE as dropped by rule 13. B commits the WRITE when the first unlocked TRAIN arrives, which also takes B down, and B's flush passes it to the completer. A WRITE counted as dropped is thus applied. With the cut-off rule in place this trace is shorter than the partial WRITE of R2-1, in which B takes an unlocked TRAIN flit into a data slot. The bench cuts a WRITE and a READ_RESP at every flit position by a retrain and by each reset of either side, and no partial write or OKAY read may result, nor may a WRITE counted in DROPPED_WRITES reach the far memory.
+2. Packets stored only when running (``STORE_IN_TRAINING`` 0). From reset both sides lock and exchange locked TRAIN flits. A leaves training first and sends a READ. B has seen A's locked bit but has not left training when the READ arrives, so it would drop the READ, and both A's credit and the read are lost for good. In the bench the far side leaves training several cycles after this side, with a READ and doorbells queued here before the link comes up, and the flit credits must return to 128 when the link is idle.
 3. Completer keeping READs across link downs (``COMPLETER_DISCARD`` 0). A sends READ tag 0 with epoch 0 and is reset, so its epoch stays 0. B has stored the READ and hands it to the completer, and then B is reset. After training A sends a new READ tag 0 with epoch 0, B's completer answers the old one first, and A accepts that response as the new read's data. The bench runs a slow completer model across ``core_rst_n`` with reads outstanding.
 4. Unlocked TRAIN ignored in training (``TRAINING_DOWN`` 0). B leaves training and grants A one doorbell credit in an IDLE, which A takes in training. B is reset, A only clears its far locked bit, and B trains again and grants the same free entry a second time. A then holds two credits for one free entry. In the bench the far side resets just after leaving training while this side is still training, this side then sends doorbells up to its credits, and PROTOCOL_ERRORS must stay 0.
-5. Doorbell credits restarting at the mailbox depth (``DOORBELL_GRANT`` 0). A sends a DOORBELL and is reset, restarting with one credit. B stores the DOORBELL, goes down on A's unlocked TRAIN, and its dispatcher moves the doorbell into B's mailbox before B's flush. After training A holds a credit for a full mailbox. The bench retrains with doorbells unread in the far mailbox and doorbells in flight, then sends until the credits run out, and PROTOCOL_ERRORS must stay 0.
-6. Credit fields ignored in training (``FIELDS_IN_TRAINING`` 0). After a reset of B, B leaves training first and grants A its doorbell credit in its first IDLE. A is still training with its locked bit set and ignores the field, and the credit is lost for good. In the bench each side in turn leaves training first, and the other side then sends 16 doorbells, all of which must arrive.
+5. Doorbell credits restarting at the mailbox depth (``DOORBELL_GRANT`` 0). B sends a DOORBELL and is reset, restarting with one credit. A stores the DOORBELL, goes down on B's unlocked TRAIN, and its flush passes the doorbell to A's mailbox. After training B holds a credit for a full mailbox. The bench retrains with doorbells unread in the far mailbox and doorbells in flight, then sends until the credits run out, and PROTOCOL_ERRORS must stay 0.
+6. Credit fields ignored in training (``FIELDS_IN_TRAINING`` 0). From reset, B leaves training first and grants A its doorbell credit in its first IDLE. A is still training with its locked bit set and ignores the field, and the credit is lost for good. In the bench each side in turn leaves training first, and the other side then sends 16 doorbells, all of which must arrive.
 7. Lock after 2 x ``FLIGHT`` + 1 TRAIN flits (``LOCK_TRAINS`` 5). A is reset just after sending a WRITE header that carries a doorbell credit. B, still training with its locked bit set, stores the header, takes A's unlocked TRAIN flits as data, leaves training on A's earlier locked bit and sends a DOORBELL before the flit after the packet takes it down. A relocks on B's TRAIN flits after 5 cycles, stores that DOORBELL of a finished session and grants credits for a mailbox that it is about to fill, and a later pop grants more credits than there are free entries. In the bench, at the largest PHY delay that the integration notes allow, this side is reset one cycle after each header while the far side is still training, and PROTOCOL_ERRORS must stay 0.
-8. Lock within a packet's length (``LOCK_TRAINS`` 2, flight latency 1). A goes down just after sending a WRITE header, on an unlocked TRAIN from B, which was reset. A relocks after two TRAIN flits, finishes its flush and sends a locked TRAIN. B, which stored the header in training, has taken two unlocked TRAIN flits as the WRITE's data and takes the locked TRAIN after them as the end of the packet, so it commits the cut WRITE. The bench of case 1 covers it.
+8. Lock within a packet's length (``LOCK_TRAINS`` 2, flight latency 1). A is reset just after sending a WRITE header. A relocks after two TRAIN flits, finishes its flush and sends a locked TRAIN. B, which stored the header in training, has taken two unlocked TRAIN flits as the WRITE's data and takes the locked TRAIN after them as the end of the packet, so it commits the cut WRITE. The bench of case 1 covers it.
+9. Doorbell leaving the queue when taken (``KEEP_DOORBELLS`` 0). A takes a doorbell into its TX FIFO, which frees the queue entry, and sends the DOORBELL. A retrains before the next link cycle, so the flit after the DOORBELL is TRAIN and B will discard it. The doorbell is then neither queued nor on its way. In the bench this side retrains in the cycle after a DOORBELL leaves, and again with a DOORBELL in the TX FIFO. Every doorbell must reach the far mailbox once and in order, and MBOX_OUT_STATUS must count the cut doorbells as queued until they leave again.
+10. WRITE followed by TRAIN not counted (``COUNT_TAIL_WRITES`` 0). A sends a WRITE and retrains just after its last data flit. It counts nothing, since the WRITE left whole, and B discards the WRITE when the unlocked TRAIN arrives behind it. The WRITE is neither applied nor counted. In the bench this side retrains in the cycle after the last flit of a WRITE, and DROPPED_WRITES must count it while the far memory stays unchanged.
+11. RX FIFO discarded by the flush (``DRAIN_DOORBELLS`` 0). A sends a DOORBELL and an IDLE after it, so the doorbell is delivered. B commits the DOORBELL to its RX FIFO, and A's report frees the queue entry. B retrains before its dispatcher pops the DOORBELL, and B's flush discards it. In the bench the far side retrains with a DOORBELL committed in this side's RX FIFO, alone and behind a READ_RESP, and the inbound mailbox must receive it.
+12. Flush before the last delivered report (``FLUSH_AFTER_REPORTS`` 0). A sends a DOORBELL and an IDLE after it, and retrains before the report has crossed to its core. A's flush moves the send pointer back to the delivered doorbell, which would leave again after training while its first copy is still on its way to B. In the bench this side retrains one to eight link cycles after each DOORBELL, and the far mailbox must receive every doorbell once.
+13. Packet lost at a far side already down (``FAR_DOWN_LOSS`` 0). This case turns off the allowance of rule 16, not a fix. A sends a WRITE and an IDLE after it, so it takes the WRITE as sent. B retrains before the IDLE arrives and drops the WRITE from its parser. Neither side counts the WRITE. No port shows the loss, so the bench can only compare the far memory with the writes sent, which it does after each retrain of the far side.
 
 Tag tracker
 -----------
@@ -233,7 +274,7 @@ Case 1 is R2-4 of the Sabie-C2C design review. The bench sends reads on one ID s
 Runs
 ----
 
-``make -f model/model.mk model`` gave the first three rows, and ``make -f model/model.mk model-faults`` then gave all eleven counterexamples. The last two rows were run once by hand from copies of ``model/link.m`` with ``FLIGHT`` or ``READ_TAGS`` changed. The flight latency 3 run had its liveness property removed, because an earlier attempt with it, at a lock count one lower, was stopped after 11 minutes while still proving liveness. The two-tag run is too close to the 300 s limit to be part of ``make model``.
+``taskset -c 5 make -f model/model.mk model MODEL_THREADS=1`` gave the three rows below on one CPU and one thread, and ``taskset -c 5 make -f model/model.mk model-faults MODEL_THREADS=1`` then gave all sixteen counterexamples. The make file runs three threads by default. Both link runs are within 50 s of the 300 s limit on one thread. With the 2-bit epoch, an earlier version of the queue held 11,213,324 states at flight latency 1 and took 855 s, so the epoch was cut to 1 bit. A flight latency 2 run with a one-entry queue then took 359 s with its liveness property, so that run leaves the property out, and it keeps one queue entry.
 
 .. list-table::
    :header-rows: 1
@@ -244,27 +285,19 @@ Runs
      - time
      - result
    * - link, flight latency 1
-     - 1,977,708
-     - 11,310,260
-     - 35 s
+     - 5,054,678
+     - 31,445,814
+     - 256 s
      - no error, every cover hit
-   * - link, flight latency 2
-     - 6,221,888
-     - 33,967,112
-     - 135 s
+   * - link, flight latency 2, one-entry queue, liveness left out
+     - 6,990,960
+     - 40,633,704
+     - 266 s
      - no error, every cover hit
    * - tag tracker
      - 565,304
      - 4,048,304
-     - 113 s
+     - 160 s
      - no error, cover hit 546,240 times
-   * - link, flight latency 3, liveness left out
-     - 17,228,940
-     - 90,202,984
-     - 117 s
-     - no error, every cover hit
-   * - link, flight latency 1, two read tags
-     - 12,052,712
-     - 71,290,200
-     - 290 s
-     - no error, every cover hit
+
+The model before the outbound queue was also run once by hand at flight latency 3 without its liveness property (17,228,940 states in 117 s on three threads) and with two read tags at flight latency 1 (12,052,712 states in 290 s). Neither run was repeated with the queue.

@@ -9,7 +9,9 @@ const
   FIFO_DEPTH: 3;
   TX_PACKETS: 1;
   MAILBOX_DEPTH: 1;
+  OUTBOUND_DEPTH: 2;
   READ_TAGS: 1;
+  EPOCHS: 2;
 
   -- fixes, 1 in the design and 0 for the earlier rule
   HOLD_BACK: 1;
@@ -18,6 +20,15 @@ const
   TRAINING_DOWN: 1;
   DOORBELL_GRANT: 1;
   FIELDS_IN_TRAINING: 1;
+  KEEP_DOORBELLS: 1;
+  COUNT_TAIL_WRITES: 1;
+  DRAIN_DOORBELLS: 1;
+  FLUSH_AFTER_REPORTS: 1;
+
+  -- checks: FAR_DOWN_LOSS 1 accepts a packet lost at a far side that went down before it arrived,
+  -- which no side can see, and LIVENESS_CHECK 0 leaves the liveness property out of a larger run
+  FAR_DOWN_LOSS: 1;
+  LIVENESS_CHECK: 1;
 
 type
   side_t: enum { A, B };
@@ -26,9 +37,13 @@ type
   credit_t: 0..FIFO_DEPTH;
   doorbell_t: 0..MAILBOX_DEPTH;
   tag_t: 0..READ_TAGS-1;
-  epoch_t: 0..3;
+  epoch_t: 0..EPOCHS-1;
+  queue_t: 0..OUTBOUND_DEPTH;
+  place_t: -OUTBOUND_DEPTH-2..OUTBOUND_DEPTH+2;
 
-  -- stale and good are checker fields that the hardware does not carry
+  -- stale, good and place are checker fields that the hardware does not carry. A stale WRITE has
+  -- been counted as dropped, and a stale DOORBELL was cut off and will be sent again. A doorbell's
+  -- place is its position in its direction, with 0 for the next one that the far mailbox expects.
   flit_t: record
     kind: kind_t;
     locked: boolean;
@@ -37,6 +52,7 @@ type
     tag: tag_t;
     epoch: epoch_t;
     stale: boolean;
+    place: place_t;
   end;
 
   packet_t: record
@@ -45,6 +61,7 @@ type
     epoch: epoch_t;
     stale: boolean;
     good: boolean;
+    place: place_t;
   end;
 
   end_t: record
@@ -60,6 +77,7 @@ type
     tx_fifo: array [0..TX_PACKETS-1] of packet_t;
     tx_count: 0..TX_PACKETS;
     tx_remaining: 0..DATA_FLITS;
+    tx_kind: kind_t;
 
     rx_active: boolean;
     rx_keep: boolean;
@@ -72,6 +90,10 @@ type
     doorbell_credits: doorbell_t;
     doorbells_received: doorbell_t;
     doorbells_freed: doorbell_t;
+
+    outbound_unsent: queue_t;
+    delivered: queue_t;
+    outbound_head: place_t;
   end;
 
 var
@@ -81,6 +103,8 @@ var
   outstanding: array [tag_t] of boolean;
   pending: array [0..READ_TAGS-1] of packet_t;
   pending_count: 0..READ_TAGS;
+  writes_open: 0..TX_PACKETS + FLIGHT + FIFO_DEPTH + 2;
+  far_dropped_write: boolean;
 
 function other(s: side_t): side_t;
 begin
@@ -165,6 +189,139 @@ begin
   undefine pending[pending_count];
 end;
 
+-- write and doorbell checks
+
+function live(var p: packet_t; k: kind_t): boolean;
+begin
+  return p.kind = k & !p.stale;
+end;
+
+function live_flit(var f: flit_t; k: kind_t): boolean;
+begin
+  return f.kind = k & !f.stale;
+end;
+
+procedure write_applied(var p: packet_t);
+begin
+  assert p.good "write with data that is not its own";
+  assert !p.stale "write applied and counted as dropped";
+  writes_open := writes_open - 1;
+end;
+
+-- the packet in progress or just finished at s is marked wherever its header is
+procedure write_counted(s: side_t);
+var found: boolean;
+begin
+  found := false;
+  for i: 0..FLIGHT-1 do
+    if !found & is_header(wire[s][i].kind) then
+      found := true;
+      if live_flit(wire[s][i], WRITE) then
+        wire[s][i].stale := true;
+        writes_open := writes_open - 1;
+      end;
+    end;
+  end;
+  alias r: ends[other(s)] do
+    if !found & r.rx_active & r.rx_keep then
+      if live(r.rx_packet, WRITE) then
+        r.rx_packet.stale := true;
+        writes_open := writes_open - 1;
+      end;
+    end;
+  end;
+end;
+
+-- every doorbell of the direction from s moves one place down
+procedure doorbell_passed(s: side_t);
+begin
+  alias e: ends[s] do
+  alias r: ends[other(s)] do
+    for i: 0..TX_PACKETS-1 do
+      if i < e.tx_count & live(e.tx_fifo[i], DOORBELL) then
+        e.tx_fifo[i].place := e.tx_fifo[i].place - 1;
+      end;
+    end;
+    for i: 0..FLIGHT-1 do
+      if live_flit(wire[s][i], DOORBELL) then wire[s][i].place := wire[s][i].place - 1; end;
+    end;
+    if r.rx_active & r.rx_keep & live(r.rx_packet, DOORBELL) then
+      r.rx_packet.place := r.rx_packet.place - 1;
+    end;
+    for i: 0..FIFO_DEPTH-1 do
+      if i < r.rx_count & live(r.rx_fifo[i], DOORBELL) then
+        r.rx_fifo[i].place := r.rx_fifo[i].place - 1;
+      end;
+    end;
+    e.outbound_head := e.outbound_head - 1;
+  end;
+  end;
+end;
+
+-- inbound mailbox of s
+procedure doorbell_arrived(s: side_t; var p: packet_t);
+begin
+  assert ends[s].mailbox < MAILBOX_DEPTH "doorbell at a full mailbox";
+  assert !p.stale "cut-off doorbell passed to the mailbox";
+  ends[s].mailbox := ends[s].mailbox + 1;
+  doorbell_passed(other(s));
+end;
+
+procedure write_lost();
+begin
+  if FAR_DOWN_LOSS = 0 then error "write lost at a far side already down"; end;
+  cover "write lost at a far side already down" true;
+  writes_open := writes_open - 1;
+end;
+
+-- A has not yet sent the flit after the WRITE whose header B takes now, so it may still count it
+function write_undecided(): boolean;
+var on_wire: boolean;
+begin
+  on_wire := false;
+  for i: 0..FLIGHT-1 do
+    if is_header(wire[A][i].kind) then on_wire := true; end;
+  end;
+  return ends[A].tx_kind = WRITE & !on_wire;
+end;
+
+-- s stores nothing, so a packet that it frames or drops now is lost unless it was cut off
+procedure lost_at_down(s: side_t; k: kind_t; place: place_t);
+begin
+  if k = WRITE then
+    if write_undecided() then
+      far_dropped_write := true;
+    else
+      write_lost();
+    end;
+  else
+    if FAR_DOWN_LOSS = 0 then error "doorbell lost at a far side already down"; end;
+    cover "doorbell lost at a far side already down" true;
+
+    -- with one doorbell credit at most one doorbell is on its way, which the places rely on
+    assert place = 0 "doorbell lost behind an earlier one";
+    doorbell_passed(other(s));
+  end;
+end;
+
+procedure flit_lost(s: side_t; var f: flit_t);
+begin
+  if live_flit(f, WRITE) then
+    lost_at_down(s, WRITE, 0);
+  elsif live_flit(f, DOORBELL) then
+    lost_at_down(s, DOORBELL, f.place);
+  end;
+end;
+
+procedure packet_lost(s: side_t; var p: packet_t);
+begin
+  if live(p, WRITE) then
+    lost_at_down(s, WRITE, 0);
+  elsif live(p, DOORBELL) then
+    lost_at_down(s, DOORBELL, p.place);
+  end;
+end;
+
 -- link down
 
 procedure mark_stale();
@@ -196,6 +353,28 @@ end;
 procedure link_down(s: side_t);
 begin
   alias e: ends[s] do
+    -- the flit after a packet's last flit is the TRAIN sent from now on
+    if e.tx_kind = WRITE then
+      if e.tx_remaining > 0 | COUNT_TAIL_WRITES = 1 then
+        cover "write cut off after its last flit" e.tx_remaining = 0;
+        if far_dropped_write then
+          writes_open := writes_open - 1;
+        else
+          write_counted(s);
+        end;
+      elsif far_dropped_write then
+        write_lost();
+      end;
+      far_dropped_write := false;
+    elsif e.tx_kind = DOORBELL then
+      cover "doorbell cut off" true;
+      wire[s][0].stale := true;
+      undefine wire[s][0].place;
+    end;
+    e.tx_kind := IDLE;
+
+    if e.rx_active & e.rx_keep then packet_lost(s, e.rx_packet); end;
+
     e.phase := FLUSHING;
     e.aligner_locked := false;
     e.train_run := 0;
@@ -213,10 +392,32 @@ end;
 
 -- core domain, some cycles later
 procedure flush(s: side_t);
+var p: packet_t;
 begin
   alias e: ends[s] do
-    while e.tx_count > 0 do tx_pop(s); end;
-    while e.rx_count > 0 do rx_pop(s); end;
+    while e.tx_count > 0 do
+      if e.tx_fifo[0].kind = WRITE then writes_open := writes_open - 1; end;
+      tx_pop(s);
+    end;
+
+    -- The RX FIFO is drained without freeing credits. The far completer applies every WRITE
+    -- received whole, as it does outside a flush.
+    while e.rx_count > 0 do
+      p := e.rx_fifo[0];
+      rx_pop(s);
+      if p.kind = DOORBELL & DRAIN_DOORBELLS = 1 then
+        cover "doorbell passed to the mailbox in a flush" true;
+        doorbell_arrived(s, p);
+      elsif p.kind = WRITE then
+        write_applied(p);
+      end;
+    end;
+
+    if KEEP_DOORBELLS = 1 then
+      cover "doorbell sent again after a link down" e.outbound_unsent < OUTBOUND_DEPTH;
+      e.outbound_unsent := OUTBOUND_DEPTH;
+    end;
+
     e.credits_freed := 0;
     e.doorbell_credits := DOORBELL_GRANT = 1 ? 0 : MAILBOX_DEPTH;
     e.doorbells_received := 0;
@@ -226,7 +427,7 @@ begin
 
   if s = A then
     for t: tag_t do outstanding[t] := false; end;
-    epoch := (epoch + 1) % 4;
+    epoch := (epoch + 1) % EPOCHS;
     mark_stale();
   elsif COMPLETER_DISCARD = 1 then
     cover "completer discards a read at link down" pending_count > 0;
@@ -234,11 +435,45 @@ begin
   end;
 end;
 
+function doorbells_on_way(s: side_t): 0..TX_PACKETS + FLIGHT + FIFO_DEPTH + 1;
+var n: 0..TX_PACKETS + FLIGHT + FIFO_DEPTH + 1;
+begin
+  n := 0;
+  alias e: ends[s] do
+  alias r: ends[other(s)] do
+    for i: 0..TX_PACKETS-1 do
+      if i < e.tx_count & live(e.tx_fifo[i], DOORBELL) then n := n + 1; end;
+    end;
+    for i: 0..FLIGHT-1 do
+      if live_flit(wire[s][i], DOORBELL) then n := n + 1; end;
+    end;
+    if r.rx_active & r.rx_keep & live(r.rx_packet, DOORBELL) then n := n + 1; end;
+    for i: 0..FIFO_DEPTH-1 do
+      if i < r.rx_count & live(r.rx_fifo[i], DOORBELL) then n := n + 1; end;
+    end;
+  end;
+  end;
+  return n;
+end;
+
+-- The reset clears the RX FIFO, the mailbox and the outbound queue, so the checks take the packets
+-- that it clears as ended. New doorbells follow those still on their way.
 procedure reset(s: side_t);
 begin
   link_down(s);
+  while ends[s].rx_count > 0 do
+    if live(ends[s].rx_fifo[0], DOORBELL) then
+      doorbell_passed(other(s));
+    elsif live(ends[s].rx_fifo[0], WRITE) then
+      writes_open := writes_open - 1;
+    end;
+    rx_pop(s);
+  end;
+  ends[s].delivered := 0;
+  ends[s].outbound_unsent := OUTBOUND_DEPTH;
   flush(s);
   ends[s].mailbox := 0;
+  ends[s].outbound_head := doorbells_on_way(s);
   if s = A then epoch := 0; end;
 end;
 
@@ -258,12 +493,25 @@ begin
       e.tx_remaining := e.tx_remaining - 1;
 
     else
+      -- the last packet is followed by a flit that is not TRAIN
+      if e.tx_kind = DOORBELL & KEEP_DOORBELLS = 1 then
+        e.delivered := e.delivered + 1;
+      elsif e.tx_kind = WRITE & far_dropped_write then
+        write_lost();
+        far_dropped_write := false;
+      end;
+      e.tx_kind := IDLE;
+
       if e.tx_count > 0 & e.credits >= length(e.tx_fifo[0].kind) then
         f.kind := e.tx_fifo[0].kind;
         if is_read(f.kind) then
           f.tag := e.tx_fifo[0].tag;
           f.epoch := e.tx_fifo[0].epoch;
           f.stale := e.tx_fifo[0].stale;
+        elsif f.kind = WRITE | f.kind = DOORBELL then
+          f.stale := false;
+          e.tx_kind := f.kind;
+          if f.kind = DOORBELL then f.place := e.tx_fifo[0].place; end;
         end;
         e.credits := e.credits - length(f.kind);
         e.tx_remaining := length(f.kind) - 1;
@@ -291,10 +539,11 @@ begin
   ends[s].doorbells_received := ends[s].doorbells_received + f.doorbells;
 end;
 
-procedure receive(s: side_t; f: flit_t);
+procedure receive(s: side_t; var f: flit_t);
 begin
   alias e: ends[s] do
     if !e.aligner_locked then
+      flit_lost(s, f);
       if f.kind != TRAIN then
         e.train_run := 0;
       elsif e.train_run < LOCK_TRAINS then
@@ -347,10 +596,15 @@ begin
           e.rx_active := true;
           e.rx_keep := can_store(s);
           e.rx_packet.kind := f.kind;
-          if is_read(f.kind) then
+          if !e.rx_keep then
+            flit_lost(s, f);
+          elsif is_read(f.kind) then
             e.rx_packet.tag := f.tag;
             e.rx_packet.epoch := f.epoch;
             e.rx_packet.stale := f.stale;
+          elsif f.kind = WRITE | f.kind = DOORBELL then
+            e.rx_packet.stale := f.stale;
+            if live_flit(f, DOORBELL) then e.rx_packet.place := f.place; end;
           end;
           e.rx_packet.good := true;
           e.rx_remaining := length(f.kind) - 1;
@@ -366,8 +620,11 @@ begin
   undefine pending;
   pending_count := 0;
   epoch := 0;
+  writes_open := 0;
+  far_dropped_write := false;
   for s: side_t do
     ends[s].tx_count := 0;
+    ends[s].tx_kind := IDLE;
     ends[s].rx_count := 0;
     ends[s].rx_active := false;
     for i: 0..FLIGHT-1 do
@@ -401,9 +658,10 @@ begin
     end;
     wire[s][0] := sent[s];
   end;
-  for s: side_t do
-    receive(s, arriving[s]);
-  end;
+
+  -- B first, so that a WRITE header arriving now is in B's parser if A goes down and counts it
+  receive(B, arriving[B]);
+  receive(A, arriving[A]);
 end;
 
 ruleset s: side_t do
@@ -434,8 +692,9 @@ ruleset s: side_t do
     ends[s].aligner_locked := true;
   end;
 
+  -- the flush ends after the last delivered report has crossed
   rule "flush"
-    ends[s].phase = FLUSHING
+    ends[s].phase = FLUSHING & (ends[s].delivered = 0 | FLUSH_AFTER_REPORTS = 0)
   ==>
   begin
     flush(s);
@@ -450,14 +709,36 @@ ruleset s: side_t do
   end;
 
   rule "send doorbell"
-    ends[s].phase = RUNNING & ends[s].doorbell_credits > 0 & ends[s].tx_count < TX_PACKETS
+    ends[s].phase = RUNNING & ends[s].doorbell_credits > 0 & ends[s].outbound_unsent > 0
+    & ends[s].tx_count < TX_PACKETS
   ==>
   var p: packet_t;
   begin
-    undefine p;
-    p.kind := DOORBELL;
-    tx_push(s, p);
-    ends[s].doorbell_credits := ends[s].doorbell_credits - 1;
+    alias e: ends[s] do
+      undefine p;
+      p.kind := DOORBELL;
+      p.stale := false;
+      p.place := e.outbound_head + OUTBOUND_DEPTH - e.outbound_unsent;
+      tx_push(s, p);
+      e.doorbell_credits := e.doorbell_credits - 1;
+      if KEEP_DOORBELLS = 1 then
+        e.outbound_unsent := e.outbound_unsent - 1;
+      else
+        e.outbound_head := e.outbound_head + 1;
+      end;
+    end;
+  end;
+
+  -- software queues a new doorbell in each entry freed
+  rule "delivered step"
+    ends[s].delivered > 0
+  ==>
+  begin
+    alias e: ends[s] do
+      e.delivered := e.delivered - 1;
+      e.outbound_unsent := e.outbound_unsent + 1;
+      e.outbound_head := e.outbound_head + 1;
+    end;
   end;
 
   rule "software pops a doorbell"
@@ -482,8 +763,7 @@ ruleset s: side_t do
     ends[s].credits_freed := ends[s].credits_freed + length(p.kind);
 
     if p.kind = DOORBELL then
-      assert ends[s].mailbox < MAILBOX_DEPTH "doorbell at a full mailbox";
-      ends[s].mailbox := ends[s].mailbox + 1;
+      doorbell_arrived(s, p);
 
     elsif p.kind = READ_RESP then
       if outstanding[p.tag] & p.epoch = epoch then
@@ -496,7 +776,7 @@ ruleset s: side_t do
       end;
 
     elsif p.kind = WRITE then
-      assert p.good "write with data that is not its own";
+      write_applied(p);
 
     else
       pending[pending_count] := p;
@@ -545,7 +825,9 @@ var p: packet_t;
 begin
   undefine p;
   p.kind := WRITE;
+  p.stale := false;
   tx_push(A, p);
+  writes_open := writes_open + 1;
 end;
 
 -- completer at B
@@ -677,8 +959,45 @@ invariant "each outstanding read has one request or response"
     copies(t) = (outstanding[t] ? 1 : 0)
   end;
 
+function writes_on_way(): 0..TX_PACKETS + FLIGHT + FIFO_DEPTH + 2;
+var n: 0..TX_PACKETS + FLIGHT + FIFO_DEPTH + 2;
+begin
+  n := 0;
+  if far_dropped_write then n := n + 1; end;
+  for i: 0..TX_PACKETS-1 do
+    if i < ends[A].tx_count & live(ends[A].tx_fifo[i], WRITE) then n := n + 1; end;
+  end;
+  for i: 0..FLIGHT-1 do
+    if live_flit(wire[A][i], WRITE) then n := n + 1; end;
+  end;
+  if ends[B].rx_active & ends[B].rx_keep & live(ends[B].rx_packet, WRITE) then n := n + 1; end;
+  for i: 0..FIFO_DEPTH-1 do
+    if i < ends[B].rx_count & live(ends[B].rx_fifo[i], WRITE) then n := n + 1; end;
+  end;
+  return n;
+end;
+
+invariant "every write is applied or counted as dropped exactly once"
+  writes_open = writes_on_way();
+
+-- Each doorbell that has left the queue and is not yet in the far mailbox must be on its way, and
+-- the next one to leave must come after every one on its way or in the far mailbox.
+function doorbells_once_in_order(s: side_t): boolean;
+var n: 0..TX_PACKETS + FLIGHT + FIFO_DEPTH + 1;
+begin
+  n := doorbells_on_way(s);
+  return ends[s].outbound_head <= n
+         & ends[s].outbound_head + OUTBOUND_DEPTH - ends[s].outbound_unsent >= n;
+end;
+
+invariant "every doorbell reaches the far mailbox once and in order"
+  forall s: side_t do
+    doorbells_once_in_order(s)
+  end;
+
 liveness "link comes up and traffic completes"
-  running() & pending_count = 0
+  LIVENESS_CHECK = 0
+  | running() & pending_count = 0
   & (forall t: tag_t do !outstanding[t] end)
   & (forall s: side_t do
        ends[s].tx_count = 0 & ends[s].tx_remaining = 0 & !ends[s].rx_active
