@@ -69,6 +69,7 @@ The model leaves out:
 - write and read data beyond the ``good`` field
 - a packet that enters the TX FIFO in parts, since the TX FIFO publishes only whole packets (Sabie-C2C design review, R2-3)
 - a retrain or reset during a flush
+- the crossing of an RX FIFO commit to the dispatcher, since a commit is seen at once. The late commit that FLUSH waits for (Sabie-C2C plan, Flush timing) does not arise, and the flush empties the RX FIFO in one step.
 - an outbound queue that is not full, since software refills each entry at once
 - more than one doorbell on its way in each direction, since the mailbox has one entry. The places of the order check rely on this, and an assertion guards it.
 - a reset of the link or rx domain alone, since a reset acts on a whole side. The second delivery of a DOORBELL that Sabie-C2C interface, Resets allows after such a reset is therefore not modeled.
@@ -156,14 +157,14 @@ The RTL follows these rules, all of which hold in the model.
 13. A side takes a WRITE or DOORBELL as sent only when the flit after its last flit is not its own unlocked TRAIN, since the far side discards the packet otherwise (rule 6). A WRITE whose last flit is followed by TRAIN is counted once in DROPPED_WRITES, like a WRITE cut off in progress or discarded from the TX FIFO (case 10).
 14. An outbound doorbell stays queued until its DOORBELL is sent by rule 13. The report of that crosses to the core and frees the entry. At a link down the send pointer returns to the oldest doorbell not delivered, so doorbells that the flush discarded or the link down cut off leave again in order once the link is up and a doorbell credit is in hand (case 9). The pointer must take the last report of the session into account, or a delivered doorbell leaves twice (case 12). In the model the flush waits for every report.
 15. The flush drains the RX FIFO packet by packet. Every DOORBELL received whole goes to the inbound mailbox, READ_RESPs are discarded, and no credit is freed. The flush ends only when the RX FIFO is empty (case 11). Rule 10 makes room for each drained DOORBELL, since its credit was granted before the link down.
-16. A packet that reaches a side after that side went down for a cause of its own is lost, and neither side counts it. With rules 13 to 15 this is the only way that a doorbell queued by software or a WRITE issued by A is neither delivered nor counted, apart from a reset (case 13).
+16. A packet that reaches a side after that side went down for a cause of its own, or that the side's parser holds when it goes down, is lost, and neither side counts it. With rules 13 to 15 this is the only way that a doorbell queued by software or a WRITE issued by A is neither delivered nor counted, apart from a reset (case 13).
 
 Link counterexamples
 ~~~~~~~~~~~~~~~~~~~~
 
 Each case is the shortest trace that the verifier printed with one fix turned off (``make model-faults``, flight latency 2 and a two-entry queue unless noted), followed by the bench test that it calls for. Cases 1, 2, 3 and 5 are the failing cases R2-1, R2-5, R2-2 and R2-6 of the Sabie-C2C design review, found again by the model. Cases 4, 6, 7 and 8 came from the first model, and cases 9 to 13 from the outbound queue and the cut-off rule.
 
-1. Commit without hold-back (``HOLD_BACK`` 0). A sends a WRITE and retrains just after its last data flit, so it counts the WRITE as dropped by rule 13. B commits the WRITE when the first unlocked TRAIN arrives, which also takes B down, and B's flush passes it to the completer. A WRITE counted as dropped is thus applied. With the cut-off rule in place this trace is shorter than the partial WRITE of R2-1, in which B takes an unlocked TRAIN flit into a data slot. The bench cuts a WRITE and a READ_RESP at every flit position by a retrain and by each reset of either side, and no partial write or OKAY read may result, nor may a WRITE counted in DROPPED_WRITES reach the far memory.
+1. Commit without hold-back (``HOLD_BACK`` 0). A sends a WRITE and retrains just after its last data flit, so it counts the WRITE as dropped by rule 13. B commits the WRITE when the first unlocked TRAIN arrives, which also takes B down, and B's flush passes it to the completer. A WRITE counted as dropped is thus applied. With the cut-off rule in place the verifier finds this trace before the partial WRITE of R2-1, in which B takes an unlocked TRAIN flit into a data slot. The bench cuts a WRITE and a READ_RESP at every flit position by a retrain and by each reset of either side, and no partial write or OKAY read may result, nor may a WRITE counted in DROPPED_WRITES reach the far memory.
 2. Packets stored only when running (``STORE_IN_TRAINING`` 0). From reset both sides lock and exchange locked TRAIN flits. A leaves training first and sends a READ. B has seen A's locked bit but has not left training when the READ arrives, so it would drop the READ, and both A's credit and the read are lost for good. In the bench the far side leaves training several cycles after this side, with a READ and doorbells queued here before the link comes up, and the flit credits must return to 128 when the link is idle.
 3. Completer keeping READs across link downs (``COMPLETER_DISCARD`` 0). A sends READ tag 0 with epoch 0 and is reset, so its epoch stays 0. B has stored the READ and hands it to the completer, and then B is reset. After training A sends a new READ tag 0 with epoch 0, B's completer answers the old one first, and A accepts that response as the new read's data. The bench runs a slow completer model across ``core_rst_n`` with reads outstanding.
 4. Unlocked TRAIN ignored in training (``TRAINING_DOWN`` 0). B leaves training and grants A one doorbell credit in an IDLE, which A takes in training. B is reset, A only clears its far locked bit, and B trains again and grants the same free entry a second time. A then holds two credits for one free entry. In the bench the far side resets just after leaving training while this side is still training, this side then sends doorbells up to its credits, and PROTOCOL_ERRORS must stay 0.
@@ -274,7 +275,7 @@ Case 1 is R2-4 of the Sabie-C2C design review. The bench sends reads on one ID s
 Runs
 ----
 
-``taskset -c 5 make -f model/model.mk model MODEL_THREADS=1`` gave the three rows below on one CPU and one thread, and ``taskset -c 5 make -f model/model.mk model-faults MODEL_THREADS=1`` then gave all sixteen counterexamples. The make file runs three threads by default. Both link runs are within 50 s of the 300 s limit on one thread. With the 2-bit epoch, an earlier version of the queue held 11,213,324 states at flight latency 1 and took 855 s, so the epoch was cut to 1 bit. A flight latency 2 run with a one-entry queue then took 359 s with its liveness property, so that run leaves the property out, and it keeps one queue entry.
+``taskset -c 5 make -f model/model.mk model MODEL_THREADS=1`` gave the three rows below on one CPU and one thread, and ``taskset -c 5 make -f model/model.mk model-faults MODEL_THREADS=1`` then gave all sixteen counterexamples. The make file runs three threads by default. On one thread the flight latency 2 run took 266 s and 274 s in two runs, close to the 300 s limit. With the 2-bit epoch, an earlier version of the queue held 11,213,324 states at flight latency 1 and took 855 s, so the epoch was cut to 1 bit. A flight latency 2 run with a one-entry queue then took 359 s with its liveness property, so that run leaves the property out, and it keeps one queue entry.
 
 .. list-table::
    :header-rows: 1
@@ -287,17 +288,17 @@ Runs
    * - link, flight latency 1
      - 5,054,678
      - 31,445,814
-     - 256 s
+     - 255 s
      - no error, every cover hit
    * - link, flight latency 2, one-entry queue, liveness left out
      - 6,990,960
      - 40,633,704
-     - 266 s
+     - 274 s
      - no error, every cover hit
    * - tag tracker
      - 565,304
      - 4,048,304
-     - 160 s
+     - 156 s
      - no error, cover hit 546,240 times
 
 The model before the outbound queue was also run once by hand at flight latency 3 without its liveness property (17,228,940 states in 117 s on three threads) and with two read tags at flight latency 1 (12,052,712 states in 290 s). Neither run was repeated with the queue.
