@@ -26,6 +26,7 @@ module c2c_ring_master (
   bit request_sent = 1'b0;
   bit request_done = 1'b0;
   bit request_lost = 1'b0;
+  bit test_session = 1'b0;
   logic [63:0] request_word = '0;
   logic [63:0] second_word = '0;
   bit send_second = 1'b0;
@@ -108,7 +109,8 @@ module c2c_ring_master (
       if (slots.size() == 2) begin
         slot = slots.pop_front();
         if (slot.open) begin
-          if (ring_out_valid) begin
+          // in test mode a netlist with scan chains shifts its own data through the node's outputs
+          if (ring_out_valid && !test_session) begin
             if (!request_sent || request_done) begin
               board.fail($sformatf("ring word %h left the node with no request outstanding", ring_out_data));
             end

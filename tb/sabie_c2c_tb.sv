@@ -2598,6 +2598,7 @@ module sabie_c2c_tb;
     #0.5;
     clear_of_edges();
     test_mode = 1'b1;
+    u_ring.test_session = 1'b1;
     #0.5;
     clear_of_edges();
     scan_en = 1'b1;
@@ -2644,6 +2645,7 @@ module sabie_c2c_tb;
     link_rst_n = 1'b1;
     rx_rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    u_ring.test_session = 1'b0;
     order_watch = 1'b1;
     recover("after a one-edge reset in test mode", 1'b0);
   endtask
