@@ -381,7 +381,7 @@ The first pass at the grade ended with two faults that its records traced, neith
 Link-down mend
 --------------
 
-Release 2.0 lost doorbells and one kind of WRITE at a link down without trace, and two checks were weaker than the project claimed. The faults were worked through against the RTL and the interface before the mend, and the mend keeps revision 3's outline, pins and ID. Each fault is a case below (L-1 to L-7), and so is each fault that the mend itself met (L-8 to L-10).
+Release 2.0 lost doorbells and one kind of WRITE at a link down without trace, and two checks were weaker than the project claimed. The faults were worked through against the RTL and the interface before the mend, and the mend keeps revision 3's outline, pins and ID. Each fault is a case below (L-1 to L-7), and so is each fault that the mend itself met (L-8 to L-11).
 
 .. list-table::
    :header-rows: 1
@@ -442,5 +442,10 @@ Release 2.0 lost doorbells and one kind of WRITE at a link down without trace, a
      - minor
      - Both word-stable checks skip the edge after a shift edge, where no word crosses.
      - bench, reset_link run at seeds 1 to 6
+   * - L-11
+     - The new test-mode session runs with ``ring_rst_n`` high. On the final netlist scan chain 15 drives the ring node's outputs in shift, and the bench's ring master judged those words as responses, so gatesim failed on the final netlist while the RTL and the synthesized netlist passed.
+     - minor
+     - The ring master leaves the node's output unjudged during that session, as the first session does for ``phy_tx_data``.
+     - runs signoff-8 and signoff-9
 
 A ``link_rst_n`` or ``rx_rst_n`` asserted less than 6 ns after the flit that follows a DOORBELL clears the delivered report before it reaches the mailbox, so that doorbell leaves once more. It is not mended: the report crosses from a domain that the reset clears, as the flushed-write count does, and the interface gives it as a limit of these resets.

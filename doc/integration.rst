@@ -141,7 +141,7 @@ Clocks
 
 The five clocks are asynchronous to each other. The insertion delay of each clock leg is measured from the clock pin to every register and macro clock pin, through the OCC or test mux, midway between the early and late arrival, which with the symmetric 5% derate is the delay without derate (Sabie-C2C plan, Clock trees). The chip balances ``core_clk`` with the mesh routers against these figures. A leg is the clock's path in one mode: ``_func`` in functional operation, ``_pulse`` for the OCC's capture pulses, ``_shift`` and ``_test`` on ``scan_clk`` in test mode.
 
-.. list-table:: Insertion delay and skew of the final layout, ps (runs signoff-7 and release-2.0, ``make check-clocks``)
+.. list-table:: Insertion delay and skew of the final layout, ps (run signoff-9, ``make check-clocks``)
    :header-rows: 1
 
    * - leg
@@ -152,79 +152,79 @@ The five clocks are asynchronous to each other. The insertion delay of each cloc
      - insertion FF
      - skew FF
    * - ``core_clk_func``
-     - 6,718
-     - 267.3
-     - 287.3
-     - 54.5
-     - 173.9
-     - 40.2
+     - 6,753
+     - 269.0
+     - 289.5
+     - 57.8
+     - 176.4
+     - 44.5
    * - ``core_clk_pulse``
-     - 6,718
-     - 306.6
-     - 329.4
-     - 54.5
-     - 196.2
-     - 40.2
+     - 6,753
+     - 308.2
+     - 331.6
+     - 57.8
+     - 199.0
+     - 44.5
    * - ``core_clk_shift``
-     - 6,718
-     - 316.3
-     - 339.5
-     - 54.5
+     - 6,753
+     - 313.6
+     - 337.0
+     - 57.8
      - 204.2
-     - 40.2
+     - 44.5
    * - ``link_clk_func``
-     - 458
-     - 165.7
-     - 179.2
-     - 32.4
-     - 105.1
-     - 20.9
+     - 477
+     - 167.9
+     - 181.6
+     - 35.5
+     - 106.7
+     - 23.1
    * - ``link_clk_pulse``
-     - 458
-     - 199.9
-     - 215.9
-     - 32.4
-     - 124.6
-     - 20.9
+     - 477
+     - 196.9
+     - 212.9
+     - 35.5
+     - 124.4
+     - 23.1
    * - ``link_clk_shift``
-     - 458
-     - 305.4
-     - 327.5
-     - 32.4
-     - 182.1
-     - 20.9
+     - 477
+     - 320.2
+     - 343.7
+     - 35.5
+     - 190.2
+     - 23.1
    * - ``rx_clk_func``
      - 923
-     - 153.6
-     - 164.9
-     - 19.3
-     - 98.7
-     - 14.3
+     - 148.0
+     - 158.8
+     - 16.2
+     - 94.5
+     - 11.0
    * - ``rx_clk_test``
      - 923
-     - 308.8
-     - 329.9
-     - 19.3
-     - 185.5
-     - 14.3
+     - 291.5
+     - 311.5
+     - 16.2
+     - 173.5
+     - 11.0
    * - ``ring_clk_func``
      - 165
-     - 152.8
-     - 165.6
-     - 39.5
-     - 100.8
-     - 29.5
+     - 147.6
+     - 160.0
+     - 37.0
+     - 95.7
+     - 27.7
    * - ``ring_clk_test``
      - 165
-     - 318.9
-     - 342.4
-     - 39.5
-     - 190.4
-     - 29.5
+     - 316.7
+     - 339.9
+     - 37.0
+     - 186.3
+     - 27.7
 
-The OCCs' own seven flops on each functional clock are not in the table (55.4 ps on ``core_clk`` and 36.1 ps on ``link_clk`` at SS).
+The OCCs' own seven flops on each functional clock are not in the table (54.8 ps on ``core_clk`` and 37.4 ps on ``link_clk`` at SS).
 
-Release 1.2's ``core_clk`` legs were 258.6 ps (func), 301.7 ps (pulse) and 315.0 ps (shift) at SS, and 169.3, 193.3 and 203.8 ps at FF. Release 2.0's functional leg is 8.7 ps later at SS and 4.6 ps later at FF, the pulse leg 4.9 and 2.9 ps, and the shift leg 1.3 and 0.4 ps. The mean ``core_clk`` arrival at the port registers, which the AXI budgets count from, is 241.9 ps at SS and 152.9 ps at FF in functional operation (release 1.2: 238.1 and 150.5), and 280.8 and 174.9 ps in capture (280.7 and 174.2). A chip balanced to release 1.2 must take the new functional figures, since the functional leg at SS moved by more than 5 ps. With the zero hold budgets, the AXI inputs keep +8.2 ps of hold at FF in capture (release 1.2: +1.1 ps).
+Release 1.2's ``core_clk`` legs were 258.6 ps (func), 301.7 ps (pulse) and 315.0 ps (shift) at SS, and 169.3, 193.3 and 203.8 ps at FF. Release 2.0's were 267.3, 306.6 and 316.3 ps at SS and 173.9, 196.2 and 204.2 ps at FF, with its functional leg 8.7 ps later than release 1.2's at SS. The link-down mend's legs are within 3 ps of release 2.0's: the functional leg 1.7 ps later at SS and 2.5 ps later at FF, the pulse leg 1.6 and 2.8 ps later, and the shift leg 2.7 ps earlier at SS and equal at FF. The mean ``core_clk`` arrival at the port registers, which the AXI budgets count from, is 243.8 ps at SS and 154.6 ps at FF in functional operation (release 2.0: 241.9 and 152.9), and 282.7 and 176.9 ps in capture (280.8 and 174.9), and no AXI port register is more than 27.7 ps from that mean (run signoff-9). A chip balanced to release 2.0 keeps its balance within these few picoseconds, while one balanced to release 1.2 must take the new functional figures.
 
 1.25 GHz grade
 ~~~~~~~~~~~~~~
@@ -404,7 +404,7 @@ The block's supplies are ``VDD`` and ``VSS``. The grid uses M1 and M2 followpins
      - 8
      - 6.080, 18.368, 30.656, 42.944, 55.232, 67.520, 79.808, 92.096
 
-Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R180 a point moves to 153.548 um minus y. The mirrored straps do not fall on the R0 positions, so each copy's feed points follow its own orientation. The drop of runs signoff-1, signoff-3, signoff-4 and signoff-7 with these 75 points is 2.21% (13.9 mV) at SS.
+Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R180 a point moves to 153.548 um minus y. The mirrored straps do not fall on the R0 positions, so each copy's feed points follow its own orientation. The drop of runs signoff-1, signoff-3, signoff-4, signoff-7 and signoff-9 with these 75 points is 2.21% (13.9 mV) at SS.
 
 Typical-only SRAM views
 -----------------------
@@ -450,7 +450,7 @@ The kit has only a typical Liberty view of each SRAM macro, so every figure that
      - 702.4
      - 148.6
 
-The setup paths into the return buffer's read address (38.0 ps and 38.1 ps at SS) have the least setup margin into a macro, and they rest on the typical view's setup time and pin capacitance. The flow repairs every macro input against 15 ps more setup uncertainty than the registers get, because its extraction gave these paths 11 to 25 ps more slack than sign-off's in earlier builds. Every hold path into a macro keeps at least 21.6 ps at FF, so a real macro whose hold time at FF is up to 21 ps longer than the typical view's 50 ps still meets it. Also estimates: the power figure (55.2 mW of the 66.7 mW in run release-2.0 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
+The setup paths into the return buffer's read address (38.0 ps and 38.1 ps at SS) have the least setup margin into a macro, and they rest on the typical view's setup time and pin capacitance. The flow repairs every macro input against 15 ps more setup uncertainty than the registers get, because its extraction gave these paths 11 to 25 ps more slack than sign-off's in earlier builds. Every hold path into a macro keeps at least 21.6 ps at FF, so a real macro whose hold time at FF is up to 21 ps longer than the typical view's 50 ps still meets it. Also estimates: the power figure (55.2 mW of the 66.8 mW in run signoff-9 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
 
 Erratum of releases 1.0, 1.1 and 1.2
 ------------------------------------

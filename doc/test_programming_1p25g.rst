@@ -50,7 +50,7 @@ Test ports
      - held high, or used by a pattern as described under Resets in test mode
      - settled at least 700 ps before a capture edge (constraints)
 
-The windows for ``scan_en``, ``scan_in`` and ``scan_out`` are counted from the mean arrival of ``scan_clk`` at the flops of the chain, not from the ``scan_clk`` pin. The scan port windows are 30% of the scan clock period.
+The windows for ``scan_en``, ``scan_in`` and ``scan_out`` are counted from the mean arrival of ``scan_clk`` at the flops of the chain, not from the ``scan_clk`` pin. The scan port windows are 30% of the scan clock period. The sign-off modes hold ``scan_en`` by case analysis, so its window into every scan flop, clock gate and OCC scan mux is timed on the final layout at SS and FF by ``make check-scan-enable``.
 
 Modes
 -----
