@@ -409,7 +409,7 @@ Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R1
 Typical-only SRAM views
 -----------------------
 
-The kit has only a typical Liberty view of each SRAM macro, so every figure that passes through a macro is an estimate. The constraints derate the macros' delays by 10% early and late at SS and FF to cover part of that. The view's hold time is 50 ps at every corner, so the flow repairs the macros' inputs against 25 ps of hold uncertainty, 15 ps more than the registers get, and ``make macro-margins`` fails if less than 15 ps of hold slack remains at FF at any macro input in any mode, or if setup into the return buffer is not positive. The table gives the margin of each kind of path, from ``make macro-margins`` on the final database of run release-2.0, worst over the modes. Signoff's own parasitics give the same figures at the worst paths.
+The kit has only a typical Liberty view of each SRAM macro, so every figure that passes through a macro is an estimate. The constraints derate the macros' delays by 10% early and late at SS and FF to cover part of that. The view's hold time is 50 ps at every corner, so the flow repairs the macros' inputs against 25 ps of hold uncertainty, 15 ps more than the registers get, and ``make macro-margins`` fails if less than 15 ps of hold slack remains at FF at any macro input in any mode, or if setup into the return buffer is not positive. The table gives the margin of each kind of path, from ``make macro-margins`` on the final database of run signoff-9, worst over the modes. In run release-2.0 signoff's own parasitics gave the same figures at the worst paths, and that comparison was not repeated on this layout.
 
 .. list-table:: Margins of paths through the SRAM macros, ps
    :header-rows: 1
@@ -420,37 +420,37 @@ The kit has only a typical Liberty view of each SRAM macro, so every figure that
      - out of, setup (SS)
      - out of, hold
    * - window table, read (``u_remap.u_remap_rd``)
-     - 219.2
-     - 21.6
-     - 541.1
-     - 194.2
+     - 244.9
+     - 31.2
+     - 516.5
+     - 203.9
    * - window table, write (``u_remap.u_remap_wr``)
-     - 263.2
-     - 36.5
-     - 533.9
-     - 187.2
+     - 186.4
+     - 26.6
+     - 523.6
+     - 205.4
    * - return buffer, low (``u_return_buffer.u_retbuf_lo``)
-     - 38.0
-     - 26.8
-     - 560.9
-     - 141.6
+     - 47.2
+     - 25.7
+     - 555.6
+     - 148.7
    * - return buffer, high (``u_return_buffer.u_retbuf_hi``)
-     - 38.1
-     - 24.7
-     - 546.7
-     - 147.4
+     - 55.2
+     - 24.4
+     - 547.4
+     - 144.5
    * - RX FIFO (``u_rxfifo_lo``, ``u_rxfifo_hi``)
-     - 347.9
-     - 24.6
-     - 591.9
-     - 144.3
+     - 372.0
+     - 24.5
+     - 601.9
+     - 141.5
    * - TX FIFO (``u_txfifo_lo``, ``u_txfifo_hi``)
-     - 339.8
-     - 26.8
-     - 702.4
-     - 148.6
+     - 348.0
+     - 27.1
+     - 703.6
+     - 149.4
 
-The setup paths into the return buffer's read address (38.0 ps and 38.1 ps at SS) have the least setup margin into a macro, and they rest on the typical view's setup time and pin capacitance. The flow repairs every macro input against 15 ps more setup uncertainty than the registers get, because its extraction gave these paths 11 to 25 ps more slack than sign-off's in earlier builds. Every hold path into a macro keeps at least 21.6 ps at FF, so a real macro whose hold time at FF is up to 21 ps longer than the typical view's 50 ps still meets it. Also estimates: the power figure (55.2 mW of the 66.8 mW in run signoff-9 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
+The setup paths into the return buffer's read address (47.2 ps and 55.2 ps at SS) have the least setup margin into a macro, and they rest on the typical view's setup time and pin capacitance. The flow repairs every macro input against 15 ps more setup uncertainty than the registers get, because its extraction gave these paths 11 to 25 ps more slack than sign-off's in earlier builds. Every hold path into a macro keeps at least 24.4 ps at FF, so a real macro whose hold time at FF is up to 24 ps longer than the typical view's 50 ps still meets it. Also estimates: the power figure (55.2 mW of the 66.8 mW in run signoff-9 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
 
 Erratum of releases 1.0, 1.1 and 1.2
 ------------------------------------
@@ -476,7 +476,7 @@ Software on release 2.0 cannot tell which doorbells were lost, so after a link d
 Spare cells, metal revision and decap
 -------------------------------------
 
-The block carries 32 spare clusters of 16 kit cells, 512 cells or 1.5% of the placed cells, fixed on a grid that puts every point of the standard-cell area within 14 um of a cluster (``make check-spares``, runs signoff-4 and signoff-7). The plan gives their contents and positions. A metal-only revision of the block connects spare cells and changes only wiring and vias, so its GDS replaces the block's without a change to the chip's floorplan, pins or grid, and the chip's checks of the block's abstract stand.
+The block carries 32 spare clusters of 16 kit cells, 512 cells or 1.5% of the placed cells, fixed on a grid that puts every point of the standard-cell area within 14 um of a cluster (``make check-spares``, runs signoff-4, signoff-7 and signoff-9). The plan gives their contents and positions. A metal-only revision of the block connects spare cells and changes only wiring and vias, so its GDS replaces the block's without a change to the chip's floorplan, pins or grid, and the chip's checks of the block's abstract stand.
 
 Bits 3:0 of the ID register (CSR 0x000) give the metal revision, set by tie connections. The base layer set of release 1.1 reads 0x0C2C0001, revision 1, and release 1.2 is revision 2 (0x0C2C0002), a metal-only change of that base that adds STATUS bit 4 from nine spare gates. Release 2.0 is a new base layer set, revision 3 (0x0C2C0003), with STATUS bit 4 in its RTL and the commit pointer crossing corrected (see the erratum of releases 1.0 to 1.2). The link-down mend is a further base layer set in the same outline and pins, and it keeps the ID 0x0C2C0003. Software that needs bit 4 reads the ID first, since revision 1 reads bit 4 as 0.
 
@@ -484,7 +484,7 @@ In release 2.0 each revision bit can flip by an edit of M2 alone: its driver's i
 
 The views of the link-down mend replace those of release 2.0, as release 2.0's replaced release 1.2's. The LEF is the same file as release 1.2's (``make check-lef-frozen``), so the chip's floorplan, pins and grid stand. The netlist, GDS, SPEF, timing models, SDCs and the scan chain description are new, since the layout is new.
 
-The row gaps hold 13,220 decap cells (2,529 um2, run signoff-7) and filler in the gaps too narrow for decap. The kit's Liberty has no decap cell, so the power and IR figures of this note include neither their leakage nor the charge that they hold.
+The row gaps hold 13,050 decap cells (2,467 um2, run signoff-9) and filler in the gaps too narrow for decap. The kit's Liberty has no decap cell, so the power and IR figures of this note include neither their leakage nor the charge that they hold.
 
 Test
 ----

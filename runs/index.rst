@@ -126,6 +126,18 @@ Each row is one run of the flow from committed files. Slack is the worst setup s
      - 0
      - 33,227
      - 8,653
+   * - signoff-8
+     - 4dcffc0, b5895ad
+     - GDS, hand-off views, signoff (FAIL on gatesim, the bench's ring check)
+     - +16.2 / 0
+     - met
+     - met
+     - met
+     - +4.7 at SS (shift), +7.5 at FF
+     - 0
+     - 0
+     - 34,098
+     - 8,750
 
 Function checks are recorded alike.
 
@@ -264,9 +276,13 @@ Function checks are recorded alike.
      - be0980f, 4dcffc0
      - the bench's link-down cases on release 2.0's RTL and on the mended RTL; the crossing waivers narrowed and their fault
      - release 2.0 fails mailbox, epoch and reset_link; the mended RTL passes 19 of 19 at 888.9 and 800 ps; the binary crossing fault is caught as unlisted crossings
+   * - signoff-9
+     - 81dfffa
+     - make signoff with --record on signoff-8's layout, no stage rebuilt
+     - SIGNOFF PASS, 29 checks, figures recorded; every one of the 33 own checks passes, check-scan-enable among them; make signoff exit 0
    * - flush-2
      - 8dc0c14, 4dcffc0
      - the flush test counting WRITEs that left whole just ahead of the TRAIN, at 888.9 and 800 ps
      - the first mend lost that count after an rx_rst_n alone (7 of 72 trials); the head passes 847 and 884 trials, and cdc-flush-bad is caught at both periods
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`, :doc:`grade-bench-1`, :doc:`grade-1`, :doc:`grade-2`, :doc:`grade-3`, :doc:`grade-signoff-1`, :doc:`grade-bench-2`, :doc:`flush-1`, :doc:`grade-bounds-1`, :doc:`grade-4`, :doc:`grade-signoff-2`, :doc:`linkdown-1`, :doc:`flush-2`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`, :doc:`grade-bench-1`, :doc:`grade-1`, :doc:`grade-2`, :doc:`grade-3`, :doc:`grade-signoff-1`, :doc:`grade-bench-2`, :doc:`flush-1`, :doc:`grade-bounds-1`, :doc:`grade-4`, :doc:`grade-signoff-2`, :doc:`linkdown-1`, :doc:`flush-2`, :doc:`signoff-8`, :doc:`signoff-9`.
