@@ -172,11 +172,11 @@ Each case is the shortest trace that the verifier printed with one fix turned of
 6. Credit fields ignored in training (``FIELDS_IN_TRAINING`` 0). From reset, B leaves training first and grants A its doorbell credit in its first IDLE. A is still training with its locked bit set and ignores the field, and the credit is lost for good. In the bench each side in turn leaves training first, and the other side then sends 16 doorbells, all of which must arrive.
 7. Lock after 2 x ``FLIGHT`` + 1 TRAIN flits (``LOCK_TRAINS`` 5). A is reset just after sending a WRITE header that carries a doorbell credit. B, still training with its locked bit set, stores the header, takes A's unlocked TRAIN flits as data, leaves training on A's earlier locked bit and sends a DOORBELL before the flit after the packet takes it down. A relocks on B's TRAIN flits after 5 cycles, stores that DOORBELL of a finished session and grants credits for a mailbox that it is about to fill, and a later pop grants more credits than there are free entries. In the bench, at the largest PHY delay that the integration notes allow, this side is reset one cycle after each header while the far side is still training, and PROTOCOL_ERRORS must stay 0.
 8. Lock within a packet's length (``LOCK_TRAINS`` 2, flight latency 1). A is reset just after sending a WRITE header. A relocks after two TRAIN flits, finishes its flush and sends a locked TRAIN. B, which stored the header in training, has taken two unlocked TRAIN flits as the WRITE's data and takes the locked TRAIN after them as the end of the packet, so it commits the cut WRITE. The bench of case 1 covers it.
-9. Doorbell leaving the queue when taken (``KEEP_DOORBELLS`` 0). A takes a doorbell into its TX FIFO, which frees the queue entry, and sends the DOORBELL. A retrains before the next link cycle, so the flit after the DOORBELL is TRAIN and B will discard it. The doorbell is then neither queued nor on its way. In the bench this side retrains in the cycle after a DOORBELL leaves, and again with a DOORBELL in the TX FIFO. Every doorbell must reach the far mailbox once and in order, and MBOX_OUT_STATUS must count the cut doorbells as queued until they leave again.
-10. WRITE followed by TRAIN not counted (``COUNT_TAIL_WRITES`` 0). A sends a WRITE and retrains just after its last data flit. It counts nothing, since the WRITE left whole, and B discards the WRITE when the unlocked TRAIN arrives behind it. The WRITE is neither applied nor counted. In the bench this side retrains in the cycle after the last flit of a WRITE, and DROPPED_WRITES must count it while the far memory stays unchanged.
-11. RX FIFO discarded by the flush (``DRAIN_DOORBELLS`` 0). A sends a DOORBELL and an IDLE after it, so the doorbell is delivered. B commits the DOORBELL to its RX FIFO, and A's report frees the queue entry. B retrains before its dispatcher pops the DOORBELL, and B's flush discards it. In the bench the far side retrains with a DOORBELL committed in this side's RX FIFO, alone and behind a READ_RESP, and the inbound mailbox must receive it.
-12. Flush before the last delivered report (``FLUSH_AFTER_REPORTS`` 0). A sends a DOORBELL and an IDLE after it, and retrains before the report has crossed to its core. A's flush moves the send pointer back to the delivered doorbell, which would leave again after training while its first copy is still on its way to B. In the bench this side retrains one to eight link cycles after each DOORBELL, and the far mailbox must receive every doorbell once.
-13. Packet lost at a far side already down (``FAR_DOWN_LOSS`` 0). This case turns off the allowance of rule 16, not a fix. A sends a WRITE and an IDLE after it, so it takes the WRITE as sent. B retrains before the IDLE arrives and drops the WRITE from its parser. Neither side counts the WRITE. No port shows the loss, so the bench can only compare the far memory with the writes sent, which it does after each retrain of the far side.
+9. Doorbell leaving the queue when taken (``KEEP_DOORBELLS`` 0). A takes a doorbell into its TX FIFO, which frees the queue entry, and sends the DOORBELL. A retrains before the next link cycle, so the flit after the DOORBELL is TRAIN and B will discard it. The doorbell is then neither queued nor on its way. The bench's mailbox run retrains with a DOORBELL waiting in the TX FIFO behind writes without credits, and takes the link down by a READ header from the far side at 24 offsets after a doorbell credit, so that at some offsets the block's TRAIN follows the DOORBELL. Each doorbell must reach the far mailbox exactly once, and MBOX_OUT_STATUS must count it as queued until then (run linkdown-1).
+10. WRITE followed by TRAIN not counted (``COUNT_TAIL_WRITES`` 0). A sends a WRITE and retrains just after its last data flit. It counts nothing, since the WRITE left whole, and B discards the WRITE when the unlocked TRAIN arrives behind it. The WRITE is neither applied nor counted. The bench's epoch run takes the link down by a READ header from the far side at five offsets while 40 writes stream, and the writes answered OKAY must equal those applied at the far die plus the rise of DROPPED_WRITES (run linkdown-1).
+11. RX FIFO discarded by the flush (``DRAIN_DOORBELLS`` 0). A sends a DOORBELL and an IDLE after it, so the doorbell is delivered. B commits the DOORBELL to its RX FIFO, and A's report frees the queue entry. B retrains before its dispatcher pops the DOORBELL, and B's flush discards it. The bench's mailbox run sends one to three DOORBELLs from the far side directly ahead of a READ header, and each must reach the inbound mailbox (run linkdown-1). No case aims at a DOORBELL behind a READ_RESP.
+12. Flush before the last delivered report (``FLUSH_AFTER_REPORTS`` 0). A sends a DOORBELL and an IDLE after it, and retrains before the report has crossed to its core. A's flush moves the send pointer back to the delivered doorbell, which would leave again after training while its first copy is still on its way to B. No bench case aims at it directly. The mailbox run's offsets after a doorbell credit include link downs a few link cycles after a delivered DOORBELL, and each doorbell must reach the far mailbox exactly once.
+13. Packet lost at a far side already down (``FAR_DOWN_LOSS`` 0). This case turns off the allowance of rule 16, not a fix. A sends a WRITE and an IDLE after it, so it takes the WRITE as sent. B retrains before the IDLE arrives and drops the WRITE from its parser. Neither side counts the WRITE. No port shows the loss, and no bench case aims at it. The interface states it (Link down).
 
 Tag tracker
 -----------
