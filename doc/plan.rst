@@ -876,7 +876,7 @@ A commit of the old session must reach its reader's pointer before ``flush_reque
 * ``write_settled`` rises one writer cycle after the acknowledge of the last word comes out of its synchronizer, and the reader took that word into ``commit_seen`` at the edge that sent the acknowledge. When either report is seen in the link domain, every commit of the session is therefore in the reader's ``commit_seen``.
 * The parser commits only while ``rx_enable`` is high, and ``rx_stopped`` requires it low. The packetizer writes nothing while ``flush_request`` is high, and ``request_flushed`` requires a cycle without a write. No commit follows either report.
 * TX: FLUSH begins after the reports, and ``tx_drained`` requires ``read_pointer`` to equal ``commit_seen``, so the reader discards every committed flit before TRAIN.
-* RX: the dispatcher drains the RX FIFO while ``flush_request`` is high, and ``dispatch_flushed`` is high only while the FIFO is empty and no popped flit is in its register, so it falls again when a late commit shows more flits. ``rx_stopped`` is seen in the link domain at least four cycles after the final commit reaches ``commit_seen``, while ``dispatch_flushed`` falls two core cycles after it. FLUSH ends only when ``core_flushed`` is seen high at least four link cycles after the reports, so every flit of the session has been popped before ``flush_request`` falls.
+* RX: the dispatcher drains the RX FIFO while ``flush_request`` is high, and ``dispatch_flushed`` is high only while the FIFO is empty and no popped flit is in its register, so it falls again when a late commit shows more flits. ``rx_stopped`` is seen in the link domain at least four cycles after the final commit reaches ``commit_seen``, while ``core_flushed`` falls two core cycles after it. FLUSH ends only when ``core_flushed`` is seen high at least four link cycles after the reports, so every flit of the session has been popped before ``flush_request`` falls.
 
 A report waits at most L plus three writer cycles after the last commit, so FLUSH begins at most about 14 ns later than with the Gray pointer. The settle count stays at four link cycles. What it still covers are the freed-credit and grant counts, which stop before ``core_flushed`` rises and cross in at most d + 3 Tl = 4.15 ns, while FLUSH begins at least 2 Tc + 2 Tl = 3.78 ns after the last pop and lasts at least four link cycles more.
 
