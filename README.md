@@ -135,7 +135,7 @@ Closed: the specification (doc/), both Murphi models (`make model`, the link mod
 
 Open:
 
-- The 1.25 GHz grade is not signed off: setup at SS misses by 3.6 ps on the tag tracker's head pick, which calls for an RTL change, and the `core_clk` shift leg at SS is 5.8 ps from release 2.0's against a 5 ps bar (see 1.25 GHz grade). The flow constraints' clocked port paths differ from the mode constraints' by up to 9 ps, with the flow the looser, since its clock muxes have free selects and its port delays follow each leg's mean arrival (run grade-bounds-1); the scan inputs in shift read 14 ps more hold slack in the flow than in signoff.
+- The 1.25 GHz grade is not signed off: setup at SS misses by 3.6 ps on the tag tracker's head pick, which calls for an RTL change, and the `core_clk` shift leg at SS is 5.8 ps from release 2.0's against a 5 ps bar (see 1.25 GHz grade). Its layout is grade-4's, built from release 2.0's RTL, and the mended RTL has not been laid out at 800 ps. The flow constraints' clocked port paths differ from the mode constraints' by up to 9 ps, with the flow the looser, since its clock muxes have free selects and its port delays follow each leg's mean arrival (run grade-bounds-1); the scan inputs in shift read 14 ps more hold slack in the flow than in signoff.
 - The bench's far-die link-down inputs are recorded at the calls that move them, not by watching the far die, and that part of the edge check was seen only to pass. `quiesce` cannot see the block's TX FIFO, so its drain relies on the stream being continuous while a backlog exists (run grade-bench-2).
 - Release 2.0's `core_clk` functional leg is 8.7 ps later than release 1.2's at SS (267.3 against 258.6 ps), more than the 5 ps that a chip balanced to release 1.2 allows, and the mended layout's is 1.7 ps later again. Every leg and mean arrival of the mended layout is within 3 ps of release 2.0's (run signoff-9). No flow change to pull the functional leg back to release 1.2's was tried, and the integration notes give the figures for the chip's balance.
 - Hold at SS in shift is +4.7 ps (`scan_in[12]`) and at FF +7.5 ps, the thinnest margins of the layout (run signoff-9).
@@ -147,6 +147,8 @@ Open:
 - A `link_rst_n` or `rx_rst_n` during a flush may lose the count of the writes discarded in the last few nanoseconds before it, in every revision (Sabie-C2C interface, Resets). In the bench's `rx_rst_n` sweep through a flush of back-to-back writes, one write went uncounted at 25 of 61 offsets (release 1.2). In the same way a `link_rst_n` or `rx_rst_n` less than 6 ns after a DOORBELL's next flit can send that doorbell twice; no test provokes it.
 - The hand-off SDCs end with a short section that OpenSTA needs to time every endpoint: clocked delays on the held ports and, in shift, the clock gates' test enables held at 0, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. The project's own mode constraints do not have these lines, so OpenSTA leaves endpoints unconstrained with them, while signoff times them.
 - The kit's Liberty has no decap cell, so power and IR leave out the decap's leakage and charge.
+- `make check-scan-enable` reads the flow's own extraction, whose SS and FF files are equal, not signoff's parasitics, and it times only the SE pins and the OCC scan mux selects; other loads of `scan_en`, such as the OCC trigger's clear, are not listed. A search from the `scan_en` port did not end in 30 minutes, so the check searches into the expected endpoints instead.
+- A bench variant that enters test mode with the link up fired `response_word_stable` in shift on release 2.0 and on the first mend; after the word-stable checks learned to skip shift edges it was not run again.
 - Noted and not acted on: the DRC deck runs on sampled windows, as signoff samples them; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck; the flow's SS and FF SPEF files are equal, since its extraction has one rule set (signoff extracts its own); one mutant of the clock gate wrapper survives (29 of 30 caught).
 
 RTL freeze is declared again at commit 4dcffc0, the mended RTL, with the design review's link-down cases (L-1 to L-5) and run linkdown-1 as its reason. The outline stays frozen at a die of 95.968 um by 153.548 um (die_area_um2 14,735.7) and a core of 93.960 um by 151.470 um, with release 1.2's pins, derived in doc/plan.rst. The revision 2 patches and the ECO configuration belonged to the release 1.1 base and are no longer at the head. The metal-only ECO stage and `make revision-trial` stay for revisions of the mended base, and no ECO script or patch of release 2.0 is left that the new layout no longer needs. Later changes need a reason from a report, a review or a failing test.
