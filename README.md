@@ -131,7 +131,7 @@ Figures that moved against release 2.0 (signoff-7): setup at SS +1.5 to +16.2 ps
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`, the link model with the doorbell queue and the cut-off WRITE), the reference model, the revision 3 RTL with the link-down mend at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench with the link-down cases (run linkdown-1), the crossing tests (run flush-2), the constraints of every mode, the flow from synthesis to GDS, the timing models, the link-down mend's sign-off (runs signoff-8 and signoff-9), release 2.0 (signoff-7 and release-2.0), and for the grade the bench's reset guard (run grade-bench-2), the flush test at both core periods (runs flush-1 and flush-2) and the flow constraints at the held ports (run grade-bounds-1). `tb/pending` holds only the 1.25 GHz grade's open items. On a clean clone with an empty HOME, `make ci` passed at commit d41fc0d in 19 minutes on five cores beside the sign-off run, and at b5895ad before it. Besides the base's checks `make ci` runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note, and it runs the crossing tests and the faults on the mended RTL.
+Closed: the specification (doc/), both Murphi models (`make model`, the link model with the doorbell queue and the cut-off WRITE), the reference model, the revision 3 RTL with the link-down mend at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench with the link-down cases (run linkdown-1), the crossing tests (run flush-2), the constraints of every mode, the flow from synthesis to GDS, the timing models, the link-down mend's sign-off (runs signoff-8 and signoff-9), release 2.0 (signoff-7 and release-2.0), and for the grade the bench's reset guard (run grade-bench-2), the flush test at both core periods (runs flush-1 and flush-2) and the flow constraints at the held ports (run grade-bounds-1). `tb/pending` holds only the 1.25 GHz grade's open items. On a clean clone with an empty HOME, `make ci` passed at commit 8934e18 in 20 minutes on ten cores (later commits change documents only), and at d41fc0d in 19 minutes on five cores beside the sign-off run. Besides the base's checks `make ci` runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note, and it runs the crossing tests and the faults on the mended RTL.
 
 Open:
 
