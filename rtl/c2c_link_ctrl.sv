@@ -16,6 +16,7 @@ module c2c_link_ctrl (
 
   input  logic       link_clk,
   input  logic       link_rst_n,
+  input  logic       link_total_rst_n,
   input  logic       train_sent,
   input  logic       tx_drained,
   input  logic       flushed_write,
@@ -30,6 +31,7 @@ module c2c_link_ctrl (
 
   input  logic       rx_clk,
   input  logic       rx_rst_n,
+  input  logic       rx_total_rst_n,
   input  logic       locked,
   input  logic       lock_lost,
   input  logic       far_locked,
@@ -123,12 +125,6 @@ module c2c_link_ctrl (
       grant_count <= 8'd0;
       grant_gray <= 8'd0;
       doorbell_credit_total <= 8'd0;
-      error_binary <= 8'd0;
-      error_seen <= 8'd0;
-      flushed_binary <= 8'd0;
-      flushed_seen <= 8'd0;
-      delivered_binary <= 8'd0;
-      delivered_seen <= 8'd0;
     end else begin
       flush_request <= flush_synced;
       link_active <= up_synced & ~flush_synced;
@@ -138,12 +134,6 @@ module c2c_link_ctrl (
       grant_count <= grant_count_next;
       grant_gray <= to_gray(grant_count_next);
       doorbell_credit_total <= from_gray(doorbell_gray_synced);
-      error_binary <= from_gray(error_gray_synced);
-      error_seen <= error_binary;
-      flushed_binary <= from_gray(flushed_gray_synced);
-      flushed_seen <= flushed_binary;
-      delivered_binary <= from_gray(delivered_gray_synced);
-      delivered_seen <= delivered_binary;
     end
   end
 
@@ -159,12 +149,26 @@ module c2c_link_ctrl (
     !$past(core_rst_n) || ($countones(grant_gray ^ $past(grant_gray)) <= 1))
     else $error("grant Gray count changed more than one bit");
 
-  // the totals are cleared by the core reset alone and do not step back when a link-side reset clears their counters
+  // Error, dropped write and delivered doorbell reports are counted from end to end under core_rst_n
+  // alone. A link_rst_n or rx_rst_n then cannot clear a report that the link or rx domain has taken
+  // before the core has it.
   always_ff @(posedge core_clk) begin
     if (!core_total_rst_n) begin
+      error_binary <= 8'd0;
+      error_seen <= 8'd0;
+      flushed_binary <= 8'd0;
+      flushed_seen <= 8'd0;
+      delivered_binary <= 8'd0;
+      delivered_seen <= 8'd0;
       rx_proto_error_total <= 8'd0;
       tx_flushed_write_total <= 8'd0;
-    end else if (core_rst_n) begin
+    end else begin
+      error_binary <= from_gray(error_gray_synced);
+      error_seen <= error_binary;
+      flushed_binary <= from_gray(flushed_gray_synced);
+      flushed_seen <= flushed_binary;
+      delivered_binary <= from_gray(delivered_gray_synced);
+      delivered_seen <= delivered_binary;
       rx_proto_error_total <= rx_proto_error_total + error_binary - error_seen;
       tx_flushed_write_total <= tx_flushed_write_total + flushed_binary - flushed_seen;
     end
@@ -243,10 +247,6 @@ module c2c_link_ctrl (
       pop_total <= 8'd0;
       grant_total <= 8'd0;
       far_credit_total <= 8'd0;
-      flushed_count <= 8'd0;
-      flushed_gray <= 8'd0;
-      delivered_count <= 8'd0;
-      delivered_gray <= 8'd0;
     end else begin
       state <= state_next;
       flush_level <= (state_next == DOWN) || (state_next == FLUSH);
@@ -266,6 +266,17 @@ module c2c_link_ctrl (
       pop_total <= from_gray(pop_gray_synced);
       grant_total <= from_gray(grant_gray_synced);
       far_credit_total <= from_gray(flit_gray_synced);
+    end
+  end
+
+  // report counts
+  always_ff @(posedge link_clk) begin
+    if (!link_total_rst_n) begin
+      flushed_count <= 8'd0;
+      flushed_gray <= 8'd0;
+      delivered_count <= 8'd0;
+      delivered_gray <= 8'd0;
+    end else begin
       flushed_count <= flushed_count_next;
       flushed_gray <= to_gray(flushed_count_next);
       delivered_count <= delivered_count_next;
@@ -273,12 +284,12 @@ module c2c_link_ctrl (
     end
   end
 
-  flushed_gray_step: assert property (@(posedge link_clk) disable iff (!link_rst_n)
-    !$past(link_rst_n) || ($countones(flushed_gray ^ $past(flushed_gray)) <= 1))
+  flushed_gray_step: assert property (@(posedge link_clk) disable iff (!link_total_rst_n)
+    !$past(link_total_rst_n) || ($countones(flushed_gray ^ $past(flushed_gray)) <= 1))
     else $error("flushed write Gray count changed more than one bit");
 
-  delivered_gray_step: assert property (@(posedge link_clk) disable iff (!link_rst_n)
-    !$past(link_rst_n) || ($countones(delivered_gray ^ $past(delivered_gray)) <= 1))
+  delivered_gray_step: assert property (@(posedge link_clk) disable iff (!link_total_rst_n)
+    !$past(link_total_rst_n) || ($countones(delivered_gray ^ $past(delivered_gray)) <= 1))
     else $error("delivered doorbell Gray count changed more than one bit");
 
   assign session_up = state == UP;
@@ -310,8 +321,6 @@ module c2c_link_ctrl (
       flit_gray <= 8'd0;
       doorbell_follow <= 8'd0;
       doorbell_gray <= 8'd0;
-      error_count <= 8'd0;
-      error_gray <= 8'd0;
     end else begin
       rx_down <= rx_enable & (rx_down | down_event | lock_lost);
       rx_stopped <= ~rx_enable & rx_fifo_settled & (flit_follow == received_flit_credits) & (doorbell_follow == received_doorbell_credits);
@@ -319,6 +328,14 @@ module c2c_link_ctrl (
       flit_gray <= to_gray(flit_follow_next);
       doorbell_follow <= doorbell_follow_next;
       doorbell_gray <= to_gray(doorbell_follow_next);
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_total_rst_n) begin
+      error_count <= 8'd0;
+      error_gray <= 8'd0;
+    end else begin
       error_count <= error_count_next;
       error_gray <= to_gray(error_count_next);
     end
@@ -332,8 +349,8 @@ module c2c_link_ctrl (
     !$past(rx_rst_n) || ($countones(doorbell_gray ^ $past(doorbell_gray)) <= 1))
     else $error("doorbell credit Gray count changed more than one bit");
 
-  error_gray_step: assert property (@(posedge rx_clk) disable iff (!rx_rst_n)
-    !$past(rx_rst_n) || ($countones(error_gray ^ $past(error_gray)) <= 1))
+  error_gray_step: assert property (@(posedge rx_clk) disable iff (!rx_total_rst_n)
+    !$past(rx_total_rst_n) || ($countones(error_gray ^ $past(error_gray)) <= 1))
     else $error("protocol error Gray count changed more than one bit");
 
 endmodule

@@ -71,8 +71,7 @@ module c2c_tx_link (
 
   // The far side keeps a packet only if the flit after its last one is not an unlocked TRAIN, so a
   // packet whose last flit leaves in the cycle before the link goes down counts as cut off. Such a
-  // WRITE is counted in FLUSH, where link control is out of reset also after an rx_rst_n alone, and
-  // in a cycle without a discarded WRITE.
+  // WRITE is counted in FLUSH, in a cycle without a discarded WRITE.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= 3'd0;

@@ -105,6 +105,8 @@ module sabie_c2c #(
 
   // reset synchronizers
   logic reset_core_core_n;
+  logic reset_core_link_n;
+  logic reset_core_rx_n;
   logic reset_transmit_core_n;
   logic reset_transmit_link_n;
   logic reset_receive_rx_n;
@@ -121,6 +123,20 @@ module sabie_c2c #(
     .arst_n(core_rst_n),
     .test_mode(test_mode),
     .rst_n(reset_core_core_n)
+  );
+
+  c2c_reset_sync u_reset_core_link (
+    .clk(link_clock),
+    .arst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n(reset_core_link_n)
+  );
+
+  c2c_reset_sync u_reset_core_rx (
+    .clk(rx_clock),
+    .arst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n(reset_core_rx_n)
   );
 
   c2c_reset_sync u_reset_transmit_core (
@@ -668,6 +684,7 @@ module sabie_c2c #(
     .doorbells_delivered(doorbells_delivered),
     .link_clk(link_clock),
     .link_rst_n(reset_link_link_n),
+    .link_total_rst_n(reset_core_link_n),
     .train_sent(train_sent),
     .tx_drained(tx_drained),
     .flushed_write(flushed_write),
@@ -681,6 +698,7 @@ module sabie_c2c #(
     .far_credit_total(far_credit_total),
     .rx_clk(rx_clock),
     .rx_rst_n(reset_link_rx_n),
+    .rx_total_rst_n(reset_core_rx_n),
     .locked(locked),
     .lock_lost(lock_lost),
     .far_locked(far_locked),
