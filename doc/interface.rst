@@ -406,15 +406,11 @@ Each domain has its own active-low reset, asserted asynchronously and released o
    * - ``core_rst_n``
      - clears the AXI slave, burst splitter, tag tracker, return buffer state, mailboxes, CSRs and counters; both FIFOs are emptied and the link goes down. AXI ready stays low after release until the edge given under Ready and reset. Outstanding AXI transfers are lost, so the AXI master must be reset with the block. Ring requests answer status 2 meanwhile.
    * - ``link_rst_n``
-     - clears the transmitter and both halves of the TX FIFO; ``phy_tx_data`` holds an unlocked TRAIN marker. The link goes down, with the effects listed under Link down, except that the write packets in the TX FIFO are lost without being counted in DROPPED_WRITES. During a flush it also clears the count of flushed writes, as ``rx_rst_n`` does.
+     - clears the transmitter and both halves of the TX FIFO; ``phy_tx_data`` holds an unlocked TRAIN marker. The link goes down, with the effects listed under Link down, except that the write packets that have not begun to leave the TX FIFO are lost without being counted in DROPPED_WRITES. A WRITE that has begun to leave, or whose last flit is followed directly by the reset's TRAIN marker, is cut off and counted.
    * - ``rx_rst_n``
-     - clears the receiver, the aligner and both halves of the RX FIFO. The link goes down, with the effects listed under Link down. Asserted during a flush, it clears the link domain's count of flushed writes.
+     - clears the receiver, the aligner and both halves of the RX FIFO. The link goes down, with the effects listed under Link down.
    * - ``ring_rst_n``
      - clears the ring node. ``ring_out_valid`` is low in reset. A request in progress is lost without a response, and a CSR write in progress is either done or not done.
-
-A ``link_rst_n`` or ``rx_rst_n`` asserted during a flush clears the link domain's count of flushed writes before it has crossed to the core domain. The writes whose discard from the TX FIFO ends between one link cycle and four core cycles before the reset and the first ``link_clk`` edge after it (under 6 ns in all) may then be missing from DROPPED_WRITES for good. STATUS bit 4 falls with the flush in that case. This is a known limit of every revision.
-
-In the same way, a ``link_rst_n`` or ``rx_rst_n`` asserted less than 6 ns after the flit that follows a DOORBELL has left may clear the report that the DOORBELL was delivered before it reaches the mailbox. That doorbell then leaves once more after the link is up, and the far side receives it twice.
 
 After any reset the link trains again. Each reset is released through a two-flop synchronizer, so a domain's logic leaves reset on the second edge of its clock after the port rises. The first transfer after a reset is handled as described above when it comes at the earliest edge that the logic can take it: an AXI request in the first cycle in which ready is high, a ring word sampled on the third ``ring_clk`` edge after ``ring_rst_n`` rises, and flits sampled from the third ``rx_clk`` edge after ``rx_rst_n`` rises. Registered outputs take their reset values at the first edge of their clock after the reset port falls. At power-up, the core and link domains' outputs take their reset values within three edges of their clocks.
 

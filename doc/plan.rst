@@ -318,7 +318,7 @@ Link sessions
 4. In TRAIN the transmitter sends TRAIN. The locked bit is set once the synchronized aligner lock is high, the core is out of reset and the flush is complete. The parser stores packets from the far side from then on.
 5. The state moves to UP when the receiver is locked, the far locked bit has been seen and at least 16 locked TRAIN flits have been sent. ``link_active`` rises, and the core grants the doorbell credits of its free inbound entries.
 
-Link control, the aligner and the parser are reset by any of ``core_rst_n``, ``link_rst_n`` and ``rx_rst_n``. Both halves of the TX FIFO and the transmitter are reset by either of ``core_rst_n`` and ``link_rst_n``, and both halves of the RX FIFO by either of ``core_rst_n`` and ``rx_rst_n``. Each combination is asserted asynchronously into a reset synchronizer on each clock that it reaches (section Resets below). The two halves of the CSR handshake are reset by either of ``core_rst_n`` and ``ring_rst_n`` in the same way. The rest of the core domain is reset by ``core_rst_n`` alone.
+Link control, the aligner and the parser are reset by any of ``core_rst_n``, ``link_rst_n`` and ``rx_rst_n``, except link control's report counts (delivered doorbells, dropped writes and protocol errors), which ``core_rst_n`` alone resets. Both halves of the TX FIFO and the transmitter are reset by either of ``core_rst_n`` and ``link_rst_n``, and both halves of the RX FIFO by either of ``core_rst_n`` and ``rx_rst_n``. Each combination is asserted asynchronously into a reset synchronizer on each clock that it reaches (section Resets below). The two halves of the CSR handshake are reset by either of ``core_rst_n`` and ``ring_rst_n`` in the same way. The rest of the core domain is reset by ``core_rst_n`` alone.
 
 Credit paths
 ~~~~~~~~~~~~
@@ -798,6 +798,10 @@ Signals between the link units
      - link
      - tx_link to link_ctrl
      - 16 locked TRAIN flits sent in this TRAIN state, TX FIFO empty outside a packet, a pulse per WRITE packet discarded or cut off, and a pulse per DOORBELL that left whole and was followed by a flit other than TRAIN
+   * - ``reset_cut_write``
+     - link
+     - tx_link to link_ctrl
+     - high at the first edge of a transmitter reset that cuts off a WRITE
    * - ``pop_total[7:0]``, ``grant_total[7:0]``, ``far_credit_total[7:0]``
      - link
      - link_ctrl to tx_link
@@ -860,13 +864,19 @@ Resets
    * - ``u_link_ctrl`` ``core_total_rst_n``
      - ``core_rst_n`` alone
      - core_clk
+   * - ``u_link_ctrl`` ``link_total_rst_n``
+     - ``core_rst_n`` alone
+     - link_clk
+   * - ``u_link_ctrl`` ``rx_total_rst_n``
+     - ``core_rst_n`` alone
+     - rx_clk
 
 The transmitter shares the reset of the TX FIFO rather than that of link control. A reset of ``rx_rst_n`` alone then leaves the TX FIFO and the transmitter's framing of it intact, and the WRITE packets in it are discarded and counted in the flush.
 
 Link control as built
 ~~~~~~~~~~~~~~~~~~~~~
 
-``c2c_link_ctrl`` is one module with a part in each of the three domains. Every level crosses through ``c2c_sync`` and every count as a Gray counter whose two ends share a reset. The link part leaves DOWN when ``core_flushed`` and ``rx_stopped`` are both seen high, but only after each was seen low since the previous FLUSH ended, so a report from the last session is never taken. ``core_flushed`` must therefore fall once ``flush_request`` has fallen. For the same reason a down cause in TRAIN waits until both reports have been seen low, and the causes are levels that stay until the link goes down. FLUSH lasts at least four link cycles and until ``tx_drained``, and it ends only while ``core_flushed`` is seen high. The rx part reports ``rx_stopped`` once ``rx_enable`` is low, the RX FIFO's ``write_settled`` is high and both received credit counters have caught up with their totals, so that no commit or credit of the last session is still crossing when the next starts. In the core, ``core_flushed`` includes the TX FIFO's ``write_settled`` for the same reason.
+``c2c_link_ctrl`` is one module with a part in each of the three domains. Every level crosses through ``c2c_sync`` and every count as a Gray counter whose two ends share a reset. The credit counts are reset with their session. The report counts, ``delivered_gray``, ``flushed_gray`` and ``error_gray``, are reset at both ends by ``core_rst_n`` alone, so a report that the link or rx domain has taken reaches the core whatever ``link_rst_n`` and ``rx_rst_n`` do afterwards. The link part leaves DOWN when ``core_flushed`` and ``rx_stopped`` are both seen high, but only after each was seen low since the previous FLUSH ended, so a report from the last session is never taken. ``core_flushed`` must therefore fall once ``flush_request`` has fallen. For the same reason a down cause in TRAIN waits until both reports have been seen low, and the causes are levels that stay until the link goes down. FLUSH lasts at least four link cycles and until ``tx_drained``, and it ends only while ``core_flushed`` is seen high. The rx part reports ``rx_stopped`` once ``rx_enable`` is low, the RX FIFO's ``write_settled`` is high and both received credit counters have caught up with their totals, so that no commit or credit of the last session is still crossing when the next starts. In the core, ``core_flushed`` includes the TX FIFO's ``write_settled`` for the same reason.
 
 Flush timing
 ^^^^^^^^^^^^
@@ -881,14 +891,14 @@ A commit of the old session must reach its reader's pointer before ``flush_reque
 A report waits at most L plus three writer cycles after the last commit, so FLUSH begins at most about 14 ns later than with the Gray pointer. The settle count stays at four link cycles. What it still covers are the freed-credit and grant counts, which stop before ``core_flushed`` rises and cross in at most d + 3 Tl = 4.15 ns, while FLUSH begins at least 2 Tc + 2 Tl = 3.78 ns after the last pop and lasts at least four link cycles more.
 
 
-In the core part, ``retrain`` and the ``mailbox_overflow`` level of rx_dispatch set a down request that is held until ``flush_request`` is seen. ``doorbell_credit_total`` is reset with the crossing, and the mailbox takes its value while ``flush_request`` is high as the zero of the next session. ``rx_proto_error_total`` and ``tx_flushed_write_total`` are reset by ``core_rst_n`` alone and only ever count up, so a reset of one link domain does not move DROPPED_WRITES or PROTOCOL_ERRORS back.
+In the core part, ``retrain`` and the ``mailbox_overflow`` level of rx_dispatch set a down request that is held until ``flush_request`` is seen. ``doorbell_credit_total`` is reset with the crossing, and the mailbox takes its value while ``flush_request`` is high as the zero of the next session. ``rx_proto_error_total`` and ``tx_flushed_write_total`` are reset by ``core_rst_n`` alone and only ever count up.
 
 Receiver and transmitter rules as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A TRAIN flit is recognized when all 16 lanes hold the marker or all hold the filler, with all locked bits set or all clear. The aligner checks the group position of TRAIN flits only until ``far_running`` is set, because a data flit may have the same form. The parser frames and stores flits while ``rx_enable`` and ``locked`` are high, and takes credits only from IDLE and packet headers. An unlocked TRAIN flit at a header position is a down event once the far locked bit has been seen, whether or not the far side has left training yet. This is the rule of the link model, and a far side that goes down before leaving training would otherwise be sent IDLE forever while it waits for TRAIN.
 
-When the link goes down inside a packet, the transmitter keeps its position in that packet, and in FLUSH it discards the rest of the packet before any other flit. A WRITE packet that was cut off this way is counted once in DROPPED_WRITES, as are the WRITE packets discarded whole. The far side discards a packet whose last flit is followed directly by the unlocked TRAIN, so the transmitter counts a WRITE whose last flit left in the last cycle of UP as cut off too. It pulses ``flushed_write`` for it in FLUSH, where link control is out of reset also after an ``rx_rst_n`` alone, in a cycle without a discarded WRITE. It reports a DOORBELL as delivered (``delivered_doorbell``) only when the state is still UP in the cycle after its flit left, so the next flit is not TRAIN. The report crosses to the core as the Gray count ``delivered_gray``, and ``doorbells_delivered`` gives the mailbox the doorbells delivered in each core cycle.
+When the link goes down inside a packet, the transmitter keeps its position in that packet, and in FLUSH it discards the rest of the packet before any other flit. A WRITE packet that was cut off this way is counted once in DROPPED_WRITES, as are the WRITE packets discarded whole. The far side discards a packet whose last flit is followed directly by the unlocked TRAIN, so the transmitter counts a WRITE whose last flit left in the last cycle of UP as cut off too. It pulses ``flushed_write`` for it in FLUSH, in a cycle without a discarded WRITE. It reports a DOORBELL as delivered (``delivered_doorbell``) only when the state is still UP in the cycle after its flit left, so the next flit is not TRAIN. The report crosses to the core as the Gray count ``delivered_gray``, and ``doorbells_delivered`` gives the mailbox the doorbells delivered in each core cycle. A reset of the transmitter cuts off a WRITE in progress, or one whose last flit has just left, and clears the registers that would count it. The transmitter reports such a WRITE at the reset's first edge (``reset_cut_write``), and link control counts it one edge later, when ``flushed_write`` is already clear, so the count still steps by one at a time.
 
 Request path
 ------------
@@ -1009,7 +1019,11 @@ Each reset port, or combination of ports, passes through one ``c2c_reset_sync`` 
    * - ``u_reset_core_core``
      - ``core_rst_n``
      - core_clk
-     - axi_slave, burst_split, remap, tx_packetizer, rx_dispatch, tag_tracker, mailbox, the CSR registers and counters, ``core_total_rst_n`` of link_ctrl, and the ring node's view of the core domain
+     - axi_slave, burst_split, remap, tx_packetizer, tag_tracker, mailbox, the CSR registers and counters, ``core_total_rst_n`` of link_ctrl, and the ring node's view of the core domain
+   * - ``u_reset_core_link``, ``u_reset_core_rx``
+     - ``core_rst_n``
+     - link_clk, rx_clk
+     - ``link_total_rst_n`` and ``rx_total_rst_n`` of link_ctrl, the report counts
    * - ``u_reset_transmit_core``, ``u_reset_transmit_link``
      - ``core_rst_n``, ``link_rst_n``
      - core_clk, link_clk
@@ -1017,7 +1031,7 @@ Each reset port, or combination of ports, passes through one ``c2c_reset_sync`` 
    * - ``u_reset_receive_rx``, ``u_reset_receive_core``
      - ``core_rst_n``, ``rx_rst_n``
      - rx_clk, core_clk
-     - the write and read sides of ``u_rx_fifo``
+     - the write and read sides of ``u_rx_fifo``, and rx_dispatch on core_clk
    * - ``u_reset_link_core``, ``u_reset_link_link``, ``u_reset_link_rx``
      - ``core_rst_n``, ``link_rst_n``, ``rx_rst_n``
      - core_clk, link_clk, rx_clk

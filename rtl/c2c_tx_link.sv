@@ -9,6 +9,7 @@ module c2c_tx_link (
   output logic         train_sent,
   output logic         tx_drained,
   output logic         flushed_write,
+  output logic         reset_cut_write,
   output logic         delivered_doorbell,
 
   input  logic [7:0]   pop_total,
@@ -100,6 +101,11 @@ module c2c_tx_link (
       end
     end
   end
+
+  // A reset of the transmitter cuts off a WRITE that has begun to leave, and clears the registers that
+  // would count it, so it is reported at the reset's first edge to link control, which counts it
+  // under core_rst_n alone.
+  assign reset_cut_write = ~rst_n & (tail_write | cut_pending | (in_packet & packet_write));
 
   assign tx_drained = txf_read_empty & ~in_packet;
 

@@ -361,6 +361,7 @@ module sabie_c2c #(
   logic         train_sent;
   logic         tx_drained;
   logic         flushed_write;
+  logic         reset_cut_write;
   logic         delivered_doorbell;
   logic [4:0]   doorbells_delivered;
   logic [7:0]   pop_total;
@@ -688,6 +689,7 @@ module sabie_c2c #(
     .train_sent(train_sent),
     .tx_drained(tx_drained),
     .flushed_write(flushed_write),
+    .reset_cut_write(reset_cut_write),
     .delivered_doorbell(delivered_doorbell),
     .session_up(session_up),
     .session_train(session_train),
@@ -730,6 +732,7 @@ module sabie_c2c #(
     .train_sent(train_sent),
     .tx_drained(tx_drained),
     .flushed_write(flushed_write),
+    .reset_cut_write(reset_cut_write),
     .delivered_doorbell(delivered_doorbell),
     .pop_total(pop_total),
     .grant_total(grant_total),
