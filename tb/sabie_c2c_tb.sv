@@ -1899,6 +1899,12 @@ module sabie_c2c_tb;
     quiesce("training");
   endtask
 
+  function automatic string reset_name(bit link);
+    if (link)
+      return "link";
+    return "rx";
+  endfunction
+
   // mailboxes
   task automatic test_mailbox();
     logic [31:0] value;
@@ -2034,6 +2040,7 @@ module sabie_c2c_tb;
     doorbell_behind_writes();
     doorbell_before_error();
     doorbell_credit_before_error();
+    doorbell_delivered_before_reset();
     set_irq(1'b0);
   endtask
 
@@ -2175,6 +2182,73 @@ module sabie_c2c_tb;
     foreach (sent[i])
       if (u_far.kept_count(sent[i]) > 1)
         board.fail($sformatf("doorbell credits before a READ header: DOORBELL %h reached the far die %0d times", sent[i], u_far.kept_count(sent[i])));
+  endtask
+
+  // a DOORBELL kept by the far die, then a link or rx reset a swept time after the edge that launches
+  // the IDLE behind it; the doorbell is delivered, so it must never leave again
+  localparam int DELIVERED_OFFSETS = 15;
+  localparam real DELIVERED_STEP_NS = 0.3;
+
+  task automatic doorbell_delivered_before_reset();
+    string what;
+    logic [63:0] doorbell;
+    bit link;
+    real offset;
+    int credit_flits;
+    int waited;
+    realtime launch;
+    wait_until_far_mailbox_empty();
+    u_far.mailbox_pop_enable = 1'b0;
+    for (int i = 0; i < MAILBOX_DEPTH; i++)
+      doorbell_out(next_doorbell());
+    for (int i = 0; i < 2000 && u_far.mailbox.size() < MAILBOX_DEPTH; i++)
+      @(posedge link_clk);
+    for (int trial = 0; trial < 2 * DELIVERED_OFFSETS; trial++) begin
+      link = trial < DELIVERED_OFFSETS;
+      offset = real'(trial % DELIVERED_OFFSETS) * DELIVERED_STEP_NS;
+      what = $sformatf("%s reset %0.2f ns after the IDLE behind a DOORBELL", reset_name(link), offset);
+      spend_doorbell_credits(what);
+      doorbell = next_doorbell();
+      doorbell_out(doorbell);
+      csr_expect(CSR_MBOX_OUT_STATUS, 32'h1F1F, 32'h0001, {what, ": one doorbell queued without a credit"});
+
+      // one entry popped at the far die, so one credit comes back
+      far_clear_of_edges();
+      u_far.pop_mailbox_entry();
+      waited = 0;
+      do begin
+        @(posedge link_clk);
+        #0.001;
+        waited++;
+      end while (!(phy_tx_data[3:0] == KIND_DOORBELL && phy_tx_data[127:64] == doorbell) && waited < 400);
+      board.checks++;
+      if (waited == 400) begin
+        board.fail($sformatf("%s: the DOORBELL never left after the far die returned a credit", what));
+        break;
+      end
+
+      // reset after the launch of the next flit
+      launch = link_edge + link_period;
+      #(launch + offset - $realtime);
+      clear_of_edges();
+      board.checks++;
+      if (phy_tx_data[3:0] != KIND_IDLE)
+        board.fail($sformatf("%s: the flit after the DOORBELL is %h, not an IDLE", what, phy_tx_data));
+      pulse_resets(1'b0, link, !link, 1'b0, 16.0);
+      wait_link_up(what);
+
+      // one more pop, whose credit would send a doorbell still queued
+      credit_flits = u_far.doorbell_credit_flits;
+      far_clear_of_edges();
+      u_far.pop_mailbox_entry();
+      for (int i = 0; i < 100 && u_far.doorbell_credit_flits == credit_flits; i++)
+        @(posedge rx_clk);
+      link_cycles(40);
+      expect_kept_once(doorbell, what);
+      csr_expect(CSR_MBOX_OUT_STATUS, 32'h1F1F, 32'h0100, {what, ": nothing queued and one credit"});
+    end
+    wait_until_far_mailbox_empty();
+    quiesce("doorbells delivered before a link or rx reset");
   endtask
 
   // DOORBELL packets of the far die directly ahead of a READ header, which takes the link down; up to
