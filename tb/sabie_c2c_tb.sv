@@ -2356,6 +2356,7 @@ module sabie_c2c_tb;
     random_traffic(80, 40, 16, 1'b1);
     quiesce("epoch");
     writes_at_error();
+    writes_at_rx_reset();
   endtask
 
   // a READ header from the far die while 40 writes stream out, at five link cycles after a WRITE
@@ -2416,6 +2417,75 @@ module sabie_c2c_tb;
     if (u_far.whole_writes_cut == whole_cuts)
       board.fail("READ header after a WRITE header: no offset put the unlocked TRAIN directly behind the fifth flit of a WRITE");
     quiesce("writes at a protocol error");
+  endtask
+
+  // 15 writes in the TX FIFO at a CSR retrain, and an rx reset a swept time after the down is seen on
+  // phy_tx_data. The flush discards the writes one every five link cycles, from about 10 ns to 80 ns
+  // after the down, so the offsets fall between discards at every stage of it.
+  localparam int FLUSH_RESET_OFFSETS = 16;
+  localparam real FLUSH_RESET_FIRST_NS = 12.0;
+  localparam real FLUSH_RESET_STEP_NS = 4.3;
+
+  task automatic writes_at_rx_reset();
+    string what;
+    logic [31:0] value;
+    real offset;
+    realtime down_at;
+    int okay;
+    int sent;
+    int cuts;
+    int headers;
+    bit marker;
+    bit locked;
+    for (int trial = 0; trial < FLUSH_RESET_OFFSETS; trial++) begin
+      offset = FLUSH_RESET_FIRST_NS + real'(trial) * FLUSH_RESET_STEP_NS;
+      what = $sformatf("rx reset %0.1f ns after a retrain with writes in the TX FIFO", offset);
+      drop_region++;
+      okay = u_axi.b_okay;
+      headers = u_far.write_headers;
+      cuts = u_far.whole_writes_cut;
+      u_far.pop_enable = 1'b0;
+      for (int i = 0; i < 40; i++)
+        write_burst(8'(i % 8), window_address(WINDOW_MAIN, 32'h0200_0000 + 32'(drop_region) * 32'h2000 + 32'(i) * 64), 8'd3, 3'd4, BURST_INCR);
+      wait_axi_idle(what);
+      link_cycles(20);
+      sent = u_far.write_headers - headers;
+      board.checks++;
+      if (u_axi.b_okay - okay != 40 || sent != 25) begin
+        board.fail($sformatf("%s: %0d of 40 writes answered OKAY and %0d left on 128 credits, expected 40 and 25", what, u_axi.b_okay - okay, sent));
+        u_far.pop_enable = 1'b1;
+        break;
+      end
+      read_counters();
+
+      // the reset follows the first unlocked TRAIN, which may come before the CSR write is answered
+      down_at = 0;
+      fork
+        begin
+          do begin
+            @(posedge link_clk);
+            #0.001;
+          end while (!(is_train(phy_tx_data, marker, locked) && !locked));
+          down_at = link_edge;
+          if (down_at + offset > $realtime)
+            #(down_at + offset - $realtime);
+          pulse_resets(1'b0, 1'b0, 1'b1, 1'b0, 16.0);
+          u_far.pop_enable = 1'b1;
+        end
+        retrain_by_csr();
+      join
+      wait_link_up(what);
+      csr_read(CSR_DROPPED_WRITES, value);
+      board.checks++;
+      if (u_far.whole_writes_cut != cuts)
+        board.fail($sformatf("%s: the far die discarded a whole WRITE cut by the TRAIN", what));
+      else if (int'(value) - counter_writes != 40 - sent)
+        board.fail($sformatf("%s: DROPPED_WRITES rose by %0d, %0d writes answered OKAY never reached the far die",
+                             what, int'(value) - counter_writes, 40 - sent));
+      board.note($sformatf("%s: DROPPED_WRITES rose by %0d", what, int'(value) - counter_writes));
+    end
+    u_far.pop_enable = 1'b1;
+    quiesce("writes at an rx reset in the flush");
   endtask
 
   // background traffic
