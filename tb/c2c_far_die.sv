@@ -39,6 +39,7 @@ module c2c_far_die (
   int inject_kind = -1;
   int inject_behind = -1;
   int behind_count = 1;
+  realtime inject_sampled = 0;
   bit inject_doorbell = 1'b0;
   logic [63:0] inject_value = '0;
   bit expect_dut_unlocked = 1'b0;
@@ -649,6 +650,9 @@ module c2c_far_die (
     if (inject_kind >= 0 && inject_behind < 0) begin
       flit = header_flit(4'(inject_kind), 8'd0, 5'd0);
       inject_kind = -1;
+
+      // the block samples the last lane of this flit one edge after it leaves, behind the skew and flight
+      inject_sampled = $realtime + rx_period * real'(1 + max_skew() + flight);
       return flit;
     end
     if (inject_doorbell) begin

@@ -1839,6 +1839,7 @@ module sabie_c2c_tb;
     end
     expect_counters("bad kinds", 5, 0, 1'b1);
     u_far.new_skew_at_down = 1'b0;
+    error_before_reset();
     drop_episode(DOWN_PROTOCOL_ERROR, 64, "protocol error with a slow write burst");
 
     // six-flit groups never lock
@@ -1904,6 +1905,41 @@ module sabie_c2c_tb;
       return "link";
     return "rx";
   endfunction
+
+  // a WRITE kind from the far die, then a link or rx reset a swept time after the edge that samples its
+  // last lane. A reset before the second rx_clk edge after that one takes the flit out of the aligner
+  // before the header is decided, so the sweep starts just after that edge.
+  localparam int ERROR_RESET_OFFSETS = 8;
+  localparam real ERROR_RESET_FIRST_NS = 2.1;
+  localparam real ERROR_RESET_STEP_NS = 0.5;
+
+  task automatic error_before_reset();
+    string what;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    bit link;
+    real offset;
+    for (int trial = 0; trial < 2 * ERROR_RESET_OFFSETS; trial++) begin
+      link = trial < ERROR_RESET_OFFSETS;
+      offset = ERROR_RESET_FIRST_NS + real'(trial % ERROR_RESET_OFFSETS) * ERROR_RESET_STEP_NS;
+      what = $sformatf("%s reset %0.2f ns after a WRITE kind was sampled", reset_name(link), offset);
+      csr_read(CSR_PROTOCOL_ERRORS, errors_before);
+      disturb();
+      far_clear_of_edges();
+      u_far.inject_sampled = 0;
+      u_far.inject_kind = int'(KIND_WRITE);
+      while (u_far.inject_sampled == 0)
+        @(posedge rx_clk);
+      #(u_far.inject_sampled + offset - $realtime);
+      pulse_resets(1'b0, link, !link, 1'b0, 16.0);
+      wait_link_up(what);
+      csr_read(CSR_PROTOCOL_ERRORS, errors_after);
+      board.checks++;
+      if (errors_after != errors_before + 32'd1)
+        board.fail($sformatf("%s: PROTOCOL_ERRORS rose by %0d, expected 1", what, int'(errors_after) - int'(errors_before)));
+      board.note($sformatf("%s: PROTOCOL_ERRORS rose by %0d", what, int'(errors_after) - int'(errors_before)));
+    end
+  endtask
 
   // mailboxes
   task automatic test_mailbox();
