@@ -2755,7 +2755,90 @@ module sabie_c2c_tb;
     drop_episode(DOWN_LINK_RESET, 64, "link reset with a slow write burst");
     drop_episode(DOWN_RX_RESET, 64, "rx reset with a slow write burst");
     drop_sweep(DOWN_LINK_RESET, 0, 60, 1, "link reset after a far retrain");
+    writes_at_link_reset();
     test_mode_reset();
+  endtask
+
+  // link_rst_n while one-line writes stream, at ten successive link cycles and phases after a WRITE
+  // header, so that its first link_clk edge lands twice on each flit of a WRITE and on the cycle after
+  // the last; with the WRITEs back to back, the header of the next one is in that same cycle
+  task automatic writes_at_link_reset();
+    string what;
+    logic [31:0] value;
+    realtime fall;
+    int okay;
+    int applied;
+    int discarded;
+    int headers;
+    int seen;
+    int dropped;
+    int flits;
+    int cut;
+    int covered[6];
+    csr_read(CSR_DROPPED_WRITES, value);
+    dropped = int'(value);
+    for (int step = 0; step < 10; step++) begin
+      what = $sformatf("link reset in a write stream, step %0d", step);
+      okay = u_axi.b_okay;
+      applied = u_far.writes_applied;
+      discarded = u_far.discarded_writes;
+      headers = u_far.write_headers;
+      for (int i = 0; i < 48; i++)
+        write_burst(8'(i % 8), window_address(WINDOW_MAIN, 32'h0016_0000 + 32'(step) * 32'h1000 + 32'(i) * 64), 8'd3, 3'd4, BURST_INCR);
+      wait_axi_idle(what);
+      board.checks++;
+      if (u_axi.b_okay - okay != 48)
+        board.fail($sformatf("%s: %0d of 48 writes answered OKAY with the link up", what, u_axi.b_okay - okay));
+      if (u_far.write_headers - headers > 44) begin
+        board.fail($sformatf("%s: %0d of 48 writes had left at the last B, so none stream at the reset", what, u_far.write_headers - headers));
+        break;
+      end
+
+      // reset at a swept cycle and phase
+      seen = u_far.write_headers;
+      while (u_far.write_headers == seen)
+        @(posedge link_clk);
+      #(real'(step) + 0.08 + 0.084 * real'(step));
+      disturb();
+      clear_of_edges();
+      link_rst_n = 1'b0;
+      fall = $realtime;
+
+      // flits of the last WRITE that the far die took before the reset's TRAIN marker
+      @(posedge link_clk);
+      #0.5;
+      flits = 0;
+      if (u_far.frame_left > 0)
+        flits = 5 - u_far.frame_left;
+      else if (u_far.held && u_far.receiving.kind == KIND_WRITE)
+        flits = 5;
+      covered[flits]++;
+      #(16.0 - ($realtime - fall));
+      clear_of_edges();
+      link_rst_n = 1'b1;
+
+      wait_link_up(what);
+      for (int i = 0; i < 200 && (u_far.committed.size() > 0 || u_far.frame_left > 0 || u_far.held); i++)
+        @(posedge link_clk);
+      csr_read(CSR_DROPPED_WRITES, value);
+      cut = (u_far.write_headers - headers) - (u_far.writes_applied - applied);
+      board.checks++;
+      if (u_far.discarded_writes != discarded)
+        board.fail($sformatf("%s: the far die discarded %0d whole WRITE packets at its own flush, so the count check cannot be made",
+                             what, u_far.discarded_writes - discarded));
+      else if (int'(value) - dropped != cut)
+        board.fail($sformatf("%s, %0d flits of a WRITE left: the far die saw %0d WRITE headers and applied %0d, but DROPPED_WRITES rose by %0d",
+                             what, flits, u_far.write_headers - headers, u_far.writes_applied - applied, int'(value) - dropped));
+      board.note($sformatf("%s: %0d flits of the last WRITE left, %0d WRITEs cut off, %0d lost in the TX FIFO",
+                           what, flits, cut, 48 - (u_far.write_headers - headers)));
+      dropped = int'(value);
+    end
+
+    board.checks++;
+    for (int k = 1; k <= 5; k++)
+      if (covered[k] == 0)
+        board.fail($sformatf("link reset in a write stream: no step put the reset's first link_clk edge behind %0d flits of a WRITE", k));
+    quiesce("writes at a link reset");
   endtask
 
   // a core reset that the rx domain sees at one scan_clk edge, the capture trigger, while the link
