@@ -1179,8 +1179,10 @@ module sabie_c2c_tb;
   endtask
 
   // a reset at successive link cycles after the far die retrains, through the flush and the count crossing
-  // A link or rx reset may lose the count of writes discarded just before it, so the reads are compared with
-  // each other and not with the writes held in the TX FIFO.
+  // The writes left in the TX FIFO at the far retrain never reach the far die, and an rx reset must count each
+  // of them. A link reset loses those that had not begun to leave, so its count may fall short of them, but not
+  // of the writes cut off on phy_tx_data. A core reset clears the counter, and its reads are only compared with
+  // each other.
   task automatic drop_sweep(int cause, int first, int last, int step, string name);
     string what;
     logic [31:0] status;
@@ -1188,14 +1190,29 @@ module sabie_c2c_tb;
     realtime first_at;
     int at_link_up;
     realtime up_at;
+    int headers;
+    int stored;
+    int discarded;
+    int missing;
+    int cut_off;
+    int rise;
     for (int offset = first; offset <= last; offset += step) begin
       what = $sformatf("%s at link cycle %0d", name, offset);
+      headers = u_far.write_headers;
+      stored = u_far.writes_applied + u_far.discarded_writes;
       fill_tx_fifo(30);
       read_counters();
       drop_reads_begin();
       disturb();
       far_clear_of_edges();
+      discarded = u_far.discarded_writes;
       u_far.retrain();
+
+      // writes answered OKAY that the far die had not stored when it went down
+      missing = u_far.acknowledged_at_down - (u_far.discarded_writes - discarded);
+      board.checks++;
+      if (missing <= 0)
+        board.fail($sformatf("%s: no write answered OKAY was held in the TX FIFO at the far retrain", what));
       link_cycles(offset);
       #(real'(random.range(5, 95)) / 100.0);
       pulse_resets(cause == DOWN_CORE_RESET, cause == DOWN_LINK_RESET, cause == DOWN_RX_RESET, 1'b0, 16.0);
@@ -1208,7 +1225,17 @@ module sabie_c2c_tb;
       read_drop_status(status);
       read_drop_count(at_link_up, up_at);
       check_drop_reads(what, $sformatf("%0d at link up at %t", at_link_up, up_at), at_link_up);
-      board.note($sformatf("%s: DROPPED_WRITES %0d, was %0d", what, at_link_up, counter_writes));
+
+      // WRITE headers that the far die saw and did not store were cut off
+      cut_off = (u_far.write_headers - headers) - (u_far.writes_applied + u_far.discarded_writes - stored);
+      rise = at_link_up - counter_writes;
+      board.checks++;
+      if (cause == DOWN_RX_RESET && rise != missing)
+        board.fail($sformatf("%s: DROPPED_WRITES rose by %0d, %0d writes answered OKAY never reached the far die", what, rise, missing));
+      if (cause == DOWN_LINK_RESET && (rise > missing || rise < cut_off))
+        board.fail($sformatf("%s: DROPPED_WRITES rose by %0d, expected %0d to %0d (%0d writes answered OKAY never reached the far die, %0d of them cut off)",
+                             what, rise, cut_off, missing, missing, cut_off));
+      board.note($sformatf("%s: DROPPED_WRITES %0d, was %0d, %0d writes missing, %0d cut off", what, at_link_up, counter_writes, missing, cut_off));
     end
     quiesce(name);
   endtask
