@@ -381,7 +381,7 @@ The first pass at the grade ended with two faults that its records traced, neith
 Link-down mend
 --------------
 
-Release 2.0 lost doorbells and one kind of WRITE at a link down without trace, and two checks were weaker than the project claimed. The faults were worked through against the RTL and the interface before the mend, and the mend keeps revision 3's outline, pins and ID. Each fault is a case below (L-1 to L-7), and so is each fault that the mend itself met (L-8 to L-11).
+Release 2.0 lost doorbells and one kind of WRITE at a link down without trace, and two checks were weaker than the project claimed. The faults were worked through against the RTL and the interface before the mend, and the mend keeps revision 3's outline, pins and ID. Each fault is a case below (L-1 to L-7), and so is each fault that the mend itself met (L-8 to L-11). L-12 to L-16 are reports that a ``link_rst_n`` or ``rx_rst_n`` cleared or misjudged before the core had them, worked through against the mended RTL after its first sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -447,5 +447,29 @@ Release 2.0 lost doorbells and one kind of WRITE at a link down without trace, a
      - minor
      - The ring master leaves the node's output unjudged during that session, as the first session does for ``phy_tx_data``.
      - runs signoff-8 and signoff-9
+   * - L-12
+     - The delivered report crossed as ``delivered_count`` and ``delivered_gray`` on link_clk and ``delivered_binary`` and ``delivered_seen`` on core_clk, all reset by any of ``core_rst_n``, ``link_rst_n`` and ``rx_rst_n``. A ``link_rst_n`` or ``rx_rst_n`` up to about 3.6 ns after the edge that launches the IDLE behind a DOORBELL cleared the report before the mailbox took it, and the doorbell left again once the link was up, so the far mailbox held it twice.
+     - serious
+     - The report counts are reset at both ends by ``core_rst_n`` alone, through ``u_reset_core_link``, ``u_reset_core_rx`` and ``core_total_rst_n`` (plan, Link control as built).
+     - bench, mailbox run: a link or rx reset 0 to 4.2 ns after the IDLE behind a DOORBELL, 30 trials
+   * - L-13
+     - ``flushed_count`` and its core copies had the same resets. An ``rx_rst_n`` in a flush of 15 WRITEs cleared the count of the writes discarded in the last nanoseconds before it, and DROPPED_WRITES rose by 14 or 13.
+     - serious
+     - as L-12
+     - bench, epoch run: ``rx_rst_n`` at 16 offsets through a flush of 15 WRITEs; reset_mix run: the ``rx_rst_n`` sweep after a far retrain holds DROPPED_WRITES to the writes that never reached the far die
+   * - L-14
+     - ``error_count`` on rx_clk and its core copies had the same resets, so a ``link_rst_n`` or ``rx_rst_n`` 2 to 5.75 ns after a protocol error was received lost it from PROTOCOL_ERRORS.
+     - moderate
+     - as L-12
+     - bench, training run: a WRITE kind from the far die, then a link or rx reset at 8 offsets each
+   * - L-15
+     - A ``link_rst_n`` that reaches the transmitter while a WRITE is leaving, or in the cycle after its last flit, puts the reset's unlocked TRAIN marker directly behind it, so the far side discards the WRITE. The same reset cleared ``tail_write``, ``cut_pending`` and the packet position, so the WRITE was neither applied nor counted. A WRITE cut off by the link going down and then by a ``link_rst_n`` before FLUSH was lost from ``cut_pending`` in the same way.
+     - serious
+     - The transmitter counts a WRITE as cut off when the flit after its last one is an unlocked TRAIN, or when a reset clears its position, from registers that ``core_rst_n`` alone resets (L-16). ``cut_pending`` is gone. WRITEs that have not begun to leave stay uncounted at a ``link_rst_n``, as the interface states.
+     - bench, reset_link run: ``link_rst_n`` on each flit of a WRITE and the cycle after it, 10 steps
+   * - L-16
+     - A reset is asserted asynchronously, so at the first edge after it the output register and the report registers can disagree. With the report counts out of the link reset, a reset that clears ``phy_tx_data`` to the TRAIN marker at one edge but reaches ``delivered_doorbell`` after it reports the cut DOORBELL as delivered, and the mailbox retires a doorbell that the far side discarded (0.3 ns of skew in simulation). The same skew could count a cut WRITE twice or not at all.
+     - serious
+     - Delivery and cut-off are judged from the outputs of ``phy_tx_data`` and the framing registers in the cycle after each packet, as the far side judges them (plan, Receiver and transmitter rules as built).
+     - bench, mailbox, reset_link and reset_mix runs on the judged reports; not reproduced in simulation, which has no reset skew
 
-A ``link_rst_n`` or ``rx_rst_n`` asserted less than 6 ns after the flit that follows a DOORBELL clears the delivered report before it reaches the mailbox, so that doorbell leaves once more. It is not mended: the report crosses from a domain that the reset clears, as the flushed-write count does, and the interface gives it as a limit of these resets.

@@ -794,14 +794,10 @@ Signals between the link units
      - link
      - link_ctrl to tx_link
      - link state UP, TRAIN or FLUSH (DOWN when none is set), and the synchronized aligner lock
-   * - ``train_sent``, ``tx_drained``, ``flushed_write``, ``delivered_doorbell``
+   * - ``train_sent``, ``tx_drained``, ``flushed_write``, ``cut_write``, ``delivered_doorbell``
      - link
      - tx_link to link_ctrl
-     - 16 locked TRAIN flits sent in this TRAIN state, TX FIFO empty outside a packet, a pulse per WRITE packet discarded or cut off, and a pulse per DOORBELL that left whole and was followed by a flit other than TRAIN
-   * - ``reset_cut_write``
-     - link
-     - tx_link to link_ctrl
-     - high at the first edge of a transmitter reset that cuts off a WRITE
+     - 16 locked TRAIN flits sent in this TRAIN state, TX FIFO empty outside a packet, a pulse per WRITE packet discarded in the flush, a pulse per WRITE packet cut off, and a pulse per DOORBELL that left whole and was followed by a flit other than an unlocked TRAIN
    * - ``pop_total[7:0]``, ``grant_total[7:0]``, ``far_credit_total[7:0]``
      - link
      - link_ctrl to tx_link
@@ -898,7 +894,7 @@ Receiver and transmitter rules as built
 
 A TRAIN flit is recognized when all 16 lanes hold the marker or all hold the filler, with all locked bits set or all clear. The aligner checks the group position of TRAIN flits only until ``far_running`` is set, because a data flit may have the same form. The parser frames and stores flits while ``rx_enable`` and ``locked`` are high, and takes credits only from IDLE and packet headers. An unlocked TRAIN flit at a header position is a down event once the far locked bit has been seen, whether or not the far side has left training yet. This is the rule of the link model, and a far side that goes down before leaving training would otherwise be sent IDLE forever while it waits for TRAIN.
 
-When the link goes down inside a packet, the transmitter keeps its position in that packet, and in FLUSH it discards the rest of the packet before any other flit. A WRITE packet that was cut off this way is counted once in DROPPED_WRITES, as are the WRITE packets discarded whole. The far side discards a packet whose last flit is followed directly by the unlocked TRAIN, so the transmitter counts a WRITE whose last flit left in the last cycle of UP as cut off too. It pulses ``flushed_write`` for it in FLUSH, in a cycle without a discarded WRITE. It reports a DOORBELL as delivered (``delivered_doorbell``) only when the state is still UP in the cycle after its flit left, so the next flit is not TRAIN. The report crosses to the core as the Gray count ``delivered_gray``, and ``doorbells_delivered`` gives the mailbox the doorbells delivered in each core cycle. A reset of the transmitter cuts off a WRITE in progress, or one whose last flit has just left, and clears the registers that would count it. The transmitter reports such a WRITE at the reset's first edge (``reset_cut_write``), and link control counts it one edge later, when ``flushed_write`` is already clear, so the count still steps by one at a time.
+When the link goes down inside a packet, the transmitter keeps its position in that packet, and in FLUSH it discards the rest of the packet before any other flit. A WRITE packet that was cut off this way is counted once in DROPPED_WRITES, as are the WRITE packets discarded whole. The far side discards a packet whose last flit is followed directly by an unlocked TRAIN, whether the link went down or a reset put the TRAIN marker on ``phy_tx_data``. The transmitter therefore judges each packet's fate from the flit that ``phy_tx_data`` holds in the cycle after its last flit: a DOORBELL is delivered (``delivered_doorbell``) unless that flit is an unlocked TRAIN, and a WRITE is cut off (``cut_write``) if it is. A reset reaches the output register and the framing registers at times of its own, so the judgement reads only their outputs, through ``doorbell_left``, ``write_left`` and ``write_open_seen``, which ``core_rst_n`` alone resets. A WRITE whose position a reset clears while it is leaving, or while the flush discards it, is counted as cut off in the same way. ``flushed_write`` and ``cut_write`` are never high together, so the count steps by one. The delivered count crosses to the core as the Gray count ``delivered_gray``, and ``doorbells_delivered`` gives the mailbox the doorbells delivered in each core cycle.
 
 Request path
 ------------

@@ -20,7 +20,7 @@ module c2c_link_ctrl (
   input  logic       train_sent,
   input  logic       tx_drained,
   input  logic       flushed_write,
-  input  logic       reset_cut_write,
+  input  logic       cut_write,
   input  logic       delivered_doorbell,
   output logic       session_up,
   output logic       session_train,
@@ -193,7 +193,6 @@ module c2c_link_ctrl (
   logic        reported;
   logic        going_down;
   logic [2:0]  settle;
-  logic        reset_cut_pending;
   logic [7:0]  flushed_count_next;
   logic [7:0]  delivered_count_next;
 
@@ -234,8 +233,8 @@ module c2c_link_ctrl (
     endcase
   end
 
-  // the transmitter's reset clears flushed_write at the edge after which a cut WRITE is counted
-  assign flushed_count_next = flushed_count + {7'd0, flushed_write | reset_cut_pending};
+  // a WRITE is either discarded or cut off, never both in one cycle
+  assign flushed_count_next = flushed_count + {7'd0, flushed_write | cut_write};
   assign delivered_count_next = delivered_count + {7'd0, delivered_doorbell};
 
   always_ff @(posedge link_clk) begin
@@ -275,13 +274,11 @@ module c2c_link_ctrl (
   // report counts
   always_ff @(posedge link_clk) begin
     if (!link_total_rst_n) begin
-      reset_cut_pending <= 1'b0;
       flushed_count <= 8'd0;
       flushed_gray <= 8'd0;
       delivered_count <= 8'd0;
       delivered_gray <= 8'd0;
     end else begin
-      reset_cut_pending <= reset_cut_write;
       flushed_count <= flushed_count_next;
       flushed_gray <= to_gray(flushed_count_next);
       delivered_count <= delivered_count_next;

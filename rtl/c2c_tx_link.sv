@@ -1,6 +1,7 @@
 module c2c_tx_link (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         report_rst_n,
 
   input  logic         session_up,
   input  logic         session_train,
@@ -9,7 +10,7 @@ module c2c_tx_link (
   output logic         train_sent,
   output logic         tx_drained,
   output logic         flushed_write,
-  output logic         reset_cut_write,
+  output logic         cut_write,
   output logic         delivered_doorbell,
 
   input  logic [7:0]   pop_total,
@@ -42,7 +43,11 @@ module c2c_tx_link (
   logic       tail_write;
   logic       tail_doorbell;
   logic       discarded_write;
-  logic       cut_pending;
+  logic       write_open;
+  logic       flit_train;
+  logic       doorbell_left;
+  logic       write_left;
+  logic       write_open_seen;
   logic [7:0] credits;
   logic [7:0] credit_seen;
   logic [7:0] returned;
@@ -70,27 +75,17 @@ module c2c_tx_link (
   assign last = in_packet ? (remaining == 3'd1) : ~head_write;
   assign discarded_write = discard & last & (in_packet ? packet_write : head_write);
 
-  // The far side keeps a packet only if the flit after its last one is not an unlocked TRAIN, so a
-  // packet whose last flit leaves in the cycle before the link goes down counts as cut off. Such a
-  // WRITE is counted in FLUSH, in a cycle without a discarded WRITE.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= 3'd0;
       packet_write <= 1'b0;
       tail_write <= 1'b0;
       tail_doorbell <= 1'b0;
-      cut_pending <= 1'b0;
       flushed_write <= 1'b0;
-      delivered_doorbell <= 1'b0;
     end else begin
       tail_write <= resume & packet_write & (remaining == 3'd1);
       tail_doorbell <= start & (txf_read_data[3:0] == KIND_DOORBELL);
-      if (tail_write && !session_up)
-        cut_pending <= 1'b1;
-      else if (session_flush && !discarded_write)
-        cut_pending <= 1'b0;
-      flushed_write <= discarded_write | (cut_pending & session_flush);
-      delivered_doorbell <= tail_doorbell & session_up;
+      flushed_write <= discarded_write;
       if (txf_read_ready && txf_read_valid) begin
         if (in_packet) begin
           remaining <= remaining - 3'd1;
@@ -102,10 +97,28 @@ module c2c_tx_link (
     end
   end
 
-  // A reset of the transmitter cuts off a WRITE that has begun to leave, and clears the registers that
-  // would count it, so it is reported at the reset's first edge to link control, which counts it
-  // under core_rst_n alone.
-  assign reset_cut_write = ~rst_n & (tail_write | cut_pending | (in_packet & packet_write));
+  // The far side keeps a packet only if the flit after its last one is not an unlocked TRAIN. A reset
+  // reaches the output register and the framing registers at times of its own, so delivery is judged
+  // from the flit that phy_tx_data holds and from the framing registers' outputs, in registers that
+  // core_rst_n alone resets. A WRITE also counts as cut off when a reset clears its position while it
+  // is leaving or being discarded.
+  assign write_open = in_packet & packet_write;
+  assign flit_train = (phy_tx_data == {16{1'b0, MARKER}}) || (phy_tx_data == {16{1'b0, FILLER}});
+
+  always_ff @(posedge clk) begin
+    if (!report_rst_n) begin
+      doorbell_left <= 1'b0;
+      write_left <= 1'b0;
+      write_open_seen <= 1'b0;
+    end else begin
+      doorbell_left <= tail_doorbell;
+      write_left <= tail_write;
+      write_open_seen <= write_open;
+    end
+  end
+
+  assign delivered_doorbell = doorbell_left & ~flit_train;
+  assign cut_write = (write_left & flit_train) | (write_open_seen & ~write_open & ~tail_write & ~flushed_write);
 
   assign tx_drained = txf_read_empty & ~in_packet;
 

@@ -361,7 +361,7 @@ module sabie_c2c #(
   logic         train_sent;
   logic         tx_drained;
   logic         flushed_write;
-  logic         reset_cut_write;
+  logic         cut_write;
   logic         delivered_doorbell;
   logic [4:0]   doorbells_delivered;
   logic [7:0]   pop_total;
@@ -689,7 +689,7 @@ module sabie_c2c #(
     .train_sent(train_sent),
     .tx_drained(tx_drained),
     .flushed_write(flushed_write),
-    .reset_cut_write(reset_cut_write),
+    .cut_write(cut_write),
     .delivered_doorbell(delivered_doorbell),
     .session_up(session_up),
     .session_train(session_train),
@@ -725,6 +725,7 @@ module sabie_c2c #(
   c2c_tx_link u_tx_link (
     .clk(link_clock),
     .rst_n(reset_transmit_link_n),
+    .report_rst_n(reset_core_link_n),
     .session_up(session_up),
     .session_train(session_train),
     .session_flush(session_flush),
@@ -732,7 +733,7 @@ module sabie_c2c #(
     .train_sent(train_sent),
     .tx_drained(tx_drained),
     .flushed_write(flushed_write),
-    .reset_cut_write(reset_cut_write),
+    .cut_write(cut_write),
     .delivered_doorbell(delivered_doorbell),
     .pop_total(pop_total),
     .grant_total(grant_total),
