@@ -465,11 +465,11 @@ Release 2.0 lost doorbells and one kind of WRITE at a link down without trace, a
    * - L-15
      - A ``link_rst_n`` that reaches the transmitter while a WRITE is leaving, or in the cycle after its last flit, puts the reset's unlocked TRAIN marker directly behind it, so the far side discards the WRITE. The same reset cleared ``tail_write``, ``cut_pending`` and the packet position, so the WRITE was neither applied nor counted. A WRITE cut off by the link going down and then by a ``link_rst_n`` before FLUSH was lost from ``cut_pending`` in the same way.
      - serious
-     - The transmitter counts a WRITE as cut off when the flit after its last one is an unlocked TRAIN, or when a reset clears its position, from registers that ``core_rst_n`` alone resets (L-16). ``cut_pending`` is gone. WRITEs that have not begun to leave stay uncounted at a ``link_rst_n``, as the interface states.
+     - The transmitter counts a WRITE whose header left as cut off when the flit after its last one is an unlocked TRAIN, from registers that ``core_rst_n`` alone resets (L-16). ``cut_pending`` is gone. WRITEs still in the TX FIFO stay uncounted at a ``link_rst_n``, as the interface states.
      - bench, reset_link run: ``link_rst_n`` on each flit of a WRITE and the cycle after it, 10 steps
    * - L-16
-     - A reset is asserted asynchronously, so at the first edge after it the output register and the report registers can disagree. With the report counts out of the link reset, a reset that clears ``phy_tx_data`` to the TRAIN marker at one edge but reaches ``delivered_doorbell`` after it reports the cut DOORBELL as delivered, and the mailbox retires a doorbell that the far side discarded (0.3 ns of skew in simulation). The same skew could count a cut WRITE twice or not at all.
+     - A reset is asserted asynchronously, so at the first edge after it ``phy_tx_data`` and the transmitter's other registers can take it at different edges. With the report counts out of the link reset, a reset that turns ``phy_tx_data`` into the TRAIN marker one edge before it clears ``delivered_doorbell`` reports the cut DOORBELL as delivered, and the mailbox retires a doorbell that the far side discarded (0.3 ns of skew on one register, in simulation). Judging the reports from ``phy_tx_data`` and the framing registers' outputs mended the doorbell, but 0.3 ns of skew between ``phy_tx_data`` and ``remaining`` at a WRITE header's edge still counted a WRITE that never left, or missed one that left, at 3 to 6 of 71 offsets.
      - serious
-     - Delivery and cut-off are judged from the outputs of ``phy_tx_data`` and the framing registers in the cycle after each packet, as the far side judges them (plan, Receiver and transmitter rules as built).
-     - bench, mailbox, reset_link and reset_mix runs on the judged reports; not reproduced in simulation, which has no reset skew
+     - The transmitter frames the flits that left once more from ``phy_tx_data`` alone, as the far side frames them, and judges delivery and cut-off from that framing; ``flushed_write`` counts only WRITEs discarded whole (plan, Receiver and transmitter rules as built).
+     - bench, mailbox, reset_link and reset_mix runs; simulations with 0.3 ns of reset skew on each register group of the transmitter, outside the project (run resets-1)
 

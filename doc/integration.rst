@@ -465,11 +465,12 @@ Releases 1.0, 1.1 and 1.2 (ID 0x0C2C0001 and 0x0C2C0002) carry a fault in the co
 Erratum of release 2.0
 ----------------------
 
-Release 2.0 loses three kinds of packet at a link down without a trace in any counter or status bit. The link-down mend (run signoff-8) keeps or counts each, as the interface gives it (Sabie-C2C interface, Link down).
+Release 2.0 loses three kinds of packet at a link down without a trace in any counter or status bit, and its counters can miss events just before a link or rx reset. The link-down mend (runs signoff-8 and signoff-10) keeps or counts each, as the interface gives it (Sabie-C2C interface, Link down and Resets).
 
 * An outbound doorbell leaves the queue when the packetizer takes it. One that the flush then discards from the TX FIFO, or whose DOORBELL is followed directly by the block's own unlocked TRAIN, which the far side discards, never reaches the far mailbox, and MBOX_OUT_STATUS no longer shows it.
 * A DOORBELL from the far side that was received whole just before a link down can be discarded with the rest of the RX FIFO and never reach the inbound mailbox. It takes a DOORBELL whose commit crosses behind another commit (run linkdown-1).
 * A WRITE whose last flit leaves in the last link cycle before the block's own unlocked TRAIN is discarded by the far side and not counted in DROPPED_WRITES.
+* A ``link_rst_n`` or ``rx_rst_n`` clears the counts of WRITEs discarded and of protocol errors received in the few nanoseconds before it, so DROPPED_WRITES and PROTOCOL_ERRORS can miss them. Release 2.0's interface lists the lost write count as a limit. A WRITE cut off by a ``link_rst_n`` while it leaves is not counted either.
 
 Software on release 2.0 cannot tell which doorbells were lost, so after a link down it can only send again those whose effect it cannot confirm by other means. The mended layout reads the same ID as release 2.0 (0x0C2C0003), so software cannot tell the two apart by the ID register.
 

@@ -894,7 +894,7 @@ Receiver and transmitter rules as built
 
 A TRAIN flit is recognized when all 16 lanes hold the marker or all hold the filler, with all locked bits set or all clear. The aligner checks the group position of TRAIN flits only until ``far_running`` is set, because a data flit may have the same form. The parser frames and stores flits while ``rx_enable`` and ``locked`` are high, and takes credits only from IDLE and packet headers. An unlocked TRAIN flit at a header position is a down event once the far locked bit has been seen, whether or not the far side has left training yet. This is the rule of the link model, and a far side that goes down before leaving training would otherwise be sent IDLE forever while it waits for TRAIN.
 
-When the link goes down inside a packet, the transmitter keeps its position in that packet, and in FLUSH it discards the rest of the packet before any other flit. A WRITE packet that was cut off this way is counted once in DROPPED_WRITES, as are the WRITE packets discarded whole. The far side discards a packet whose last flit is followed directly by an unlocked TRAIN, whether the link went down or a reset put the TRAIN marker on ``phy_tx_data``. The transmitter therefore judges each packet's fate from the flit that ``phy_tx_data`` holds in the cycle after its last flit: a DOORBELL is delivered (``delivered_doorbell``) unless that flit is an unlocked TRAIN, and a WRITE is cut off (``cut_write``) if it is. A reset reaches the output register and the framing registers at times of its own, so the judgement reads only their outputs, through ``doorbell_left``, ``write_left`` and ``write_open_seen``, which ``core_rst_n`` alone resets. A WRITE whose position a reset clears while it is leaving, or while the flush discards it, is counted as cut off in the same way. ``flushed_write`` and ``cut_write`` are never high together, so the count steps by one. The delivered count crosses to the core as the Gray count ``delivered_gray``, and ``doorbells_delivered`` gives the mailbox the doorbells delivered in each core cycle.
+When the link goes down inside a packet, the transmitter keeps its position in that packet, and in FLUSH it discards the rest of the packet before any other flit. A WRITE packet that was cut off this way is counted once in DROPPED_WRITES, as are the WRITE packets discarded whole. The far side frames the flits that it receives and discards a packet whose last flit is followed directly by an unlocked TRAIN, whether the link went down or a reset put the TRAIN marker on ``phy_tx_data``. A reset reaches ``phy_tx_data`` and the framing registers at times of their own, so the transmitter frames the flits that left once more from ``phy_tx_data``, as the far side frames them, in ``sent_remaining``, ``sent_write_last`` and ``sent_doorbell``, which ``core_rst_n`` alone resets. A DOORBELL is delivered (``delivered_doorbell``) unless the flit after it is an unlocked TRAIN, and a WRITE whose header left is cut off (``cut_write``) if the flit after its last is one. ``flushed_write`` counts only a WRITE discarded whole, whose header never left (``packet_sent`` low), so each WRITE is counted once. A cut WRITE is judged at most five cycles after its header, before any whole WRITE can be discarded in the FLUSH that follows, so ``flushed_write`` and ``cut_write`` are never high together (assertion ``flushed_cut_apart``) and the count steps by one. The delivered count crosses to the core as the Gray count ``delivered_gray``, and ``doorbells_delivered`` gives the mailbox the doorbells delivered in each core cycle.
 
 Request path
 ------------

@@ -286,6 +286,11 @@ module c2c_link_ctrl (
     end
   end
 
+  // a WRITE is discarded whole in FLUSH, while a cut one is judged within five cycles of going down
+  flushed_cut_apart: assert property (@(posedge link_clk) disable iff (!link_total_rst_n)
+    !(flushed_write && cut_write))
+    else $error("a discarded and a cut WRITE counted in one cycle");
+
   flushed_gray_step: assert property (@(posedge link_clk) disable iff (!link_total_rst_n)
     !$past(link_total_rst_n) || ($countones(flushed_gray ^ $past(flushed_gray)) <= 1))
     else $error("flushed write Gray count changed more than one bit");

@@ -40,14 +40,13 @@ module c2c_tx_link (
   logic       resume;
   logic       discard;
   logic       last;
-  logic       tail_write;
-  logic       tail_doorbell;
+  logic       packet_sent;
   logic       discarded_write;
-  logic       write_open;
   logic       flit_train;
-  logic       doorbell_left;
-  logic       write_left;
-  logic       write_open_seen;
+  logic       flit_header;
+  logic [2:0] sent_remaining;
+  logic       sent_write_last;
+  logic       sent_doorbell;
   logic [7:0] credits;
   logic [7:0] credit_seen;
   logic [7:0] returned;
@@ -73,18 +72,16 @@ module c2c_tx_link (
   assign discard = session_flush & txf_read_valid;
   assign txf_read_ready = start | resume | discard;
   assign last = in_packet ? (remaining == 3'd1) : ~head_write;
-  assign discarded_write = discard & last & (in_packet ? packet_write : head_write);
+  // only a WRITE discarded whole; one whose header left is judged from phy_tx_data below
+  assign discarded_write = discard & last & in_packet & packet_write & ~packet_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= 3'd0;
       packet_write <= 1'b0;
-      tail_write <= 1'b0;
-      tail_doorbell <= 1'b0;
+      packet_sent <= 1'b0;
       flushed_write <= 1'b0;
     end else begin
-      tail_write <= resume & packet_write & (remaining == 3'd1);
-      tail_doorbell <= start & (txf_read_data[3:0] == KIND_DOORBELL);
       flushed_write <= discarded_write;
       if (txf_read_ready && txf_read_valid) begin
         if (in_packet) begin
@@ -92,33 +89,36 @@ module c2c_tx_link (
         end else begin
           remaining <= head_write ? 3'd4 : 3'd0;
           packet_write <= head_write;
+          packet_sent <= start;
         end
       end
     end
   end
 
-  // The far side keeps a packet only if the flit after its last one is not an unlocked TRAIN. A reset
-  // reaches the output register and the framing registers at times of its own, so delivery is judged
-  // from the flit that phy_tx_data holds and from the framing registers' outputs, in registers that
-  // core_rst_n alone resets. A WRITE also counts as cut off when a reset clears its position while it
-  // is leaving or being discarded.
-  assign write_open = in_packet & packet_write;
+  // The far side frames the flits that it receives and keeps a packet only if the flit after its last
+  // one is not an unlocked TRAIN. A reset reaches phy_tx_data and the framing registers at times of
+  // their own, so the packets that left are framed again from phy_tx_data, as the far side frames
+  // them, in registers that core_rst_n alone resets.
   assign flit_train = (phy_tx_data == {16{1'b0, MARKER}}) || (phy_tx_data == {16{1'b0, FILLER}});
+  assign flit_header = sent_remaining == 3'd0;
 
   always_ff @(posedge clk) begin
     if (!report_rst_n) begin
-      doorbell_left <= 1'b0;
-      write_left <= 1'b0;
-      write_open_seen <= 1'b0;
+      sent_remaining <= 3'd0;
+      sent_write_last <= 1'b0;
+      sent_doorbell <= 1'b0;
     end else begin
-      doorbell_left <= tail_doorbell;
-      write_left <= tail_write;
-      write_open_seen <= write_open;
+      if (flit_header)
+        sent_remaining <= (phy_tx_data[3:0] == KIND_WRITE) ? 3'd4 : 3'd0;
+      else
+        sent_remaining <= sent_remaining - 3'd1;
+      sent_write_last <= sent_remaining == 3'd1;
+      sent_doorbell <= flit_header & (phy_tx_data[3:0] == KIND_DOORBELL);
     end
   end
 
-  assign delivered_doorbell = doorbell_left & ~flit_train;
-  assign cut_write = (write_left & flit_train) | (write_open_seen & ~write_open & ~tail_write & ~flushed_write);
+  assign delivered_doorbell = sent_doorbell & ~flit_train;
+  assign cut_write = sent_write_last & flit_train;
 
   assign tx_drained = txf_read_empty & ~in_packet;
 
