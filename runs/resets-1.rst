@@ -3,7 +3,7 @@ resets-1: reports cleared by a link or rx reset, on the mended RTL and after
 
 On the link-down mend of run signoff-9 (RTL of commit 7ec6bb9), link control's report counts were reset by any of ``core_rst_n``, ``link_rst_n`` and ``rx_rst_n``: ``delivered_count`` and ``flushed_count`` with their Gray copies on link_clk, ``error_count`` on rx_clk, and the binary and seen copies of all three on core_clk. A reset in the few nanoseconds between a report and the core's update cleared it. A doorbell whose DOORBELL had left, followed by an IDLE, stayed queued and left again after the link came up, and DROPPED_WRITES and PROTOCOL_ERRORS missed writes and errors. The transmitter's own reset also cleared ``tail_write``, ``cut_pending`` and the packet position, so a WRITE cut off by the reset's TRAIN marker was neither applied nor counted.
 
-The mend came in three commits. Commit ad12452 resets the report counts at both ends by ``core_rst_n`` alone (``u_reset_core_link``, ``u_reset_core_rx`` and ``core_total_rst_n``). Commit 73c897f counted a WRITE cut off by a transmitter reset at the reset's first edge. A design review of ad12452 then showed that a reset, asserted asynchronously, can reach ``phy_tx_data`` one edge before the report registers; with the counts no longer cleared, 0.3 ns of reset skew on ``delivered_doorbell`` (a patched copy of the transmitter) reported a cut DOORBELL as delivered, and the doorbell was lost. Commit 7ba86bf therefore judges each DOORBELL and WRITE from the flit that ``phy_tx_data`` holds in the cycle after it and from the framing registers' outputs, in registers that ``core_rst_n`` alone resets (design review, L-12 to L-16).
+The mend came in four commits. Commit ad12452 resets the report counts at both ends by ``core_rst_n`` alone (``u_reset_core_link``, ``u_reset_core_rx`` and ``core_total_rst_n``). Commit 73c897f counted a WRITE cut off by a transmitter reset at the reset's first edge. A design review of ad12452 then showed that a reset, asserted asynchronously, can reach ``phy_tx_data`` one edge before the report registers; with the counts no longer cleared, 0.3 ns of reset skew on ``delivered_doorbell`` (a patched copy of the transmitter) reported a cut DOORBELL as delivered, and the doorbell was lost. Commit 7ba86bf therefore judged each DOORBELL and WRITE from the flit that ``phy_tx_data`` holds in the cycle after it and from the framing registers' outputs, in registers that ``core_rst_n`` alone resets. A second skew simulation on it lost or doubled no doorbell, but 0.3 ns of skew between ``phy_tx_data`` and ``remaining`` at a WRITE header's edge miscounted a WRITE by one at 3 to 6 of 71 offsets. Commit 0d8416f frames the flits that left once more from ``phy_tx_data`` alone, as the far side frames them, and counts only WRITEs discarded whole through ``flushed_write`` (design review, L-12 to L-16).
 
 Bench cases
 -----------
@@ -40,6 +40,8 @@ Each case went into an existing run. The counts of failing trials on the old RTL
 
 A reset less than 2 ns after the edge that samples an erroneous flit catches it before its header is decoded, so neither RTL counts the error there, and the training case starts at 2.1 ns. The ``link_rst_n`` sweep after a far retrain (reset_link) also gained bounds, at most the writes that never reached the far die and at least the WRITE headers cut off; no WRITE header leaves after the far retrain in that sweep, so only the upper bound acts, and it never failed on the old RTL.
 
-On the head (commit 7ba86bf) the 12 runs pass at 888.9 ps (``signoff run --only lock,design,bench``: bench 19 of 19) and, with the same bench build and ``+period_ns=0.8``, at 800 ps. The mailbox, epoch, training, reset_link, reset_mix and reset_core runs pass at bench seeds 1 to 3 at both periods (36 runs). The cases add about 13 us of simulated time to the mailbox run, 10 us to epoch, 4 us to training and 5 us to reset_link at 888.9 ps.
+On commit 0d8416f the 12 runs pass at 888.9 ps (``signoff run --only lock,design,bench``: bench 19 of 19) and, with the same bench build and ``+period_ns=0.8``, at 800 ps. The mailbox, epoch, training, reset_link, reset_mix and reset_core runs pass at bench seeds 1 to 3 at both periods (36 runs). The cases add about 13 us of simulated time to the mailbox run, 10 us to epoch, 4 us to training and 5 us to reset_link at 888.9 ps.
+
+``signoff run --only lock,design,bench,coverage,mutants,faults`` on 0d8416f passed every group. One new control mutant survives: ``txf_read_valid`` stuck at 1 in the condition that updates ``packet_sent``. It is equivalent to the design, since with ``txf_read_valid`` low and no packet open, ``start``, ``resume`` and ``discard`` are all low, so ``txf_read_ready`` is low and the condition is false either way. No test can catch it.
 
 Not run: the old RTL against the untouched runs, and reset skew in the committed bench, since the simulation models no reset path delay. The review's skew copies of the transmitter are not part of the project.
