@@ -406,7 +406,7 @@ Each domain has its own active-low reset, asserted asynchronously and released o
    * - ``core_rst_n``
      - clears the AXI slave, burst splitter, tag tracker, return buffer state, mailboxes, CSRs and counters; both FIFOs are emptied and the link goes down. AXI ready stays low after release until the edge given under Ready and reset. Outstanding AXI transfers are lost, so the AXI master must be reset with the block. Ring requests answer status 2 meanwhile.
    * - ``link_rst_n``
-     - clears the transmitter and both halves of the TX FIFO; ``phy_tx_data`` holds an unlocked TRAIN marker. The link goes down, with the effects listed under Link down, except that the write packets still in the TX FIFO, including one whose discard the reset interrupts, are lost without being counted in DROPPED_WRITES. A WRITE whose header has left on ``phy_tx_data`` and that the reset's TRAIN marker cuts off is counted.
+     - clears the transmitter and both halves of the TX FIFO; ``phy_tx_data`` holds an unlocked TRAIN marker. The link goes down, with the effects listed under Link down, except that the write packets still in the TX FIFO, including one whose discard the reset interrupts, are lost without being counted in DROPPED_WRITES. A WRITE whose header has left on ``phy_tx_data`` and that the reset's TRAIN marker cuts off is counted. One whose discard ends at the first ``link_clk`` edge after the reset is asserted may be counted or not.
    * - ``rx_rst_n``
      - clears the receiver, the aligner and both halves of the RX FIFO. The link goes down, with the effects listed under Link down.
    * - ``ring_rst_n``

@@ -42,6 +42,13 @@ A reset less than 2 ns after the edge that samples an erroneous flit catches it 
 
 On commit 0d8416f the 12 runs pass at 888.9 ps (``signoff run --only lock,design,bench``: bench 19 of 19) and, with the same bench build and ``+period_ns=0.8``, at 800 ps. The mailbox, epoch, training, reset_link, reset_mix and reset_core runs pass at bench seeds 1 to 3 at both periods (36 runs). The cases add about 13 us of simulated time to the mailbox run, 10 us to epoch, 4 us to training and 5 us to reset_link at 888.9 ps.
 
+Reset skew
+----------
+
+The bench models no reset path delay, so the skew was simulated outside the project, with copies of the transmitter and the top level in which one register group takes ``link_rst_n`` 0.3 ns late or early: ``phy_tx_data``; ``remaining``, ``packet_write`` and ``packet_sent``; ``flushed_write``; the TX FIFO's read side; link control's link part; and the transmitter's credit and training registers. The cases were a DOORBELL (31 offsets of the reset around its header edge), a lone WRITE and a stream of WRITEs (71 offsets each, over every flit and the cycle after the last), a protocol error followed by ``link_rst_n`` while the link is down (30), and a flush of 15 WRITEs (61).
+
+On 0d8416f none of the 2,212 trials lost or doubled a doorbell, and DROPPED_WRITES rose by the WRITE headers that the far die saw and did not apply plus the WRITEs discarded whole before the reset, in every trial. In the flush case a WRITE whose discard ends at the reset's first edge was counted in some groups (3 offsets each) and not in others, since ``flushed_write`` then takes the reset at that edge or the next; the interface leaves that WRITE's count open. On 7ba86bf the same lone WRITE and stream cases miscounted by one at 3 to 6 of 71 offsets when ``phy_tx_data`` or the framing registers were skewed, and on ad12452 a 0.3 ns skew on ``delivered_doorbell`` lost a doorbell. The 12 bench runs with assertions on passed on 0d8416f, ``flushed_cut_apart`` included. Not run: skew on ``core_rst_n`` or ``rx_rst_n``, other skew amounts, several groups at once, and a DOORBELL discarded in a flush with a reset.
+
 ``signoff run --only lock,design,bench,coverage,mutants,faults`` on 0d8416f passed every group. One new control mutant survives: ``txf_read_valid`` stuck at 1 in the condition that updates ``packet_sent``. It is equivalent to the design, since with ``txf_read_valid`` low and no packet open, ``start``, ``resume`` and ``discard`` are all low, so ``txf_read_ready`` is low and the condition is false either way. No test can catch it.
 
 Not run: the old RTL against the untouched runs, and reset skew in the committed bench, since the simulation models no reset path delay. The review's skew copies of the transmitter are not part of the project.
