@@ -141,7 +141,7 @@ Clocks
 
 The five clocks are asynchronous to each other. The insertion delay of each clock leg is measured from the clock pin to every register and macro clock pin, through the OCC or test mux, midway between the early and late arrival, which with the symmetric 5% derate is the delay without derate (Sabie-C2C plan, Clock trees). The chip balances ``core_clk`` with the mesh routers against these figures. A leg is the clock's path in one mode: ``_func`` in functional operation, ``_pulse`` for the OCC's capture pulses, ``_shift`` and ``_test`` on ``scan_clk`` in test mode.
 
-.. list-table:: Insertion delay and skew of the final layout, ps (run signoff-9, ``make check-clocks``)
+.. list-table:: Insertion delay and skew of the final layout, ps (run signoff-10, ``make check-clocks``)
    :header-rows: 1
 
    * - leg
@@ -153,78 +153,78 @@ The five clocks are asynchronous to each other. The insertion delay of each cloc
      - skew FF
    * - ``core_clk_func``
      - 6,753
-     - 269.0
-     - 289.5
-     - 57.8
-     - 176.4
-     - 44.5
+     - 257.1
+     - 276.6
+     - 55.9
+     - 167.9
+     - 41.6
    * - ``core_clk_pulse``
      - 6,753
-     - 308.2
-     - 331.6
-     - 57.8
-     - 199.0
-     - 44.5
+     - 294.4
+     - 316.6
+     - 55.9
+     - 189.2
+     - 41.6
    * - ``core_clk_shift``
      - 6,753
-     - 313.6
-     - 337.0
-     - 57.8
-     - 204.2
-     - 44.5
+     - 308.1
+     - 330.8
+     - 55.9
+     - 199.3
+     - 41.6
    * - ``link_clk_func``
-     - 477
-     - 167.9
-     - 181.6
-     - 35.5
-     - 106.7
-     - 23.1
+     - 481
+     - 168.6
+     - 182.3
+     - 37.2
+     - 107.7
+     - 24.6
    * - ``link_clk_pulse``
-     - 477
-     - 196.9
-     - 212.9
-     - 35.5
-     - 124.4
-     - 23.1
+     - 481
+     - 198.9
+     - 215.0
+     - 37.2
+     - 126.0
+     - 24.6
    * - ``link_clk_shift``
-     - 477
-     - 320.2
-     - 343.7
-     - 35.5
-     - 190.2
-     - 23.1
+     - 481
+     - 326.1
+     - 349.8
+     - 37.2
+     - 194.6
+     - 24.6
    * - ``rx_clk_func``
-     - 923
-     - 148.0
-     - 158.8
-     - 16.2
-     - 94.5
-     - 11.0
+     - 925
+     - 156.9
+     - 169.6
+     - 20.4
+     - 102.6
+     - 17.3
    * - ``rx_clk_test``
-     - 923
-     - 291.5
-     - 311.5
-     - 16.2
-     - 173.5
-     - 11.0
+     - 925
+     - 297.8
+     - 319.5
+     - 20.4
+     - 180.4
+     - 17.3
    * - ``ring_clk_func``
      - 165
      - 147.6
-     - 160.0
-     - 37.0
-     - 95.7
-     - 27.7
+     - 159.9
+     - 33.8
+     - 94.5
+     - 22.9
    * - ``ring_clk_test``
      - 165
-     - 316.7
-     - 339.9
-     - 37.0
-     - 186.3
-     - 27.7
+     - 313.6
+     - 336.6
+     - 33.8
+     - 183.4
+     - 22.9
 
-The OCCs' own seven flops on each functional clock are not in the table (54.8 ps on ``core_clk`` and 37.4 ps on ``link_clk`` at SS).
+The OCCs' own seven flops on each functional clock are not in the table (49.2 ps on ``core_clk`` and 36.2 ps on ``link_clk`` at SS).
 
-Release 1.2's ``core_clk`` legs were 258.6 ps (func), 301.7 ps (pulse) and 315.0 ps (shift) at SS, and 169.3, 193.3 and 203.8 ps at FF. Release 2.0's were 267.3, 306.6 and 316.3 ps at SS and 173.9, 196.2 and 204.2 ps at FF, with its functional leg 8.7 ps later than release 1.2's at SS. The link-down mend's legs are within 3 ps of release 2.0's: the functional leg 1.7 ps later at SS and 2.5 ps later at FF, the pulse leg 1.6 and 2.8 ps later, and the shift leg 2.7 ps earlier at SS and equal at FF. The mean ``core_clk`` arrival at the port registers, which the AXI budgets count from, is 243.8 ps at SS and 154.6 ps at FF in functional operation (release 2.0: 241.9 and 152.9), and 282.7 and 176.9 ps in capture (280.8 and 174.9), and no AXI port register is more than 27.7 ps from that mean (run signoff-9). A chip balanced to release 2.0 keeps its balance within these few picoseconds, while one balanced to release 1.2 must take the new functional figures.
+Release 1.2's ``core_clk`` legs were 258.6 ps (func), 301.7 ps (pulse) and 315.0 ps (shift) at SS, and 169.3, 193.3 and 203.8 ps at FF. Release 2.0's were 267.3, 306.6 and 316.3 ps at SS and 173.9, 196.2 and 204.2 ps at FF, with its functional leg 8.7 ps later than release 1.2's at SS. The link-down mend's legs, laid out again with the report counts (run signoff-10), are earlier than release 2.0's by more than 5 ps: the functional leg by 10.2 ps at SS and 6.0 ps at FF, the pulse leg by 12.2 and 7.0 ps, and the shift leg by 8.2 and 4.9 ps. The mean ``core_clk`` arrival at the port registers, which the AXI budgets count from, is 237.1 ps at SS and 150.2 ps at FF in functional operation (release 2.0: 241.9 and 152.9), and 273.9 and 171.2 ps in capture (280.8 and 174.9), and no AXI port register is more than 28.4 ps from that mean (run signoff-10). A chip balanced to release 2.0 sees the block's core registers up to 12.2 ps earlier at SS, and must take these figures into its balance.
 
 1.25 GHz grade
 ~~~~~~~~~~~~~~
@@ -404,12 +404,12 @@ The block's supplies are ``VDD`` and ``VSS``. The grid uses M1 and M2 followpins
      - 8
      - 6.080, 18.368, 30.656, 42.944, 55.232, 67.520, 79.808, 92.096
 
-Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R180 a point moves to 153.548 um minus y. The mirrored straps do not fall on the R0 positions, so each copy's feed points follow its own orientation. The drop of runs signoff-1, signoff-3, signoff-4, signoff-7 and signoff-9 with these 75 points is 2.21% (13.9 mV) at SS.
+Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R180 a point moves to 153.548 um minus y. The mirrored straps do not fall on the R0 positions, so each copy's feed points follow its own orientation. The drop of runs signoff-1, signoff-3, signoff-4, signoff-7, signoff-9 and signoff-10 with these 75 points is 2.21% (13.9 mV) at SS.
 
 Typical-only SRAM views
 -----------------------
 
-The kit has only a typical Liberty view of each SRAM macro, so every figure that passes through a macro is an estimate. The constraints derate the macros' delays by 10% early and late at SS and FF to cover part of that. The view's hold time is 50 ps at every corner, so the flow repairs the macros' inputs against 25 ps of hold uncertainty, 15 ps more than the registers get, and ``make macro-margins`` fails if less than 15 ps of hold slack remains at FF at any macro input in any mode, or if setup into the return buffer is not positive. The table gives the margin of each kind of path, from ``make macro-margins`` on the final database of run signoff-9, worst over the modes. In run release-2.0 signoff's own parasitics gave the same figures at the worst paths, and that comparison was not repeated on this layout.
+The kit has only a typical Liberty view of each SRAM macro, so every figure that passes through a macro is an estimate. The constraints derate the macros' delays by 10% early and late at SS and FF to cover part of that. The view's hold time is 50 ps at every corner, so the flow repairs the macros' inputs against 25 ps of hold uncertainty, 15 ps more than the registers get, and ``make macro-margins`` fails if less than 15 ps of hold slack remains at FF at any macro input in any mode, or if setup into the return buffer is not positive. The table gives the margin of each kind of path, from ``make macro-margins`` on the final database of run signoff-10, worst over the modes. In run release-2.0 signoff's own parasitics gave the same figures at the worst paths, and that comparison was not repeated on this layout.
 
 .. list-table:: Margins of paths through the SRAM macros, ps
    :header-rows: 1
@@ -420,37 +420,37 @@ The kit has only a typical Liberty view of each SRAM macro, so every figure that
      - out of, setup (SS)
      - out of, hold
    * - window table, read (``u_remap.u_remap_rd``)
-     - 244.9
-     - 31.2
-     - 516.5
-     - 203.9
+     - 191.9
+     - 31.4
+     - 536.1
+     - 188.3
    * - window table, write (``u_remap.u_remap_wr``)
-     - 186.4
-     - 26.6
-     - 523.6
-     - 205.4
+     - 155.7
+     - 45.9
+     - 532.5
+     - 193.0
    * - return buffer, low (``u_return_buffer.u_retbuf_lo``)
-     - 47.2
-     - 25.7
-     - 555.6
-     - 148.7
+     - 40.8
+     - 24.9
+     - 567.3
+     - 136.2
    * - return buffer, high (``u_return_buffer.u_retbuf_hi``)
-     - 55.2
-     - 24.4
-     - 547.4
-     - 144.5
+     - 44.6
+     - 21.8
+     - 544.7
+     - 142.4
    * - RX FIFO (``u_rxfifo_lo``, ``u_rxfifo_hi``)
-     - 372.0
-     - 24.5
-     - 601.9
-     - 141.5
+     - 371.9
+     - 27.2
+     - 596.6
+     - 144.4
    * - TX FIFO (``u_txfifo_lo``, ``u_txfifo_hi``)
-     - 348.0
-     - 27.1
-     - 703.6
-     - 149.4
+     - 319.8
+     - 25.2
+     - 706.4
+     - 147.1
 
-The setup paths into the return buffer's read address (47.2 ps and 55.2 ps at SS) have the least setup margin into a macro, and they rest on the typical view's setup time and pin capacitance. The flow repairs every macro input against 15 ps more setup uncertainty than the registers get, because its extraction gave these paths 11 to 25 ps more slack than sign-off's in earlier builds. Every hold path into a macro keeps at least 24.4 ps at FF, so a real macro whose hold time at FF is up to 24 ps longer than the typical view's 50 ps still meets it. Also estimates: the power figure (55.2 mW of the 66.8 mW in run signoff-9 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
+The setup paths into the return buffer's read address (40.8 ps and 44.6 ps at SS) have the least setup margin into a macro, and they rest on the typical view's setup time and pin capacitance. The flow repairs every macro input against 15 ps more setup uncertainty than the registers get, because its extraction gave these paths 11 to 25 ps more slack than sign-off's in earlier builds. Every hold path into a macro keeps at least 21.8 ps at FF, so a real macro whose hold time at FF is up to 21 ps longer than the typical view's 50 ps still meets it. Also estimates: the power figure (55.2 mW of the 66.9 mW in run signoff-10 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
 
 Erratum of releases 1.0, 1.1 and 1.2
 ------------------------------------
@@ -477,7 +477,7 @@ Software on release 2.0 cannot tell which doorbells were lost, so after a link d
 Spare cells, metal revision and decap
 -------------------------------------
 
-The block carries 32 spare clusters of 16 kit cells, 512 cells or 1.5% of the placed cells, fixed on a grid that puts every point of the standard-cell area within 14 um of a cluster (``make check-spares``, runs signoff-4, signoff-7 and signoff-9). The plan gives their contents and positions. A metal-only revision of the block connects spare cells and changes only wiring and vias, so its GDS replaces the block's without a change to the chip's floorplan, pins or grid, and the chip's checks of the block's abstract stand.
+The block carries 32 spare clusters of 16 kit cells, 512 cells or 1.5% of the placed cells, fixed on a grid that puts every point of the standard-cell area within 14 um of a cluster (``make check-spares``, runs signoff-4, signoff-7, signoff-9 and signoff-10). The plan gives their contents and positions. A metal-only revision of the block connects spare cells and changes only wiring and vias, so its GDS replaces the block's without a change to the chip's floorplan, pins or grid, and the chip's checks of the block's abstract stand.
 
 Bits 3:0 of the ID register (CSR 0x000) give the metal revision, set by tie connections. The base layer set of release 1.1 reads 0x0C2C0001, revision 1, and release 1.2 is revision 2 (0x0C2C0002), a metal-only change of that base that adds STATUS bit 4 from nine spare gates. Release 2.0 is a new base layer set, revision 3 (0x0C2C0003), with STATUS bit 4 in its RTL and the commit pointer crossing corrected (see the erratum of releases 1.0 to 1.2). The link-down mend is a further base layer set in the same outline and pins, and it keeps the ID 0x0C2C0003. Software that needs bit 4 reads the ID first, since revision 1 reads bit 4 as 0.
 
@@ -485,7 +485,7 @@ In release 2.0 each revision bit can flip by an edit of M2 alone: its driver's i
 
 The views of the link-down mend replace those of release 2.0, as release 2.0's replaced release 1.2's. The LEF is the same file as release 1.2's (``make check-lef-frozen``), so the chip's floorplan, pins and grid stand. The netlist, GDS, SPEF, timing models, SDCs and the scan chain description are new, since the layout is new.
 
-The row gaps hold 13,050 decap cells (2,467 um2, run signoff-9) and filler in the gaps too narrow for decap. The kit's Liberty has no decap cell, so the power and IR figures of this note include neither their leakage nor the charge that they hold.
+The row gaps hold 12,957 decap cells (2,433 um2, run signoff-10) and filler in the gaps too narrow for decap. The kit's Liberty has no decap cell, so the power and IR figures of this note include neither their leakage nor the charge that they hold.
 
 Test
 ----

@@ -158,8 +158,8 @@ Cells outside the chains
      - 15 flops and 2 ``ICGx1``
      - the OCC's own trigger, synchronizer, pulse counter and mode select flops, and its pulse gate
    * - ``reset_synchronizer``
-     - 22 ``DFFASRHQNx1``
-     - two stages in each of the 11 reset synchronizers, which have an asynchronous reset and no scan twin, and are bypassed in test mode
+     - 26 ``DFFASRHQNx1``
+     - two stages in each of the 13 reset synchronizers, which have an asynchronous reset and no scan twin, and are bypassed in test mode
    * - ``other``
      - 32 ``DFFHQNx1`` and 32 ``DFFASRHQNx1``
      - the two spare flops of each spare cluster, whose clock is tied and reaches no clock port, and one of which has an asynchronous reset
@@ -282,7 +282,7 @@ In test mode each reset synchronizer is bypassed, and each domain reset follows 
 
 - For ordinary patterns, all four reset ports are held high through the session.
 - A pattern that tests a reset sets that port low during shift, at the latest together with the fall of ``scan_en``, and holds it through the capture. The constraints bound the paths from the reset ports to 700 ps with no clock, so the port must be steady 700 ps before the trigger and before the first OCC pulse, which a change in the ``scan_en`` window meets.
-- The 22 reset synchronizer flops are not scanned and hold arbitrary values after a test session.
+- The 26 reset synchronizer flops are not scanned and hold arbitrary values after a test session.
 
 Leaving test mode
 -----------------

@@ -7,18 +7,19 @@ Sabie-C2C is the chip-to-chip link bridge of a many-core server die, implemented
 The head is revision 3 with the link-down mend, laid out again from synthesis in release 2.0's outline and pins. Release 2.0 lost packets at a link down without a trace (Sabie-C2C integration notes, Erratum of release 2.0). The mend changes only what the block keeps and counts at a link down, and the targets stay as before.
 
 - An outbound doorbell stays queued until it has left in a DOORBELL that was not cut off. Doorbells that the flush discards from the TX FIFO, or whose flit is followed directly by the block's own unlocked TRAIN (which the far side discards), leave again in order once the link is up.
-- A WRITE whose last flit is followed directly by that TRAIN is counted as cut off in DROPPED_WRITES, like the WRITEs flushed from the TX FIFO. It is counted in FLUSH, so an `rx_rst_n` alone does not lose it (run flush-2).
+- A WRITE whose last flit is followed directly by that TRAIN is counted as cut off in DROPPED_WRITES, like the WRITEs flushed from the TX FIFO.
+- Link control's report counts (DOORBELLs delivered, WRITEs discarded or cut off, protocol errors) are reset by `core_rst_n` alone at both ends of their crossing, so a `link_rst_n` or `rx_rst_n` cannot clear a report before the core has it. The transmitter frames the flits that left once more from `phy_tx_data`, as the far side frames them, and judges delivery and cut-off from that framing, so a reset that reaches the output register and the transmitter's other registers at different edges neither loses nor doubles a doorbell or a count. A WRITE cut off by the reset's own TRAIN marker is counted, and at a `link_rst_n` only the WRITEs still in the TX FIFO are lost uncounted (Sabie-C2C interface, Resets).
 - The dispatcher drains the RX FIFO through a flush instead of discarding it, so every DOORBELL received whole reaches the inbound mailbox, and FLUSH ends only once the RX FIFO is empty.
 - The Gray step and word-stable assertions compare only edges at which their domain was out of reset, and the word-stable ones skip shift edges, so a test pattern that resets a domain at one `scan_clk` edge runs with the assertions on.
 - The crossing configuration lists each binary count beside a Gray count by its top bit alone, and a fault that crosses a lower bit was caught on trimmed copies of both configurations (run linkdown-1); it runs in release runs. `make check-scan-enable` times `scan_en` on the final layout at SS and FF in the window of the test programming note, which no sign-off mode times.
 
-The bench gained a case for each fault, and each fails on release 2.0's RTL and passes on the mended RTL at 888.9 ps and 800 ps (run linkdown-1). A `link_rst_n` or `rx_rst_n` less than 6 ns after the flit that follows a DOORBELL can send that doorbell twice, as the interface states. The ID register still reads 0x0C2C0003, as the reference model gives it, so software cannot tell the mended layout from release 2.0 by its ID.
+The bench gained a case for each fault, and each fails on the RTL before its mend and passes on the head at 888.9 ps and 800 ps (runs linkdown-1 and resets-1). The ID register still reads 0x0C2C0003, as the reference model gives it, so software cannot tell the mended layout from release 2.0 by its ID.
 
-The head's figures come from run signoff-9: `make signoff BACKEND_THREADS=8 BACKEND_CPUS=7-14 SIGNOFF_JOBS=10` at commit 81dfffa, on the layout that run signoff-8 built from synthesis at commit 4dcffc0's RTL and flow with 8 threads, with no stage rebuilt. It gave **SIGNOFF PASS** in the functional, shift and capture modes at SS and FF, 29 checks with faults 5 of 5 and the figures recorded in `runs/signoff.csv`, and every one of the 33 own checks passed beside it, `check-scan-enable`, `check-spares` and `revision-trial` among them, so `make signoff` exited 0. Setup at SS is +16.2 ps and hold +4.7 ps (shift at SS) and +7.5 ps (FF), against release 2.0's +1.5 and +0.7 ps, and every `core_clk` leg and mean arrival is within 3 ps of release 2.0's. Signoff-8, the first sign-off of this layout, failed only gatesim, on the bench's ring check in the new test-mode session on the final netlist, which a bench mend closed. The mend is not released: `make release` has not been run on it, and release 2.0 stays the released version.
+The head's figures come from run signoff-10: `make finish` and then `make signoff BACKEND_THREADS=8 BACKEND_CPUS=7-14 SIGNOFF_JOBS=10` at commit 0d8416f's RTL and flow, laid out again from synthesis with 8 threads. It gave **SIGNOFF FAIL** on one item, hold in shift at FF, -1.7 ps on one scan input (`scan_in[10]` to the SI pin of `u_burst_split.slots[0].strobe[10]_reg`), and passed the 28 other checks with faults 5 of 5 and the figures recorded in `runs/signoff.csv`. Every one of the 33 own checks passed beside it. The head is therefore not signed off, and the miss stands in `tb/pending`. Setup at SS is +11.5 ps and hold at FF +5.4 ps in func and capture, against release 2.0's +1.5 and +7.1 ps. The new tree put the `core_clk` legs up to 12.2 ps earlier than release 2.0's at SS, beyond the 5 ps that a chip balanced to release 2.0 allows (see Targets and results). The mend is not released: `make release` has not been run on it, and release 2.0 stays the released version.
 
 ![Final layout, link-down mend](doc/layout.png)
 
-The picture is generated by `make layout-picture` from the final database of run signoff-8: the eight macros, the standard cells and the reserved M7 bands.
+The picture is generated by `make layout-picture` from the final database of run signoff-10: the eight macros, the standard cells and the reserved M7 bands.
 
 Hand-off views (in `build/handoff/`, written by `make handoff`; Sabie-C2C integration notes, Views):
 
@@ -36,7 +37,7 @@ Hand-off views (in `build/handoff/`, written by `make handoff`; Sabie-C2C integr
 
 The 1.25 GHz grade (configuration `sabie_c2c_1p25g`) is revision 3 with `core_clk` at 800 ps, in release 2.0's outline and pins, closed by implementation alone: the RTL, the other clocks and every budget are the base's. It has locked limits of its own (`signoff/sabie_c2c_1p25g.limits.toml`), its own configuration, design file, constraints (`constraints/sabie_c2c_1p25g/`), flow settings (`flow/sabie_c2c_1p25g/`) and test programming note (doc/test_programming_1p25g.rst), and `make grade-TARGET` runs any target for it, in build folders of its own. It is not signed off and not released. Release 2.0 stays the block's release, and its configuration, constraints and records are unchanged.
 
-The grade shares the head's RTL, so its bench at 800 ps and its flow to placement in `make ci` run the link-down mend (bench 19 of 19 at 800 ps, run linkdown-1; flush test at 800 ps, run flush-2). Its layout was not built again on the mended RTL. The grade's figures below come from run grade-signoff-2 (`make grade-signoff` with `--record`, which wrote the grade's rows in `runs/signoff.csv`), on the layout of run grade-4, which the grade's flow at commit 11f2443 builds from release 2.0's RTL, from placement at 12 threads. Its log shows no back-end stage rebuilt. Signoff passed 28 checks, and bench, coverage, mutants and gatesim pass at 800 ps with the mended bench. What is open, each in `tb/pending`:
+The grade shares the head's RTL and follows it, so its bench at 800 ps and its flow to placement in `make ci` run the head's RTL, with the link-down mend and its report counts (runs linkdown-1, flush-2 and resets-1). Its layout holds release 2.0's RTL: neither mend has been laid out at 800 ps. The grade's figures below come from run grade-signoff-2 (`make grade-signoff` with `--record`, which wrote the grade's rows in `runs/signoff.csv`), on the layout of run grade-4, which the grade's flow at commit 11f2443 builds from release 2.0's RTL, from placement at 12 threads. Its log shows no back-end stage rebuilt. Signoff passed 28 checks, and bench, coverage, mutants and gatesim pass at 800 ps with the mended bench. What is open, each in `tb/pending`:
 
 - Setup at SS misses by 3.6 ps on two endpoints in func and capture, `u_tag_tracker.head_wide[1]` to `head_wide[17]`. The path is the R sequencer's round-robin pick of a complete head, the exit of a one-beat tag and the predecessor mux that makes its successor head, in one core cycle, and every gate on it is already SLVT. It calls for an RTL change (a pick registered a cycle ahead, or a one-beat tag that leaves its chain a cycle after its pick), which the grade's terms rule out (run grade-4).
 - The `core_clk` shift leg at SS is 310.5 ps, 5.8 ps earlier than release 2.0's 316.3 ps, against a 5 ps bar. The func and pulse legs and the mean arrivals are within 3.5 ps of release 2.0's at SS and FF, and the shift leg is 4.2 ps earlier at FF.
@@ -88,70 +89,71 @@ Release 1.2 (commit e624b68, run release-1.2) is revision 2, a metal-only change
 
 ## Targets and results
 
-Figures of the link-down mend from run signoff-9 (`runs/signoff-9.rst`, `make signoff` on the layout that run signoff-8 built at commit 4dcffc0 with 8 threads), with release 2.0's (run signoff-7) where they moved.
+Figures of the head from run signoff-10 (`runs/signoff-10.rst`, `make signoff` on the layout built from synthesis at commit 0d8416f with 8 threads), with release 2.0's (run signoff-7) where they moved.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| setup, all modes | met at SS with extracted parasitics, 5% OCV | +16.2 ps (func and capture), +168.6 ps (shift); release 2.0: +1.5 and +88.3 ps | signoff-9 |
-| hold, all modes | met at SS and FF | +4.7 ps at SS (shift, `scan_in[12]`), +7.5 ps at FF (every mode); release 2.0: +0.7 and +7.1 ps | signoff-9 |
-| SRAM hold margin | at least 15 ps at FF into every macro input, every mode | +24.4 ps (an estimate: typical-only view); setup into the return buffer +47.2 ps | signoff-9, macro-margins |
-| insertion delay | 350 ps per domain, OCC included, nominal (Sabie-C2C plan, Clock trees) | 320.2 ps at most (link_clk shift leg, SS) | signoff-9, check-clocks |
-| skew | 80 ps per domain | 57.8 ps at most (SS), 44.5 ps at FF | signoff-9, check-clocks |
-| SLVT share | at most 28% of cells | 6.53% | signoff-9, check-clocks |
-| static IR drop | 3% per rail at SS | 2.21% (13.9 mV) at the 75 feed points of the integration notes; decap not modelled | signoff-9 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 judged DRC markers, LVS pins and nets match, 0 router violations | signoff-9 |
-| outline and pins (frozen) | release 1.2's; die_area_um2 at most 14,736 | 14,735.7 um2 (95.968 x 153.548 um); the LEF is release 1.2's file | signoff-9, check-lef-frozen |
+| setup, all modes | met at SS with extracted parasitics, 5% OCV | +11.5 ps (func and capture), +116.1 ps (shift); release 2.0: +1.5 and +88.3 ps | signoff-10 |
+| hold, all modes | met at SS and FF | **missed in shift at FF: -1.7 ps** on one endpoint (`scan_in[10]`, listed in `tb/pending`); +5.4 ps at FF in func and capture, +5.8 ps at SS in shift (`scan_in[14]`); release 2.0: +7.1 and +0.7 ps | signoff-10 |
+| SRAM hold margin | at least 15 ps at FF into every macro input, every mode | +21.8 ps (an estimate: typical-only view); setup into the return buffer +40.8 ps | signoff-10, macro-margins |
+| insertion delay | 350 ps per domain, OCC included, nominal (Sabie-C2C plan, Clock trees) | 326.1 ps at most (link_clk shift leg, SS) | signoff-10, check-clocks |
+| skew | 80 ps per domain | 55.9 ps at most (SS), 41.6 ps at FF | signoff-10, check-clocks |
+| SLVT share | at most 28% of cells | 6.66% | signoff-10, check-clocks |
+| static IR drop | 3% per rail at SS | 2.21% (13.95 mV) at the 75 feed points of the integration notes; decap not modelled | signoff-10 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 judged DRC markers, LVS pins and nets match, 0 router violations | signoff-10 |
+| outline and pins (frozen) | release 1.2's; die_area_um2 at most 14,736 | 14,735.7 um2 (95.968 x 153.548 um); the LEF is release 1.2's file | signoff-10, check-lef-frozen |
 | M7 reservation | a third of the tracks, symmetric | 512 of 1,500 (34.1%), no block shape in a band | check-floorplan-final |
-| placed cells | about 50,000 (estimate) | 34,098 at `READ_TAGS` = 32, 512 of them spare | signoff-9 |
-| spare cells | 1 to 2% of placed cells, within about 15 um of every point; revision bits flip by M2 alone | 1.50%, 13.93 um; the four revision bits pass `revision_wires`, and the trial flip (3 to C) changed 8 polygons (0.0052 um2) on M2 and nothing else | check-spares, revision-trial |
-| core_clk legs against release 2.0 | within 5 ps at SS and FF | func 269.0 ps at SS (+1.7) and 176.4 ps at FF (+2.5); pulse 308.2 (+1.6) and 199.0 (+2.8); shift 313.6 (-2.7) and 204.2 (0.0); mean arrival at the port registers 243.8 ps at SS (+1.9) and 154.6 ps at FF (+1.7), in capture 282.7 (+1.9) and 176.9 (+2.0) | check-clocks, signoff-9 |
+| placed cells | about 50,000 (estimate) | 33,919 at `READ_TAGS` = 32, 512 of them spare | signoff-10 |
+| spare cells | 1 to 2% of placed cells, within about 15 um of every point; revision bits flip by M2 alone | 1.51%, 13.93 um; the four revision bits pass `revision_wires`, and the trial flip (3 to C) changed 8 polygons (0.0052 um2) on M2 and nothing else | check-spares, revision-trial |
+| core_clk legs against release 2.0 | within 5 ps at SS and FF | **missed**: func 257.1 ps at SS (-10.2) and 167.9 ps at FF (-6.0); pulse 294.4 (-12.2) and 189.2 (-7.0); shift 308.1 (-8.2) and 199.3 (-4.9); mean arrival at the port registers 237.1 ps at SS (-4.8) and 150.2 ps at FF (-2.7), in capture 273.9 (-6.9) and 171.2 (-3.7) | check-clocks, signoff-10 |
 | write throughput | 5 link cycles per 64-byte write | 5.00 | bench |
 | read throughput | full link | 5.01 link cycles per 64 bytes | bench |
 | credit return | at most 10 link cycles from the RX FIFO pop | 3.9 from the pop (`make credit-probe`); 10.8 at the ports, which includes the receive path, as information | credit-probe, bench |
-| commit crossing | no flit wrong under a synchronizer window; no commit crossing at the end of a flush | 15.2 million flits checked on the mended RTL, 155,000 commits in the window; revision 2 fails (cdc-fifo-gap); 847 flush and reset trials pass at 888.9 ps and 884 at 800 ps, and none leaves a WRITE uncounted | signoff-9, flush-2 |
-| link down | no doorbell or WRITE lost by the block without trace | every bench case of run linkdown-1 passes; each fails on release 2.0 | linkdown-1, signoff-9 |
-| `scan_en` window | 1 to 3 ns after a falling `scan_clk` edge, into every SE pin and OCC scan mux | setup +1381.9 ps at SS, hold +1195.6 ps at FF (OCC B's scan mux); 8,282 scan flops, 634 clock gates, 2 scan muxes | check-scan-enable |
+| commit crossing | no flit wrong under a synchronizer window; no commit crossing at the end of a flush | 15.2 million flits checked, 155,000 commits in the window; revision 2 fails (cdc-fifo-gap); 847 flush and reset trials pass at 888.9 ps, and none leaves a WRITE uncounted | signoff-10 |
+| link down | no doorbell or WRITE lost or doubled by the block without trace, at any reset | every bench case of runs linkdown-1 and resets-1 passes; each fails on the RTL before its mend | linkdown-1, resets-1, signoff-10 |
+| `scan_en` window | 1 to 3 ns after a falling `scan_clk` edge, into every SE pin and OCC scan mux | setup +1402.8 ps at SS, hold +1212.3 ps at FF (OCC B's scan mux); 8,284 scan flops, 630 clock gates, 2 scan muxes | check-scan-enable |
 | OCC | two full-width pulses per trigger, none in shift | 2 per trigger, 0 in shift | occ-sim |
-| scan | 16 chains within their domains | 16 chains, 8,282 flops; load, shift, capture and shift pass on the final netlist | scan-sim |
-| coverage | 90% of lines and branches | 99.8% and 99.6% | signoff-9 |
-| mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20 | signoff-9 |
-| power | reported | 66.8 mW at SS on the workload, 55.2 mW of it the macros (estimate); decap not modelled | signoff-9 |
+| scan | 16 chains within their domains | 16 chains, 8,284 flops; load, shift, capture and shift pass on the final netlist | scan-sim |
+| coverage | 90% of lines and branches | 99.8% and 99.6% | signoff-10 |
+| mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20; the control survivor is equivalent to the design (run resets-1) | signoff-10 |
+| power | reported | 66.9 mW at SS on the workload, 55.2 mW of it the macros (estimate); decap not modelled | signoff-10 |
 
-Worst path of each mode (signoff-9; signoff's own extraction):
+Worst path of each mode (signoff-10; signoff's own extraction):
 
 | mode | setup at SS | hold at FF | hold at SS |
 |---|---|---|---|
-| func | +16.2 ps, `u_tag_tracker.tag_complete[1]_reg` to `u_tag_tracker.read_rlast_reg` | +7.5 ps, `u_burst_split.slots[1].value[53]_reg` to `u_tx_packetizer.held_data[181]_reg` | +27.8 ps, `u_burst_split.slots[0].value[6]_reg` to `slots[1].value[6]_reg` (SI) |
-| capture | +16.2 ps, the same path as func | +7.5 ps, the same path as func | +27.8 ps, the same path as func |
-| shift | +168.6 ps, `core_rst_n` to `u_tag_tracker.rotate_mask[2]_reg` | +7.5 ps, the same path as func | +4.7 ps, `scan_in[12]` to `u_link_ctrl.enable_level_reg` (SI) |
+| func | +11.5 ps, `u_tag_tracker.head_wide[11]_reg` to `u_tag_tracker.read_id[4]_reg` | +5.4 ps, `read_packet_address[44]_reg` to `u_tag_tracker.tag_fields[25].id[0]_reg` | +28.1 ps, `u_mailbox.inbound_bank[9].value[18]_reg` to `inbound_bank[2].value[11]_reg` |
+| capture | +11.5 ps, the same path as func | +5.4 ps, the same path as func | +28.1 ps, the same path as func |
+| shift | +116.1 ps, `core_rst_n` to `u_csr.protocol_step[6]_reg` | -1.7 ps, `scan_in[10]` to `u_burst_split.slots[0].strobe[10]_reg` (SI) | +5.8 ps, `scan_in[14]` to `rxf_mem_write_address[0]_reg` (SI) |
 
-Setup at FF is at least +304.8 ps in every mode. Every figure on a path through an SRAM macro rests on the kit's typical-only view with a 10% derate and is an estimate; the integration notes list each macro's margins (`make macro-margins`).
+Setup at FF is at least +325.9 ps in every mode. Every figure on a path through an SRAM macro rests on the kit's typical-only view with a 10% derate and is an estimate; the integration notes list each macro's margins (`make macro-margins`).
 
-Figures that moved against release 2.0 (signoff-7): setup at SS +1.5 to +16.2 ps, shift setup +88.3 to +168.6 ps, hold at FF +7.1 to +7.5 ps, shift hold +0.7 to +4.7 ps, cells in the synthesized netlist 25,852 to 26,292, placed cells 33,227 to 34,098, wire length 223,380 to 232,301 um, insertion at most 318.9 to 320.2 ps, skew 54.5 to 57.8 ps at SS and 40.2 to 44.5 ps at FF, SLVT 6.80 to 6.53%, power 66.73 to 66.80 mW, scan flops 8,228 to 8,282. IR drop (2.21%) and die area are unchanged.
+Figures that moved against release 2.0 (signoff-7): setup at SS +1.5 to +11.5 ps, shift setup +88.3 to +116.1 ps, hold at FF +7.1 to +5.4 ps in func and +0.7 to -1.7 ps in shift, cells in the synthesized netlist 25,852 to 26,202, placed cells 33,227 to 33,919, wire length 223,380 to 228,668 um, insertion at most 318.9 to 326.1 ps, skew 54.5 to 55.9 ps at SS and 40.2 to 41.6 ps at FF, SLVT 6.80 to 6.66%, power 66.73 to 66.89 mW, scan flops 8,228 to 8,284, and the `core_clk` legs as above. IR drop (2.21%) and die area are unchanged.
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`, the link model with the doorbell queue and the cut-off WRITE), the reference model, the revision 3 RTL with the link-down mend at `READ_TAGS` = 32 with the spare clusters and the revision field, the 12-run bench with the link-down cases (run linkdown-1), the crossing tests (run flush-2), the constraints of every mode, the flow from synthesis to GDS, the timing models, the link-down mend's sign-off (runs signoff-8 and signoff-9), release 2.0 (signoff-7 and release-2.0), and for the grade the bench's reset guard (run grade-bench-2), the flush test at both core periods (runs flush-1 and flush-2) and the flow constraints at the held ports (run grade-bounds-1). `tb/pending` holds only the 1.25 GHz grade's open items. On a clean clone with an empty HOME, `make ci` passed at commit 8934e18 in 20 minutes on ten cores (later commits change documents only), and at d41fc0d in 19 minutes on five cores beside the sign-off run. Besides the base's checks `make ci` runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note, and it runs the crossing tests and the faults on the mended RTL.
+Closed: the specification (doc/), both Murphi models (`make model`, the link model with the doorbell queue and the cut-off WRITE), the reference model, the revision 3 RTL with the link-down mend at `READ_TAGS` = 32 with the spare clusters and the revision field, the report-count mend (run resets-1), the 12-run bench with the link-down and reset cases (runs linkdown-1 and resets-1), the crossing tests (run flush-2), the constraints of every mode, the flow from synthesis to GDS, the timing models, the link-down mend's layouts (runs signoff-8 and signoff-9 on the first mend, signoff-10 on the head), release 2.0 (signoff-7 and release-2.0), and for the grade the bench's reset guard (run grade-bench-2), the flush test at both core periods (runs flush-1 and flush-2) and the flow constraints at the held ports (run grade-bounds-1). `tb/pending` holds the 1.25 GHz grade's open items, the head's hold miss and the `core_clk` legs. On a clean clone with an empty HOME, `make ci` passed at commit 1aea970 in 31 minutes on five cores beside the sign-off run. Besides the base's checks `make ci` runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note, and it runs the crossing tests and the faults on the mended RTL.
 
 Open:
 
 - The 1.25 GHz grade is not signed off: setup at SS misses by 3.6 ps on the tag tracker's head pick, which calls for an RTL change, and the `core_clk` shift leg at SS is 5.8 ps from release 2.0's against a 5 ps bar (see 1.25 GHz grade). Its layout is grade-4's, built from release 2.0's RTL, and the mended RTL has not been laid out at 800 ps. The flow constraints' clocked port paths differ from the mode constraints' by up to 9 ps, with the flow the looser, since its clock muxes have free selects and its port delays follow each leg's mean arrival (run grade-bounds-1); the scan inputs in shift read 14 ps more hold slack in the flow than in signoff.
 - The bench's far-die link-down inputs are recorded at the calls that move them, not by watching the far die, and that part of the edge check was seen only to pass. `quiesce` cannot see the block's TX FIFO, so its drain relies on the stream being continuous while a backlog exists (run grade-bench-2).
-- Release 2.0's `core_clk` functional leg is 8.7 ps later than release 1.2's at SS (267.3 against 258.6 ps), more than the 5 ps that a chip balanced to release 1.2 allows, and the mended layout's is 1.7 ps later again. Every leg and mean arrival of the mended layout is within 3 ps of release 2.0's (run signoff-9). No flow change to pull the functional leg back to release 1.2's was tried, and the integration notes give the figures for the chip's balance.
-- Hold at SS in shift is +4.7 ps (`scan_in[12]`) and at FF +7.5 ps, the thinnest margins of the layout (run signoff-9).
+- The head is not signed off. Hold in shift at FF misses by 1.7 ps on one endpoint, `scan_in[10]` to the SI pin of `u_burst_split.slots[0].strobe[10]_reg` (run signoff-10, `tb/pending`). The shift constraints launch `scan_in` from the mean `scan_clk` arrival, about 10 ps before the core shift leg's mean that the flow constraints use, so the flow's eco saw the path with slack to spare. The mend is a delay buffer ahead of the SI pin in the eco's hold round; it was not run to sign-off here. Hold at SS in shift is +5.8 ps (`scan_in[14]`) and at FF in func +5.4 ps, the thinnest passing margins.
+- The head's `core_clk` legs are up to 12.2 ps earlier than release 2.0's at SS (functional 257.1 against 267.3 ps, pulse 294.4 against 306.6 ps, shift 308.1 against 316.3 ps) and up to 7.0 ps at FF, and the mean arrival at the port registers in capture is 6.9 ps earlier at SS, beyond the 5 ps that a chip balanced to release 2.0 allows (run signoff-10, `tb/pending`). The tree was built again on the new netlist, and no flow change to pull the legs back was tried. The integration notes give the new figures for the chip's balance. Release 2.0's own functional leg was 8.7 ps later than release 1.2's.
 - The crossing tests have limits of their own. The window model replaces `c2c_sync` only, so the commit word's own path into `commit_seen` is a plain register there, held by the writer's `commit_word_stable` assertion and the 0.8 ns crossing bound; with the assertions off the test does not catch a word that changes while it crosses. In `make cdc-fifo` the RX FIFO never fills and resets come only at the start. `make cdc-flush` uses ideal synchronizers, so it cannot show the margin that the settled reports give against real path delays. Its bad input (the settle wait removed) is caught at 800 ps and 888.9 ps through flushes aimed at a commit still crossing, and only through the TX FIFO: no RX trial fails on it (runs flush-1 and flush-2). With the mend the dispatcher drains the RX FIFO until FLUSH ends, which may absorb the late RX commit, but that cause was not traced.
 - The fault that crosses a binary count below its top bit (`cdc_flushed_binary`) runs only in release runs, since its clean copy needs a database at the configuration's path and CI builds only to placement. It was caught on trimmed copies of both configurations (run linkdown-1), but has not run in a release, and `make signoff` does not run it.
 - The mended layout keeps release 2.0's ID, 0x0C2C0003, as the reference model gives it, so software cannot tell the two apart by the ID register.
 - The reference model drops the required flag of every outbound doorbell at a far link down, so the bench's general doorbell checks still allow a doorbell lost there. The new link-down cases check the far die's own record of the doorbells it keeps instead, and the mailbox run requires each queued doorbell again after every retrain (run linkdown-1). The link model holds the doorbell and WRITE rules at its smallest size, with a one-bit epoch and, at a flight latency of 2, one queue entry and no liveness property, and it leaves out the RX commit crossing and a reset of one domain alone (Sabie-C2C models).
 - The ECO setup of the head connects no spare, so `make check-spares-bad` does not run its four cases of spare connections (input on a tie, output moved, unlisted spare, setup cut); they run only with an ECO setup that uses spares. The ECO stage reroutes each tapped net as a whole, so a net whose base wiring reaches M5 or above cannot be tapped yet.
-- A `link_rst_n` or `rx_rst_n` during a flush may lose the count of the writes discarded in the last few nanoseconds before it, in every revision (Sabie-C2C interface, Resets). In the bench's `rx_rst_n` sweep through a flush of back-to-back writes, one write went uncounted at 25 of 61 offsets (release 1.2). In the same way a `link_rst_n` or `rx_rst_n` less than 6 ns after a DOORBELL's next flit can send that doorbell twice; no test provokes it.
+- The transmitter's framing of the flits that left takes a WRITE kind at a header position as a WRITE header. A reset that splits one flit's lane 0 between its old and reset values could, in principle, show such a kind and count a WRITE that software never wrote; the far side would frame the same flit the same way. The reset-skew simulations that hold the framing (run resets-1) ran outside the project, at 0.3 ns on one register group at a time, and not on `core_rst_n` or `rx_rst_n`.
+- One new control mutant survives, `txf_read_valid` stuck at 1 in the update of `packet_sent`; it is equivalent to the design, so no test can catch it (run resets-1).
 - The hand-off SDCs end with a short section that OpenSTA needs to time every endpoint: clocked delays on the held ports and, in shift, the clock gates' test enables held at 0, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. The project's own mode constraints do not have these lines, so OpenSTA leaves endpoints unconstrained with them, while signoff times them.
 - The kit's Liberty has no decap cell, so power and IR leave out the decap's leakage and charge.
 - `make check-scan-enable` reads the flow's own extraction, whose SS and FF files are equal, not signoff's parasitics, and it times only the SE pins and the OCC scan mux selects; other loads of `scan_en`, such as the OCC trigger's clear, are not listed. A search from the `scan_en` port did not end in 30 minutes, so the check searches into the expected endpoints instead.
 - A bench variant that enters test mode with the link up fired `response_word_stable` in shift on release 2.0 and on the first mend; after the word-stable checks learned to skip shift edges it was not run again.
-- Noted and not acted on: the DRC deck runs on sampled windows, as signoff samples them; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck; the flow's SS and FF SPEF files are equal, since its extraction has one rule set (signoff extracts its own); one mutant of the clock gate wrapper survives (29 of 30 caught).
+- Noted and not acted on: the DRC deck runs on sampled windows, as signoff samples them; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck; the flow's SS and FF SPEF files are equal, since its extraction has one rule set (signoff extracts its own); one mutant of the clock gate wrapper survives (29 of 30 caught), as does the equivalent `packet_sent` mutant among the control mutants (19 of 20).
 
-RTL freeze is declared again at commit 4dcffc0, the mended RTL, with the design review's link-down cases (L-1 to L-5) and run linkdown-1 as its reason. The outline stays frozen at a die of 95.968 um by 153.548 um (die_area_um2 14,735.7) and a core of 93.960 um by 151.470 um, with release 1.2's pins, derived in doc/plan.rst. The revision 2 patches and the ECO configuration belonged to the release 1.1 base and are no longer at the head. The metal-only ECO stage and `make revision-trial` stay for revisions of the mended base, and no ECO script or patch of release 2.0 is left that the new layout no longer needs. Later changes need a reason from a report, a review or a failing test.
+RTL freeze is declared again at commit 0d8416f, the RTL with the report-count mend, with the design review's cases L-12 to L-16 and run resets-1 as its reason. The outline stays frozen at a die of 95.968 um by 153.548 um (die_area_um2 14,735.7) and a core of 93.960 um by 151.470 um, with release 1.2's pins, derived in doc/plan.rst. The revision 2 patches and the ECO configuration belonged to the release 1.1 base and are no longer at the head. The metal-only ECO stage (eco/) and `make revision-trial` run on the head's final database, for revisions of the mended base; no ECO script or patch of an earlier layout is left that the head's layout no longer needs. Later changes need a reason from a report, a review or a failing test.
 
 ## Use
 
