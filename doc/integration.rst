@@ -141,7 +141,7 @@ Clocks
 
 The five clocks are asynchronous to each other. The insertion delay of each clock leg is measured from the clock pin to every register and macro clock pin, through the OCC or test mux, midway between the early and late arrival, which with the symmetric 5% derate is the delay without derate (Sabie-C2C plan, Clock trees). The chip balances ``core_clk`` with the mesh routers against these figures. A leg is the clock's path in one mode: ``_func`` in functional operation, ``_pulse`` for the OCC's capture pulses, ``_shift`` and ``_test`` on ``scan_clk`` in test mode.
 
-.. list-table:: Insertion delay and skew of the final layout, ps (run signoff-10, ``make check-clocks``)
+.. list-table:: Insertion delay and skew of the final layout, ps (run signoff-11, ``make check-clocks``)
    :header-rows: 1
 
    * - leg
@@ -153,78 +153,78 @@ The five clocks are asynchronous to each other. The insertion delay of each cloc
      - skew FF
    * - ``core_clk_func``
      - 6,753
-     - 257.1
-     - 276.6
-     - 55.9
-     - 167.9
-     - 41.6
+     - 256.7
+     - 276.2
+     - 55.5
+     - 167.5
+     - 41.2
    * - ``core_clk_pulse``
      - 6,753
-     - 294.4
-     - 316.6
-     - 55.9
-     - 189.2
-     - 41.6
+     - 293.6
+     - 315.8
+     - 55.5
+     - 188.7
+     - 41.2
    * - ``core_clk_shift``
      - 6,753
-     - 308.1
-     - 330.8
-     - 55.9
-     - 199.3
-     - 41.6
+     - 307.3
+     - 329.9
+     - 55.5
+     - 198.7
+     - 41.2
    * - ``link_clk_func``
      - 481
-     - 168.6
-     - 182.3
-     - 37.2
+     - 168.4
+     - 182.2
+     - 37.3
      - 107.7
-     - 24.6
+     - 24.8
    * - ``link_clk_pulse``
      - 481
-     - 198.9
-     - 215.0
-     - 37.2
+     - 198.8
+     - 214.8
+     - 37.3
      - 126.0
-     - 24.6
+     - 24.8
    * - ``link_clk_shift``
      - 481
      - 326.1
-     - 349.8
-     - 37.2
-     - 194.6
-     - 24.6
+     - 349.9
+     - 37.3
+     - 194.8
+     - 24.8
    * - ``rx_clk_func``
      - 925
-     - 156.9
-     - 169.6
-     - 20.4
-     - 102.6
-     - 17.3
+     - 157.0
+     - 169.7
+     - 20.5
+     - 102.7
+     - 17.4
    * - ``rx_clk_test``
      - 925
-     - 297.8
-     - 319.5
-     - 20.4
-     - 180.4
-     - 17.3
+     - 297.3
+     - 319.0
+     - 20.5
+     - 180.0
+     - 17.4
    * - ``ring_clk_func``
      - 165
-     - 147.6
-     - 159.9
-     - 33.8
-     - 94.5
-     - 22.9
+     - 148.6
+     - 160.9
+     - 35.2
+     - 95.9
+     - 24.6
    * - ``ring_clk_test``
      - 165
-     - 313.6
-     - 336.6
-     - 33.8
-     - 183.4
-     - 22.9
+     - 314.6
+     - 337.6
+     - 35.2
+     - 184.9
+     - 24.6
 
-The OCCs' own seven flops on each functional clock are not in the table (49.2 ps on ``core_clk`` and 36.2 ps on ``link_clk`` at SS).
+The OCCs' own seven flops on each functional clock are not in the table (49.3 ps on ``core_clk`` and 36.0 ps on ``link_clk`` at SS).
 
-Release 1.2's ``core_clk`` legs were 258.6 ps (func), 301.7 ps (pulse) and 315.0 ps (shift) at SS, and 169.3, 193.3 and 203.8 ps at FF. Release 2.0's were 267.3, 306.6 and 316.3 ps at SS and 173.9, 196.2 and 204.2 ps at FF, with its functional leg 8.7 ps later than release 1.2's at SS. The link-down mend's legs, laid out again with the report counts (run signoff-10), are earlier than release 2.0's by more than 5 ps: the functional leg by 10.2 ps at SS and 6.0 ps at FF, the pulse leg by 12.2 and 7.0 ps, and the shift leg by 8.2 and 4.9 ps. The mean ``core_clk`` arrival at the port registers, which the AXI budgets count from, is 237.1 ps at SS and 150.2 ps at FF in functional operation (release 2.0: 241.9 and 152.9), and 273.9 and 171.2 ps in capture (280.8 and 174.9), and no AXI port register is more than 28.4 ps from that mean (run signoff-10). A chip balanced to release 2.0 sees the block's core registers up to 12.2 ps earlier at SS, and must take these figures into its balance.
+Release 1.2's ``core_clk`` legs were 258.6 ps (func), 301.7 ps (pulse) and 315.0 ps (shift) at SS, and 169.3, 193.3 and 203.8 ps at FF. Release 2.0's were 267.3, 306.6 and 316.3 ps at SS and 173.9, 196.2 and 204.2 ps at FF, with its functional leg 8.7 ps later than release 1.2's at SS. The link-down mend's legs, laid out again with the report counts (run signoff-11), are earlier than release 2.0's by more than 5 ps: the functional leg by 10.6 ps at SS and 6.4 ps at FF, the pulse leg by 13.0 and 7.5 ps, and the shift leg by 9.0 and 5.5 ps. The mean ``core_clk`` arrival at the port registers, which the AXI budgets count from, is 237.0 ps at SS and 150.1 ps at FF in functional operation (release 2.0: 241.9 and 152.9), and 273.5 and 170.9 ps in capture (280.8 and 174.9), and no AXI port register is more than 28.7 ps from that mean (run signoff-11). A chip balanced to release 2.0 sees the block's core registers up to 13.0 ps earlier at SS, and must take these figures into its balance.
 
 1.25 GHz grade
 ~~~~~~~~~~~~~~
@@ -404,12 +404,12 @@ The block's supplies are ``VDD`` and ``VSS``. The grid uses M1 and M2 followpins
      - 8
      - 6.080, 18.368, 30.656, 42.944, 55.232, 67.520, 79.808, 92.096
 
-Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R180 a point moves to 153.548 um minus y. The mirrored straps do not fall on the R0 positions, so each copy's feed points follow its own orientation. The drop of runs signoff-1, signoff-3, signoff-4, signoff-7, signoff-9 and signoff-10 with these 75 points is 2.21% (13.9 mV) at SS.
+Under MY and R180 a strap center moves to 95.968 um minus x, and under MX and R180 a point moves to 153.548 um minus y. The mirrored straps do not fall on the R0 positions, so each copy's feed points follow its own orientation. The drop of runs signoff-1, signoff-3, signoff-4, signoff-7, signoff-9, signoff-10 and signoff-11 with these 75 points is 2.21% (13.9 mV) at SS.
 
 Typical-only SRAM views
 -----------------------
 
-The kit has only a typical Liberty view of each SRAM macro, so every figure that passes through a macro is an estimate. The constraints derate the macros' delays by 10% early and late at SS and FF to cover part of that. The view's hold time is 50 ps at every corner, so the flow repairs the macros' inputs against 25 ps of hold uncertainty, 15 ps more than the registers get, and ``make macro-margins`` fails if less than 15 ps of hold slack remains at FF at any macro input in any mode, or if setup into the return buffer is not positive. The table gives the margin of each kind of path, from ``make macro-margins`` on the final database of run signoff-10, worst over the modes. In run release-2.0 signoff's own parasitics gave the same figures at the worst paths, and that comparison was not repeated on this layout.
+The kit has only a typical Liberty view of each SRAM macro, so every figure that passes through a macro is an estimate. The constraints derate the macros' delays by 10% early and late at SS and FF to cover part of that. The view's hold time is 50 ps at every corner, so the flow repairs the macros' inputs against 25 ps of hold uncertainty, 15 ps more than the registers get, and ``make macro-margins`` fails if less than 15 ps of hold slack remains at FF at any macro input in any mode, or if setup into the return buffer is not positive. The table gives the margin of each kind of path, from ``make macro-margins`` on the final database of run signoff-11, worst over the modes. In run release-2.0 signoff's own parasitics gave the same figures at the worst paths, and that comparison was not repeated on this layout.
 
 .. list-table:: Margins of paths through the SRAM macros, ps
    :header-rows: 1
@@ -420,37 +420,37 @@ The kit has only a typical Liberty view of each SRAM macro, so every figure that
      - out of, setup (SS)
      - out of, hold
    * - window table, read (``u_remap.u_remap_rd``)
-     - 191.9
-     - 31.4
-     - 536.1
+     - 190.2
+     - 31.5
+     - 536.3
      - 188.3
    * - window table, write (``u_remap.u_remap_wr``)
-     - 155.7
-     - 45.9
+     - 155.4
+     - 46.1
      - 532.5
      - 193.0
    * - return buffer, low (``u_return_buffer.u_retbuf_lo``)
-     - 40.8
-     - 24.9
+     - 41.8
+     - 24.8
      - 567.3
-     - 136.2
+     - 136.1
    * - return buffer, high (``u_return_buffer.u_retbuf_hi``)
-     - 44.6
-     - 21.8
-     - 544.7
-     - 142.4
+     - 45.4
+     - 21.6
+     - 544.9
+     - 142.2
    * - RX FIFO (``u_rxfifo_lo``, ``u_rxfifo_hi``)
-     - 371.9
+     - 371.8
      - 27.2
-     - 596.6
-     - 144.4
+     - 595.9
+     - 144.1
    * - TX FIFO (``u_txfifo_lo``, ``u_txfifo_hi``)
-     - 319.8
+     - 321.2
      - 25.2
      - 706.4
-     - 147.1
+     - 147.0
 
-The setup paths into the return buffer's read address (40.8 ps and 44.6 ps at SS) have the least setup margin into a macro, and they rest on the typical view's setup time and pin capacitance. The flow repairs every macro input against 15 ps more setup uncertainty than the registers get, because its extraction gave these paths 11 to 25 ps more slack than sign-off's in earlier builds. Every hold path into a macro keeps at least 21.8 ps at FF, so a real macro whose hold time at FF is up to 21 ps longer than the typical view's 50 ps still meets it. Also estimates: the power figure (55.2 mW of the 66.9 mW in run signoff-10 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
+The setup paths into the return buffer's read address (41.8 ps and 45.4 ps at SS) have the least setup margin into a macro, and they rest on the typical view's setup time and pin capacitance. The flow repairs every macro input against 15 ps more setup uncertainty than the registers get, because its extraction gave these paths 11 to 25 ps more slack than sign-off's in earlier builds. Every hold path into a macro keeps at least 21.6 ps at FF, so a real macro whose hold time at FF is up to 21 ps longer than the typical view's 50 ps still meets it. Also estimates: the power figure (55.2 mW of the 66.9 mW in run signoff-11 is macro power, from the typical views' Liberty power and the stated 13 mW), the clock tree figures at the macros' clock pins (the typical view's pin capacitance), and the timing models' arcs through the macros. The IR drop uses the stated 13 mW for the eight macros, not their views.
 
 Erratum of releases 1.0, 1.1 and 1.2
 ------------------------------------
@@ -465,7 +465,7 @@ Releases 1.0, 1.1 and 1.2 (ID 0x0C2C0001 and 0x0C2C0002) carry a fault in the co
 Erratum of release 2.0
 ----------------------
 
-Release 2.0 loses three kinds of packet at a link down without a trace in any counter or status bit, and its counters can miss events just before a link or rx reset. The link-down mend (runs signoff-8 and signoff-10) keeps or counts each, as the interface gives it (Sabie-C2C interface, Link down and Resets).
+Release 2.0 loses three kinds of packet at a link down without a trace in any counter or status bit, and its counters can miss events just before a link or rx reset. The link-down mend (runs signoff-8 and signoff-11) keeps or counts each, as the interface gives it (Sabie-C2C interface, Link down and Resets).
 
 * An outbound doorbell leaves the queue when the packetizer takes it. One that the flush then discards from the TX FIFO, or whose DOORBELL is followed directly by the block's own unlocked TRAIN, which the far side discards, never reaches the far mailbox, and MBOX_OUT_STATUS no longer shows it.
 * A DOORBELL from the far side that was received whole just before a link down can be discarded with the rest of the RX FIFO and never reach the inbound mailbox. It takes a DOORBELL whose commit crosses behind another commit (run linkdown-1).
@@ -477,7 +477,7 @@ Software on release 2.0 cannot tell which doorbells were lost, so after a link d
 Spare cells, metal revision and decap
 -------------------------------------
 
-The block carries 32 spare clusters of 16 kit cells, 512 cells or 1.5% of the placed cells, fixed on a grid that puts every point of the standard-cell area within 14 um of a cluster (``make check-spares``, runs signoff-4, signoff-7, signoff-9 and signoff-10). The plan gives their contents and positions. A metal-only revision of the block connects spare cells and changes only wiring and vias, so its GDS replaces the block's without a change to the chip's floorplan, pins or grid, and the chip's checks of the block's abstract stand.
+The block carries 32 spare clusters of 16 kit cells, 512 cells or 1.5% of the placed cells, fixed on a grid that puts every point of the standard-cell area within 14 um of a cluster (``make check-spares``, runs signoff-4, signoff-7, signoff-9 and signoff-11). The plan gives their contents and positions. A metal-only revision of the block connects spare cells and changes only wiring and vias, so its GDS replaces the block's without a change to the chip's floorplan, pins or grid, and the chip's checks of the block's abstract stand.
 
 Bits 3:0 of the ID register (CSR 0x000) give the metal revision, set by tie connections. The base layer set of release 1.1 reads 0x0C2C0001, revision 1, and release 1.2 is revision 2 (0x0C2C0002), a metal-only change of that base that adds STATUS bit 4 from nine spare gates. Release 2.0 is a new base layer set, revision 3 (0x0C2C0003), with STATUS bit 4 in its RTL and the commit pointer crossing corrected (see the erratum of releases 1.0 to 1.2). The link-down mend is a further base layer set in the same outline and pins, and it keeps the ID 0x0C2C0003. Software that needs bit 4 reads the ID first, since revision 1 reads bit 4 as 0.
 
@@ -485,7 +485,7 @@ In release 2.0 each revision bit can flip by an edit of M2 alone: its driver's i
 
 The views of the link-down mend replace those of release 2.0, as release 2.0's replaced release 1.2's. The LEF is the same file as release 1.2's (``make check-lef-frozen``), so the chip's floorplan, pins and grid stand. The netlist, GDS, SPEF, timing models, SDCs and the scan chain description are new, since the layout is new.
 
-The row gaps hold 12,957 decap cells (2,433 um2, run signoff-10) and filler in the gaps too narrow for decap. The kit's Liberty has no decap cell, so the power and IR figures of this note include neither their leakage nor the charge that they hold.
+The row gaps hold 12,957 decap cells (2,433 um2, run signoff-11) and filler in the gaps too narrow for decap. The kit's Liberty has no decap cell, so the power and IR figures of this note include neither their leakage nor the charge that they hold.
 
 Test
 ----

@@ -150,6 +150,18 @@ Each row is one run of the flow from committed files. Slack is the worst setup s
      - 0
      - 33,919
      - 8,754
+   * - signoff-11
+     - 1aea970 with the head's eco.tcl
+     - eco and later stages rebuilt with a hold buffer ahead of one scan input, hand-off views, signoff (PASS, recorded)
+     - +11.3 / 0
+     - met
+     - met
+     - met
+     - +5.4 at FF, +6.0 at SS (shift)
+     - 0
+     - 0
+     - 33,920
+     - 8,754
 
 Function checks are recorded alike.
 
@@ -300,9 +312,13 @@ Function checks are recorded alike.
      - 0d8416f
      - make finish and make signoff with --record, the report-count mend laid out from synthesis
      - SIGNOFF FAIL, 28 checks pass; hold in shift at FF -1.7 ps on scan_in[10]; core_clk legs up to 12.2 ps earlier than release 2.0's; all 33 own checks pass
+   * - signoff-11
+     - 1aea970 with the head's eco.tcl
+     - make signoff with --record, the eco's hold round with a buffer ahead of scan_in[10]'s SI pin
+     - SIGNOFF PASS, 29 checks, figures recorded; all 33 own checks pass; make signoff exit 0; the core_clk legs stay up to 13.0 ps earlier than release 2.0's
    * - resets-1
      - 7ec6bb9, ad12452, 0d8416f
      - bench cases for reports cleared by a link or rx reset, on the mended RTL and after the report-count mend
      - 7ec6bb9 doubles a doorbell at 24 of 30 trials, loses a flushed write at 16 of 16 and a protocol error at 16 of 16; ad12452 loses the reset-cut WRITE at 10 of 10; 0d8416f passes every case and the 12 runs at 888.9 and 800 ps
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`, :doc:`grade-bench-1`, :doc:`grade-1`, :doc:`grade-2`, :doc:`grade-3`, :doc:`grade-signoff-1`, :doc:`grade-bench-2`, :doc:`flush-1`, :doc:`grade-bounds-1`, :doc:`grade-4`, :doc:`grade-signoff-2`, :doc:`linkdown-1`, :doc:`flush-2`, :doc:`signoff-8`, :doc:`signoff-9`, :doc:`resets-1`, :doc:`signoff-10`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`place-2`, :doc:`route-1`, :doc:`mutants-1`, :doc:`signoff-0`, :doc:`ir-1`, :doc:`route-2`, :doc:`signoff-1`, :doc:`credit-1`, :doc:`signoff-2`, :doc:`signoff-3`, :doc:`views-1`, :doc:`models-1`, :doc:`release-1.0`, :doc:`models-2`, :doc:`signoff-4`, :doc:`metal-eco-1`, :doc:`release-1.1`, :doc:`gap-1`, :doc:`metal-eco-2`, :doc:`signoff-5`, :doc:`release-1.2`, :doc:`cdc-gap-1`, :doc:`cdc-1`, :doc:`signoff-6`, :doc:`signoff-7`, :doc:`release-2.0`, :doc:`grade-gap-1`, :doc:`grade-bench-1`, :doc:`grade-1`, :doc:`grade-2`, :doc:`grade-3`, :doc:`grade-signoff-1`, :doc:`grade-bench-2`, :doc:`flush-1`, :doc:`grade-bounds-1`, :doc:`grade-4`, :doc:`grade-signoff-2`, :doc:`linkdown-1`, :doc:`flush-2`, :doc:`signoff-8`, :doc:`signoff-9`, :doc:`resets-1`, :doc:`signoff-10`, :doc:`signoff-11`.

@@ -61,6 +61,17 @@ if {$setup_slack < $margin || $hold_slack < $margin || $electrical > 0} {
     repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     repair_timing -hold -hold_margin $margin
 
+    # The shift mode's constraints launch scan_in from the mean scan_clk arrival, which lies about
+    # 10 ps before the core shift leg's mean that the flow constraints use, so signoff found these
+    # scan inputs short of hold at FF (run signoff-10). Each gets a delay buffer ahead of its SI pin.
+    if {$corner eq "fast"} {
+        foreach pin {u_burst_split.slots[0].strobe[10]_reg/SI} {
+            set name [string map {. _ / _ [ _ ] _} $pin]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+                -buffer_name hold_$name -net_name hold_net_$name
+        }
+    }
+
     # unchanged cells are locked while the new and resized ones are legalized
     set locked {}
     foreach inst [$block getInsts] {
