@@ -15,7 +15,7 @@ The head is revision 3 with the link-down mend, laid out again from synthesis in
 
 The bench gained a case for each fault, and each fails on the RTL before its mend and passes on the head at 888.9 ps and 800 ps (runs linkdown-1 and resets-1). The ID register still reads 0x0C2C0003, as the reference model gives it, so software cannot tell the mended layout from release 2.0 by its ID.
 
-The head's figures come from run signoff-11: `make signoff BACKEND_THREADS=8 BACKEND_CPUS=7-14 SIGNOFF_JOBS=10` on the layout that run signoff-10 built from synthesis at commit 0d8416f's RTL with 8 threads, with the eco stage and the stages after it rebuilt for a hold buffer ahead of one scan input. It gave **SIGNOFF PASS** in the functional, shift and capture modes at SS and FF, 29 checks with faults 5 of 5 and the figures recorded in `runs/signoff.csv`, and every one of the 33 own checks passed beside it, `check-scan-enable`, `check-spares` and `revision-trial` among them, so `make signoff` exited 0. Setup at SS is +11.3 ps and hold +5.4 ps at FF in every mode, against release 2.0's +1.5 and +0.7 ps. Signoff-10, the first sign-off of this layout, failed only hold in shift at FF, by 1.7 ps on that scan input. The new tree put the `core_clk` legs up to 13.0 ps earlier than release 2.0's at SS, beyond the 5 ps that a chip balanced to release 2.0 allows (see Targets and results). The mend is not released: `make release` has not been run on it, and release 2.0 stays the released version.
+The head's figures come from run signoff-11: `make signoff BACKEND_THREADS=8 BACKEND_CPUS=7-14 SIGNOFF_JOBS=10` on the layout that run signoff-10 built from synthesis at commit 0d8416f's RTL with 8 threads, with the eco stage and the stages after it rebuilt for a hold buffer ahead of one scan input (the eco change of commit 05786d8). It gave **SIGNOFF PASS** in the functional, shift and capture modes at SS and FF, 29 checks with faults 5 of 5 and the figures recorded in `runs/signoff.csv`, and every one of the 33 own checks passed beside it, `check-scan-enable`, `check-spares` and `revision-trial` among them, so `make signoff` exited 0. Setup at SS is +11.3 ps and hold +5.4 ps at FF in every mode, against release 2.0's +1.5 and +0.7 ps. Signoff-10, the first sign-off of this layout, failed only hold in shift at FF, by 1.7 ps on that scan input. The new tree put the `core_clk` legs up to 13.0 ps earlier than release 2.0's at SS, beyond the 5 ps that a chip balanced to release 2.0 allows (see Targets and results). The mend is not released: `make release` has not been run on it, and release 2.0 stays the released version.
 
 ![Final layout, link-down mend](doc/layout.png)
 
@@ -132,7 +132,7 @@ Figures that moved against release 2.0 (signoff-7): setup at SS +1.5 to +11.3 ps
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`, the link model with the doorbell queue and the cut-off WRITE), the reference model, the revision 3 RTL with the link-down mend at `READ_TAGS` = 32 with the spare clusters and the revision field, the report-count mend (run resets-1), the 12-run bench with the link-down and reset cases (runs linkdown-1 and resets-1), the crossing tests (run flush-2), the constraints of every mode, the flow from synthesis to GDS, the timing models, the link-down mend's layouts (runs signoff-8 and signoff-9 on the first mend, signoff-10 and signoff-11 on the head), release 2.0 (signoff-7 and release-2.0), and for the grade the bench's reset guard (run grade-bench-2), the flush test at both core periods (runs flush-1 and flush-2) and the flow constraints at the held ports (run grade-bounds-1). `tb/pending` holds the 1.25 GHz grade's open items and the head's `core_clk` legs. On a clean clone with an empty HOME, `make ci` passed at commit 1aea970 in 31 minutes on five cores beside the sign-off run. Besides the base's checks `make ci` runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note, and it runs the crossing tests and the faults on the mended RTL.
+Closed: the specification (doc/), both Murphi models (`make model`, the link model with the doorbell queue and the cut-off WRITE), the reference model, the revision 3 RTL with the link-down mend at `READ_TAGS` = 32 with the spare clusters and the revision field, the report-count mend (run resets-1), the 12-run bench with the link-down and reset cases (runs linkdown-1 and resets-1), the crossing tests (run flush-2), the constraints of every mode, the flow from synthesis to GDS, the timing models, the link-down mend's layouts (runs signoff-8 and signoff-9 on the first mend, signoff-10 and signoff-11 on the head), release 2.0 (signoff-7 and release-2.0), and for the grade the bench's reset guard (run grade-bench-2), the flush test at both core periods (runs flush-1 and flush-2) and the flow constraints at the held ports (run grade-bounds-1). `tb/pending` holds the 1.25 GHz grade's open items and the head's `core_clk` legs. On a clean clone with an empty HOME, `make ci` passed at commit 1aea970 in 31 minutes on five cores beside the sign-off run, and again at the head's last code change (see the run index). Besides the base's checks `make ci` runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note, and it runs the crossing tests and the faults on the mended RTL.
 
 Open:
 
