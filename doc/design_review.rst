@@ -400,7 +400,7 @@ Release 2.0 lost doorbells and one kind of WRITE at a link down without trace, a
    * - L-2
      - A DOORBELL whose flit is followed directly by the block's own unlocked TRAIN is discarded by the far side's hold-back rule, while the block counted it as sent. A doorbell credit returned a few nanoseconds before a protocol error loses the doorbell at some offsets.
      - serious
-     - The transmitter reports a DOORBELL delivered only when the state is still UP in the cycle after its flit, so the next flit is not TRAIN, and the report crosses to the core as the Gray count ``delivered_gray``.
+     - The transmitter reports a DOORBELL delivered only when the flit after it is not an unlocked TRAIN (judged from ``phy_tx_data`` since L-16), and the report crosses to the core as the Gray count ``delivered_gray``.
      - bench, mailbox run: 24 offsets of a READ header after a doorbell credit
    * - L-3
      - The dispatcher discarded the whole RX FIFO during a flush, so a DOORBELL committed just before the link down, or behind another commit still crossing, never reached the inbound mailbox.
@@ -410,7 +410,7 @@ Release 2.0 lost doorbells and one kind of WRITE at a link down without trace, a
    * - L-4
      - A WRITE whose last flit leaves in the last cycle of UP is discarded by the far side but was neither applied nor counted in DROPPED_WRITES.
      - serious
-     - The transmitter counts such a WRITE as cut off.
+     - The transmitter counts such a WRITE as cut off (judged from ``phy_tx_data`` since L-16).
      - bench, epoch run: 40 writes and a READ header at 5 offsets; ``make cdc-flush`` counts it in every trial
    * - L-5
      - In test mode the reset synchronizers are bypassed, so the rx domain can see a reset at a single ``scan_clk`` edge, and ``$past`` in the Gray step assertions reached across it: ``doorbell_gray_step`` stopped a capture pattern that works.
@@ -430,7 +430,7 @@ Release 2.0 lost doorbells and one kind of WRITE at a link down without trace, a
    * - L-8
      - The first mend pulsed the cut-off WRITE's count in the cycle after UP ended. After an ``rx_rst_n`` alone, link control is still in reset then, and the count was lost (7 of 72 ``rx_rst_n`` trials of ``make cdc-flush``).
      - serious
-     - The transmitter holds the count until FLUSH, in a cycle without a discarded WRITE.
+     - The transmitter held the count until FLUSH. Since L-12 the count is reset by ``core_rst_n`` alone, and since L-16 a cut WRITE is counted from the framing of ``phy_tx_data`` two edges after its last flit.
      - run flush-2
    * - L-9
      - Once the dispatcher drains instead of discarding, a commit that reaches the reader after ``core_flushed`` was reported could be popped after ``flush_request`` falls, in the new session and with its credits.
