@@ -132,7 +132,7 @@ Figures that moved against release 2.0 (signoff-7): setup at SS +1.5 to +11.3 ps
 
 ## Closed and open
 
-Closed: the specification (doc/), both Murphi models (`make model`, the link model with the doorbell queue and the cut-off WRITE), the reference model, the revision 3 RTL with the link-down mend at `READ_TAGS` = 32 with the spare clusters and the revision field, the report-count mend (run resets-1), the 12-run bench with the link-down and reset cases (runs linkdown-1 and resets-1), the crossing tests (run flush-2), the constraints of every mode, the flow from synthesis to GDS, the timing models, the link-down mend's layouts (runs signoff-8 and signoff-9 on the first mend, signoff-10 and signoff-11 on the head), release 2.0 (signoff-7 and release-2.0), and for the grade the bench's reset guard (run grade-bench-2), the flush test at both core periods (runs flush-1 and flush-2) and the flow constraints at the held ports (run grade-bounds-1). `tb/pending` holds the 1.25 GHz grade's open items and the head's `core_clk` legs. On a clean clone with an empty HOME, `make ci` passed at commit 1aea970 in 31 minutes on five cores beside the sign-off run, and at commit 6224ee0, after the eco change, in 33 minutes on fourteen cores; the commits after it change documents only. Besides the base's checks `make ci` runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note, and it runs the crossing tests and the faults on the mended RTL.
+Closed: the specification (doc/), both Murphi models (`make model`, the link model with the doorbell queue and the cut-off WRITE), the reference model, the revision 3 RTL with the link-down mend at `READ_TAGS` = 32 with the spare clusters and the revision field, the report-count mend (run resets-1), the 12-run bench with the link-down and reset cases (runs linkdown-1 and resets-1), the crossing tests (run flush-2), the constraints of every mode, the flow from synthesis to GDS, the timing models, the link-down mend's layouts (runs signoff-8 and signoff-9 on the first mend, signoff-10 and signoff-11 on the head), release 2.0 (signoff-7 and release-2.0), and for the grade the bench's reset guard (run grade-bench-2), the flush test at both core periods (runs flush-1 and flush-2) and the flow constraints at the held ports (run grade-bounds-1). `tb/pending` holds the 1.25 GHz grade's open items and the head's `core_clk` legs. On a clean clone with an empty HOME, `make ci` passed at commit 1aea970 in 31 minutes on five cores beside the sign-off run, and at commit 6224ee0, after the eco change, in 30 minutes on fourteen cores; the commits after it change documents only. Besides the base's checks `make ci` runs the grade's flow to placement, its early sign-off, its bench at 800 ps and the checks of its configuration and test programming note, and it runs the crossing tests and the faults on the mended RTL.
 
 Open:
 
